@@ -1,0 +1,379 @@
+.. ----------------------------------------------------------------------------
+.. plan.rst: implementation plan of mra
+.. ----------------------------------------------------------------------------
+
+===================================================
+KANJIROBA-MRA ranging accumulator: implementation plan
+===================================================
+
+1 Design
+========
+
+The multi-responder ranging accumulator (``mra``) sits between the radio's
+ADC interface and the ranging DSP of an IEEE 802.15.4ab positioning
+anchor. It correlates the received STS pulses of up to 16 responders
+against their keystreams and returns one drift-corrected arrival time per
+responder slot. It is built in IHP SG13G2 at a 133.12 MHz core clock and
+hardened flat as one level, ``mra``, with seven SRAM macros and about
+32,000 placed standard cells. Its ports, registers and behaviour are given
+in *KANJIROBA-MRA ranging accumulator: interface datasheet*, which is the
+reference for verification.
+
+Samples enter on the west edge in the radio's clock domain and cross into
+the core domain through an asynchronous FIFO. A sample line and window
+select present 64 complex samples for each pulse. The correlator adds or
+subtracts that window into 64 complex taps, one pulse per beat, with the
+sign taken from the keystream SRAMs. At each slot boundary the taps flush
+four per cycle into four CIR banks while the timestamp unit finds the first
+tap above threshold and interpolates within it. The next responder's
+context, prefetched from the context SRAM, takes over in the same swap.
+Records leave on the east edge. The host port reads and writes
+configuration, contexts and the stored CIRs.
+
+2 Units
+=======
+
+Each unit is one module in one file. The clock column gives the domain of
+its registers.
+
+.. table:: Units
+
+   ===============  ============  ===================  =================================================
+   Unit             Instance      Clock                Function
+   ===============  ============  ===================  =================================================
+   mra_ingress      u_ingress     smp_clk              pin capture, -16 to -15 map, held slot time
+   mra_sample_fifo  u_fifo        smp_clk, core_clk    16 x 81-bit FIFO in flops, Gray pointers
+   mra_window       u_window      core_clk             9-beat sample line, 64-sample window select
+   mra_correlator   u_corr        core_clk             64 complex 16-bit taps, 16:1 flush select
+   mra_keystream    u_keystream   core_clk             keystream port and SRAMs, sign sequence
+   mra_swap         u_swap        core_clk             slot sequencer, context prefetch, CIR writes
+   mra_timestamp    u_timestamp   core_clk             magnitude, first crossing, division, record
+   mra_result       u_result      core_clk             4-entry record FIFO, result port
+   mra_host_if      u_host        host_clk, core_clk   four-phase host port and its crossing
+   mra_regs         u_regs        core_clk             registers, counters, host access to SRAMs
+   ===============  ============  ===================  =================================================
+
+Kit cells are used only through wrappers: ``mra_sram_ks``, ``mra_sram_ctx``
+and ``mra_sram_cir`` for the SRAMs, ``mra_clock_gate`` (sg13g2_slgcp_1 with
+its test enable on ``scan_en``), ``mra_clock_mux`` (scan clock select at
+each root), ``mra_sync`` (two-stage synchronizer) and ``mra_reset_sync``.
+BIST inputs are tied inactive and ``A_DLY`` and ``B_DLY`` are tied to 1.
+Every memory enable is held low in shift mode.
+
+3 Pulse path
+============
+
+Tap k of the slot's responder at pulse p adds ``s(p) * x[8p + w + k]``,
+where w is the context's window offset (0 to 63 samples, a coarse part of
+w/8 beats and a fine part of w mod 8 samples) and x counts samples from the
+slot strobe. The sample line holds 9 beats, so the window for pulse p is
+complete once beat ``p + w/8 + 8`` has been read, and an 8:1 select picks
+the 64 samples that start at the fine offset.
+
+The first pulse of a slot loads the accumulators instead of adding, so no
+clear cycle is needed. Samples are limited to -15..+15 at ingress, so
+2,048 pulses reach at most 30,720 and a 16-bit accumulator never
+overflows. The sign and the load select each drive 2,048 accumulator bits.
+They are registered one cycle early and duplicated for each group of 8
+taps, with ``keep`` so that synthesis does not merge the copies. Each group
+of 8 taps has its own clock gate, enabled by the pulse.
+
+4 Swap
+======
+
+The swap starts in the cycle after the last pulse of a slot and lasts
+exactly ``TAPS/4 + 6`` core cycles, 22 at 64 taps. It covers the flush and
+the context switch only. The cycle budget is the following.
+
+.. table:: Swap sequence
+
+   ====================  ===========================================================
+   Cycle after last      Work
+   pulse
+   ====================  ===========================================================
+   1                     slot operands (slot time, w, offset, drift, threshold,
+                         context) copied into u_timestamp, next context made active
+   1 to 16               group g (taps 4g to 4g+3) through the 16:1 select into the
+                         flush register
+   2 to 17               flush register to the bank-side register, then CIR port A
+                         (bank = tap mod 4, address = context * 16 + tap / 4)
+   2 to 19               magnitude per tap, compare, first crossing and the magnitude
+                         before it
+   up to 22              sample window fills for the next slot
+   22                    last swap cycle, a pulse of the next slot can be taken in
+                         the cycle after
+   up to 32              6-step restoring division, time, record push and offset
+                         write-back, while the next slot accumulates
+   ====================  ===========================================================
+
+The next context (words 0 to 2) and the first keystream word of the next
+slot are read during the last 64 pulses of the current slot, so no SRAM
+read lies on the swap's critical sequence. The operands are copied into
+u_timestamp in the first swap cycle, so a late crossing (tap 48 or above)
+never uses the next slot's values.
+
+5 Throughput
+============
+
+One pulse is taken for every beat, and no core cycle is lost while a
+complete window waits outside a swap. The core clock is 6.7% faster than
+the beat rate (16 core cycles for 15 beats), so about one core cycle in 16
+has no window.
+
+The next slot's first window is complete ``(200 - dw)`` samples after the
+last pulse, where dw is the drop in w from one slot to the next. With w at
+most 63 the window is complete at 137 ns at the earliest, and the 22-cycle
+swap (165.3 ns) holds it for at most 28 ns, about 4 beats. With the
+synchronizer latency on both sides (about 3 cycles each) at most 10 beats
+wait in the 16-entry FIFO. A beat that finds the FIFO full is dropped and
+sets a sticky flag.
+
+6 Memories
+==========
+
+The seven SRAMs are the kit's. All are clocked by core_clk, on both ports
+of the two-port banks.
+
+.. table:: Memories
+
+   ==============  ================================  ===============  ==============================
+   Instance        Macro                             Size (um)        Use
+   ==============  ================================  ===============  ==============================
+   u_ks0, u_ks1    RM_IHPSG13_1P_256x64_c2_bm_bist   784.48 x 118.78  keystream signs, bank =
+                                                                      responder mod 2
+   u_cir0..u_cir3  RM_IHPSG13_2P_256x32_c2_bm_bist   702.83 x 136.97  CIR taps, port A flush,
+                                                                      port B host reads
+   u_ctx           RM_IHPSG13_1P_64x64_c2_bm_bist    784.48 x 64.36   16 contexts of 4 words
+   ==============  ================================  ===============  ==============================
+
+Macro area is 621,917 um2. Read data of every SRAM is registered at once.
+Clock-to-output at the slow corner is 5.15 to 5.45 ns for the single-port
+macros and 5.25 to 5.57 ns for the two-port ones, so a read keeps about
+1.6 ns after access, derate, uncertainty and setup, plus the scheduled
+offset of section 8. No SRAM lies on a port path.
+
+7 Clocks, resets and modes
+==========================
+
+7.1 Clocks
+----------
+
+The clocks are listed below, with hold and setup uncertainty.
+
+.. table:: Clocks
+
+   ========  ==========  ==========  ===========  ======================
+   Clock     Period      Frequency   Uncertainty  Registers
+   ========  ==========  ==========  ===========  ======================
+   core_clk  7.512 ns    133.12 MHz  0.050, 0.225 about 4,000, all SRAMs
+   smp_clk   8.0128 ns   124.8 MHz   0.050, 0.240 about 1,500
+   host_clk  16.0256 ns  62.4 MHz    0.050, 0.480 about 150
+   scan_clk  40 ns       25 MHz      0.050, 0.480 every flop, shift only
+   ========  ==========  ==========  ===========  ======================
+
+Clocks and scan enter on the south edge. Each root passes through an
+``mra_clock_mux`` that selects scan_clk when ``test_mode`` is 1. Insertion
+delay is at most 2.7 ns and skew within 0.6 ns on every clock, except for
+the scheduled SRAM group of section 8.
+
+7.2 Crossings
+-------------
+
+The three functional periods are 15, 16 and 32 steps of 0.5008 ns, so an
+unconstrained crossing would be timed at 0.5 ns. Every crossing is listed
+below and bounded by ``set_max_delay -ignore_clock_latency`` at the faster
+clock's period, with ``set_false_path -hold``. No clock groups are
+declared, because they would override those bounds.
+
+.. table:: Crossings
+
+   ==========================================  ===================  ===========================
+   Signal                                      From, to             Scheme
+   ==========================================  ===================  ===========================
+   FIFO write pointer (Gray)                   smp_clk, core_clk    two-stage synchronizer
+   FIFO read pointer (Gray)                    core_clk, smp_clk    two-stage synchronizer
+   FIFO storage into the core read register    smp_clk, core_clk    qualified by the pointer
+   held slot time                              smp_clk, core_clk    qualified by the strobe pop
+   overflow event count (Gray)                 smp_clk, core_clk    two-stage synchronizer
+   host request level                          host_clk, core_clk   two-stage synchronizer
+   held host address, write flag and data      host_clk, core_clk   qualified by the request
+   acknowledge level                           core_clk, host_clk   two-stage synchronizer
+   read data                                   core_clk, host_clk   qualified by acknowledge
+   raw resets into foreign domains             pin, each domain     two-stage synchronizer
+   ==========================================  ===================  ===========================
+
+7.3 Resets
+----------
+
+Each domain applies its own reset asynchronously and releases it through
+an ``mra_reset_sync``. Another domain's reset pin reaches a domain's
+crossing logic through a two-stage synchronizer and is applied there as a
+synchronous clear, both for assertion and for release. Logic outside the
+reset domain then sees a crossing side return to its reset state on a
+clock edge, never in the middle of a cycle. FIFO storage and the held host
+address and data have no reset.
+
+The longest chain that a reset must clear is a synchronizer in the host
+domain, which sees a foreign reset after at most three host_clk cycles.
+With one more cycle for the unknown phase, the minimum reset length is 4
+host_clk cycles, 64.1 ns. In shift mode each reset synchronizer is
+bypassed to its pin.
+
+7.4 Modes
+---------
+
+The modes are ``func`` (test_mode = 0, scan_en = 0) and ``shift``
+(test_mode = 1, scan_en = 1). Every flop except the synchronizers' first
+stages is a scan flop. There are 8 chains, none longer than 1,000 flops and
+none crossing a clock domain. Clock gates enable on FIFO entries, the
+sample line, each group of 8 taps, the record FIFO and register banks,
+with the test enable driven by ``scan_en``.
+
+8 Scheduled SRAM clock offset
+=============================
+
+The SRAM clock pins (A_CLK and B_CLK of all seven macros) are scheduled
+0.6 ns before the mean core_clk register arrival at the slow corner. They
+are taken off the tree at a higher level, so the offset is made of buffer
+delay and shrinks to about 0.3 ns at the fast corner.
+
+Without the offset about 1,000 SRAM inputs need up to 1.15 ns of hold
+delay at the slow corner. With it the SRAM inputs keep at least 5 ns of
+setup slack, the registered reads gain 0.6 ns, and the read capture keeps
+about 1.1 ns of hold at the fast corner. Fast-corner SRAM input hold is
+budgeted with the 0.3 ns value (0.33 to 0.43 ns required). The tree builder
+ignores pin latencies, so the offset is built after clock tree synthesis
+by a script, which also reports each pin's achieved latency against the
+target at every corner (within 0.15 ns).
+
+9 Floorplan
+===========
+
+9.1 Size
+--------
+
+The core is sized so that the standard cells at global placement (scan
+flops included) plus the macros fill 53% of the core area outside the
+keep-out. The estimate before synthesis is 550,000 um2 of standard cells
+and 621,917 um2 of macros, 1,171,917 um2 together, which needs 2,211,000
+um2 outside the keep-out. A core of about 1,500 x 1,500 um with 30 um from
+core to die for the ring gives this. The floorplan script computes the
+size from the synthesized netlist, so the figures in the run records
+replace these.
+
+9.2 Keep-out
+------------
+
+The keep-out holds the baseband PLL's loop filter at the die's north-west
+corner, 15% of the die width by 20% of its height. It is blocked for
+placement and on every routing and supply layer. The stock power ring is
+a closed rectangle and would cross it, so the ring is drawn by script with
+a notch around it.
+
+9.3 Macros
+----------
+
+Macros face their pins (all on the bottom edge, Metal2) to logic or to a
+shared channel. The first placement, in core coordinates from the
+south-west corner, is the following.
+
+.. table:: Macro placement
+
+   ==============  ===============================================  ===========
+   Macros          Place                                            Orientation
+   ==============  ===============================================  ===========
+   u_cir0, u_cir1  east edge, y = 0 and y = 217, sharing channel A  MX, R0
+                   (80 um)
+   u_cir2, u_cir3  east edge, y = 356 and y = 573, sharing          MX, R0
+                   channel B (80 um)
+   u_ks0, u_ks1    north-east corner, sharing an 80 um channel      R0, MX
+   u_ctx           2 um below u_ks1, back to back, pins facing the  R0
+                   timestamp region
+   ==============  ===============================================  ===========
+
+Macros placed back to back keep at least 1 um between them (2 um here).
+Abutted, the macros' Metal2 stops 0.03 um inside their edges and breaks
+Metal2 spacing, which the LEF abstract does not show.
+
+9.4 Logic and pins
+------------------
+
+The logic follows the data. Ingress and the FIFO lie along the lower west
+edge beside the sample pins. The sample line and the correlator fill the
+centre-west, with the flush registers on its east side at the mouths of
+channels A and B. Swap, timestamp and the record FIFO lie between the CIR
+column and u_ctx, beside the result pins on the east edge. The keystream
+and host logic lie north-centre, between the keep-out and the keystream
+pair, under their pins.
+
+.. table:: Pin sides
+
+   ==========  =====================================================
+   Side        Ports
+   ==========  =====================================================
+   West        smp_data, smp_slot, smp_time (lower part of the edge)
+   North       ks_*, host_* (east of the keep-out)
+   East        res_*
+   South       smp_clk (west end), core_clk, host_clk, scan_clk,
+               resets, test_mode, scan_en, scan_in, scan_out
+   ==========  =====================================================
+
+9.5 Power grid
+--------------
+
+The grid uses Metal1 rails, Metal5 stripes (also crossing the SRAMs'
+Metal4 supply pins, VDDARRAY! included, in a macro grid), TopMetal1 and
+TopMetal2 straps, and a TopMetal1 and TopMetal2 ring with the notch of
+section 9.2. TopMetal2 wires wider than 5 um keep 5 um to a parallel
+neighbour over 50 um (the kit's TM2.bR). Signals use Metal1 to Metal5.
+
+10 Size and timing budgets
+==========================
+
+10.1 Size
+---------
+
+The cell estimate before synthesis is the following.
+
+.. table:: Cell estimate
+
+   ========================================  =====  ===========
+   Part                                      Flops  Other cells
+   ========================================  =====  ===========
+   ingress and FIFO                          1,490  2,000
+   sample line and window                    740    2,000
+   correlator (taps, flush, bank-side)       2,320  8,500
+   keystream, swap, timestamp, record FIFO   850    3,500
+   host interface and registers              300    1,000
+   total                                     5,700  17,000
+   ========================================  =====  ===========
+
+Synthesis gives about 23,000 cells, and placement, clock trees and repair
+bring the placed count to about 28,000 to 32,000. ``TAPS`` is set after the
+first synthesis within 48 to 64 to come nearest 32,000 placed instances.
+Logic is not added to reach a size.
+
+10.2 Timing
+-----------
+
+Budgets at the slow corner (7.512 ns, 5% derate, 0.225 ns uncertainty) are
+the following. The accumulate path (sample line, 8:1 select, 16-bit add or
+subtract, accumulator) is about 4 ns. The flush path (16:1 select over the
+array) is registered twice before the SRAM. SRAM reads keep about 1.6 ns
+after access, derate, uncertainty and setup, plus the 0.6 ns offset.
+Sample inputs are timed against the pin edge with smp_clk's insertion
+delay of about 1 to 1.4 ns at the slow corner, so each needs 0.4 to 1.3 ns
+of hold delay there (two or three delay cells, about 1% of cell area), and
+setup keeps about 4 ns. Hold buffers stay under 8% of standard-cell area.
+
+11 Sign-off
+===========
+
+The level is ``mra`` in both modes at the slow, typical and fast corners.
+The locked limits hold the clocks, port budgets, cell ceiling, IR drop
+(3%), routing layers and the goals on ``bench_swap_cycles`` (at most 22)
+and ``bench_stall_cycles`` (0). The project's own scripts measure
+utilization, keep-out, pin sides, macro orientation, insertion delay (at
+most 2.7 ns), skew (0.6 ns, scheduled offsets within 0.15 ns), clock-tree
+slew against the SDC cap, hold-buffer area, TopMetal2 spacing, scan chains
+by shift simulation, and unknown control outputs after reset.

@@ -1,0 +1,18 @@
+// ----------------------------------------------------------------------------
+// mra_clock_gate.sv: latch-based clock gate with test enable
+// ----------------------------------------------------------------------------
+module mra_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  sg13g2_slgcp_1 u_cell (
+    .GATE (enable),
+    .CLK  (clk),
+    .SCE  (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule

@@ -1,0 +1,18 @@
+// ----------------------------------------------------------------------------
+// mra_clock_mux.sv: scan clock select at a clock root
+// ----------------------------------------------------------------------------
+module mra_clock_mux (
+  input  logic func_clk,
+  input  logic scan_clk,
+  input  logic test_mode,
+  output logic root_clk
+);
+
+  sg13g2_mux2_2 u_cell (
+    .A0 (func_clk),
+    .A1 (scan_clk),
+    .S  (test_mode),
+    .X  (root_clk)
+  );
+
+endmodule

@@ -1,0 +1,42 @@
+// ----------------------------------------------------------------------------
+// mra_sram_ctx.sv: context memory, 64 x 64 single port
+// ----------------------------------------------------------------------------
+module mra_sram_ctx (
+  input  logic        clk,
+  input  logic        test_mode,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [5:0]  addr,
+  input  logic [63:0] wdata,
+  input  logic [63:0] wmask,
+  output logic [63:0] rdata
+);
+
+  logic memory_enable;
+  logic read_enable;
+
+  // enables held low in shift mode
+  assign memory_enable = enable & ~test_mode;
+  assign read_enable = ~write;
+
+  RM_IHPSG13_1P_64x64_c2_bm_bist u_mem (
+    .A_CLK       (clk),
+    .A_MEN       (memory_enable),
+    .A_WEN       (write),
+    .A_REN       (read_enable),
+    .A_ADDR      (addr),
+    .A_DIN       (wdata),
+    .A_DLY       (1'b1),
+    .A_DOUT      (rdata),
+    .A_BM        (wmask),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (6'd0),
+    .A_BIST_DIN  (64'd0),
+    .A_BIST_BM   (64'd0)
+  );
+
+endmodule

@@ -1,0 +1,186 @@
+// ----------------------------------------------------------------------------
+// mra_window.sv: sample line and pulse window select
+// ----------------------------------------------------------------------------
+module mra_window #(
+  parameter int TAPS = 64
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+  input  logic                 abort,
+  input  logic                 round_start,
+  input  logic                 more_slots,
+  input  logic                 ready,
+  input  logic [5:0]           window_offset,
+  input  logic                 swap_busy,
+  input  logic                 sign_valid,
+  input  logic                 beat_valid,
+  input  logic [80:0]          beat,
+  input  logic [39:0]          held_slot_time,
+  output logic                 consume,
+  output logic                 pulse,
+  output logic                 last_pulse,
+  output logic [10:0]          pulse_index,
+  output logic                 slot_active,
+  output logic [39:0]          slot_time,
+  output logic [TAPS-1:0][4:0] window_i,
+  output logic [TAPS-1:0][4:0] window_q,
+  output logic                 strobe_error,
+  output logic                 slot_abort,
+  output logic                 stall
+);
+
+  localparam int          LINE_BEATS   = (TAPS + 14) / 8;
+  localparam int          LINE_SAMPLES = LINE_BEATS * 8;
+  localparam int          INDEX_WIDTH  = 7;
+  localparam logic [3:0]  LINE_SHORT   = 4'(LINE_BEATS - 1);
+  localparam logic [10:0] FINAL_PULSE  = 11'd2047;
+
+  typedef enum logic [1:0] {
+    IDLE = 2'd0,
+    WAIT = 2'd1,
+    FILL = 2'd2
+  } mode_t;
+
+  mode_t       mode_q;
+  logic [3:0]  have_q;
+  logic        full_q;
+  logic [2:0]  skip_q;
+  logic [10:0] pulse_index_q;
+  logic [39:0] slot_time_q;
+  logic [LINE_BEATS-1:0][79:0] line_q;
+  logic        line_clk;
+  logic        strobe;
+  logic [2:0]  coarse;
+  logic [2:0]  fine;
+  logic        accept;
+  logic        skipping;
+  logic        fill_take;
+  logic        insert;
+
+  // ---------------------------------------------------------------------------
+  // Slot control
+  // ---------------------------------------------------------------------------
+
+  assign strobe = beat[80];
+  assign coarse = window_offset[5:3];
+  assign fine = window_offset[2:0];
+  assign slot_active = mode_q == FILL;
+  assign pulse = slot_active & full_q & ~swap_busy & sign_valid;
+  assign last_pulse = pulse & (pulse_index_q == FINAL_PULSE);
+  assign accept = (mode_q == WAIT) & beat_valid & strobe & ready;
+  assign skipping = skip_q != 3'd0;
+  assign fill_take = slot_active & beat_valid & (skipping | ~full_q | pulse);
+  assign insert = (accept & (coarse == 3'd0)) | (fill_take & ~skipping & ~last_pulse);
+
+  // A strobe beat waits at the FIFO head until the slot's context and first
+  // keystream word are in place, so no strobe is lost to the swap.
+  always_comb begin
+    case (mode_q)
+      WAIT: consume = beat_valid & (~strobe | ready);
+      FILL: consume = fill_take;
+      default: consume = beat_valid;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mode_q <= IDLE;
+      have_q <= 4'd0;
+      full_q <= 1'b0;
+      skip_q <= 3'd0;
+      pulse_index_q <= 11'd0;
+    end else if (abort) begin
+      if (slot_active | round_start) begin
+        mode_q <= WAIT;
+      end
+      have_q <= 4'd0;
+      full_q <= 1'b0;
+      skip_q <= 3'd0;
+      pulse_index_q <= 11'd0;
+    end else if (round_start) begin
+      mode_q <= WAIT;
+    end else if (accept) begin
+      mode_q <= FILL;
+      have_q <= (coarse == 3'd0) ? 4'd1 : 4'd0;
+      full_q <= 1'b0;
+      skip_q <= (coarse == 3'd0) ? 3'd0 : coarse - 3'd1;
+      pulse_index_q <= 11'd0;
+    end else if (slot_active) begin
+      if (beat_valid & skipping) begin
+        skip_q <= skip_q - 3'd1;
+      end
+      if (last_pulse) begin
+        mode_q <= more_slots ? WAIT : IDLE;
+        have_q <= 4'd0;
+        full_q <= 1'b0;
+        pulse_index_q <= 11'd0;
+      end else begin
+        if (pulse) begin
+          pulse_index_q <= pulse_index_q + 11'd1;
+        end
+        if (insert & ~pulse) begin
+          have_q <= have_q + 4'd1;
+          full_q <= have_q == LINE_SHORT;
+        end else if (pulse & ~insert) begin
+          have_q <= LINE_SHORT;
+          full_q <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // slot time, taken when the accepted strobe leaves the FIFO
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      slot_time_q <= held_slot_time;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Sample line
+  // ---------------------------------------------------------------------------
+
+  mra_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (insert),
+    .test_enable (scan_en),
+    .gated_clk   (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    for (int b = 0; b < LINE_BEATS - 1; b++) begin
+      line_q[b] <= line_q[b+1];
+    end
+    line_q[LINE_BEATS-1] <= beat[79:0];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Window select
+  // ---------------------------------------------------------------------------
+
+  logic [4:0] line_i [LINE_SAMPLES];
+  logic [4:0] line_q_sample [LINE_SAMPLES];
+
+  for (genvar s = 0; s < LINE_SAMPLES; s++) begin : g_sample
+    assign line_i[s] = line_q[s/8][(s%8)*10+5 +: 5];
+    assign line_q_sample[s] = line_q[s/8][(s%8)*10 +: 5];
+  end
+
+  // fine offset, 8:1 per tap
+  for (genvar k = 0; k < TAPS; k++) begin : g_tap
+    assign window_i[k] = line_i[INDEX_WIDTH'(k) + INDEX_WIDTH'(fine)];
+    assign window_q[k] = line_q_sample[INDEX_WIDTH'(k) + INDEX_WIDTH'(fine)];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Events and outputs
+  // ---------------------------------------------------------------------------
+
+  assign strobe_error = fill_take & strobe;
+  assign slot_abort = abort & slot_active;
+  assign stall = slot_active & full_q & ~swap_busy & ~sign_valid;
+  assign pulse_index = pulse_index_q;
+  assign slot_time = slot_time_q;
+
+endmodule

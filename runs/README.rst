@@ -1,0 +1,20 @@
+.. ----------------------------------------------------------------------------
+.. README.rst: table of implementation runs
+.. ----------------------------------------------------------------------------
+
+====
+Runs
+====
+
+Each run below decided something. The table gives the stage reached and
+its figures at the slow corner, and each run has a short record beside
+this file. WNS and TNS are setup figures in ns, hold is the worst hold
+slack in ns, overflow is global-route overflow, and area is standard-cell
+area in um2.
+
+.. table:: Runs
+
+   ====  =======  ==========  ======  ======  ======  ========  =====  =========  ===============
+   Run   Commit   Stage       WNS     TNS     Hold    Overflow  DRC    Area       Record
+   ====  =======  ==========  ======  ======  ======  ========  =====  =========  ===============
+   ====  =======  ==========  ======  ======  ======  ========  =====  =========  ===============

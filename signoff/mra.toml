@@ -1,0 +1,38 @@
+# ----------------------------------------------------------------------------
+# mra.toml: sign-off configuration of the mra level
+# ----------------------------------------------------------------------------
+
+include = "signoff/mra.limits.toml"
+design  = "design.json"
+patience = 4
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/mra/base/1_2_yosys.v"
+odb   = "build/flow/results/ihp-sg13g2/mra/base/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/mra/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/mra_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mra_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted by the back end after synthesis"
