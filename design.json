@@ -22,23 +22,66 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 7.512, "target_ns": 7.512},
-    {"port": "smp_clk", "period_ns": 8.0128, "target_ns": 8.0128},
-    {"port": "host_clk", "period_ns": 16.0256, "target_ns": 16.0256},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 40.0}
+    {
+      "port": "core_clk",
+      "period_ns": 7.512,
+      "target_ns": 7.512
+    },
+    {
+      "port": "smp_clk",
+      "period_ns": 8.0128,
+      "target_ns": 8.0128
+    },
+    {
+      "port": "host_clk",
+      "period_ns": 16.0256,
+      "target_ns": 16.0256
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "smp_rst_n", "active": "low", "sync": false},
-    {"port": "host_rst_n", "active": "low", "sync": false}
+    {
+      "port": "smp_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "host_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "mra_tb",
-    "files": ["tb/mra_tb.sv"],
+    "files": [
+      "tb/mra_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=crossing",
+      "+test=reset_smp",
+      "+test=reset_core",
+      "+test=reset_host",
+      "+test=reset_all",
+      "+test=collision",
+      "+test=fifo",
+      "+test=records",
+      "+test=boundary"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/mra_model.py",
@@ -48,7 +91,15 @@
     "RM_IHPSG13_2P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/mra_flow.sdc"]},
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/mra_flow.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -16,6 +16,10 @@ radio's forwarded clock, keystreams are loaded by the crypto engine, results
 leave as 64-bit records, and a host port gives access to configuration,
 contexts and the stored channel impulse responses (CIR).
 
+The block is built with ``TAPS`` = 48 taps, the size chosen within the
+accepted 48 to 64 after the first synthesis (see the implementation plan).
+Figures that follow from the tap count are given for 48 taps.
+
 Everything that a testbench needs to predict the outputs from the inputs is
 given in this document. The implementation plan is in the companion
 document *KANJIROBA-MRA implementation plan*.
@@ -148,7 +152,7 @@ writes word 0 whole, with bits 63:40 cleared.
 ---------------
 
 A slot accumulates 2,048 pulses. For pulse p (0 to 2,047) and tap k
-(0 to 63), with the sign s(p) = +1 or -1 taken from the slot's responder
+(0 to 47), with the sign s(p) = +1 or -1 taken from the slot's responder
 keystream and w from the slot's context, the tap accumulators are
 
 .. code-block:: text
@@ -165,7 +169,8 @@ pulse of each slot loads the accumulators, so no clearing is needed.
 After the slot's last pulse, tap k of context c is written to the CIR
 store as ``{Q[k], I[k]}`` (Q in bits 31:16) at host address
 ``0x400 + 64c + k``. The word is written within 20 core cycles after the
-last pulse.
+last pulse. The addresses of taps 48 to 63 are never written and read
+back whatever the memory holds.
 
 6.3 First crossing and interpolation
 ------------------------------------
@@ -236,8 +241,8 @@ only end by completing or by a core reset.
 After the round starts, and after the last pulse of each slot but the last,
 the block waits for a strobe. The first strobe that arrives while it waits
 is accepted and starts the next slot. A strobe that arrives while a slot's
-window is filling or running, up to and including the beat read in the
-cycle of the last pulse, is not accepted: the beat is used as ordinary
+window is filling or running, up to the last beat that the slot's last
+pulse needs, is not accepted: the beat is used as ordinary
 samples and ``STATUS.STROBE_ERR`` is set. Strobes while no round is busy
 are ignored without a flag.
 
@@ -250,19 +255,20 @@ undefined slot time for the earlier one.
 ==================
 
 The block takes one pulse for every beat. Pulse p can be taken once beat
-``p + floor(w/8) + 8`` has been read from the FIFO, and is taken in the
+``p + floor(w/8) + 6`` has been read from the FIFO, and is taken in the
 first such cycle that is not part of a swap.
 
 The swap begins in the cycle after the last pulse of a slot. A pulse of the
-next slot can be taken from the 22nd cycle after the last pulse, so the
-swap time is exactly 22 core cycles (``TAPS/4 + 6`` with 64 taps). During
+next slot can be taken from the 18th cycle after the last pulse, so the
+swap time is exactly 18 core cycles (``TAPS/4 + 6`` with 48 taps, within
+the bound of 22). During
 the swap the taps
 are flushed to the CIR store, the next context becomes active, and the
 sample window fills for the next slot. The timestamp, record and offset
 write-back complete while the next slot accumulates.
 
 Two figures follow from this and are read back over the host port:
-``SWAP_MAX`` is 22, and ``STALL_COUNT``, the number of cycles outside a
+``SWAP_MAX`` is 18, and ``STALL_COUNT``, the number of cycles outside a
 swap in which a complete window waits and no pulse is taken, is 0.
 
 9 Host port

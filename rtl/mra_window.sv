@@ -32,7 +32,7 @@ module mra_window #(
 
   localparam int          LINE_BEATS   = (TAPS + 14) / 8;
   localparam int          LINE_SAMPLES = LINE_BEATS * 8;
-  localparam int          INDEX_WIDTH  = 7;
+  localparam int          INDEX_WIDTH  = $clog2(LINE_SAMPLES);
   localparam logic [3:0]  LINE_SHORT   = 4'(LINE_BEATS - 1);
   localparam logic [10:0] FINAL_PULSE  = 11'd2047;
 
@@ -70,8 +70,10 @@ module mra_window #(
   assign last_pulse = pulse & (pulse_index_q == FINAL_PULSE);
   assign accept = (mode_q == WAIT) & beat_valid & strobe & ready;
   assign skipping = skip_q != 3'd0;
-  assign fill_take = slot_active & beat_valid & (skipping | ~full_q | pulse);
-  assign insert = (accept & (coarse == 3'd0)) | (fill_take & ~skipping & ~last_pulse);
+  // The last pulse reads no beat, so the beat after the slot's last needed
+  // one is judged as a strobe or a gap beat in the waiting state.
+  assign fill_take = slot_active & beat_valid & (skipping | ~full_q | (pulse & ~last_pulse));
+  assign insert = (accept & (coarse == 3'd0)) | (fill_take & ~skipping);
 
   // A strobe beat waits at the FIFO head until the slot's context and first
   // keystream word are in place, so no strobe is lost to the swap.
