@@ -27,6 +27,11 @@ set_false_path -hold                      -from [get_clocks core_clk] -to [get_c
 
 # The raw resets are asynchronous. They reach only reset synchronizers and
 # the first stages of foreign-reset synchronizers, within one core period.
+# Each is referred to its own domain's clock, so that the bound below has a
+# start point, and its hold check is removed.
 set reset_inputs [get_ports {core_rst_n smp_rst_n host_rst_n}]
+set_input_delay 0.0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0.0 -clock smp_clk  [get_ports smp_rst_n]
+set_input_delay 0.0 -clock host_clk [get_ports host_rst_n]
 set_max_delay 7.512 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold                      -from $reset_inputs

@@ -21,8 +21,8 @@ reference for verification.
 
 Samples enter on the west edge in the radio's clock domain and cross into
 the core domain through an asynchronous FIFO. A sample line and window
-select present 64 complex samples for each pulse. The correlator adds or
-subtracts that window into 64 complex taps, one pulse per beat, with the
+select present 48 complex samples for each pulse. The correlator adds or
+subtracts that window into 48 complex taps, one pulse per beat, with the
 sign taken from the keystream SRAMs. At each slot boundary the taps flush
 four per cycle into four CIR banks while the timestamp unit finds the first
 tap above threshold and interpolates within it. The next responder's
@@ -43,8 +43,8 @@ its registers.
    ===============  ============  ===================  =================================================
    mra_ingress      u_ingress     smp_clk              pin capture, -16 to -15 map, held slot time
    mra_sample_fifo  u_fifo        smp_clk, core_clk    16 x 81-bit FIFO in flops, Gray pointers
-   mra_window       u_window      core_clk             9-beat sample line, 64-sample window select
-   mra_correlator   u_corr        core_clk             64 complex 16-bit taps, 16:1 flush select
+   mra_window       u_window      core_clk             7-beat sample line, 48-sample window select
+   mra_correlator   u_corr        core_clk             48 complex 16-bit taps, 12:1 flush select
    mra_keystream    u_keystream   core_clk             keystream port and SRAMs, sign sequence
    mra_swap         u_swap        core_clk             slot sequencer, context prefetch, CIR writes
    mra_timestamp    u_timestamp   core_clk             magnitude, first crossing, division, record
@@ -66,14 +66,14 @@ Every memory enable is held low in shift mode.
 Tap k of the slot's responder at pulse p adds ``s(p) * x[8p + w + k]``,
 where w is the context's window offset (0 to 63 samples, a coarse part of
 w/8 beats and a fine part of w mod 8 samples) and x counts samples from the
-slot strobe. The sample line holds 9 beats, so the window for pulse p is
-complete once beat ``p + w/8 + 8`` has been read, and an 8:1 select picks
-the 64 samples that start at the fine offset.
+slot strobe. The sample line holds ``(TAPS + 14) / 8`` = 7 beats, so the
+window for pulse p is complete once beat ``p + w/8 + 6`` has been read, and
+an 8:1 select picks the 48 samples that start at the fine offset.
 
 The first pulse of a slot loads the accumulators instead of adding, so no
 clear cycle is needed. Samples are limited to -15..+15 at ingress, so
 2,048 pulses reach at most 30,720 and a 16-bit accumulator never
-overflows. The sign and the load select each drive 2,048 accumulator bits.
+overflows. The sign and the load select each drive 1,536 accumulator bits.
 They are registered one cycle early and duplicated for each group of 8
 taps, with ``keep`` so that synthesis does not merge the copies. Each group
 of 8 taps has its own clock gate, enabled by the pulse.
@@ -82,8 +82,9 @@ of 8 taps has its own clock gate, enabled by the pulse.
 ======
 
 The swap starts in the cycle after the last pulse of a slot and lasts
-exactly ``TAPS/4 + 6`` core cycles, 22 at 64 taps. It covers the flush and
-the context switch only. The cycle budget is the following.
+exactly ``TAPS/4 + 6`` core cycles, 18 at 48 taps, within the bound of 22
+that the 192 ns slot gap sets. It covers the flush and the context switch
+only. The cycle budget is the following.
 
 .. table:: Swap sequence
 
@@ -93,15 +94,14 @@ the context switch only. The cycle budget is the following.
    ====================  ===========================================================
    1                     slot operands (slot time, w, offset, drift, threshold,
                          context) copied into u_timestamp, next context made active
-   1 to 16               group g (taps 4g to 4g+3) through the 16:1 select into the
+   1 to 12               group g (taps 4g to 4g+3) through the 12:1 select into the
                          flush register
-   2 to 17               flush register to the bank-side register, then CIR port A
+   2 to 13               flush register to the bank-side register, then CIR port A
                          (bank = tap mod 4, address = context * 16 + tap / 4)
-   2 to 19               magnitude per tap, compare, first crossing and the magnitude
+   2 to 15               magnitude per tap, compare, first crossing and the magnitude
                          before it
-   up to 22              sample window fills for the next slot
-   22                    last swap cycle, a pulse of the next slot can be taken in
-                         the cycle after
+   up to 17              sample window fills for the next slot
+   18                    first cycle in which a pulse of the next slot can be taken
    up to 32              6-step restoring division, time, record push and offset
                          write-back, while the next slot accumulates
    ====================  ===========================================================
@@ -109,7 +109,7 @@ the context switch only. The cycle budget is the following.
 The next context (words 0 to 2) and the first keystream word of the next
 slot are read during the last 64 pulses of the current slot, so no SRAM
 read lies on the swap's critical sequence. The operands are copied into
-u_timestamp in the first swap cycle, so a late crossing (tap 48 or above)
+u_timestamp in the first swap cycle, so a late crossing (tap 36 or above)
 never uses the next slot's values.
 
 5 Throughput
@@ -122,8 +122,9 @@ has no window.
 
 The next slot's first window is complete ``(200 - dw)`` samples after the
 last pulse, where dw is the drop in w from one slot to the next. With w at
-most 63 the window is complete at 137 ns at the earliest, and the 22-cycle
-swap (165.3 ns) holds it for at most 28 ns, about 4 beats. With the
+most 63 the window is complete at 137 ns at the earliest, and the 18-cycle
+swap (135.2 ns) does not hold it at all. With 64 taps the 22-cycle swap
+(165.3 ns) would hold it for at most 28 ns, about 4 beats. With the
 synchronizer latency on both sides (about 3 cycles each) at most 10 beats
 wait in the 16-entry FIFO. A beat that finds the FIFO full is dropped and
 sets a sticky flag.
@@ -348,10 +349,18 @@ The cell estimate before synthesis is the following.
    total                                     5,700  17,000
    ========================================  =====  ===========
 
-Synthesis gives about 23,000 cells, and placement, clock trees and repair
-bring the placed count to about 28,000 to 32,000. ``TAPS`` is set after the
-first synthesis within 48 to 64 to come nearest 32,000 placed instances.
-Logic is not added to reach a size.
+``TAPS`` is set after the first synthesis within 48 to 64 to come nearest
+32,000 placed instances. Logic is not added to reach a size.
+
+The first synthesis, at 64 taps, gave 47,847 cells, of which 10,481 were
+buffers that ABC inserts and the floorplan removes, and 6,421 flops. Every
+flop of the kit has a reset pin, so the 6,194 flops without a reset each
+got a tie cell. After placement and repair the design had 50,036
+instances, well above the target. A mapped synthesis of the same RTL at
+48 taps gives 83% of the cells of the 64-tap build (25,270 against 30,306
+with the same script), which brings the placed count nearest 32,000. The
+block is therefore built with 48 taps. The sample line is then 7 beats and
+the swap 18 cycles. The run records give the placed figures.
 
 10.2 Timing
 -----------

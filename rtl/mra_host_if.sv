@@ -145,7 +145,11 @@ module mra_host_if (
       case (core_state_q)
         C_BUSY: begin
           if (response_done) begin
-            core_state_q <= host_in_reset ? C_IDLE : C_DONE;
+            if (host_in_reset) begin
+              core_state_q <= C_IDLE;
+            end else begin
+              core_state_q <= C_DONE;
+            end
             ack_level_q <= ~host_in_reset;
           end
         end

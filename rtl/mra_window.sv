@@ -113,7 +113,11 @@ module mra_window #(
         skip_q <= skip_q - 3'd1;
       end
       if (last_pulse) begin
-        mode_q <= more_slots ? WAIT : IDLE;
+        if (more_slots) begin
+          mode_q <= WAIT;
+        end else begin
+          mode_q <= IDLE;
+        end
         have_q <= 4'd0;
         full_q <= 1'b0;
         pulse_index_q <= 11'd0;
@@ -169,10 +173,28 @@ module mra_window #(
     assign line_q_sample[s] = line_q[s/8][(s%8)*10 +: 5];
   end
 
-  // fine offset, 8:1 per tap
-  for (genvar k = 0; k < TAPS; k++) begin : g_tap
-    assign window_i[k] = line_i[INDEX_WIDTH'(k) + INDEX_WIDTH'(fine)];
-    assign window_q[k] = line_q_sample[INDEX_WIDTH'(k) + INDEX_WIDTH'(fine)];
+  // The fine offset selects among 8 samples for every tap bit, about 2,000
+  // select inputs in all. It is copied for each group of 4 taps, a cycle
+  // after the active context changes. A strobe is accepted only after that
+  // change and the line then refills, so the copy is current at least 6
+  // cycles before the slot's first pulse. keep stops synthesis from merging
+  // the copies back into one.
+  for (genvar g = 0; g < TAPS / 4; g++) begin : g_fine
+    logic [2:0] fine_q;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fine_q <= 3'd0;
+      end else begin
+        fine_q <= fine;
+      end
+    end
+
+    for (genvar t = 0; t < 4; t++) begin : g_tap
+      assign window_i[4*g+t] = line_i[INDEX_WIDTH'(4*g+t) + INDEX_WIDTH'(fine_q)];
+      assign window_q[4*g+t] = line_q_sample[INDEX_WIDTH'(4*g+t) + INDEX_WIDTH'(fine_q)];
+    end
   end
 
   // ---------------------------------------------------------------------------

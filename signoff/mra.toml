@@ -36,3 +36,13 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted by the back end after synthesis"
+
+# ----------------------------------------------------------------------------
+# Faults of the project's own checks
+# ----------------------------------------------------------------------------
+
+[[fault]]
+name    = "xcheck_valid_no_reset"
+patch   = "tests/faults/xcheck_valid_no_reset.patch"
+command = "tests/xcheck/run.sh"
+says    = "unknown after reset"

@@ -1,0 +1,85 @@
+# ----------------------------------------------------------------------------
+# Makefile: build targets of mra
+# ----------------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+# ----------------------------------------------------------------------------
+# Physical design flow
+# ----------------------------------------------------------------------------
+# Each stage runs again only when the content of its inputs changes. A stamp
+# holds the hash of the inputs of the last stage that finished and passed its
+# checks; the flow's own date-based rules are bypassed through its do- targets.
+# The databases stay in build/flow/results: 1_synth.odb, 2_floorplan.odb and
+# 3_place.odb.
+
+FLOW_HOME     ?= /opt/orfs/flow
+FLOW_CONFIG   := flow/config.mk
+FLOW_WORK     := build/flow
+FLOW_RESULTS  := $(FLOW_WORK)/results/ihp-sg13g2/mra/base
+FLOW_REPORTS  := $(FLOW_WORK)/reports/ihp-sg13g2/mra/base
+FLOW_STAMPS   := $(FLOW_WORK)/stamps
+ORFS          := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG)
+SRAM_LEF      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+STDCELL_LEF   := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+PICTURES      := $(FLOW_WORK)/pictures
+PICTURE        = MRA_PICTURE_ODB=$(FLOW_RESULTS)/$(1).odb MRA_PICTURE_PNG=$(PICTURES)/$(1).png \
+                 MRA_PICTURE_SUPPLY=$(2) QT_QPA_PLATFORM=offscreen openroad -no_init -gui flow/picture.tcl
+
+# Settings of flow/config.mk up to the end of the named section
+config_until = awk '/^\# $(1)$$/ {exit} {print}' $(FLOW_CONFIG)
+
+# Settings given on the command line count as inputs too.
+SYNTH_INPUTS     = sha256sum rtl/*.sv constraints/* flow/flow.sdc; \
+                   echo "$(MRA_SDC) $(SDC_FILE) $(VERILOG_FILES)"; \
+                   $(call config_until,Floorplan)
+FLOORPLAN_INPUTS = sha256sum $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc \
+                     flow/floorplan.py flow/floorplan.tcl flow/scan_replace.tcl flow/tracks.tcl \
+                     flow/fastroute.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
+                     flow/pdn_ring.tcl flow/check.tcl flow/picture.tcl constraints/*; \
+                   $(call config_until,Placement)
+PLACE_INPUTS     = cat $(FLOW_STAMPS)/floorplan; \
+                   sha256sum flow/scan_stitch.tcl flow/check.tcl flow/picture.tcl; \
+                   $(call config_until,Clock tree)
+
+# $(1) stage, $(2) command listing its inputs, $(3) commands of the stage
+define stage
+	@mkdir -p $(FLOW_STAMPS)
+	@hash=$$( { $(2); } | sha256sum | cut -d' ' -f1 ); \
+	if [ "$$hash" = "$$(cat $(FLOW_STAMPS)/$(1) 2>/dev/null)" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(FLOW_STAMPS)/$(1); \
+	  $(3); \
+	  echo "$$hash" > $(FLOW_STAMPS)/$(1); \
+	fi
+endef
+
+# $(1) stage: the checks of flow/check.tcl, which must leave their pass file
+define check
+	rm -f $(FLOW_WORK)/check_$(1).pass; \
+	MRA_CHECK_STAGE=$(1) MRA_CHECK_PASS=$(FLOW_WORK)/check_$(1).pass \
+	  $(ORFS) run RUN_SCRIPT=flow/check.tcl RUN_LOG_NAME_STEM=check_$(1); \
+	test -f $(FLOW_WORK)/check_$(1).pass
+endef
+
+.PHONY: synth floorplan place
+
+synth:
+	$(call stage,synth,$(SYNTH_INPUTS), \
+	  $(ORFS) do-yosys-canonicalize do-yosys do-1_synth)
+
+floorplan: synth
+	$(call stage,floorplan,$(FLOORPLAN_INPUTS), \
+	  python3 flow/floorplan.py --netlist $(FLOW_RESULTS)/1_2_yosys.v \
+	    --lef $(STDCELL_LEF) $(SRAM_LEF)/RM_IHPSG13_*.lef --output $(FLOW_WORK)/floorplan.mk; \
+	  $(ORFS) do-floorplan; \
+	  $(call check,floorplan); \
+	  mkdir -p $(PICTURES); $(call PICTURE,2_floorplan,1))
+
+place: floorplan
+	$(call stage,place,$(PLACE_INPUTS), \
+	  $(ORFS) do-place; \
+	  $(call check,place); \
+	  mkdir -p $(PICTURES); $(call PICTURE,3_place,0))

@@ -1,0 +1,115 @@
+# ----------------------------------------------------------------------------
+# config.mk: OpenROAD-flow-scripts settings for mra
+# ----------------------------------------------------------------------------
+# Read by $(FLOW_HOME)/Makefile from the project root, so every path below is
+# relative to the root of the checkout.
+
+# ----------------------------------------------------------------------------
+# Design and platform
+# ----------------------------------------------------------------------------
+export PLATFORM         = ihp-sg13g2
+export DESIGN_NAME      = mra
+export DESIGN_NICKNAME  = mra
+export WORK_HOME        = build/flow
+export NUM_CORES        = 8
+export OR_SEED          = 1
+
+# The stage reports take minutes at this size; flow/check.tcl reports timing.
+export SKIP_REPORT_METRICS = 1
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# The flow SDC leaves scan_en and test_mode free, so shift paths get hold
+# repair. The flow unsets SDC_FILE after synthesis, so the hooks read the
+# constraints again under a name of their own.
+export MRA_SDC          = constraints/mra_flow.sdc
+export SDC_FILE         = flow/flow.sdc
+
+# ----------------------------------------------------------------------------
+# SRAM macros
+# ----------------------------------------------------------------------------
+SRAM_DIR                = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS             = RM_IHPSG13_1P_256x64_c2_bm_bist \
+                          RM_IHPSG13_2P_256x32_c2_bm_bist \
+                          RM_IHPSG13_1P_64x64_c2_bm_bist
+
+export ADDITIONAL_LEFS  = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS   = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_LIBS  = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_TYP_LIBS  = $(ADDITIONAL_LIBS)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+
+# Slow and fast corners, so repair sees setup and hold together
+PLATFORM_LIB_DIR        = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(PLATFORM_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES   = $(PLATFORM_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+export VERILOG_FILES    = $(sort $(wildcard rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+
+# The area script maps for delay on this kit and gives the faster netlist.
+export ABC_AREA         = 1
+
+# ABC maps against the core clock, the fastest of the functional clocks.
+export ABC_CLOCK_PERIOD_IN_PS = 7512
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# DIE_AREA and CORE_AREA come from flow/floorplan.py, run on the netlist.
+-include $(WORK_HOME)/floorplan.mk
+
+# Synthesis buffers are removed, and placement repair buffers what needs it.
+export REMOVE_ABC_BUFFERS = 1
+
+export MAKE_TRACKS      = flow/tracks.tcl
+export FASTROUTE_TCL    = flow/fastroute.tcl
+export POST_FLOORPLAN_TCL = flow/floorplan.tcl
+
+# Hard placement blockage around each SRAM, x and y in um
+export MACRO_PLACE_HALO = 5 5
+export MACRO_PLACEMENT_TCL = flow/macros.tcl
+export POST_MACRO_PLACE_TCL = flow/pins.tcl
+
+export PDN_TCL          = flow/pdn.tcl
+export POST_PDN_TCL     = flow/pdn_ring.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY    = 0.62
+
+# Scan insertion on this kit is known to work with timing-driven placement
+# off, and the chains are stitched after it.
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+
+export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = flow/place.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The Liberty fanout limit of 8 also binds clock buffers.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+
+# Port budgets follow the built tree: the SDC is read again in the hook
+# before timing repair.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL     = flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Metal1 holds the cell pins and the rails, so signals route on Metal2 to
+# Metal5 and nothing routes above Metal5.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

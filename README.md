@@ -1,0 +1,48 @@
+# KANJIROBA-MRA ranging accumulator
+
+`mra` is the multi-responder ranging accumulator of a UWB anchor chip. It
+correlates the STS pulses of up to 16 responders against their keystreams,
+stores each responder's channel impulse response and returns one
+drift-corrected arrival time per slot. It is implemented in IHP SG13G2 at a
+133.12 MHz core clock, flat, with seven SRAM macros, in functional and scan
+shift modes.
+
+![Placed design](runs/pictures/place.png)
+
+The datasheet is [doc/interface.rst](doc/interface.rst), the implementation
+plan with floorplan and clocking is [doc/plan.rst](doc/plan.rst), the review
+table is [doc/design_review.rst](doc/design_review.rst) and the integration
+notes are [doc/integration.rst](doc/integration.rst).
+
+## Status
+
+The design is **not signed off**. It is taken through placement; clock
+trees, routing, GDS and the whole sign-off run have not been done yet.
+Figures below come from commit FIGURES_COMMIT; the run records in
+[runs/](runs/README.rst) give their sources.
+
+TARGETS_TABLE
+
+Each miss and each check not yet run stands in
+[signoff/pending](signoff/pending).
+
+## Tools
+
+The project needs the machine's `signoff` command (the sign-off), Yosys with
+read_slang, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP
+SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`), Verilator, Icarus Verilog, Python 3
+with pytest, and GNU make. `.ci/run` installs the Debian packages that it
+uses.
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants`, the four-state reset check, the flow through placement, the floorplan and scan check, and `signoff run --early` on the placed database |
+| `make place` | synthesis, scan replacement, floorplan, power grid, placement, scan stitching and setup repair |
+| `make early` | early sign-off of the constraints on the placed database |
+| `make check-floorplan` | utilization, keep-out, pin sides, macros, routing layers and scan chains |
+| `make xcheck` | four-state simulation of the control outputs after reset (Icarus) |
+
+`build/` holds every result and may be a link to a cache folder. Each flow
+stage runs again only when the content of its inputs changes.
