@@ -39,7 +39,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -80,7 +80,8 @@
       "+test=collision",
       "+test=fifo",
       "+test=records",
-      "+test=boundary"
+      "+test=boundary",
+      "+test=scan"
     ]
   },
   "spec": "doc/interface.rst",

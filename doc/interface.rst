@@ -375,7 +375,9 @@ and is applied there as a synchronous clear, for both assertion and
 release, so that logic outside the reset domain keeps a consistent state.
 
 The minimum length of each reset is 4 host_clk cycles (64.1 ns). This is
-the slowest synchronizer's three cycles plus one for an unknown phase.
+the slowest synchronizer's three cycles plus one for an unknown phase. With
+``test_mode`` at 1 every domain runs on scan_clk, and the minimum length is
+4 scan_clk cycles (160 ns).
 After a reset ends, each port accepts a transfer in the first cycle in
 which its ready or acknowledge is 1.
 
@@ -396,7 +398,9 @@ which its ready or acknowledge is 1.
                  within 3 host_clk cycles and stays 0, and a request waits until
                  the core is out of reset. A request that was acknowledged before
                  the reset is not repeated. The SRAM contents are kept.
-   smp_rst_n     The ingress registers and the held slot time are reset. The
+   smp_rst_n     The ingress registers and the held slot time are reset. Beats
+                 are taken again from the third rising edge of smp_clk after the
+                 release, which is the ingress reset synchronizer's delay. The
                  sample FIFO is emptied by its read side, which moves to the
                  synchronized write pointer, so no pointer makes a multi-bit
                  jump. A slot whose strobe has been accepted
@@ -422,6 +426,10 @@ logic behind the port is in reset.
    Mode    test_mode  scan_en  Behaviour
    ======  =========  =======  ===============================================
    func    0          0        as specified above
+   ..      1          0        capture: every flop clocked by scan_clk with
+                               its functional input, reset synchronizers
+                               bypassed, SRAM enables held low so that no
+                               SRAM access takes place
    shift   1          1        every flop clocked by scan_clk and shifted,
                                reset synchronizers bypassed to their pins,
                                SRAM enables held low

@@ -7,8 +7,8 @@ wait for a beat hands it every beat up to that one.
 """
 
 from mra_model import (
-    CTRL, MASK32, MASK40, MASK64, Mra, PULSES, SLOT_ABORT, cir_address, context_address,
-    correlate, ingress,
+    CTRL, MASK32, MASK40, MASK64, Mra, PULSES, SLOT_ABORT, TAPS, beats_needed, cir_address,
+    context_address, correlate, ingress,
 )
 from mra_stimulus import Rng, SLOT_BEATS, keystream_words, stream_beats
 
@@ -49,6 +49,7 @@ CHECK_CIR = 0x15
 FIGURE = 0x16
 ARM = 0x17
 WAIT_IDLE = 0x18
+READ_ACKED = 0x19
 SEG = 0x20
 WAIT_BEAT = 0x21
 WAIT_PS = 0x22
@@ -58,6 +59,8 @@ RESET_ON = 0x30
 RESET_OFF = 0x31
 RES_MODE = 0x40
 RECORDS = 0x41
+TEST_MODE = 0x50
+SCAN_RESET = 0x51
 END = 0x7F
 
 CORE = 1
@@ -188,6 +191,11 @@ class Case:
     def read_either(self, address, first, second):
         self.op(HOST_READ2, address, first, second)
 
+    def read_acked(self, address, acknowledged, otherwise):
+        """Read that expects `acknowledged` if the background access saw
+        host_ack before the last core reset ended, else `otherwise`."""
+        self.op(READ_ACKED, address, acknowledged, otherwise)
+
     def write_context(self, context, words):
         for word, value in enumerate(words):
             for half in range(2):
@@ -195,7 +203,7 @@ class Case:
 
     def check_cir(self, context):
         words = []
-        for tap in range(64):
+        for tap in range(TAPS):
             value, defined = self.model.host_read(cir_address(context, tap))
             words.append(value if defined else 1 << 32)
         self.op(CHECK_CIR, context, DATA_BASE + len(self.data))
@@ -283,6 +291,20 @@ class Case:
     def reset_off(self, mask):
         self.op(RESET_OFF, mask)
 
+    def test_mode(self, on):
+        """Stop the functional clocks and run every root on scan_clk, with
+        scan_en low, or go back to the functional clocks."""
+        self.op(TEST_MODE, int(on))
+
+    def scan_reset(self, mask):
+        """Resets in test mode, taken at their pins; ks_ready is checked on
+        the first two scan_clk edges after a core reset."""
+        if mask & SMP:
+            self.model.smp_reset()
+        if mask & CORE:
+            self.model.core_reset()
+        self.op(SCAN_RESET, mask)
+
     def host_background(self, write, address, data=0, after_release=False):
         self.op(HOST_BG, (int(write) << 32) | address, data, int(after_release))
 
@@ -336,7 +358,7 @@ class Case:
             f"// {self.name}: {self.title}",
             f"@{HEADER_BASE:04x}",
             f"{MAGIC:x} {self.watchdog_us * 1000:x} {len(self.ops):x} {len(self.streams):x}",
-            f"{len(self.model.delivered):x} {self.noise_seed:x} {len(self.data):x}",
+            f"{len(self.model.delivered):x} {self.noise_seed:x} {len(self.data):x} {TAPS:x}",
             f"@{SEED_BASE:04x}",
             " ".join(f"{seed:x}" for seed in self.seeds),
             f"@{STREAM_BASE:04x}",
@@ -363,7 +385,7 @@ class Case:
 
 def slot_taps(case, stream_index, window, responder):
     """Tap accumulators that a slot with this window gives on a stream."""
-    needed = PULSES + 8 + window // 8
+    needed = beats_needed(window)
     samples_i = []
     samples_q = []
     for samples, _, _ in case.beats(stream_index, SLOT_BEATS)[:needed]:

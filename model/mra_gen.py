@@ -18,8 +18,8 @@ from mra_cases import (  # noqa: E402
 )
 from mra_model import (  # noqa: E402
     CTRL, CTX_WRITE_ERR, FIFO_OVERFLOW, MASK32, MASK40, PULSE_COUNT, RECORD_DROPS, ROUND_LEN,
-    SLOT, SLOT_ABORT, STALL_COUNT, STATUS, STROBE_ERR, SWAP_MAX, cir_address, context_address,
-    magnitudes,
+    SLOT, SLOT_ABORT, STALL_COUNT, STATUS, STROBE_ERR, SWAP_MAX, TAPS, advance_offset, beats_needed,
+    cir_address, context_address, magnitudes, pulse_beat,
 )
 from mra_stimulus import Stream, channel_shape  # noqa: E402
 
@@ -28,6 +28,17 @@ GENERATOR = "model/mra_gen.py"
 # 20 core cycles from the last pulse, 12 for the sample FIFO and window and
 # 4 for the request crossing, less 3 host_clk cycles of the read itself
 EARLY_CIR_PS = 36 * 7512 - 3 * HOST_PS
+LAST_TAP = TAPS - 1
+
+# Host accesses of the collision case that meet the slot's own accesses in
+# the same core cycle. The clock phases are fixed, so the hits are
+# repeatable; the values were found by sweeping the delays.
+PREFETCH_LEAD_BEATS = 65
+PREFETCH_DELAY_PS = 2000
+WRITE_BACK_CONTEXTS = (0, 2)
+WRITE_BACK_LEAD_BEATS = 2
+WRITE_BACK_DELAY_PS = 6000
+FLUSH_GROUP_LEAD = 2
 REGISTERS = (CTRL, ROUND_LEN, STATUS, SLOT, SWAP_MAX, STALL_COUNT, PULSE_COUNT, RECORD_DROPS)
 
 
@@ -110,7 +121,7 @@ def setup(case, slots, last):
 
 def needed(words):
     """Beats from the strobe to the one that allows the last pulse."""
-    return 2048 + 8 + ((words[2] >> 16) & 63) // 8
+    return beats_needed((words[2] >> 16) & 63)
 
 
 def check_registers(case, skip=()):
@@ -129,7 +140,7 @@ def case_workload():
     responders = [(5 * n + 3) % 16 for n in range(16)]
     slots = []
     for context in range(16):
-        target = case.rng.below(64)
+        target = case.rng.below(TAPS)
         noise = 1 + case.rng.below(3)
         slots.append(design_slot(case, context, windows[context], responders[context], target,
                                  noise=noise, echo=context % 3 != 2))
@@ -156,29 +167,35 @@ def case_workload():
 # ----------------------------------------------------------------------------
 
 def case_crossing():
-    case = Case("crossing", "first crossing at tap 0, taps 52 to 63 and none", 0x51C0DE, 400)
+    title = f"first crossing at tap 0, taps {TAPS - 12} to {LAST_TAP} and none"
+    case = Case("crossing", title, 0x51C0DE, 400)
+    # tap 0, the last tap and each of the last three flush groups; the third
+    # slot crosses at tap 0 after a slot with strong last taps, as m[-1] is 0
     plan = [
         # window, target, threshold placement, offset, drift, slot time
         (5, 0, "random", None, None, None),
-        (0, 63, "random", None, None, None),
-        (63, 53, "random", 5, -7, 0x20),
-        (0, 58, "edge", MASK40 - 20, 100, None),
-        (20, 61, "random", None, None, None),
+        (0, LAST_TAP, "random", None, None, None),
+        (3, 0, "random", None, None, None),
+        (63, LAST_TAP - 10, "random", 5, -7, 0x20),
+        (0, LAST_TAP - 5, "edge", MASK40 - 20, 100, None),
+        (20, LAST_TAP - 2, "random", None, None, None),
         (30, None, None, None, None, None),
-        (11, 62, "high", 0, -1, None),
+        (11, LAST_TAP - 1, "high", 0, -1, None),
         (0, 0, "high", None, 0x7FFFFFFF, 10),
-        (47, 56, "random", None, -0x80000000, MASK40 - 3000),
-        (2, 60, "random", None, None, None),
+        (47, LAST_TAP - 7, "random", None, -0x80000000, MASK40 - 3000),
+        (2, LAST_TAP - 3, "random", None, None, None),
         (9, None, 0, None, None, None),
-        (2, 61, 0xFFFF, None, None, None),
-        (6, 40, "low", None, None, None),
+        (2, LAST_TAP - 2, 0xFFFF, None, None, None),
+        (6, LAST_TAP - 11, "low", None, None, None),
+        (14, LAST_TAP - 9, "high", None, None, None),
+        (1, LAST_TAP - 4, "random", None, None, None),
     ]
     slots = []
     for context, (window, target, where, offset, drift, slot_time) in enumerate(plan):
         threshold = where if isinstance(where, int) else None
         slots.append(design_slot(case, context, window, (context * 7 + 1) % 16, target,
                                  where=where if isinstance(where, str) else "random",
-                                 echo=target != 63, threshold=threshold,
+                                 echo=target != LAST_TAP, threshold=threshold,
                                  offset=offset, drift=drift & MASK32 if drift is not None else None,
                                  slot_time=slot_time))
     setup(case, slots, len(plan) - 1)
@@ -189,7 +206,7 @@ def case_crossing():
         case.wait_beat(segment, needed(slots[context][1]) - 1)
         # the last CIR word is written within 20 cycles of the last pulse
         case.wait_ps(EARLY_CIR_PS)
-        case.read(cir_address(context, 63))
+        case.read(cir_address(context, LAST_TAP))
         case.records()
         case.check_cir(context)
         case.check_offset(context)
@@ -205,7 +222,7 @@ def case_crossing():
 
 def case_reset_smp():
     case = Case("reset_smp", "smp_rst_n alone, mid-slot, at each step of a FIFO transfer, in a swap", 0x5A4D, 400)
-    plan = [(9, 17), (63, 40), (0, 3), (22, 60)]
+    plan = [(9, 17), (63, 40), (0, 3), (22, LAST_TAP - 3)]
     slots = [design_slot(case, n, window, (n * 3 + 2) % 16, target) for n, (window, target) in enumerate(plan)]
     quiet = noise_stream(case)
     setup(case, slots, 3)
@@ -241,7 +258,7 @@ def case_reset_smp():
     case.read(CTRL)
 
     # aborts around pulse 64, where the slot moves to its second keystream word
-    first_word_end = 64 + 8 + ((slots[1][1][2] >> 16) & 63) // 8
+    first_word_end = pulse_beat(64, (slots[1][1][2] >> 16) & 63)
     for step in range(-3, 9):
         case.segment(quiet, 24)
         start = case.segment(slots[1][0], first_word_end + 40)
@@ -282,6 +299,21 @@ def case_reset_smp():
     case.records()
     case.wait_idle()
     case.check_cir(3)
+
+    # a round armed while smp_rst_n is low waits for the first strobe after it
+    case.write(ROUND_LEN, 0)
+    case.wait_drain()
+    case.reset_on(SMP)
+    case.wait_ps(20000)
+    case.arm()
+    case.read(CTRL)
+    case.read(STATUS)
+    case.reset_off(SMP)
+    again = case.segment(slots[0][0], after_release=4)
+    case.wait_beat(again, needed(case_words(case, 0)) - 1)
+    case.records()
+    case.wait_idle()
+    case.check_cir(0)
     for context in range(4):
         case.check_offset(context)
     check_registers(case)
@@ -295,7 +327,7 @@ def case_reset_smp():
 
 def case_reset_core():
     case = Case("reset_core", "core_rst_n alone, mid-slot, in FIFO transfers and host handshakes", 0xC0E7, 400)
-    plan = [(14, 30), (41, 9), (0, 50)]
+    plan = [(14, 30), (41, 9), (0, LAST_TAP - 1)]
     slots = [design_slot(case, n, window, (n * 5 + 4) % 16, target) for n, (window, target) in enumerate(plan)]
     quiet = noise_stream(case)
     setup(case, slots, 2)
@@ -355,7 +387,7 @@ def case_reset_core():
         case.wait_ps(2000 + step * 20000)
         case.reset(CORE)
         case.host_join()
-        case.read_either(ROUND_LEN, 15, 6)
+        case.read_acked(ROUND_LEN, 15, 6)
         case.write(ROUND_LEN, 15)
 
     # reset in the last 64 pulses of slot 0, after the prefetch of slot 1
@@ -466,7 +498,7 @@ def case_reset_host():
 
 def case_reset_all():
     case = Case("reset_all", "all three resets together at random points of the traffic", 0xA11, 400)
-    plan = [(25, 5), (7, 33), (63, 62), (0, 21)]
+    plan = [(25, 5), (7, 33), (63, LAST_TAP - 1), (0, 21)]
     slots = [design_slot(case, n, window, 15 - n, target) for n, (window, target) in enumerate(plan)]
     setup(case, slots, 3)
     case.result_mode(1)
@@ -514,7 +546,7 @@ def case_collision():
     case = Case("collision", "host accesses against prefetch, write-back, flush and a busy round", 0xC011, 600)
     windows = [4, 63, 0, 36, 19, 55, 10, 41]
     slots = len(windows)
-    first = [design_slot(case, n, windows[n], (n * 9 + 5) % 16, 8 + 7 * n) for n in range(slots)]
+    first = [design_slot(case, n, windows[n], (n * 9 + 5) % 16, 5 + 6 * n) for n in range(slots)]
     setup(case, first, slots - 1)
     case.result_mode(1)
 
@@ -532,7 +564,7 @@ def case_collision():
         words = case_words(case, context)
         window = (words[2] >> 16) & 63
         responder = (words[2] >> 24) & 15
-        index, _ = design_slot(case, context, window, responder, 55 - 7 * context)
+        index, _ = design_slot(case, context, window, responder, LAST_TAP - 6 * context)
         second.append(index)
     case.ks_stream((case_words(case, 0)[2] >> 24) & 15)
     for context in range(3):
@@ -549,24 +581,34 @@ def case_collision():
         end = needed(case_words(case, context)) - 1
         if context + 1 < slots:
             case.wait_beat(segment, end - 150)
-            case.read(context_address(context + 1, 2, 0))
             case.read(context_address(context + 1, 0, 0))
             case.read(context_address(context + 1, 1, 0))
-        old_cir = [case.model.host_read(cir_address(context, tap))[0] for tap in range(64)]
-        old_offset, _ = case.model.host_read(context_address(context, 0, 0))
-        case.wait_beat(segment, end)
 
-        # The first read is aimed at the group that the flush writes when the
-        # read arrives, taking about 10 cycles to the last pulse and 6 for the
-        # request crossing; the delay steps across the slots.
-        delay = 20000 + 13000 * context
-        group = min(15, max(0, round(delay / 7512) + 6 - 10 - 2))
-        case.wait_ps(delay)
-        taps = [4 * group + context % 4, rng.below(60), 60 + context % 4]
+            # against the prefetch of the next context, from pulse 1984
+            case.wait_beat(segment, end - PREFETCH_LEAD_BEATS)
+            case.wait_ps(PREFETCH_DELAY_PS)
+            case.read(context_address(context + 1, 2, 0))
+        old_cir = [case.model.host_read(cir_address(context, tap))[0] for tap in range(TAPS)]
+        old_offset, _ = case.model.host_read(context_address(context, 0, 0))
+        words = case_words(case, context)
+        new_offset = advance_offset(words[0], words[1]) & MASK32
+        taps = [rng.below(TAPS - 4), TAPS - 4 + context % 4]
+
+        # against the offset write-back, or against the flush of one group
+        if context in WRITE_BACK_CONTEXTS:
+            case.wait_beat(segment, end - WRITE_BACK_LEAD_BEATS)
+            case.wait_ps(WRITE_BACK_DELAY_PS)
+            case.read_either(context_address(context, 0, 0), old_offset, new_offset)
+            case.advance(segment, end)
+        else:
+            case.wait_beat(segment, end)
+            delay = 20000 + 8000 * context
+            group = min(TAPS // 4 - 1, max(0, round(delay / 7512) + FLUSH_GROUP_LEAD))
+            case.wait_ps(delay)
+            taps.insert(0, 4 * group + context % 4)
         for tap in taps:
             new, _ = case.model.host_read(cir_address(context, tap))
             case.read_either(cir_address(context, tap), old_cir[tap], new)
-        new_offset, _ = case.model.host_read(context_address(context, 0, 0))
         case.read_either(context_address(context, 0, 0), old_offset, new_offset)
         case.records()
         for tap in taps:
@@ -615,7 +657,7 @@ def case_fifo():
     # slot 2 late, after 300 beats without a strobe
     case.segment(quiet, 300)
     seg2 = case.segment(slots[2][0], 2062)
-    # slot 3 begins 2062 beats after slot 2 (w = 0 needs 2056), accepted;
+    # slot 3 begins 2062 beats after slot 2 (w = 0 needs 2054), accepted;
     # slot 4's strobe then comes at beat 2050 of slot 3, inside its window
     case.segment(slots[3][0], 2050)
     lost = case.segment(slots[4][0], 200)
@@ -684,15 +726,15 @@ def case_fifo():
 # ----------------------------------------------------------------------------
 
 def case_boundary():
-    """The last pulse of a slot needs beat 2055 + floor(w/8), and no later beat
+    """The last pulse of a slot needs beat 2053 + floor(w/8), and no later beat
     is taken before it, so a strobe on that beat is lost and one on the next
     beat is accepted, whatever the clock phases. Each early strobe starts a
-    slot with w = 63, whose window takes 16 beats, to leave the sample FIFO
+    slot with w = 63, whose window takes 14 beats, to leave the sample FIFO
     room for the beats that the swap holds."""
     case = Case("boundary", "strobes on the last needed beat and the first free one", 0xB0DE, 400)
     plan = [(0, 63), (7, 63), (30, 63), (8, 63)]
     windows = [window for pair in plan for window in pair]
-    slots = [design_slot(case, n, windows[n], (n * 3 + 1) % 16, 10 + 6 * n) for n in range(len(windows))]
+    slots = [design_slot(case, n, windows[n], (n * 3 + 1) % 16, 5 + 6 * n) for n in range(len(windows))]
     quiet = noise_stream(case)
     setup(case, slots, len(windows) - 1)
     case.result_mode(1)
@@ -727,7 +769,7 @@ def case_boundary():
 def case_records():
     case = Case("records", "record FIFO full under res_ready low, register access rules", 0x7EC0, 400)
     windows = [31, 2, 17, 63, 0, 48]
-    slots = [design_slot(case, n, windows[n], (n * 13 + 3) % 16, 5 + 11 * n) for n in range(6)]
+    slots = [design_slot(case, n, windows[n], (n * 13 + 3) % 16, 2 + 9 * n) for n in range(6)]
     setup(case, slots, 5)
 
     # register rules with no round busy
@@ -784,6 +826,40 @@ def case_records():
     return case
 
 
+# ----------------------------------------------------------------------------
+# Capture on scan_clk
+# ----------------------------------------------------------------------------
+
+def case_scan():
+    """test_mode = 1 and scan_en = 0, with the functional clocks stopped: every
+    root runs on scan_clk and every reset synchronizer takes its pin. The
+    SRAM enables are held low in test mode, so only registers are used."""
+    case = Case("scan", "host registers with every clock root on scan_clk", 0x5CA9, 100)
+    case.write(ROUND_LEN, 9)
+    case.write(SWAP_MAX, 0)
+    case.test_mode(True)
+    case.read(ROUND_LEN)
+    case.write(ROUND_LEN, 4)
+    case.read(ROUND_LEN)
+    case.scan_reset(CORE | SMP | HOST)
+    check_registers(case)
+    case.write(ROUND_LEN, 0xFFFFFFFA)
+    case.read(ROUND_LEN)
+    case.write(0x008, 0xFFFFFFFF)
+    case.read(0x008)
+    case.scan_reset(CORE)
+    case.read(ROUND_LEN)
+    case.write(ROUND_LEN, 3)
+    case.scan_reset(HOST)
+    case.read(ROUND_LEN)
+    case.test_mode(False)
+    case.read(ROUND_LEN)
+    case.write(ROUND_LEN, 7)
+    check_registers(case)
+    case.end()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "crossing": case_crossing,
@@ -795,6 +871,7 @@ CASES = {
     "fifo": case_fifo,
     "boundary": case_boundary,
     "records": case_records,
+    "scan": case_scan,
 }
 
 

@@ -8,8 +8,9 @@ FIFO. The model has no cycles, so where an outcome depends on timing the
 value comes with a mask of the bits that are defined.
 """
 
-TAPS = 64
+TAPS = 48
 PULSES = 2048
+LINE_BEATS = (TAPS + 14) // 8
 SWAP_CYCLES = TAPS // 4 + 6
 RECORD_FIFO = 4
 SLOT_TIME_SETTLE = 32
@@ -46,6 +47,15 @@ def context_address(context, word, half=0):
 
 def cir_address(context, tap):
     return CIR_BASE + 64 * context + tap
+
+
+def pulse_beat(pulse, window):
+    """Beat, counted from the strobe, that pulse `pulse` waits for."""
+    return pulse + window // 8 + LINE_BEATS - 1
+
+
+def beats_needed(window):
+    return pulse_beat(PULSES - 1, window) + 1
 
 
 # ----------------------------------------------------------------------------
@@ -143,7 +153,7 @@ class Slot:
         self.time_defined = True
 
     def beats_needed(self):
-        return PULSES + 8 + self.window // 8
+        return beats_needed(self.window)
 
 
 class Mra:
@@ -261,7 +271,7 @@ class Mra:
             return value, (self.context_known[context][word] >> shift) & MASK32
         if CIR_BASE <= address < CIR_BASE + 0x400:
             context, tap = (address - CIR_BASE) >> 6, address & 63
-            value = self.cir[context][tap]
+            value = self.cir[context][tap] if tap < TAPS else None
             return (0, 0) if value is None else (value & MASK32, MASK32)
         return 0, MASK32
 

@@ -9,8 +9,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from mra_model import (  # noqa: E402
     CTRL, CTX_WRITE_ERR, MASK40, PULSE_COUNT, RECORD_DROPS, ROUND_LEN, SLOT_ABORT, STATUS,
-    STROBE_ERR, SWAP_MAX, Mra, advance_offset, arrival_time, cir_address, context_address,
-    correlate, first_crossing, ingress, pack_record, unpack_record,
+    STROBE_ERR, SWAP_MAX, TAPS, Mra, advance_offset, arrival_time, beats_needed, cir_address,
+    context_address, correlate, first_crossing, ingress, pack_record, pulse_beat, unpack_record,
 )
 from mra_stimulus import pack_beat, xorshift32  # noqa: E402
 
@@ -57,25 +57,25 @@ def test_offset_write_back():
 
 
 def test_correlate_single_sample():
-    # x[813] = 5 with w = 3: tap k sees sample 8p + 3 + k, so taps 2, 10, ..., 58
+    # x[813] = 5 with w = 3: tap k sees sample 8p + 3 + k, so taps 2, 10, ..., 42
     samples = [0] * (8 * 2048 + 128)
     samples[813] = 5
     signs = [0] * 2048
     signs[100] = 1
     taps_i, taps_q = correlate(samples, [0] * len(samples), signs, 3)
-    expected = [0] * 64
-    for tap in range(2, 64, 8):
+    expected = [0] * TAPS
+    for tap in range(2, TAPS, 8):
         expected[tap] = -5 if (810 - tap) // 8 == 100 else 5
     assert taps_i == expected
-    assert taps_q == [0] * 64
+    assert taps_q == [0] * TAPS
 
 
 def test_correlate_constant():
     samples = [1] * (8 * 2048 + 128)
     taps_i, _ = correlate(samples, samples, [0] * 2048, 0)
-    assert taps_i == [2048] * 64
+    assert taps_i == [2048] * TAPS
     taps_i, _ = correlate(samples, samples, [p & 1 for p in range(2048)], 0)
-    assert taps_i == [0] * 64
+    assert taps_i == [0] * TAPS
 
 
 # ----------------------------------------------------------------------------
@@ -118,7 +118,7 @@ def hand_beat():
 
 def run_hand_slot(block, strobe_at=()):
     block.beat(hand_beat(), True, 5000)
-    for beat in range(1, 2056):
+    for beat in range(1, beats_needed(0)):
         block.beat(hand_beat(), beat in strobe_at, 0)
 
 
@@ -137,8 +137,26 @@ def test_hand_slot():
     assert block.host_read(context_address(0, 0, 0)) == (97, 0xFFFFFFFF)
     assert block.host_read(CTRL)[0] == 0
     assert block.host_read(PULSE_COUNT)[0] == 2048
-    assert block.host_read(SWAP_MAX)[0] == 22
+    assert block.host_read(SWAP_MAX)[0] == 18
     assert block.ks_ready()
+
+
+def test_pulse_beats():
+    # 48 taps: a sample line of 7 beats, so pulse p waits for beat p + floor(w/8) + 6
+    assert TAPS == 48
+    assert pulse_beat(0, 0) == 6
+    assert pulse_beat(2047, 63) == 2047 + 7 + 6
+    assert beats_needed(0) == 2054
+    assert beats_needed(63) == 2061
+
+
+def test_cir_beyond_the_last_tap_is_undefined():
+    block = hand_block()
+    block.host_write(CTRL, 1)
+    run_hand_slot(block)
+    assert block.host_read(cir_address(0, TAPS - 1))[1] == 0xFFFFFFFF
+    assert block.host_read(cir_address(0, TAPS))[1] == 0
+    assert block.host_read(cir_address(0, 63))[1] == 0
 
 
 def test_strobe_inside_a_slot():

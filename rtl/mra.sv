@@ -2,7 +2,7 @@
 // mra.sv: multi-responder ranging accumulator top level
 // ----------------------------------------------------------------------------
 module mra #(
-  parameter int TAPS = 64
+  parameter int TAPS = 48
 ) (
   input  logic        core_clk,
   input  logic        smp_clk,

@@ -5,6 +5,9 @@
 
 module mra_tb;
 
+  // Tap count of the build, equal to the default of mra's TAPS parameter
+  localparam int TAPS = 48;
+
   // --------------------------------------------------------------------------
   // Case file layout and operation codes (model/mra_cases.py)
   // --------------------------------------------------------------------------
@@ -32,6 +35,7 @@ module mra_tb;
   localparam int OP_FIGURE     = 'h16;
   localparam int OP_ARM        = 'h17;
   localparam int OP_WAIT_IDLE  = 'h18;
+  localparam int OP_READ_ACKED = 'h19;
   localparam int OP_SEG        = 'h20;
   localparam int OP_WAIT_BEAT  = 'h21;
   localparam int OP_WAIT_PS    = 'h22;
@@ -41,6 +45,8 @@ module mra_tb;
   localparam int OP_RESET_OFF  = 'h31;
   localparam int OP_RES_MODE   = 'h40;
   localparam int OP_RECORDS    = 'h41;
+  localparam int OP_TEST_MODE  = 'h50;
+  localparam int OP_SCAN_RESET = 'h51;
   localparam int OP_END        = 'h7F;
 
   // Port timing: inputs change this long after the clock edge
@@ -50,6 +56,7 @@ module mra_tb;
 
   localparam real SMP_PERIOD  = 8.0128;
   localparam real HOST_PERIOD = 16.0256;
+  localparam real SCAN_PERIOD = 40.0;
 
   // After a core reset the acknowledge also waits for the reset synchronizers
   // of both sides, so the host_ack bound is extended by HOST_SYNC_CYCLES.
@@ -73,19 +80,40 @@ module mra_tb;
   logic smp_rst_n  = 1'b0;
   logic host_rst_n = 1'b0;
 
+  // A stopped clock halts low
+  bit functional_clocks = 1'b1;
+  bit scan_running      = 1'b0;
+
   initial begin
     #1.1;
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(core_period / 2.0);
+      if (functional_clocks || core_clk) core_clk = ~core_clk;
+    end
   end
 
   initial begin
     #2.9;
-    forever #(smp_period / 2.0) smp_clk = ~smp_clk;
+    forever begin
+      #(smp_period / 2.0);
+      if (functional_clocks || smp_clk) smp_clk = ~smp_clk;
+    end
   end
 
   initial begin
     #5.3;
-    forever #(HOST_PERIOD / 2.0) host_clk = ~host_clk;
+    forever begin
+      #(HOST_PERIOD / 2.0);
+      if (functional_clocks || host_clk) host_clk = ~host_clk;
+    end
+  end
+
+  initial begin
+    #7.7;
+    forever begin
+      #(SCAN_PERIOD / 2.0);
+      if (scan_running || scan_clk) scan_clk = ~scan_clk;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -116,6 +144,13 @@ module mra_tb;
   logic        res_valid;
   logic        res_ready = 1'b0;
   logic [63:0] res_data;
+
+  // Port clocks: test_mode puts scan_clk at every clock root
+  logic core_port_clk;
+  logic host_port_clk;
+
+  assign core_port_clk = test_mode ? scan_clk : core_clk;
+  assign host_port_clk = test_mode ? scan_clk : host_clk;
 
   mra dut (
     .core_clk   (core_clk),
@@ -351,12 +386,31 @@ module mra_tb;
   // Reset activity, seen at the ports
   // --------------------------------------------------------------------------
 
-  int core_cycles_after_release = 0;
-  int host_edges_in_core_reset  = 0;
-  bit host_ack_before           = 1'b0;
-  bit host_released             = 1'b0;
+  int      core_cycles_after_release = 0;
+  int      host_edges_in_core_reset  = 0;
+  bit      host_ack_before           = 1'b0;
+  bit      host_released             = 1'b0;
+  realtime core_release_time         = 0.0;
+  realtime core_edge_time            = 0.0;
+  realtime host_edge_time            = 0.0;
 
-  always @(posedge core_clk) begin
+  always @(posedge core_rst_n) core_release_time = $realtime;
+  always @(posedge core_port_clk) core_edge_time = $realtime;
+  always @(posedge host_port_clk) host_edge_time = $realtime;
+
+  // Outputs are launched on a rising edge of their port clock, so with no
+  // delays they change only in the time step of that edge or of a reset.
+  always @(ks_ready or res_valid or res_data) begin
+    if (checks_on && core_rst_n && $realtime - core_edge_time > 0.001)
+      fail("ks_ready, res_valid or res_data changed away from a rising edge of its clock");
+  end
+
+  always @(host_ack or host_rdata) begin
+    if (checks_on && host_rst_n && $realtime - host_edge_time > 0.001)
+      fail("host_ack or host_rdata changed away from a rising edge of its clock");
+  end
+
+  always @(posedge core_port_clk) begin
     if (!core_rst_n) core_cycles_after_release = 0;
     else core_cycles_after_release++;
     if (checks_on && !core_rst_n) begin
@@ -367,7 +421,7 @@ module mra_tb;
 
   always @(negedge host_rst_n) host_release();
 
-  always @(posedge host_clk) begin
+  always @(posedge host_port_clk) begin
     if (!core_rst_n) host_edges_in_core_reset++;
     else host_edges_in_core_reset = 0;
     if (checks_on) begin
@@ -399,7 +453,7 @@ module mra_tb;
     int  limit;
     done  = 1'b0;
     rdata = '0;
-    @(posedge host_clk);
+    @(posedge host_port_clk);
     #(HOST_SKEW);
     if (!host_rst_n) return;
     host_we    = write;
@@ -409,11 +463,12 @@ module mra_tb;
     cycles = 0;
     limit  = HOST_ACK_CYCLES;
     forever begin
-      @(posedge host_clk);
+      @(posedge host_port_clk);
       if (!host_rst_n) return;
       if (host_ack === 1'b1) begin
         rdata = host_rdata;
         done  = 1'b1;
+        host_ack_time = $realtime;
         if (limit == HOST_ACK_CYCLES && cycles + 1 > host_ack_worst) host_ack_worst = cycles + 1;
         break;
       end else if (!core_rst_n) begin
@@ -433,7 +488,7 @@ module mra_tb;
     host_release();
     cycles = 0;
     forever begin
-      @(posedge host_clk);
+      @(posedge host_port_clk);
       if (!host_rst_n || host_ack !== 1'b1) break;
       if (!write && host_rdata !== rdata) fail($sformatf("host_rdata changed while host_ack was high, address %03h", address));
       if (!core_rst_n) cycles = 0;
@@ -460,6 +515,8 @@ module mra_tb;
 
   int          host_ack_worst = 0;
   real         record_worst_ps = 0.0;
+  realtime     host_ack_time = 0.0;
+  realtime     host_bg_ack_time = 0.0;
 
   bit          host_bg_busy = 1'b0;
   bit          host_bg_done = 1'b0;
@@ -475,6 +532,7 @@ module mra_tb;
           @(posedge host_rst_n);
         end
         host_access(write, address, wdata, host_bg_data, host_bg_done);
+        host_bg_ack_time = host_ack_time;
         host_bg_busy = 1'b0;
       end
     join_none
@@ -496,14 +554,14 @@ module mra_tb;
 
   task automatic ks_transfer(input logic [8:0] address, input logic [63:0] data);
     int cycles;
-    @(posedge core_clk);
+    @(posedge core_port_clk);
     #(CORE_SKEW);
     ks_valid = 1'b1;
     ks_addr  = address;
     ks_data  = data;
     cycles = 0;
     do begin
-      @(posedge core_clk);
+      @(posedge core_port_clk);
       cycles++;
       if (cycles > KS_READY_CYCLES) begin
         fail($sformatf("ks_ready low for %0d cycles with no round busy", cycles));
@@ -520,7 +578,7 @@ module mra_tb;
         for (int word = 0; word < 32; word++) begin
           pattern_state = xorshift(pattern_state);
           if (pattern_state[2:0] == 3'd0) begin
-            @(posedge core_clk);
+            @(posedge core_port_clk);
           end
           ks_transfer(9'(32 * responder + word), keystream[responder][word]);
         end
@@ -529,13 +587,13 @@ module mra_tb;
   endtask
 
   task automatic ks_attempt(input logic [8:0] address, input logic [63:0] data, input int cycles);
-    @(posedge core_clk);
+    @(posedge core_port_clk);
     #(CORE_SKEW);
     ks_valid = 1'b1;
     ks_addr  = address;
     ks_data  = data;
     repeat (cycles) begin
-      @(posedge core_clk);
+      @(posedge core_port_clk);
       if (ks_ready !== 1'b0) fail("ks_ready high while a round is busy");
     end
     #(CORE_SKEW);
@@ -549,12 +607,12 @@ module mra_tb;
     ks_bg_busy = 1'b1;
     fork
       begin
-        @(posedge core_clk);
+        @(posedge core_port_clk);
         #(CORE_SKEW);
         ks_valid = 1'b1;
         ks_addr  = address;
         ks_data  = data;
-        do @(posedge core_clk);
+        do @(posedge core_port_clk);
         while (!(core_rst_n && ks_ready === 1'b1));
         ks_bg_cycles = core_cycles_after_release;
         #(CORE_SKEW);
@@ -573,13 +631,13 @@ module mra_tb;
         int accepted;
         word     = 0;
         accepted = 0;
-        @(posedge core_clk);
+        @(posedge core_port_clk);
         #(CORE_SKEW);
         forever begin
           ks_valid = 1'b1;
           ks_addr  = 9'(32 * responder + word);
           ks_data  = keystream[responder][word];
-          @(posedge core_clk);
+          @(posedge core_port_clk);
           if (ks_ready !== 1'b1) break;
           accepted++;
           word = (word + 1) % 32;
@@ -604,7 +662,7 @@ module mra_tb;
   bit          held_before    = 1'b0;
   logic [63:0] held_data      = '0;
 
-  always @(posedge core_clk) begin
+  always @(posedge core_port_clk) begin
     if (checks_on && core_rst_n) begin
       if (held_before && !(res_valid === 1'b1 && res_data === held_data))
         fail("res_data changed while res_ready was low");
@@ -633,6 +691,50 @@ module mra_tb;
   end
 
   // --------------------------------------------------------------------------
+  // Test mode
+  // --------------------------------------------------------------------------
+
+  // The roots switch while every clock is low, so that no root sees a false edge
+  task automatic test_mode_switch(input bit on);
+    if (on) begin
+      functional_clocks = 1'b0;
+      #(HOST_PERIOD);
+      test_mode = 1'b1;
+      scan_running = 1'b1;
+      #(2.0 * SCAN_PERIOD);
+    end else begin
+      scan_running = 1'b0;
+      #(SCAN_PERIOD);
+      test_mode = 1'b0;
+      functional_clocks = 1'b1;
+      #(2.0 * HOST_PERIOD);
+    end
+  endtask
+
+  // With the synchronizers bypassed, a domain leaves reset at the pin, so
+  // ks_ready is low in the first scan_clk cycle after a core reset and high
+  // in the second.
+  task automatic scan_reset(input logic [2:0] mask);
+    @(posedge scan_clk);
+    #(HOST_SKEW);
+    if (mask[0]) core_rst_n = 1'b0;
+    if (mask[1]) smp_rst_n  = 1'b0;
+    if (mask[2]) host_rst_n = 1'b0;
+    repeat (4) @(posedge scan_clk);
+    #(HOST_SKEW);
+    if (mask[0]) core_rst_n = 1'b1;
+    if (mask[1]) smp_rst_n  = 1'b1;
+    if (mask[2]) host_rst_n = 1'b1;
+    if (mask[0]) begin
+      @(negedge scan_clk);
+      if (ks_ready !== 1'b0 || res_valid !== 1'b0) fail("ks_ready or res_valid high in the first cycle after a core reset");
+      @(negedge scan_clk);
+      if (ks_ready !== 1'b1) fail("ks_ready low in the second scan_clk cycle after a core reset in test mode");
+    end
+    repeat (2) @(posedge scan_clk);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Operations
   // --------------------------------------------------------------------------
 
@@ -642,7 +744,7 @@ module mra_tb;
     realtime start;
     start = $realtime;
     while (received_count < count) begin
-      @(posedge core_clk);
+      @(posedge core_port_clk);
       if (deadline_ps != 0 && ($realtime - start) * 1000.0 > real'(deadline_ps)) begin
         fail($sformatf("record %0d missing %0d ps after its last pulse was due", received_count, deadline_ps));
         return;
@@ -664,7 +766,7 @@ module mra_tb;
   task automatic check_cir(input int context_index, input int data);
     logic [31:0] value;
     logic [63:0] expected;
-    for (int tap = 0; tap < 64; tap++) begin
+    for (int tap = 0; tap < TAPS; tap++) begin
       expected = vector[data + tap];
       host_read(12'('h400 + 64 * context_index + tap), value);
       if (!expected[32] && value !== expected[31:0])
@@ -685,7 +787,7 @@ module mra_tb;
       end
       #200;
     end
-    @(posedge core_clk);
+    @(posedge core_port_clk);
     if (ks_ready !== 1'b1) fail("ks_ready low after the round ended");
   endtask
 
@@ -726,6 +828,18 @@ module mra_tb;
           host_read(a[11:0], value);
           if (value !== b[31:0] && value !== c[31:0])
             fail($sformatf("read of %03h gave %08h, expected %08h or %08h", a[11:0], value, b[31:0], c[31:0]));
+        end
+        OP_READ_ACKED: begin
+          bit          acked;
+          logic [31:0] expected;
+          string       order;
+          host_read(a[11:0], value);
+          acked    = host_bg_done && host_bg_ack_time < core_release_time;
+          expected = acked ? b[31:0] : c[31:0];
+          order    = acked ? "before" : "after";
+          if (value !== expected)
+            fail($sformatf("read of %03h gave %08h, expected %08h for an access acknowledged %s the core reset ended",
+                           a[11:0], value, expected, order));
         end
         OP_HOST_BG: host_background(a[32], a[11:0], b[31:0], c[0]);
         OP_HOST_JOIN: begin
@@ -770,6 +884,8 @@ module mra_tb;
           if (a[2]) host_rst_n = 1'b1;
         end
         OP_RES_MODE:   result_mode = int'(a);
+        OP_TEST_MODE:  test_mode_switch(a[0]);
+        OP_SCAN_RESET: scan_reset(a[2:0]);
         OP_RECORDS:    check_records(int'(a), longint'(b));
         OP_END: begin
           #(real'(a));
@@ -796,6 +912,11 @@ module mra_tb;
     $readmemh({"tests/cases/", test_name, ".hex"}, vector);
     if (vector[0] !== MAGIC) begin
       $display("BENCH FAIL case file tests/cases/%s.hex not read", test_name);
+      $finish;
+      forever #1;
+    end
+    if (vector[7] !== 64'(TAPS)) begin
+      $display("BENCH FAIL case file tests/cases/%s.hex is for %0d taps, the bench for %0d", test_name, vector[7], TAPS);
       $finish;
       forever #1;
     end
