@@ -22,10 +22,17 @@ source $constraints_dir/mra_crossings.tcl
 # Test ports
 # ----------------------------------------------------------------------------
 
-# The chain outputs carry data only in shift mode, which mra_shift.sdc
-# times against scan_clk. In this mode they hold the last flop of each
-# chain and nothing outside reads them.
-set_false_path -to [get_ports {scan_out[*]}]
+# The chain ports carry data only in shift mode, which mra_shift.sdc times
+# against scan_clk. Here the inputs reach only the unselected scan inputs
+# and the outputs hold the last flop of each chain, so both are referred to
+# core_clk with a nominal 1 ns budget. A chain that ends in another domain
+# reaches its output through that domain's crossing bound.
+set scan_inputs  [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay  -clock core_clk -max 1.0 $scan_inputs
+set_input_delay  -clock core_clk -min 0.0 $scan_inputs
+set_output_delay -clock core_clk -max 1.0 $scan_outputs
+set_output_delay -clock core_clk -min 0.0 $scan_outputs
 
 # ----------------------------------------------------------------------------
 # Derates

@@ -31,6 +31,14 @@ sdc  = ["constraints/mra_shift.sdc"]
 # Scan
 # ----------------------------------------------------------------------------
 
+# The chain ports carry no data in functional mode and are referred to
+# core_clk there with no budget of their own.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
