@@ -73,6 +73,8 @@ CORE_PS = 7512
 HOST_PS = 16026
 # 32 core cycles from the last pulse, and 12 for the sample FIFO and window
 RECORD_DEADLINE_PS = 44 * CORE_PS
+# first smp_clk edge after a release of smp_rst_n whose beat is taken
+SMP_FIRST_EDGE = 3
 
 FIGURE_NAMES = {"swap_cycles": 0, "stall_cycles": 1}
 
@@ -97,6 +99,7 @@ class Case:
         self.last_was_segment = False
         self.dead_until = -1
         self.dead_ambiguous = False
+        self.dead_exact_from = None
         self.since_beat_ps = 0
         self.pending_ks = None
 
@@ -138,8 +141,10 @@ class Case:
             index, length = self.segments[done_segment]
             if done_beat < length:
                 samples, strobe, time = self.beats(index, length)[done_beat]
-                if self.position(done_segment, done_beat) < self.dead_until:
-                    if strobe and not self.dead_ambiguous:
+                position = self.position(done_segment, done_beat)
+                if position < self.dead_until:
+                    exact = self.dead_exact_from is not None and position >= self.dead_exact_from
+                    if strobe and not self.dead_ambiguous and not exact:
                         raise ValueError("strobe inside a reset window")
                 else:
                     self.model.beat(samples, strobe, time)
@@ -233,10 +238,22 @@ class Case:
 
     def segment(self, index, length=SLOT_BEATS, after_release=0):
         """Queue a segment; after_release = k holds it until the k-th smp_clk
-        edge after the next release of smp_rst_n."""
+        edge after the release of smp_rst_n by the operation just before.
+        Its beat b is then sampled on edge k + 1 + b, so the beats before
+        SMP_FIRST_EDGE are dropped, and a strobe among them is a defined case.
+
+        The testbench counts a release only when its program next waits,
+        so any operation in between makes the segment wait for a later
+        release."""
+        if after_release:
+            previous = self.ops[-1] if self.ops else (0, 0, 0, 0)
+            if previous[0] != RESET_OFF or not previous[1] & SMP:
+                raise ValueError("a segment held for a release must follow the release of smp_rst_n")
         self.segments.append((index, length))
         if after_release:
-            self.dead_until = min(self.dead_until, self.position(len(self.segments) - 1, 0))
+            start = self.position(len(self.segments) - 1, 0)
+            self.dead_until = start + max(0, SMP_FIRST_EDGE - 1 - after_release)
+            self.dead_exact_from = start
         self.op(SEG, index, length, after_release)
         return len(self.segments) - 1
 
@@ -276,6 +293,7 @@ class Case:
             now = self.position(segment, beat) + self.since_beat_ps // BEAT_PS
             self.dead_until = now + (length + 3 * BEAT_PS) // BEAT_PS + 1
             self.dead_ambiguous = ambiguous
+            self.dead_exact_from = None
             if not ambiguous and segment < len(self.segments):
                 index, length_beats = self.segments[segment]
                 recent = self.beats(index, length_beats)[max(0, beat - 16):beat]

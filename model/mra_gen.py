@@ -14,7 +14,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from mra_cases import (  # noqa: E402
-    CORE, HOST, HOST_PS, RESET_PS, SMP, Case, context_words, slot_taps, threshold_for,
+    CORE, HOST, HOST_PS, RESET_PS, SMP, SMP_FIRST_EDGE, Case, context_words, slot_taps, threshold_for,
 )
 from mra_model import (  # noqa: E402
     CTRL, CTX_WRITE_ERR, FIFO_OVERFLOW, MASK32, MASK40, PULSE_COUNT, RECORD_DROPS, ROUND_LEN,
@@ -221,7 +221,7 @@ def case_crossing():
 # ----------------------------------------------------------------------------
 
 def case_reset_smp():
-    case = Case("reset_smp", "smp_rst_n alone, mid-slot, at each step of a FIFO transfer, in a swap", 0x5A4D, 400)
+    case = Case("reset_smp", "smp_rst_n alone, mid-slot, in FIFO transfers, in a swap, first beat after it", 0x5A4D, 400)
     plan = [(9, 17), (63, 40), (0, 3), (22, LAST_TAP - 3)]
     slots = [design_slot(case, n, window, (n * 3 + 2) % 16, target) for n, (window, target) in enumerate(plan)]
     quiet = noise_stream(case)
@@ -308,8 +308,21 @@ def case_reset_smp():
     case.arm()
     case.read(CTRL)
     case.read(STATUS)
+    case.write(PULSE_COUNT, 0)
     case.reset_off(SMP)
-    again = case.segment(slots[0][0], after_release=4)
+
+    # a strobe on the second smp_clk edge after the release is not taken, so
+    # no pulse is counted and the next reset finds no slot to abort
+    case.segment(slots[0][0], 1, after_release=SMP_FIRST_EDGE - 2)
+    gap = case.segment(quiet, 200)
+    case.wait_beat(gap, 199)
+    case.read(PULSE_COUNT)
+
+    # one on the third edge starts the slot
+    case.reset(SMP)
+    again = case.segment(slots[0][0], after_release=SMP_FIRST_EDGE - 1)
+    case.read(STATUS)
+    case.read(CTRL)
     case.wait_beat(again, needed(case_words(case, 0)) - 1)
     case.records()
     case.wait_idle()
