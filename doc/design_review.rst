@@ -20,33 +20,33 @@ has been done (see the run records for figures).
    =====  ==========================================  ========  ==============================================  ============================================  =============
    Id     Failing case                                Severity  Fix                                             Cover                                         Status
    =====  ==========================================  ========  ==============================================  ============================================  =============
-   DR-01  w drops from 120 to 0 between slots, 13     serious   w limited to 0..63, FIFO of 16 entries,         bench: w steps 63 to 0 in the workload;       bench
+   DR-01  w drops from 120 to 0 between slots, 13     serious   w limited to 0..63, FIFO of 16 entries,         bench: w steps 63 to 0 in the workload;       bench passes
           beats wait in an 8-entry FIFO and 5 are               sticky overflow flag                            forced overflow run
           lost unseen
-   DR-02  crossing at tap 61 is timestamped after     serious   slot operands copied into u_timestamp in the    bench: crossings at tap 0, 63 and in the      bench
+   DR-02  crossing at tap 61 is timestamped after     serious   slot operands copied into u_timestamp in the    bench: crossings at tap 0, 63 and in the      bench passes
           the next slot replaced its operands                   first swap cycle, division runs while the       last three groups, back to back
                                                                 next slot accumulates
-   DR-03  a reset of one domain reaches the other     serious   foreign resets synchronized and applied as a    bench: each reset alone and all together,     bench
+   DR-03  a reset of one domain reaches the other     serious   foreign resets synchronized and applied as a    bench: each reset alone and all together,     bench passes
           side of a crossing late (replayed or                  synchronous clear, storage and held host data   swept over a FIFO transfer and a host
           phantom FIFO entries, write of 0 to 0x000)            without reset                                   handshake
-   DR-04  FIFO storage words timed at 0.5 ns into     serious   storage paths bounded by set_max_delay          sign-off crossings and constrained checks     early check
+   DR-04  FIFO storage words timed at 0.5 ns into     serious   storage paths bounded by set_max_delay          sign-off crossings and constrained checks     early passes
           core_clk                                              -ignore_clock_latency and set_false_path
                                                                 -hold, no clock groups
-   DR-05  stock ring crosses the keep-out             serious   ring drawn by script with a notch               floorplan check over every layer, seen to     floorplan
-                                                                                                                fail on a stock ring                          check
+   DR-05  stock ring crosses the keep-out             serious   ring drawn by script with a notch               floorplan check over every layer, seen to     check passes
+                                                                                                                fail on a stock ring
    DR-06  abutted macros break Metal2 spacing         serious   at least 1 um (2 um planned) between macros     floorplan check of gaps, sign-off DRC         open
    DR-07  the SRAM clock offset assumed at every      serious   target 0.6 ns at the slow corner, fast SRAM     clock script at every corner, fast hold       open
           corner                                                hold budgeted with 0.3 ns
-   DR-08  smp_clk placed on the west edge             serious   smp_clk at the west end of the south edge       floorplan check of pin sides                  floorplan
-                                                                                                                                                              check
+   DR-08  smp_clk placed on the west edge             serious   smp_clk at the west end of the south edge       floorplan check of pin sides                  check passes
+
    DR-09  sample-bus hold budgeted at the fast        minor     0.4 to 1.3 ns of hold delay per sample input    sign-off hold at the slow corner, hold        open
           corner only                                           at the slow corner                              buffer area script
    DR-10  SRAM input hold understated                 minor     hold taken at the capped clock-pin slew         sign-off hold at the slow corner, clock       open
                                                                                                                 slew script
-   DR-11  host write to an active context lost or     minor     host context writes refused while armed,        bench: context write during a round           bench
+   DR-11  host write to an active context lost or     minor     host context writes refused while armed,        bench: context write during a round           bench passes
           torn                                                  sticky flag
-   DR-12  throughput stated as back-to-back pulses    minor     one pulse per beat, STALL_COUNT = 0             workload figure stall_cycles and its goal     bench
-   DR-13  two-port access time understated           minor     access corrected, CIR read setup keeps          sign-off setup at the slow corner             open
+   DR-12  throughput stated as back-to-back pulses    minor     one pulse per beat, STALL_COUNT = 0             workload figure stall_cycles and its goal     bench passes
+   DR-13  two-port access time understated            minor     access corrected, CIR read setup keeps          sign-off setup at the slow corner             open
                                                                 about 1.6 ns
    =====  ==========================================  ========  ==============================================  ============================================  =============
 
@@ -55,13 +55,13 @@ has been done (see the run records for figures).
    =====  ==========================================  ========  ==============================================  ============================================  =============
    Id     Failing case                                Severity  Fix                                             Cover                                         Status
    =====  ==========================================  ========  ==============================================  ============================================  =============
-   R2-1   a foreign reset clears running logic        serious   foreign reset synchronized for assertion and    bench: each reset alone in mid-traffic,       bench
+   R2-1   a foreign reset clears running logic        serious   foreign reset synchronized for assertion and    bench: each reset alone in mid-traffic,       bench passes
           asynchronously (FIFO read side, host                  release, applied as a synchronous clear,        swept over each cycle of a transfer
           request, host_ack)                                    included in the minimum reset length
-   R2-2   the next strobe overwrites the held slot    serious   slot time captured in core_clk when its strobe  bench: w = 63 followed by a strobe after      bench
+   R2-2   the next strobe overwrites the held slot    serious   slot time captured in core_clk when its strobe  bench: w = 63 followed by a strobe after      bench passes
           time before u_timestamp copies it                     leaves the FIFO, copied into u_timestamp in     the gap, records checked
                                                                 the first swap cycle
-   R2-3   keystream port accepts the next round's     serious   ks_ready held low while a round is busy,        bench: keystream write attempted during a     bench
+   R2-3   keystream port accepts the next round's     serious   ks_ready held low while a round is busy,        bench: keystream write attempted during a     bench passes
           signs during a round                                  loading finishes before ARM                     round
    R2-4   the clock slew cap that SRAM hold relies    minor     own script reads the slew at every clock-tree   clock slew script in make signoff             open
           on is not measured                                    pin at each corner and mode

@@ -2,9 +2,9 @@
 .. integration.rst: notes for chip integration of mra
 .. ----------------------------------------------------------------------------
 
-==================================================
+====================================================
 KANJIROBA-MRA ranging accumulator: integration notes
-==================================================
+====================================================
 
 1 Block
 =======

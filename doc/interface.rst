@@ -2,9 +2,9 @@
 .. interface.rst: ports, registers and behaviour of mra
 .. ----------------------------------------------------------------------------
 
-=====================================================
+======================================================
 KANJIROBA-MRA ranging accumulator: interface datasheet
-=====================================================
+======================================================
 
 1 Overview
 ==========

@@ -2,9 +2,9 @@
 .. plan.rst: implementation plan of mra
 .. ----------------------------------------------------------------------------
 
-===================================================
+======================================================
 KANJIROBA-MRA ranging accumulator: implementation plan
-===================================================
+======================================================
 
 1 Design
 ========
@@ -163,14 +163,14 @@ The clocks are listed below, with hold and setup uncertainty.
 
 .. table:: Clocks
 
-   ========  ==========  ==========  ===========  ======================
-   Clock     Period      Frequency   Uncertainty  Registers
-   ========  ==========  ==========  ===========  ======================
-   core_clk  7.512 ns    133.12 MHz  0.050, 0.225 about 4,000, all SRAMs
-   smp_clk   8.0128 ns   124.8 MHz   0.050, 0.240 about 1,500
-   host_clk  16.0256 ns  62.4 MHz    0.050, 0.480 about 150
-   scan_clk  40 ns       25 MHz      0.050, 0.480 every flop, shift only
-   ========  ==========  ==========  ===========  ======================
+   ========  ==========  ==========  ============  ======================
+   Clock     Period      Frequency   Uncertainty   Registers
+   ========  ==========  ==========  ============  ======================
+   core_clk  7.512 ns    133.12 MHz  0.050, 0.225  about 4,000, all SRAMs
+   smp_clk   8.0128 ns   124.8 MHz   0.050, 0.240  about 1,500
+   host_clk  16.0256 ns  62.4 MHz    0.050, 0.480  about 150
+   scan_clk  40 ns       25 MHz      0.050, 0.480  every flop, shift only
+   ========  ==========  ==========  ============  ======================
 
 Clocks and scan enter on the south edge. Each root passes through an
 ``mra_clock_mux`` that selects scan_clk when ``test_mode`` is 1. Insertion
