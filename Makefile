@@ -11,8 +11,9 @@ SHELL       := /bin/bash
 # Each stage runs again only when the content of its inputs changes. A stamp
 # holds the hash of the inputs of the last stage that finished and passed its
 # checks; the flow's own date-based rules are bypassed through its do- targets.
-# The databases stay in build/flow/results: 1_synth.odb, 2_floorplan.odb and
-# 3_place.odb.
+# The databases stay in build/flow/results: 1_synth.odb, 2_floorplan.odb,
+# 3_3_place_gp.odb (global placement, scan stitched, ties shared) and
+# 3_place.odb (legal and setup-repaired).
 
 FLOW_HOME     ?= /opt/orfs/flow
 FLOW_CONFIG   := flow/config.mk
@@ -40,7 +41,8 @@ FLOORPLAN_INPUTS = sha256sum $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth
                      flow/pdn_ring.tcl flow/check.tcl flow/picture.tcl constraints/*; \
                    $(call config_until,Placement)
 PLACE_INPUTS     = cat $(FLOW_STAMPS)/floorplan; \
-                   sha256sum flow/scan_stitch.tcl flow/check.tcl flow/picture.tcl; \
+                   sha256sum flow/global_place.tcl flow/scan_stitch.tcl flow/ties.tcl \
+                     flow/place.tcl flow/check.tcl flow/picture.tcl; \
                    $(call config_until,Clock tree)
 
 # $(1) stage, $(2) command listing its inputs, $(3) commands of the stage
@@ -83,3 +85,28 @@ place: floorplan
 	  $(ORFS) do-place; \
 	  $(call check,place); \
 	  mkdir -p $(PICTURES); $(call PICTURE,3_place,0))
+
+# ----------------------------------------------------------------------------
+# Checks of the placed design
+# ----------------------------------------------------------------------------
+# Both run on the databases of the last place stage, which runs first and
+# does nothing when its inputs are unchanged.
+
+PLACED_ODB       := $(FLOW_RESULTS)/3_place.odb
+GLOBAL_PLACE_ODB := $(FLOW_RESULTS)/3_3_place_gp.odb
+EARLY_OUT        := $(FLOW_WORK)/early
+SIGNOFF_JOBS     := 8
+
+.PHONY: early check-floorplan ci-flow
+
+# Constraints in both modes on the placed database (SIGNOFF PARTIAL at best)
+early: place
+	signoff run signoff/mra.toml -j $(SIGNOFF_JOBS) --out $(EARLY_OUT) --early $(PLACED_ODB)
+
+# Utilization, keep-out, pins, macros, routing layers and chains
+check-floorplan: place
+	openroad -threads 1 -python -exit scripts/check_floorplan.py -- \
+	  --odb $(GLOBAL_PLACE_ODB) --config $(FLOW_CONFIG)
+
+ci-flow: place check-floorplan early
+include verify.mk

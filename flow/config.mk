@@ -86,11 +86,13 @@ export POST_PDN_TCL     = flow/pdn_ring.tcl
 export PLACE_DENSITY    = 0.62
 
 # Scan insertion on this kit is known to work with timing-driven placement
-# off, and the chains are stitched after it.
+# off. The chains are stitched and the tie cells shared after global
+# placement, and setup is repaired after detailed placement, so that
+# 3_place.odb is the repaired database.
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
-export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/global_place.tcl
 export POST_DETAIL_PLACE_TCL = flow/place.tcl
 
 # ----------------------------------------------------------------------------

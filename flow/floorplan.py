@@ -23,6 +23,10 @@ SITE_WIDTH      = 0.48
 ROW_HEIGHT      = 3.78
 GRID            = 0.005   # manufacturing grid
 
+# flow/ties.tcl shares each tie cell among nearby tied pins after global
+# placement, at most 8; this design came to about 4.8 pins a tie.
+TIE_LOADS_PER_CELL = 4.8
+
 # Flops become their scan twins in the floorplan stage, before placement.
 SCAN_TWIN = {
     "sg13g2_dfrbp_1":   "sg13g2_sdfrbp_1",
@@ -170,9 +174,10 @@ def main():
         cell_area += count * area(master)
         cell_count += count
 
-    # One tie cell for each tied pin after tie fanout repair
-    cell_area += tie_loads * tie_area
-    cell_count += tie_loads
+    # Shared tie cells
+    tie_cells = math.ceil(tie_loads / TIE_LOADS_PER_CELL)
+    cell_area += tie_cells * tie_area
+    cell_count += tie_cells
 
     macro_area = sum(count * area(master) for master, count in masters.items() if master in blocks)
     macro_count = sum(count for master, count in masters.items() if master in blocks)
@@ -207,7 +212,7 @@ def main():
                   f"{um(core_x0 + core_width)} {um(core_y0 + core_height)}\n")
         out.write(f"export MRA_KEEPOUT = 0 {um(keepout_y)} {um(keepout_x)} {um(die_height)}\n")
 
-    print(f"floorplan.py: cells {cell_count} ({flop_count} scan flops, {tie_loads} tie cells), "
+    print(f"floorplan.py: cells {cell_count} ({flop_count} scan flops, {tie_cells} tie cells for {tie_loads} tied pins), "
           f"{cell_area:.0f} um2")
     print(f"floorplan.py: macros {macro_count}, {macro_area:.0f} um2")
     print(f"floorplan.py: core {core_width:.2f} x {core_height:.2f} um, "

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 # Run as: openroad -gui -no_init flow/picture.tcl, with MRA_PICTURE_ODB and
 # MRA_PICTURE_PNG set, and optionally MRA_PICTURE_AREA (x0 y0 x1 y1 in um)
-# and MRA_PICTURE_SUPPLY (0 hides the power grid).
+# MRA_PICTURE_SUPPLY (0 hides the power grid) and MRA_PICTURE_WIDTH (pixels).
 
 read_db $::env(MRA_PICTURE_ODB)
 gui::fit
@@ -28,5 +28,9 @@ set area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin
 if {[info exists ::env(MRA_PICTURE_AREA)]} {
   set area $::env(MRA_PICTURE_AREA)
 }
-save_image -area $area -width 1600 $::env(MRA_PICTURE_PNG)
+set width 1600
+if {[info exists ::env(MRA_PICTURE_WIDTH)]} {
+  set width $::env(MRA_PICTURE_WIDTH)
+}
+save_image -area $area -width $width $::env(MRA_PICTURE_PNG)
 exit

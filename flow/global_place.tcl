@@ -1,0 +1,8 @@
+# ----------------------------------------------------------------------------
+# global_place.tcl: scan stitching and tie sharing after global placement
+# ----------------------------------------------------------------------------
+# Stitching comes first, because it frees the tie cells of the scan outputs.
+
+set hook_dir [file dirname [info script]]
+source [file join $hook_dir scan_stitch.tcl]
+source [file join $hook_dir ties.tcl]
