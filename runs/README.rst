@@ -17,4 +17,7 @@ area in um2.
    ====  =======  ==========  ======  ======  ======  ========  =====  =========  ===============
    Run   Commit   Stage       WNS     TNS     Hold    Overflow  DRC    Area       Record
    ====  =======  ==========  ======  ======  ======  ========  =====  =========  ===============
+   1     c884cc6  placement   ..      ..      ..      ..        ..     ..         r01
+   2     e18334a  placement   -9.996  ..      ..      ..        ..     687,458    r02
+   3     2e26df3  placement   +0.097  0.00    -0.660  ..        ..     669,236    r03
    ====  =======  ==========  ======  ======  ======  ========  =====  =========  ===============

@@ -16,12 +16,30 @@ notes are [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The design is **not signed off**. It is taken through placement; clock
-trees, routing, GDS and the whole sign-off run have not been done yet.
-Figures below come from commit FIGURES_COMMIT; the run records in
+The design is **not signed off**. It is taken through placement at the
+full size (48 taps, seven SRAMs); clock trees, the scheduled SRAM clock
+offset, routing, GDS, the hand-off views and the whole sign-off run have
+not been done yet, so `make signoff` does not exist yet.
+Figures below come from commit 2e26df3; the run records in
 [runs/](runs/README.rst) give their sources.
 
-TARGETS_TABLE
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Setup at 133.12 MHz, slow corner, 5% OCV | WNS >= 0 | +0.097 ns at placement, ideal clocks | run 3 |
+| Hold at slow and fast corners | >= 0 | -0.660 / -0.268 ns at placement, SRAM inputs only, before the tree and its offset | run 3 |
+| Swap time (`bench_swap_cycles`) | <= 22 cycles | 18 | bench workload |
+| Stall cycles (`bench_stall_cycles`) | 0 | 0 | bench workload |
+| Placed cells | about 32,000 | 39,218 standard cells + 7 SRAMs, at placement | run 3 |
+| Utilization at global placement | 53% | 53.1% | run 3, floorplan check |
+| Keep-out, pin sides, macros, routing layers, chains | plan | 44 of 44 items pass | floorplan check |
+| Insertion delay, each clock | <= 2.7 ns | not measured: no clock tree yet | .. |
+| Skew, scheduled SRAM offset | 0.6 ns, 0.6 +- 0.15 ns | not measured: no clock tree yet | .. |
+| Hold buffers | < 8% of cell area | not measured: hold not repaired yet | .. |
+| Static IR drop | <= 3% per rail | not measured: not routed | .. |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | `make function` |
+| Coverage, lines and branches | 90% | 99.70%, 99.69% (not yet in CI) | `signoff --only coverage` |
+| Control outputs after reset | never unknown | 800 of 800 samples known | `make xcheck` |
+| DRC, LVS, antennas, routing | clean | not run: not routed | .. |
 
 Each miss and each check not yet run stands in
 [signoff/pending](signoff/pending).
