@@ -20,4 +20,5 @@ area in um2.
    1     c884cc6  placement   ..      ..      ..      ..        ..     ..         r01
    2     e18334a  placement   -9.996  ..      ..      ..        ..     687,458    r02
    3     2e26df3  placement   +0.097  0.00    -0.660  ..        ..     669,236    r03
+   4     ec4a5d2  clock tree  -0.130  -0.543  -2.261  ..        ..     ..         r04
    ====  =======  ==========  ======  ======  ======  ========  =====  =========  ===============

@@ -26,14 +26,14 @@ Figures below come from commit 2e26df3; the run records in
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Setup at 133.12 MHz, slow corner, 5% OCV | WNS >= 0 | +0.097 ns at placement, ideal clocks | run 3 |
-| Hold at slow and fast corners | >= 0 | -0.660 / -0.268 ns at placement, SRAM inputs only, before the tree and its offset | run 3 |
+| Hold at slow and fast corners | >= 0 | -2.261 / -1.176 ns after the first tree, scan data pins; not signed off | run 4 |
 | Swap time (`bench_swap_cycles`) | <= 22 cycles | 18 | bench workload |
 | Stall cycles (`bench_stall_cycles`) | 0 | 0 | bench workload |
 | Placed cells | about 32,000 | 39,218 standard cells + 7 SRAMs, at placement | run 3 |
 | Utilization at global placement | 53% | 53.1% | run 3, floorplan check |
 | Keep-out, pin sides, macros, routing layers, chains | plan | 44 of 44 items pass | floorplan check |
-| Insertion delay, each clock | <= 2.7 ns | not measured: no clock tree yet | .. |
-| Skew, scheduled SRAM offset | 0.6 ns, 0.6 +- 0.15 ns | not measured: no clock tree yet | .. |
+| Insertion delay, each clock | <= 2.7 ns | core_clk 3.142, smp_clk 2.002, host_clk 1.437 ns on a first stock tree, not yet in `make` | run 4 |
+| Skew, scheduled SRAM offset | 0.6 ns, 0.6 +- 0.15 ns | skew core_clk 0.718, smp_clk 0.288, host_clk 0.178 ns (run 4); offset not built | run 4 |
 | Hold buffers | < 8% of cell area | not measured: hold not repaired yet | .. |
 | Static IR drop | <= 3% per rail | not measured: not routed | .. |
 | Mutants | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | `make function` |
