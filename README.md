@@ -56,7 +56,7 @@ uses.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants`, the four-state reset check, the flow through placement, the floorplan and scan check, and `signoff run --early` on the placed database |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants,goals`, the four-state reset check, the flow through placement, the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make place` | synthesis, scan replacement, floorplan, power grid, placement, scan stitching and setup repair |
 | `make early` | early sign-off of the constraints on the placed database |
 | `make check-floorplan` | utilization, keep-out, pin sides, macros, routing layers and scan chains |
