@@ -127,6 +127,10 @@ module mra_host_if (
 
   core_state_t core_state_q;
   logic        req_level_core;
+  logic        take;
+  logic        core_we_q;
+  logic [11:0] core_addr_q;
+  logic [31:0] core_wdata_q;
 
   mra_sync u_req_sync (
     .clk   (core_clk),
@@ -134,6 +138,18 @@ module mra_host_if (
     .d     (req_level_q),
     .q     (req_level_core)
   );
+
+  assign take = (core_state_q == C_IDLE) & req_level_core & ~host_in_reset;
+
+  // The held request is registered in core_clk before it is decoded, so the
+  // crossing ends on these flops and its bound carries no logic.
+  always_ff @(posedge core_clk) begin
+    if (take) begin
+      core_we_q <= held_we_q;
+      core_addr_q <= held_addr_q;
+      core_wdata_q <= held_wdata_q;
+    end
+  end
 
   // An access that has begun completes during a host reset, without an
   // acknowledge.
@@ -160,7 +176,7 @@ module mra_host_if (
           end
         end
         default: begin
-          if (req_level_core & ~host_in_reset) begin
+          if (take) begin
             core_state_q <= C_BUSY;
           end
         end
@@ -169,8 +185,8 @@ module mra_host_if (
   end
 
   assign request_valid = core_state_q == C_BUSY;
-  assign request_write = held_we_q;
-  assign request_addr = held_addr_q;
-  assign request_wdata = held_wdata_q;
+  assign request_write = core_we_q;
+  assign request_addr = core_addr_q;
+  assign request_wdata = core_wdata_q;
 
 endmodule
