@@ -45,6 +45,19 @@ PLACE_INPUTS     = cat $(FLOW_STAMPS)/floorplan; \
                      flow/place.tcl flow/check.tcl flow/picture.tcl; \
                    $(call config_until,Clock tree)
 
+CTS_INPUTS       = cat $(FLOW_STAMPS)/place; \
+                   sha256sum flow/cts_prepare.tcl flow/clock_nets.tcl flow/clock_slew.tcl flow/sram_offset.tcl flow/post_cts.tcl \
+                     constraints/mra_schedule.tcl; \
+                   $(call config_until,Global routing)
+GRT_INPUTS       = cat $(FLOW_STAMPS)/cts; \
+                   sha256sum flow/fastroute.tcl; \
+                   $(call config_until,Detailed routing)
+ROUTE_INPUTS     = cat $(FLOW_STAMPS)/grt; \
+                   sha256sum flow/pre_route.tcl; \
+                   $(call config_until,Finishing)
+FINAL_INPUTS     = cat $(FLOW_STAMPS)/route; \
+                   cat $(FLOW_CONFIG)
+
 # $(1) stage, $(2) command listing its inputs, $(3) commands of the stage
 define stage
 	@mkdir -p $(FLOW_STAMPS)
@@ -66,7 +79,7 @@ define check
 	test -f $(FLOW_WORK)/check_$(1).pass
 endef
 
-.PHONY: synth floorplan place
+.PHONY: synth floorplan place cts grt route final
 
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS), \
@@ -85,6 +98,77 @@ place: floorplan
 	  $(ORFS) do-place; \
 	  $(call check,place); \
 	  mkdir -p $(PICTURES); $(call PICTURE,3_place,0))
+
+cts: place
+	$(call stage,cts,$(CTS_INPUTS), \
+	  $(ORFS) do-cts; \
+	  mkdir -p $(PICTURES); $(call PICTURE,4_cts,0))
+
+grt: cts
+	$(call stage,grt,$(GRT_INPUTS), \
+	  $(ORFS) do-grt)
+
+route: grt
+	$(call stage,route,$(ROUTE_INPUTS), \
+	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+final: route
+	$(call stage,final,$(FINAL_INPUTS), \
+	  $(ORFS) do-finish do-gds; \
+	  mkdir -p $(PICTURES); $(call PICTURE,6_final,0))
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# GDS, netlist and parasitics come from the final stage. The abstract, the
+# Liberty model of each corner and the SDC of each mode are written from the
+# final database, one view an OpenROAD session.
+
+VIEWS     := build/views
+FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
+VIEW       = MRA_ODB=$(FINAL_ODB) MRA_SPEF=$(FLOW_RESULTS)/6_final.spef FLOW_HOME=$(FLOW_HOME) \
+             openroad -no_init -threads 4 -exit flow/views.tcl
+
+.PHONY: views
+
+views: final
+	mkdir -p $(VIEWS)
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/mra.gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/mra.v
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/mra.spef
+	MRA_VIEW=lef MRA_OUT=$(VIEWS)/mra.lef $(VIEW) > $(VIEWS)/lef.log 2>&1
+	for corner in slow typ fast; do \
+	  MRA_VIEW=lib MRA_CORNER=$$corner MRA_OUT=$(VIEWS)/mra_$$corner.lib $(VIEW) > $(VIEWS)/lib_$$corner.log 2>&1; \
+	  test -s $(VIEWS)/mra_$$corner.lib; \
+	done
+	for mode in func shift; do \
+	  MRA_VIEW=sdc MRA_MODE=$$mode MRA_OUT=$(VIEWS)/mra_$$mode.sdc $(VIEW) > $(VIEWS)/sdc_$$mode.log 2>&1; \
+	  test -s $(VIEWS)/mra_$$mode.sdc; \
+	done
+	test -s $(VIEWS)/mra.lef
+	ls -l $(VIEWS)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The sign-off command judges the level in both modes at every corner. The
+# project's own checks cover what it does not measure. Both always run, and
+# the target fails if either does not pass.
+
+SIGNOFF_OUT := build/signoff/mra
+
+.PHONY: signoff own-checks
+
+signoff: views
+	status=0; \
+	mkdir -p build/checks; \
+	signoff run signoff/mra.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) | tee build/checks/signoff.log; \
+	tail -n 1 build/checks/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
+	scripts/own_checks.sh $(SIGNOFF_OUT)/parasitics || status=1; \
+	exit $$status
+
+own-checks: final
+	scripts/own_checks.sh
 
 # ----------------------------------------------------------------------------
 # Checks of the placed design

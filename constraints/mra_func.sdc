@@ -25,14 +25,16 @@ source $constraints_dir/mra_crossings.tcl
 # The chain ports carry data only in shift mode, which mra_shift.sdc times
 # against scan_clk. Here the inputs reach only the unselected scan inputs
 # and the outputs hold the last flop of each chain, so both are referred to
-# core_clk with a nominal 1 ns budget. A chain that ends in another domain
-# reaches its output through that domain's crossing bound.
+# core_clk's mean register arrival with a nominal 1 ns budget, like the
+# other core_clk ports. A chain that ends in another domain reaches its
+# output through that domain's crossing bound.
 set scan_inputs  [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay  -clock core_clk -max 1.0 $scan_inputs
-set_input_delay  -clock core_clk -min 0.0 $scan_inputs
-set_output_delay -clock core_clk -max 1.0 $scan_outputs
-set_output_delay -clock core_clk -min 0.0 $scan_outputs
+set scan_core_arrival [at_mean_arrival core_clk]
+set_input_delay  {*}$scan_core_arrival -max 1.0 $scan_inputs
+set_input_delay  {*}$scan_core_arrival -min 0.0 $scan_inputs
+set_output_delay {*}$scan_core_arrival -max 1.0 $scan_outputs
+set_output_delay {*}$scan_core_arrival -min 0.0 $scan_outputs
 
 # ----------------------------------------------------------------------------
 # Derates

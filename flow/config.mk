@@ -98,9 +98,17 @@ export POST_DETAIL_PLACE_TCL = flow/place.tcl
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# The Liberty fanout limit of 8 also binds clock buffers.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# The Liberty fanout limit of 8 also binds clock buffers. A buf_16 stage
+# costs about 0.12 ns at the slow corner and 300 um of wire under 0.01 ns,
+# so trunk buffers go every 300 um. Level balancing keeps the branches behind
+# clock gates as deep as the free ones.
+export CTS_ARGS         = -sink_clustering_enable -repair_clock_nets \
+                          -sink_clustering_size 8 -distance_between_buffers 300 \
+                          -balance_levels
+
+# The SRAM clock pins leave the tree before it is built, and join it again
+# ahead of the registers by the scheduled offset (flow/sram_offset.tcl).
+export PRE_CTS_TCL      = flow/cts_prepare.tcl
 
 # Port budgets follow the built tree: the SDC is read again in the hook
 # before timing repair.
@@ -109,9 +117,22 @@ export POST_CTS_TCL     = flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 
 # ----------------------------------------------------------------------------
-# Routing
+# Global routing
 # ----------------------------------------------------------------------------
 # Metal1 holds the cell pins and the rails, so signals route on Metal2 to
 # Metal5 and nothing routes above Metal5.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+# Fill cells go in ahead of the router, which then routes around them. The
+# kit's decap cells are left out.
+export FILL_CELLS       = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export PRE_DETAIL_ROUTE_TCL = flow/pre_route.tcl
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+

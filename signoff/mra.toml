@@ -54,3 +54,31 @@ name    = "xcheck_valid_no_reset"
 patch   = "tests/faults/xcheck_valid_no_reset.patch"
 command = "tests/xcheck/run.sh"
 says    = "unknown after reset"
+
+[[fault]]
+name    = "scan_shift_enable_low"
+build   = "python3 tests/faults/scan_sce_low.py build/flow/results/ihp-sg13g2/mra/base/6_final.v"
+needs   = ["build/flow/results/ihp-sg13g2/mra/base/6_final.v"]
+command = "python3 scripts/scan_shift.py build/flow/results/ihp-sg13g2/mra/base/6_final.v --out build/checks/fault_scan_shift"
+says    = "scan_shift: FAIL"
+
+[[fault]]
+name    = "sram_offset_lost"
+build   = "MRA_ODB=build/flow/results/ihp-sg13g2/mra/base/6_final.odb openroad -no_init -exit tests/faults/sram_offset_lost.tcl"
+needs   = ["build/flow/results/ihp-sg13g2/mra/base/6_final.odb"]
+command = "scripts/clock_tree.sh build/flow/results/ihp-sg13g2/mra/base/6_final.odb build/checks/fault_clock_tree"
+says    = "FAIL offset"
+
+[[fault]]
+name    = "hold_buffer_flood"
+build   = "openroad -python -exit tests/faults/hold_flood.py -- build/flow/results/ihp-sg13g2/mra/base/6_final.odb"
+needs   = ["build/flow/results/ihp-sg13g2/mra/base/6_final.odb"]
+command = "openroad -python -exit scripts/hold_area.py -- --odb build/flow/results/ihp-sg13g2/mra/base/6_final.odb"
+says    = "hold_area: FAIL"
+
+[[fault]]
+name    = "tm2_close_straps"
+build   = "/opt/eda/bin/python3 tests/faults/tm2_close_straps.py build/flow/results/ihp-sg13g2/mra/base/6_final.gds"
+needs   = ["build/flow/results/ihp-sg13g2/mra/base/6_final.gds"]
+command = "/opt/eda/bin/python3 scripts/tm2_spacing.py build/flow/results/ihp-sg13g2/mra/base/6_final.gds"
+says    = "tm2_spacing: FAIL"

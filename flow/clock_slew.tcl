@@ -1,0 +1,95 @@
+# ----------------------------------------------------------------------------
+# clock_slew.tcl: split clock nets whose far loads break the slew cap
+# ----------------------------------------------------------------------------
+# Sourced by flow/post_cts.tcl after the SRAM offset. The tree builder can
+# leave a buffer driving loads several hundred um away, and the SDC caps
+# core_clk's clock-path slew. On each such net the loads beyond split_um
+# from the driver move to a new buffer at their centre. Arrivals and slews
+# are read in functional mode at the slow corner, without derate.
+
+source [file join [file dirname [info script]] clock_nets.tcl]
+
+set block     [ord::get_db_block]
+set dbu       [[ord::get_db_tech] getDbUnitsPerMicron]
+set margin    0.03
+set split_um  100.0
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
+
+set ::clock_tree_built 1
+read_sdc constraints/mra_func.sdc
+set_propagated_clock [all_clocks]
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+set cap [expr {$::mra_clock_slew_cap(core_clk) - $margin}]
+
+proc load_slew {iterm} {
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set worst [expr {max($worst, [sta::Vertex_slew $vertex $edge max] * 1e9)}]
+    }
+  }
+  return $worst
+}
+
+set split 0
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set changed 0
+  foreach net [tree_nets $block core_clk 1] {
+    set driver ""
+    set loads {}
+    set over 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+        if {[load_slew $iterm] > $cap} {
+          set over 1
+        }
+      }
+    }
+    if {!$over || $driver eq ""} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $split_um * $dbu} {
+        lappend far $iterm
+        incr sum_x $x
+        incr sum_y $y
+      }
+    }
+    if {[llength $far] == 0} {
+      utl::warn FLW 940 "clock net [$net getName] is over the slew cap with no far load"
+      continue
+    }
+    set name "clock_split_$split"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set branch [odb::dbNet_create $block "${name}_net"]
+    $branch setSigType CLOCK
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $buffer setPlacementStatus PLACED
+    puts "clock_slew: [llength $far] of [llength $loads] loads of [$net getName] moved to $name"
+    incr split
+    incr changed
+  }
+  if {$changed == 0} {
+    break
+  }
+  detailed_placement
+}
+puts "clock_slew: $split buffers added"
