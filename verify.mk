@@ -18,7 +18,7 @@ model-test:
 
 function:
 	signoff run signoff/mra.toml -j $(SIGNOFF_JOBS) --out build/signoff/function \
-	  --only lock,design,bench,mutants,goals
+	  --only lock,design,bench,mutants,coverage,goals
 
 # ----------------------------------------------------------------------------
 # Four-state reset check

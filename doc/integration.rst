@@ -11,10 +11,31 @@ KANJIROBA-MRA ranging accumulator: integration notes
 
 ``mra`` is delivered as one hard block with seven SRAM macros inside. Its
 ports and behaviour are given in *KANJIROBA-MRA ranging accumulator:
-interface datasheet*. The hand-off views are the GDS, an abstract LEF, a
-Liberty model for each corner, the netlist, SPEF and the SDC of both
-modes. They are built by ``make`` and are not yet produced, since the block
-has not been routed.
+interface datasheet*. ``make views`` writes the hand-off views to
+``build/views``, listed below. Each Liberty model is written in an
+OpenROAD session with only its own corner loaded, because with several
+corners loaded the fast model takes the slow corner's clock-to-output and
+hides hold misses at the chip level.
+
+.. table:: Hand-off views
+
+   ==================  ================================================
+   File                Content
+   ==================  ================================================
+   mra.gds             layout, SRAM and standard-cell layouts merged
+   mra.lef             abstract, occupied layers blocked
+   mra_slow.lib        timing model, 1.08 V, 125 C
+   mra_typ.lib         timing model, 1.20 V, 25 C
+   mra_fast.lib        timing model, 1.32 V, -40 C
+   mra.v               netlist
+   mra.spef            parasitics of the flow's extraction
+   mra_func.sdc        functional mode, port budgets resolved on the tree
+   mra_shift.sdc       scan shift mode, resolved likewise
+   ==================  ================================================
+
+The models carry no source latency and no drive from the SDC's port
+buffer, which the chip supplies. The scheduled SRAM clock offset is inside
+the block and shows only in the models' arcs.
 
 2 Floorplan
 ===========

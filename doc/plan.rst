@@ -177,6 +177,16 @@ Clocks and scan enter on the south edge. Each root passes through an
 delay is at most 2.7 ns and skew within 0.6 ns on every clock, except for
 the scheduled SRAM group of section 8.
 
+The trees are built by the flow's tree builder with buf_16 cells, clusters
+of at most 8 sinks (the kit's fanout limit) and a trunk buffer every
+300 um, and with level balancing so that branches behind clock gates are
+as deep as free ones. The builder moves each root mux to the centre of its
+sinks, so a buf_16 beside each clock port drives the wire to the mux.
+After the tree, a leaf net whose far loads break the slew cap has those
+loads moved to a buffer of their own. The SDC caps the slew on core_clk's
+tree at 0.30 ns, the lower end of the range for which the SRAMs' input
+hold is specified.
+
 7.2 Crossings
 -------------
 
@@ -244,8 +254,31 @@ setup slack, the registered reads gain 0.6 ns, and the read capture keeps
 about 1.1 ns of hold at the fast corner. Fast-corner SRAM input hold is
 budgeted with the 0.3 ns value (0.33 to 0.43 ns required). The tree builder
 ignores pin latencies, so the offset is built after clock tree synthesis
-by a script, which also reports each pin's achieved latency against the
-target at every corner (within 0.15 ns).
+by a script.
+
+The SRAM clock pins are disconnected before the tree is built. Afterwards
+each SRAM gets a branch of buf_16 cells, one for every 300 um from the tap
+to its clock pins, so that no segment breaks the slew cap. The tap is an
+ungated core_clk net, never one behind a clock gate, with fewer than 8
+loads. Candidate taps are ranked by an estimate of their arrival plus the
+branch, the four best are built and timed at the slow corner, and the one
+nearest the target is kept.
+
+The offset is made of tree buffer delay, so its target at the typical and
+fast corners scales with the tree's delay there (0.70 and 0.53 of the slow
+corner's mean register arrival). The targets are listed below. The clock
+tree script reports each pin's achieved offset against them at every
+corner, within 0.15 ns, and no offset beyond 0.8 ns.
+
+.. table:: Scheduled offset targets
+
+   =======  ================  =========
+   Corner   Target (ns)       Tolerance
+   =======  ================  =========
+   slow     0.60              0.15
+   typical  0.42              0.15
+   fast     0.30              0.15
+   =======  ================  =========
 
 9 Floorplan
 ===========

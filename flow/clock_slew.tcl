@@ -5,7 +5,7 @@
 # leave a buffer driving loads several hundred um away, and the SDC caps
 # core_clk's clock-path slew. On each such net the loads beyond split_um
 # from the driver move to a new buffer at their centre. Arrivals and slews
-# are read in functional mode at the slow corner, without derate.
+# are read at the slow corner, without derate.
 
 source [file join [file dirname [info script]] clock_nets.tcl]
 
@@ -15,8 +15,10 @@ set margin    0.03
 set split_um  100.0
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
 
-set ::clock_tree_built 1
-read_sdc constraints/mra_func.sdc
+# The port budgets are set against the tree only once, in post_cts.tcl,
+# because OpenSTA cannot replace a delay that has a reference pin.
+set ::clock_tree_built 0
+read_sdc $::env(MRA_SDC)
 set_propagated_clock [all_clocks]
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0

@@ -123,6 +123,7 @@ export HOLD_SLACK_MARGIN = 0.05
 # Metal5 and nothing routes above Metal5.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = flow/grt_layers.tcl
 
 # ----------------------------------------------------------------------------
 # Detailed routing

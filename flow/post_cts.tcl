@@ -8,6 +8,7 @@
 # The tree as built, for a restart of this hook
 write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 
+source [file join [file dirname [info script]] scan_balance.tcl]
 source [file join [file dirname [info script]] clock_slew.tcl]
 source [file join [file dirname [info script]] sram_offset.tcl]
 

@@ -13,9 +13,11 @@ source [file join [file dirname [info script]] clock_nets.tcl]
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# Arrivals are read in functional mode, without derate, at the slow corner.
-set ::clock_tree_built 1
-read_sdc constraints/mra_func.sdc
+# Arrivals are read without derate, at the slow corner.
+# The port budgets are set against the tree only once, in post_cts.tcl,
+# because OpenSTA cannot replace a delay that has a reference pin.
+set ::clock_tree_built 0
+read_sdc $::env(MRA_SDC)
 set_propagated_clock [all_clocks]
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
@@ -101,7 +103,7 @@ puts [format "sram_offset: %d taps, register mean %.3f ns, SRAM target %.3f ns" 
 # the SRAM's clock pins, one for every segment_um of distance, so that no
 # segment breaks the clock slew cap.
 
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
+set ::buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
 set segment_um 300.0
 set tries_per_sram 4
 
