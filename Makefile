@@ -53,7 +53,7 @@ GRT_INPUTS       = cat $(FLOW_STAMPS)/cts; \
                    sha256sum flow/fastroute.tcl flow/grt_layers.tcl; \
                    $(call config_until,Detailed routing)
 ROUTE_INPUTS     = cat $(FLOW_STAMPS)/grt; \
-                   sha256sum flow/pre_route.tcl; \
+                   sha256sum flow/grt_layers.tcl; \
                    $(call config_until,Finishing)
 FINAL_INPUTS     = cat $(FLOW_STAMPS)/route; \
                    cat $(FLOW_CONFIG)
@@ -155,14 +155,15 @@ views: final
 # project's own checks cover what it does not measure. Both always run, and
 # the target fails if either does not pass.
 
-SIGNOFF_OUT := build/signoff/mra
+SIGNOFF_OUT   := build/signoff/mra
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff own-checks
 
 signoff: views
 	status=0; \
 	mkdir -p build/checks; \
-	signoff run signoff/mra.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) | tee build/checks/signoff.log; \
+	signoff run signoff/mra.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) | tee build/checks/signoff.log; \
 	tail -n 1 build/checks/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
 	scripts/own_checks.sh $(SIGNOFF_OUT)/parasitics || status=1; \
 	exit $$status

@@ -125,13 +125,19 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = flow/grt_layers.tcl
 
+# The flow's repair on global-route parasitics legalizes after every few
+# changes: repair_design took 15 minutes and hold repair 20 buffers in ten,
+# so it is skipped. Setup and hold are repaired after the tree, and the
+# last misses are for an ECO on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
-# Fill cells go in ahead of the router, which then routes around them. The
-# kit's decap cells are left out.
+# Fill cells go in after routing, because the antenna repair that follows
+# the router needs free sites for its diodes. The kit's decap cells are
+# left out.
 export FILL_CELLS       = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-export PRE_DETAIL_ROUTE_TCL = flow/pre_route.tcl
 
 # ----------------------------------------------------------------------------
 # Finishing

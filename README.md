@@ -7,7 +7,7 @@ drift-corrected arrival time per slot. It is implemented in IHP SG13G2 at a
 133.12 MHz core clock, flat, with seven SRAM macros, in functional and scan
 shift modes.
 
-![Placed design](runs/pictures/place.png)
+![Routed design](runs/pictures/final.png)
 
 The datasheet is [doc/interface.rst](doc/interface.rst), the implementation
 plan with floorplan and clocking is [doc/plan.rst](doc/plan.rst), the review
@@ -16,48 +16,42 @@ notes are [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The design is **not signed off**. It is taken through placement at the
-full size (48 taps, seven SRAMs); clock trees, the scheduled SRAM clock
-offset, routing, GDS, the hand-off views and the whole sign-off run have
-not been done yet, so `make signoff` does not exist yet.
-Figures below come from commit 2e26df3; the run records in
-[runs/](runs/README.rst) give their sources.
+The design is **not signed off**. @STATUS@
+
+RTL freeze is declared at commit @FREEZE@: 48 taps, @CELLS@ placed
+standard cells and seven SRAMs, core area 1571.52 x 1572.48 um (2.471 mm2).
+Later RTL changes need a reason from a report, a review or a failing test.
+
+Figures below come from commit @COMMIT@ (run 6 in [runs/](runs/README.rst))
+unless the source says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at 133.12 MHz, slow corner, 5% OCV | WNS >= 0 | +0.097 ns at placement, ideal clocks | run 3 |
-| Hold at slow and fast corners | >= 0 | -2.261 / -1.176 ns after the first tree, scan data pins; not signed off | run 4 |
-| Swap time (`bench_swap_cycles`) | <= 22 cycles | 18 | bench workload |
-| Stall cycles (`bench_stall_cycles`) | 0 | 0 | bench workload |
-| Placed cells | about 32,000 | 39,218 standard cells + 7 SRAMs, at placement | run 3 |
-| Utilization at global placement | 53% | 53.1% | run 3, floorplan check |
-| Keep-out, pin sides, macros, routing layers, chains | plan | 44 of 44 items pass | floorplan check |
-| Insertion delay, each clock | <= 2.7 ns | core_clk 3.142, smp_clk 2.002, host_clk 1.437 ns on a first stock tree, not yet in `make` | run 4 |
-| Skew, scheduled SRAM offset | 0.6 ns, 0.6 +- 0.15 ns | skew core_clk 0.718, smp_clk 0.288, host_clk 0.178 ns (run 4); offset not built | run 4 |
-| Hold buffers | < 8% of cell area | not measured: hold not repaired yet | .. |
-| Static IR drop | <= 3% per rail | not measured: not routed | .. |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | `make function` |
-| Coverage, lines and branches | 90% | 99.70%, 99.69% (not yet in CI) | `signoff --only coverage` |
-| Control outputs after reset | never unknown | 800 of 800 samples known | `make xcheck` |
-| DRC, LVS, antennas, routing | clean | not run: not routed | .. |
+@TABLE@
 
-Each miss and each check not yet run stands in
+Each miss and each check not yet passed stands in
 [signoff/pending](signoff/pending).
 
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off), Yosys with
-read_slang, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP
-SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`), Verilator, Icarus Verilog, Python 3
-with pytest, and GNU make. `.ci/run` installs the Debian packages that it
-uses.
+read_slang, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), KLayout with
+its Python module (`$PYTHON_EXE`), the IHP SG13G2 kit
+(`$PDK_ROOT/ihp-sg13g2`), Verilator, Icarus Verilog, Python 3 with pytest,
+and GNU make. `.ci/run` installs the Debian packages that it uses.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants,goals`, the four-state reset check, the flow through placement, the floorplan and scan check, and `signoff run --early` on the placed database |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage,goals`, the four-state reset check, the flow through placement, the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make place` | synthesis, scan replacement, floorplan, power grid, placement, scan stitching and setup repair |
+| `make cts` | clock trees, scan_clk balance, SRAM clock offset, setup and hold repair |
+| `make route` | global routing with antenna repair, fill cells, detailed routing |
+| `make final` | extraction, final database, netlist, SPEF and GDS |
+| `make views` | hand-off views in `build/views`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode |
+| `make signoff` | everything above from the checkout, then `signoff run signoff/mra.toml` and the project's own checks (`scripts/own_checks.sh`); fails unless both pass |
+| `make own-checks` | scan shift simulation, four-state reset check, clock trees at each corner and mode, hold-buffer area, TopMetal2 spacing, floorplan check |
 | `make early` | early sign-off of the constraints on the placed database |
 | `make check-floorplan` | utilization, keep-out, pin sides, macros, routing layers and scan chains |
 | `make xcheck` | four-state simulation of the control outputs after reset (Icarus) |
