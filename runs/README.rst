@@ -10,7 +10,11 @@ Each run below decided something. The table gives the stage reached and
 its figures at the slow corner, and each run has a short record beside
 this file. WNS and TNS are setup figures in ns, hold is the worst hold
 slack in ns, overflow is global-route overflow, and area is standard-cell
-area in um2.
+area in um2. Runs 1 to 5 give the flow's own figures with estimated
+parasitics, and run 6 gives sign-off's on the extracted layout (hold at
+the fast corner, DRC from the kit's deck). ``signoff.csv`` holds the
+main figures of run 6, written by ``signoff run --record``; later runs
+are compared with it.
 
 .. table:: Runs
 
@@ -21,4 +25,6 @@ area in um2.
    2     e18334a  placement   -9.996  ..      ..      ..        ..     687,458    r02
    3     2e26df3  placement   +0.097  0.00    -0.660  ..        ..     669,236    r03
    4     ec4a5d2  clock tree  -0.130  -0.543  -2.261  ..        ..     ..         r04
+   5     b64e680  clock tree  -0.004  ..      +0.050  ..        ..     ..         r05
+   6     c5faece  sign-off    -4.028  -121.7  -0.158  0         0      764,813    r06
    ====  =======  ==========  ======  ======  ======  ========  =====  =========  ===============

@@ -8,7 +8,7 @@ Run 5: clock trees with the scheduled offset
 
 Run 4 left core_clk at 2.42 to 3.14 ns of insertion with 0.72 ns of
 skew, and the SRAMs on a macro tree of their own. This run is the tree
-stage of ``make`` (commit 5974191 and the two fixes below), on the
+stage of ``make`` at commit b64e680, on the
 placement of commit 36a6a73, in which the core side registers the held
 host request.
 

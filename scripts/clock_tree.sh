@@ -3,8 +3,9 @@
 # clock_tree.sh: clock tree checks at every corner and mode
 # ----------------------------------------------------------------------------
 # Usage: clock_tree.sh ODB OUTDIR [SPEF_DIR]
-# SPEF_DIR holds CORNER.spef for each corner; without it the placement
-# estimate is used and the figures are marked so.
+# SPEF_DIR holds CORNER_*.spef for each corner (sign-off's parasitics
+# folder); without it the placement estimate is used and the figures are
+# marked so.
 set -euo pipefail
 
 odb=$1
@@ -24,8 +25,8 @@ for mode in func shift; do
     rm -f "$report"
     spef=""
     if [ -n "$spef_dir" ]; then
-      spef=$spef_dir/$corner.spef
-      test -f "$spef" || { echo "clock_tree: no parasitics $spef" >&2; exit 1; }
+      spef=$(ls "$spef_dir"/${corner}_*.spef 2>/dev/null | head -n 1)
+      test -n "$spef" || { echo "clock_tree: no parasitics for $corner in $spef_dir" >&2; exit 1; }
     fi
     MRA_ODB=$odb MRA_CORNER=$corner MRA_MODE=$mode MRA_REPORT=$report MRA_SPEF=$spef \
       openroad -no_init -threads 4 -exit "$root/scripts/clock_tree.tcl" > "$out/clock_tree_${mode}_${corner}.log" 2>&1 || {

@@ -9,7 +9,7 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 results=build/flow/results/ihp-sg13g2/mra/base
-out=build/checks
+out=${MRA_CHECKS_OUT:-build/checks}
 spef_dir=${1:-}
 mkdir -p "$out"
 summary=$out/summary.txt

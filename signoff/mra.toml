@@ -46,6 +46,15 @@ stage  = "layout"
 reason = "scan flops and chains are inserted by the back end after synthesis"
 
 # ----------------------------------------------------------------------------
+# Constant outputs
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["res_data[47]", "res_data[58]", "res_data[59]", "res_data[60]", "res_data[61]", "res_data[62]", "res_data[63]"]
+reason = "reserved bits of the result record, 0 in every record by the datasheet's record format"
+
+# ----------------------------------------------------------------------------
 # Faults of the project's own checks
 # ----------------------------------------------------------------------------
 

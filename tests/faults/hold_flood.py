@@ -2,8 +2,8 @@
 # hold_flood.py: deliberate test bug, buffers renamed as hold buffers
 # ----------------------------------------------------------------------------
 # Run as: openroad -python -exit tests/faults/hold_flood.py -- ODB
-# Renames every fanout and rebuffer cell as a hold buffer, which puts the
-# hold-buffer area far over its limit.
+# Renames every buffer, inverter and delay cell as a hold buffer, which
+# puts the hold-buffer area far over its limit.
 
 import sys
 
@@ -15,8 +15,8 @@ odb.read_db(database, path)
 block = database.getChip().getBlock()
 renamed = 0
 for inst in list(block.getInsts()):
-    name = inst.getName()
-    if name.startswith(("fanout", "rebuffer", "split", "wire", "max_cap", "max_length")):
+    master = inst.getMaster().getName()
+    if master.startswith(("sg13g2_buf_", "sg13g2_inv_", "sg13g2_dlygate")):
         inst.rename(f"hold_flood{renamed}")
         renamed += 1
 odb.write_db(database, path)

@@ -2,7 +2,8 @@
 # tm2_close_straps.py: deliberate test bug, two wide TopMetal2 lines too close
 # ----------------------------------------------------------------------------
 # Run with a Python that has the klayout module. Adds two 10 um wide,
-# 200 um long TopMetal2 lines 3 um apart over the core of the top cell.
+# 200 um long TopMetal2 lines 3 um apart inside the keep-out, where no
+# other shape lies.
 
 import sys
 
@@ -14,7 +15,7 @@ layout.read(path)
 top = layout.cell("mra")
 layer = layout.layer(134, 0)
 to_dbu = lambda um: int(round(um / layout.dbu))
-for x in (300.0, 313.0):
-    top.shapes(layer).insert(db.Box(to_dbu(x), to_dbu(300.0), to_dbu(x + 10.0), to_dbu(500.0)))
+for x in (60.0, 73.0):
+    top.shapes(layer).insert(db.Box(to_dbu(x), to_dbu(1400.0), to_dbu(x + 10.0), to_dbu(1600.0)))
 layout.write(path)
 print("tm2_close_straps: two lines added")
