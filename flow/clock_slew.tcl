@@ -1,7 +1,8 @@
 # ----------------------------------------------------------------------------
-# clock_slew.tcl: split clock nets whose far loads break the slew cap
+# clock_slew.tcl: clone clock buffers over the fanout limit, split clock
+# nets whose far loads break the slew cap
 # ----------------------------------------------------------------------------
-# Sourced by flow/post_cts.tcl after the SRAM offset. The tree builder can
+# Sourced by flow/post_cts.tcl before the SRAM offset. The tree builder can
 # leave a buffer driving loads several hundred um away, and the SDC caps
 # core_clk's clock-path slew. On each such net the loads beyond split_um
 # from the driver move to a new buffer at their centre. Arrivals and slews
@@ -35,6 +36,89 @@ proc load_slew {iterm} {
   return $worst
 }
 
+# ----------------------------------------------------------------------------
+# Fanout
+# ----------------------------------------------------------------------------
+# The tree builder can leave a buffer with 16 loads where a small clock's
+# tree has no middle levels (run 6: the host_clk root and the roots behind
+# the result and swap gates). The Liberty limit of 8 binds clock buffers,
+# so such a buffer is cloned: the copy hangs on the same input net and takes
+# the half of the loads on one side of the median, which keeps every sink
+# at the same depth.
+proc clone_wide_buffers {block limit} {
+  set cloned 0
+  for {set round 0} {$round < 4} {incr round} {
+    set nets {}
+    foreach port {core_clk smp_clk host_clk} {
+      lappend nets {*}[tree_nets $block $port 1]
+    }
+    set changed 0
+    foreach net [lsort -unique $nets] {
+      set driver ""
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] <= $limit || $driver eq ""} {
+        continue
+      }
+      set inst [$driver getInst]
+      set master [$inst getMaster]
+      if {![string match sg13g2_buf_* [$master getName]]} {
+        utl::warn FLW 945 "clock net [$net getName] has [llength $loads] loads behind          [$inst getName] ([$master getName]), which is not a buffer"
+        continue
+      }
+      set points {}
+      foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        lappend points [list $iterm $x $y]
+      }
+      set xs [lsort -integer [lmap p $points {lindex $p 1}]]
+      set ys [lsort -integer [lmap p $points {lindex $p 2}]]
+      set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+      set points [lsort -integer -index $axis $points]
+      set moved [lrange $points [expr {[llength $points] / 2}] end]
+      set name "[$inst getName]_clone"
+      set copy [odb::dbInst_create $block $master $name]
+      set branch [odb::dbNet_create $block "${name}_net"]
+      $branch setSigType CLOCK
+      set sum_x 0
+      set sum_y 0
+      foreach p $moved {
+        lassign $p iterm x y
+        $iterm disconnect
+        $iterm connect $branch
+        incr sum_x $x
+        incr sum_y $y
+      }
+      [$copy findITerm A] connect [[$inst findITerm A] getNet]
+      [$copy findITerm X] connect $branch
+      $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+      $copy setPlacementStatus PLACED
+      puts "clock_fanout: [llength $moved] of [llength $loads] loads of [$net getName] moved to $name"
+      incr cloned
+      incr changed
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+  return $cloned
+}
+
+set cloned [clone_wide_buffers $block 8]
+puts "clock_fanout: $cloned buffers cloned"
+if {$cloned > 0} {
+  detailed_placement
+}
+
+# ----------------------------------------------------------------------------
+# Slew
+# ----------------------------------------------------------------------------
 set split 0
 for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement

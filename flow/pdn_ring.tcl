@@ -121,6 +121,76 @@ foreach net $nets {
 }
 
 # ----------------------------------------------------------------------------
+# Vias left on trimmed strap ends
+# ----------------------------------------------------------------------------
+# pdngen's vias stay where a strap was cut back. A TopVia2 left so on the
+# notch, where the other supply's ring leg now lies, shorted VDD to VSS in
+# run 6. Each via up to TopMetal1 or TopMetal2 must have its centre on a
+# shape of its own net on both of its layers, or it is removed.
+proc via_layers {box} {
+  set via [$box getTechVia]
+  if {$via eq "NULL"} {
+    set via [$box getBlockVia]
+  }
+  return [list [$via getBottomLayer] [$via getTopLayer]]
+}
+
+set orphans 0
+foreach net $nets {
+  set shapes [dict create]
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        dict lappend shapes [[$box getTechLayer] getName] \
+          [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach swire [[$block findNet $net] getSWires] {
+    set doomed {}
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set layers [via_layers $box]
+      set top [[lindex $layers 1] getName]
+      if {$top ne "TopMetal1" && $top ne "TopMetal2"} {
+        continue
+      }
+      set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+      set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+      set held 1
+      foreach layer $layers {
+        set on 0
+        if {[dict exists $shapes [$layer getName]]} {
+          foreach rect [dict get $shapes [$layer getName]] {
+            lassign $rect x0 y0 x1 y1
+            if {$cx >= $x0 && $cx <= $x1 && $cy >= $y0 && $cy <= $y1} {
+              set on 1
+              break
+            }
+          }
+        }
+        if {!$on} {
+          set held 0
+          break
+        }
+      }
+      if {!$held} {
+        lappend doomed $box
+      }
+    }
+    foreach box $doomed {
+      utl::info FLW 943 "removed $net via at ([expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}],\
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]) um, off its trimmed strap"
+      odb::dbSBox_destroy $box
+      incr orphans
+    }
+  }
+}
+utl::info FLW 944 "$orphans vias removed from trimmed strap ends"
+
+# ----------------------------------------------------------------------------
 # Ring legs
 # ----------------------------------------------------------------------------
 foreach net $nets {
