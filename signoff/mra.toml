@@ -46,6 +46,56 @@ stage  = "layout"
 reason = "scan flops and chains are inserted by the back end after synthesis"
 
 # ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+# The schemes of the Architecture, section 4 (Clocks, resets and test). Each
+# crossing is also bounded in the SDC by set_max_delay -ignore_clock_latency
+# at the faster clock's period, with set_false_path -hold.
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fifo.wr_gray_q", "u_fifo.rd_gray_q", "u_fifo.rd_bin_q[4]",
+          "u_fifo.overflow_gray_q", "u_host.req_level_q", "u_host.ack_level_q"]
+reason = "Gray pointers of the sample FIFO (the top bit of the read pointer is one flop for its binary and Gray forms, which synthesis merges), the sticky overflow flag and the host request and acknowledge levels, each through a two-stage mra_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "smp_rst_n", "host_rst_n"]
+modes  = ["func"]
+reason = "each raw reset pin asserts asynchronously and is released through a two-stage mra_reset_sync in every domain that it resets"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_fifo.g_entry[*].word_q"]
+to     = ["u_fifo.rd_beat"]
+reason = "FIFO words are read into the core-side register only at entries that the synchronised write pointer shows to be written"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ingress.held_slot_time"]
+to     = ["u_window.slot_time"]
+reason = "the slot time is held in smp_clk from the slot strobe and taken in core_clk when that strobe leaves the FIFO behind the synchronised write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_host.held_we_q", "u_host.held_addr_q", "u_host.held_wdata_q"]
+to     = ["u_host.request_write", "u_host.request_addr", "u_host.request_wdata"]
+reason = "the host request is held in host_clk before its request level rises, and taken in core_clk on the synchronised level"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.response_rdata"]
+to     = ["u_host.host_rdata"]
+reason = "read data is held in core_clk before the acknowledge level rises, and taken in host_clk on the synchronised level"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_fifo.g_entry[*].word_q", "u_host.held_wdata_q", "u_core_rst_smp_sync.q"]
+to     = ["scan_out"]
+modes  = ["func"]
+reason = "these flops end scan chains of smp_clk and host_clk; scan_out carries data only in shift mode, where every chain is clocked by scan_clk, and is referred to core_clk in functional mode with no budget of its own"
+
+# ----------------------------------------------------------------------------
 # Constant outputs
 # ----------------------------------------------------------------------------
 
