@@ -55,7 +55,12 @@ GRT_INPUTS       = cat $(FLOW_STAMPS)/cts; \
 ROUTE_INPUTS     = cat $(FLOW_STAMPS)/grt; \
                    sha256sum flow/grt_layers.tcl; \
                    $(call config_until,Finishing)
-FINAL_INPUTS     = cat $(FLOW_STAMPS)/route; \
+ECO_INPUTS       = cat $(FLOW_STAMPS)/route; \
+                   sha256sum flow/eco.tcl flow/eco_clock.tcl flow/clock_nets.tcl \
+                     flow/fastroute.tcl flow/grt_layers.tcl \
+                     constraints/mra_schedule.tcl constraints/mra_clocks.tcl constraints/mra_flow.sdc; \
+                   $(call config_until,Finishing)
+FINAL_INPUTS     = cat $(FLOW_STAMPS)/eco; \
                    cat $(FLOW_CONFIG)
 
 # $(1) stage, $(2) command listing its inputs, $(3) commands of the stage
@@ -79,7 +84,7 @@ define check
 	test -f $(FLOW_WORK)/check_$(1).pass
 endef
 
-.PHONY: synth floorplan place cts grt route final
+.PHONY: synth floorplan place cts grt route eco final
 
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS), \
@@ -108,11 +113,21 @@ grt: cts
 	$(call stage,grt,$(GRT_INPUTS), \
 	  $(ORFS) do-grt)
 
+# The detailed route is kept as 5_2_route_dr.odb; the ECO on it writes
+# 5_2_route.odb, which the fill step reads.
 route: grt
 	$(call stage,route,$(ROUTE_INPUTS), \
-	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	  $(ORFS) do-5_2_route; \
+	  cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_dr.odb)
 
-final: route
+eco: route
+	$(call stage,eco,$(ECO_INPUTS), \
+	  rm -f $(FLOW_WORK)/eco.pass; \
+	  MRA_ECO_PASS=$(FLOW_WORK)/eco.pass $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco; \
+	  test -f $(FLOW_WORK)/eco.pass; \
+	  $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
+
+final: eco
 	$(call stage,final,$(FINAL_INPUTS), \
 	  $(ORFS) do-finish do-gds; \
 	  mkdir -p $(PICTURES); $(call PICTURE,6_final,0))

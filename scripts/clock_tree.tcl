@@ -156,6 +156,7 @@ foreach clock [all_clocks] {
 
   set arrivals {}
   set scheduled {}
+  set early_sinks 0
   foreach {sink master_name} $::sinks {
     set arrival [pin_arrival $sink]
     if {$arrival eq ""} {
@@ -163,6 +164,12 @@ foreach clock [all_clocks] {
     }
     if {$clock_name eq $mra_schedule_clock && [string match $mra_schedule_cells $master_name]} {
       lappend scheduled $sink $arrival
+    } elseif {[string match $mra_schedule_cells $master_name]} {
+      # In shift mode scan_clk reaches the SRAM pins through the same
+      # branches, early by design; their enables are held low there, so
+      # they are left out of its insertion and skew. Their offset is
+      # judged against core_clk in functional mode.
+      incr early_sinks
     } else {
       lappend arrivals $arrival
     }
@@ -182,6 +189,10 @@ foreach clock [all_clocks] {
   set skew [expr {$latest - $earliest}]
   puts $out [format "clock %-9s sinks %5d insertion %.3f to %.3f mean %.3f skew %.3f" \
     $clock_name [llength $arrivals] $earliest $latest $mean $skew]
+  if {$early_sinks > 0} {
+    puts $out [format "clock %-9s %d SRAM clock pins left out of insertion and skew" \
+      $clock_name $early_sinks]
+  }
   if {$latest > $mra_insertion_limit} {
     fail [format "clock %s insertion %.3f ns over %.3f" $clock_name $latest $mra_insertion_limit]
   }

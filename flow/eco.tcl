@@ -1,0 +1,219 @@
+# ----------------------------------------------------------------------------
+# eco.tcl: timing and electrical repair on the routed database
+# ----------------------------------------------------------------------------
+# Run through the flow's Makefile (make run RUN_SCRIPT=flow/eco.tcl) after
+# detailed routing, on 5_2_route_dr.odb; writes 5_2_route.odb, which the
+# flow's fill step reads next, and the file MRA_ECO_PASS when it ends.
+#
+# Placement estimates miss the detours that routed wires take round the
+# SRAMs: run 6 had nets of up to 238 fF behind size-1 gates and 4 ns of
+# setup slack lost to them. The routed database is extracted here, and
+# repair works on those parasitics; nets that repair changes get placement
+# estimates until the next extraction.
+#
+#   1. extraction (OpenRCX, the platform's rules) and the timing before
+#   2. clock tree fixes (flow/eco_clock.tcl), then repair_design, setup
+#      repair and hold repair, both corners loaded
+#   3. legalization with only new and resized cells free
+#   4. wires removed from every net whose pins changed or moved, a global
+#      route and a detailed route of those nets
+#   5. antenna repair, a second extraction and the timing after
+
+set eco_script [info script]
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route_dr.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+
+set pass_file $::env(MRA_ECO_PASS)
+file delete -force $pass_file
+set block [ord::get_db_block]
+set spef_dir $::env(RESULTS_DIR)
+
+# Sign-off's parasitics are the extraction at the typical corner with the
+# capacitance unit scaled for the others (1.12 slow, 0.88 fast in run 6's
+# SPEF files). The ECO times each corner so too.
+array set cap_factor {slow 1.12 fast 0.88}
+
+# Each corner's parasitics from the last extraction, less the nets named:
+# those, and nets made since, keep the placement estimate.
+proc load_parasitics {drop_nets} {
+  set base $::env(RESULTS_DIR)/$::eco_spef
+  set drop_file $::env(RESULTS_DIR)/eco_changed_nets.txt
+  set stream [open $drop_file w]
+  foreach net $drop_nets {
+    puts $stream [$net getName]
+  }
+  close $stream
+  set command [list python3 [file join [file dirname $::eco_script] spef_corners.py] $base.spef --drop $drop_file]
+  foreach corner $::env(CORNERS) {
+    lappend command --corner $base.$corner.spef $::cap_factor($corner)
+  }
+  puts [exec {*}$command]
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $base.$corner.spef
+  }
+}
+
+proc extract {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  set ::eco_spef $name
+  load_parasitics {}
+}
+
+proc report_state {label} {
+  puts "eco: $label"
+  puts "eco: $label setup WNS [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]]\
+    hold WNS [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]]"
+  report_tns -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > \
+    $::env(REPORTS_DIR)/eco_$label.electrical.rpt
+  utl::redirectStringBegin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set text [utl::redirectStringEnd]
+  set count 0
+  foreach line [split $text "\n"] {
+    if {[string match *VIOLATED* $line]} {
+      incr count
+    }
+  }
+  puts "eco: $label electrical violations $count"
+}
+
+# ----------------------------------------------------------------------------
+# 1. Extraction and timing before
+# ----------------------------------------------------------------------------
+extract 5_2_eco_before
+report_state before
+
+# ----------------------------------------------------------------------------
+# 2. Repair
+# ----------------------------------------------------------------------------
+# The state of every instance and the pins of every net, to find what the
+# clock fixes and repair touched
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+set ::eco_changed_nets {}
+source [file join [file dirname [info script]] eco_clock.tcl]
+load_parasitics [lsort -unique $::eco_changed_nets]
+report_state clock
+
+repair_design -slew_margin 10 -cap_margin 10
+report_state design
+repair_timing -setup -setup_margin 0.0 -skip_last_gasp
+report_state setup
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
+report_state hold
+
+# ----------------------------------------------------------------------------
+# 3. Legalization
+# ----------------------------------------------------------------------------
+# Cells that repair left alone stay where they are.
+set free {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]
+      || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend free $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco: [llength $free] new or resized cells"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# 4. Routing of the changed nets
+# ----------------------------------------------------------------------------
+# A net is changed if one of its cells is new, resized or moved, or if its
+# pins are not those of before.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [dict exists $touched $name]} {
+    continue
+  }
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+set removed 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr removed
+  }
+}
+puts "eco: wires of $removed of [dict size $touched] touched nets removed"
+
+# Global routing of the whole design, with the flow's layer settings, gives
+# the changed nets their guides; the detailed router keeps the wires of the
+# nets that still have them.
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -congestion_iterations 30 -verbose
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze_eco.log -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+
+# ----------------------------------------------------------------------------
+# 5. Antennas, and the timing after
+# ----------------------------------------------------------------------------
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+  utl::error FLW 960 "the ECO left nets unrouted"
+}
+
+extract 5_2_eco_after
+report_state after
+
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+set stream [open $pass_file w]
+puts $stream "eco done"
+close $stream
