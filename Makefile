@@ -135,11 +135,16 @@ final: eco
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# GDS, netlist and parasitics come from the final stage. The abstract, the
+# GDS, netlist and parasitics come from the final stage, with a copy of the
+# parasitics for each corner (build/views/parasitics). The abstract, the
 # Liberty model of each corner and the SDC of each mode are written from the
 # final database, one view an OpenROAD session.
 
 VIEWS     := build/views
+# Sign-off's corner parasitics are the typical extraction with the
+# capacitance unit scaled (run 6); flow/eco.tcl times its corners so too.
+CAP_SLOW  := 1.12
+CAP_FAST  := 0.88
 FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
 VIEW       = MRA_ODB=$(FINAL_ODB) MRA_SPEF=$(FLOW_RESULTS)/6_final.spef FLOW_HOME=$(FLOW_HOME) \
              openroad -no_init -threads 4 -exit flow/views.tcl
@@ -151,6 +156,11 @@ views: final
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/mra.gds
 	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/mra.v
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/mra.spef
+	mkdir -p $(VIEWS)/parasitics
+	python3 flow/spef_corners.py $(FLOW_RESULTS)/6_final.spef \
+	  --corner $(VIEWS)/parasitics/slow_1p08V_125C.spef $(CAP_SLOW) \
+	  --corner $(VIEWS)/parasitics/typ_1p20V_25C.spef 1.0 \
+	  --corner $(VIEWS)/parasitics/fast_1p32V_m40C.spef $(CAP_FAST)
 	MRA_VIEW=lef MRA_OUT=$(VIEWS)/mra.lef $(VIEW) > $(VIEWS)/lef.log 2>&1
 	for corner in slow typ fast; do \
 	  MRA_VIEW=lib MRA_CORNER=$$corner MRA_OUT=$(VIEWS)/mra_$$corner.lib $(VIEW) > $(VIEWS)/lib_$$corner.log 2>&1; \
@@ -183,8 +193,8 @@ signoff: views
 	scripts/own_checks.sh $(SIGNOFF_OUT)/parasitics || status=1; \
 	exit $$status
 
-own-checks: final
-	scripts/own_checks.sh
+own-checks: views
+	scripts/own_checks.sh $(VIEWS)/parasitics
 
 # ----------------------------------------------------------------------------
 # Checks of the placed design

@@ -183,9 +183,18 @@ of at most 8 sinks (the kit's fanout limit) and a trunk buffer every
 as deep as free ones. The builder moves each root mux to the centre of its
 sinks, so a buf_16 beside each clock port drives the wire to the mux.
 After the tree, a leaf net whose far loads break the slew cap has those
-loads moved to a buffer of their own. The SDC caps the slew on core_clk's
-tree at 0.30 ns, the lower end of the range for which the SRAMs' input
-hold is specified.
+loads moved to a buffer of their own, and a tree buffer with more than 8
+loads (the builder leaves 16 where a small tree has no middle levels) is
+cloned on its input net, each copy taking the loads on one side. The SDC
+caps the slew on core_clk's tree at 0.30 ns, the lower end of the range
+for which the SRAMs' input hold is specified.
+
+The routed wires of some leaf nets detour round the SRAMs, so the tree is
+checked again on extracted parasitics in the ECO after detailed routing
+(section 10.3). A tree buffer whose loads see more than 0.18 ns at the slow
+corner (register clock pins, held to 150 ps at the typical corner) or more
+than 0.29 ns (tree pins) is cloned on its input net, at the centre of the
+half of the loads that it takes, so every sink keeps its depth.
 
 7.2 Crossings
 -------------
@@ -263,6 +272,12 @@ ungated core_clk net, never one behind a clock gate, with fewer than 8
 loads. Candidate taps are ranked by an estimate of their arrival plus the
 branch, the four best are built and timed at the slow corner, and the one
 nearest the target is kept.
+
+Routed, a branch can arrive later than the placement estimate showed. In
+the ECO after detailed routing, a branch whose offset at the slow corner,
+on extracted parasitics, falls short of the target by more than 0.05 ns
+is fed from the input net of its tap's driver, one level up the tree, as
+long as each step comes nearer the target (three levels at most).
 
 The offset is made of tree buffer delay, so its target at the typical and
 fast corners scales with the tree's delay there (0.70 and 0.53 of the slow
@@ -407,6 +422,32 @@ Sample inputs are timed against the pin edge with smp_clk's insertion
 delay of about 1 to 1.4 ns at the slow corner, so each needs 0.4 to 1.3 ns
 of hold delay there (two or three delay cells, about 1% of cell area), and
 setup keeps about 4 ns. Hold buffers stay under 8% of standard-cell area.
+
+10.3 Repair after routing
+-------------------------
+
+Placement estimates run each net straight over the SRAMs, but routed wires
+go round them: in run 6, gates of size 1 drove up to 0.24 pF, and setup
+missed by 4 ns. The flow's repair on global-route parasitics legalized
+after every few changes and was too slow at this size, so the last repair
+is an ECO on the routed database (``make eco``, flow/eco.tcl):
+
+#. extraction with the platform's OpenRCX rules; the slow and fast corners
+   take that extraction with the capacitance unit scaled by 1.12 and 0.88,
+   as sign-off's corner files do, so the ECO's timing before repair equals
+   sign-off's (run 6: -4.028 ns setup, -0.158 ns hold in both);
+#. the clock fixes of sections 7.1 and 8 (flow/eco_clock.tcl);
+#. repair_design, then a buf_8 beside the driver of every net still over
+   a slew or capacitance limit (a flop above u_cir3 into a data pin on its
+   lower edge, for instance), setup repair and hold repair with both
+   corners loaded;
+#. legalization with every cell that repair left alone locked;
+#. the wires of every net whose cells are new, resized or moved, or whose
+   pins changed, are removed; global routing routes only those nets, and
+   the detailed router routes them. Nets whose own wires the router cannot
+   read back (DRT-1010, a non-orthogonal segment at an off-grid SRAM or
+   port pin) are routed again too;
+#. antenna repair, a second extraction and the timing after.
 
 11 Sign-off
 ===========

@@ -82,6 +82,59 @@ proc report_state {label} {
   puts "eco: $label electrical violations $count"
 }
 
+# repair_design buffers a net on its Steiner tree, which runs straight over
+# the SRAMs: a net whose routed wire detours round a bank (a flop above
+# u_cir3 into a data pin on its lower edge, 0.25 pF) is left over its slew
+# or capacitance limit, because the tree shows no need of a buffer. Each
+# net still over a limit gets a buf_8 beside its driver, which then drives
+# only that buffer.
+proc drive_long_nets {} {
+  set block [ord::get_db_block]
+  set iterms [dict create]
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    foreach iterm [$inst getITerms] {
+      dict set iterms "$name/[[$iterm getMTerm] getName]" $iterm
+    }
+  }
+  utl::redirectStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [utl::redirectStringEnd]
+  set nets [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    if {![dict exists $iterms $pin_name]} {
+      utl::error FLW 970 "violating pin $pin_name not found"
+    }
+    set net [[dict get $iterms $pin_name] getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+  set count 0
+  dict for {name net} $nets {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [string map {\\ {}} $name]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_drive_$count -net_name eco_drive_${count}_net
+    lappend ::eco_changed_nets $net
+    incr count
+  }
+  puts "eco: $count long nets given a buffer at their driver"
+}
+
 # ----------------------------------------------------------------------------
 # 1. Extraction and timing before
 # ----------------------------------------------------------------------------
@@ -121,6 +174,8 @@ report_state clock
 
 repair_design -slew_margin 10 -cap_margin 10
 report_state design
+drive_long_nets
+report_state drive
 repair_timing -setup -setup_margin 0.0 -skip_last_gasp
 report_state setup
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
@@ -187,6 +242,38 @@ dict for {name net} $touched {
 }
 puts "eco: wires of $removed of [dict size $touched] touched nets removed"
 
+# A router started on a routed database cannot read back those of its own
+# wires that hold an extended point (POINT_EXT, at off-grid SRAM and port
+# pins): it stops with DRT-1010, a non-orthogonal segment, on nets that the
+# ECO did not touch (71 of them on run 6's routed database, in three
+# attempts). Every such net is routed again with the changed ones: 1,331
+# nets there.
+set decoder [odb::dbWireDecoder]
+set extended 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  $decoder begin $wire
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op == $odb::dbWireDecoder_POINT_EXT} {
+      dict set touched [$net getName] $net
+      odb::dbWire_destroy $wire
+      incr extended
+      break
+    }
+  }
+}
+puts "eco: wires of $extended untouched nets with extended points removed"
+set stream [open $::env(RESULTS_DIR)/eco_touched_nets.txt w]
+puts $stream [join [lsort [dict keys $touched]] "\n"]
+close $stream
+
 # Global routing of the whole design, with the flow's layer settings, gives
 # the changed nets their guides; the detailed router keeps the wires of the
 # nets that still have them.
@@ -196,14 +283,51 @@ global_route -congestion_iterations 30 -verbose
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze_eco.log -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
+
+# Should the router still stop on a wire that it cannot read (DRT-1010),
+# that net's wire is removed too, it gets a guide, and the router runs
+# again.
+proc route_changed_nets {route_args} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set nets [dict create]
+    foreach line [split $text "\n"] {
+      if {[regexp {DRT-1010\].* on net (\S+)\s*$} $line -> name]} {
+        dict set nets $name 1
+      }
+    }
+    if {[dict size $nets] == 0} {
+      utl::error FLW 967 "detailed routing of the ECO failed: $message"
+    }
+    foreach name [dict keys $nets] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        utl::error FLW 968 "net $name of DRT-1010 not found"
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "eco: attempt $attempt: wires of [dict size $nets] nets with unreadable segments removed"
+    global_route -congestion_iterations 30 -verbose
+  }
+  utl::error FLW 969 "detailed routing of the ECO failed three times"
+}
+route_changed_nets $route_args
 
 # ----------------------------------------------------------------------------
 # 5. Antennas, and the timing after
 # ----------------------------------------------------------------------------
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
-  detailed_route {*}$route_args
+  route_changed_nets $route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {

@@ -124,8 +124,11 @@ says    = "scan_shift: FAIL"
 [[fault]]
 name    = "sram_offset_lost"
 build   = "MRA_ODB=build/flow/results/ihp-sg13g2/mra/base/6_final.odb openroad -no_init -exit tests/faults/sram_offset_lost.tcl"
-needs   = ["build/flow/results/ihp-sg13g2/mra/base/6_final.odb"]
-command = "scripts/clock_tree.sh build/flow/results/ihp-sg13g2/mra/base/6_final.odb build/checks/fault_clock_tree"
+needs   = ["build/flow/results/ihp-sg13g2/mra/base/6_final.odb",
+           "build/views/parasitics/slow_1p08V_125C.spef",
+           "build/views/parasitics/typ_1p20V_25C.spef",
+           "build/views/parasitics/fast_1p32V_m40C.spef"]
+command = "scripts/clock_tree.sh build/flow/results/ihp-sg13g2/mra/base/6_final.odb build/checks/fault_clock_tree build/views/parasitics"
 says    = "FAIL offset"
 
 [[fault]]
