@@ -15,8 +15,8 @@
 #   2. clock tree fixes (flow/eco_clock.tcl), then repair_design, setup
 #      repair and hold repair, both corners loaded
 #   3. legalization with only new and resized cells free
-#   4. wires removed from every net whose pins changed or moved, a global
-#      route and a detailed route of those nets
+#   4. every signal wire removed, a global route and a detailed route of
+#      the whole design
 #   5. antenna repair, a second extraction and the timing after
 
 set eco_script [info script]
@@ -86,8 +86,8 @@ proc report_state {label} {
 # the SRAMs: a net whose routed wire detours round a bank (a flop above
 # u_cir3 into a data pin on its lower edge, 0.25 pF) is left over its slew
 # or capacitance limit, because the tree shows no need of a buffer. Each
-# net still over a limit gets a buf_8 beside its driver, which then drives
-# only that buffer.
+# net still over a limit, or whose driver's slew is over 1 ns, gets a buf_8
+# beside its driver, which then drives only that buffer.
 proc drive_long_nets {} {
   set block [ord::get_db_block]
   set iterms [dict create]
@@ -101,6 +101,35 @@ proc drive_long_nets {} {
   report_check_types -max_slew -max_capacitance -violators
   set text [utl::redirectStringEnd]
   set nets [dict create]
+  # nets whose driver's slew is over slow_ns at the slow corner: on run 7's
+  # database, size-1 gates (o21ai, a22oi, with no larger size in the kit)
+  # drove 0.1 pF of detour each on the worst setup path, and setup repair
+  # left it 0.17 ns short
+  set slow_ns 1.0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq "NULL" || $pin eq ""} {
+        continue
+      }
+      set worst 0.0
+      foreach vertex [$pin vertices] {
+        foreach edge {rise fall} {
+          set worst [expr {max($worst, [sta::Vertex_slew $vertex $edge max] * 1e9)}]
+        }
+      }
+      if {$worst > $slow_ns} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set slow_count [dict size $nets]
   foreach line [split $text "\n"] {
     if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
       continue
@@ -132,7 +161,7 @@ proc drive_long_nets {} {
     lappend ::eco_changed_nets $net
     incr count
   }
-  puts "eco: $count long nets given a buffer at their driver"
+  puts "eco: $count long nets given a buffer at their driver ($slow_count slower than $slow_ns ns)"
 }
 
 # ----------------------------------------------------------------------------
@@ -176,7 +205,7 @@ repair_design -slew_margin 10 -cap_margin 10
 report_state design
 drive_long_nets
 report_state drive
-repair_timing -setup -setup_margin 0.0 -skip_last_gasp
+repair_timing -setup -setup_margin 0.05
 report_state setup
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
 report_state hold
@@ -205,10 +234,18 @@ foreach inst $locked {
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
-# 4. Routing of the changed nets
+# 4. Routing
 # ----------------------------------------------------------------------------
-# A net is changed if one of its cells is new, resized or moved, or if its
-# pins are not those of before.
+# A router started on a routed database reads some of its own wires back
+# wrongly: those with an extended point at off-grid SRAM and port pins stop
+# it with DRT-1010 (71 untouched nets of run 6's database), and with those
+# removed, an incremental route of run 7's 2,313 changed nets reported
+# 339,000 shorts and minimum-area faults on wires it had not touched. So
+# every signal wire is removed and the whole design is routed again from a
+# global route, as in the route stage; cells stay where they are.
+#
+# A net counts as changed if one of its cells is new, resized or moved, or
+# if its pins are not those of before.
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -232,102 +269,42 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+puts "eco: [dict size $touched] nets changed"
+set stream [open $::env(RESULTS_DIR)/eco_touched_nets.txt w]
+puts $stream [join [lsort [dict keys $touched]] "\n"]
+close $stream
+
 set removed 0
-dict for {name net} $touched {
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr removed
   }
 }
-puts "eco: wires of $removed of [dict size $touched] touched nets removed"
+puts "eco: wires of all $removed routed signal nets removed"
 
-# A router started on a routed database cannot read back those of its own
-# wires that hold an extended point (POINT_EXT, at off-grid SRAM and port
-# pins): it stops with DRT-1010, a non-orthogonal segment, on nets that the
-# ECO did not touch (71 of them on run 6's routed database, in three
-# attempts). Every such net is routed again with the changed ones: 1,331
-# nets there.
-set decoder [odb::dbWireDecoder]
-set extended 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire eq "NULL" || [$net isSpecial]} {
-    continue
-  }
-  $decoder begin $wire
-  while {1} {
-    set op [$decoder next]
-    if {$op == $odb::dbWireDecoder_END_DECODE} {
-      break
-    }
-    if {$op == $odb::dbWireDecoder_POINT_EXT} {
-      dict set touched [$net getName] $net
-      odb::dbWire_destroy $wire
-      incr extended
-      break
-    }
-  }
-}
-puts "eco: wires of $extended untouched nets with extended points removed"
-set stream [open $::env(RESULTS_DIR)/eco_touched_nets.txt w]
-puts $stream [join [lsort [dict keys $touched]] "\n"]
-close $stream
-
-# Global routing of the whole design, with the flow's layer settings, gives
-# the changed nets their guides; the detailed router keeps the wires of the
-# nets that still have them.
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -congestion_iterations 30 -verbose
 
+# The route stage's settings (flow/config.mk, NUM_CORES); more threads for
+# this route alone, which is most of the ECO's time
+set_thread_count 12
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze_eco.log -droute_end_iter 64 -verbose 1]
-
-# Should the router still stop on a wire that it cannot read (DRT-1010),
-# that net's wire is removed too, it gets a guide, and the router runs
-# again.
-proc route_changed_nets {route_args} {
-  set block [ord::get_db_block]
-  for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$route_args} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    set nets [dict create]
-    foreach line [split $text "\n"] {
-      if {[regexp {DRT-1010\].* on net (\S+)\s*$} $line -> name]} {
-        dict set nets $name 1
-      }
-    }
-    if {[dict size $nets] == 0} {
-      utl::error FLW 967 "detailed routing of the ECO failed: $message"
-    }
-    foreach name [dict keys $nets] {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        utl::error FLW 968 "net $name of DRT-1010 not found"
-      }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-    puts "eco: attempt $attempt: wires of [dict size $nets] nets with unreadable segments removed"
-    global_route -congestion_iterations 30 -verbose
-  }
-  utl::error FLW 969 "detailed routing of the ECO failed three times"
-}
-route_changed_nets $route_args
+  -output_maze $::env(RESULTS_DIR)/maze_eco.log -or_seed 1 -droute_end_iter 64 \
+  -verbose 1 -drc_report_iter_step 5]
+detailed_route {*}$route_args
 
 # ----------------------------------------------------------------------------
 # 5. Antennas, and the timing after
 # ----------------------------------------------------------------------------
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
-  route_changed_nets $route_args
+  detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {

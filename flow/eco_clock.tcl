@@ -8,7 +8,8 @@
 # estimates until the extraction at the end of the ECO; they are listed in
 # ::eco_changed_nets.
 #
-#   1. A tree buffer whose loads see more than the slew limit is cloned:
+#   1. A tree buffer whose loads see more than the slew limit, or that has
+#      more than 8 loads (antenna diodes included), is cloned:
 #      the copy hangs on the same input net, at the centre of the half of
 #      the loads that it takes, so every sink keeps its depth.
 #   2. An SRAM branch whose offset falls short of the slow corner's target
@@ -143,7 +144,10 @@ for {set round 0} {$round < 3} {incr round} {
         set over [expr {max($over, $slew)}]
       }
     }
-    if {$over == 0 || $driver eq "" || [llength $loads] < 2} {
+    # antenna diodes count as loads too, and can take a net over the
+    # fanout limit of 8
+    set wide [expr {[llength $loads] > 8}]
+    if {($over == 0 && !$wide) || $driver eq "" || [llength $loads] < 2} {
       continue
     }
     set inst [$driver getInst]
@@ -185,8 +189,8 @@ for {set round 0} {$round < 3} {incr round} {
     $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
     $copy setPlacementStatus PLACED
     lappend estimate $net $branch $parent
-    puts [format "eco_clock: slew %.3f ns on %s: %d of %d loads moved to %s" \
-      $over [$net getName] [llength $moved] [llength $loads] $name]
+    puts [format "eco_clock: slew %.3f ns, fanout %d on %s: %d loads moved to %s" \
+      $over [llength $loads] [$net getName] [llength $moved] $name]
     incr cloned
     incr changed
   }

@@ -75,9 +75,10 @@ and GNU make. `.ci/run` installs the Debian packages that it uses.
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage,goals`, the four-state reset check, the flow through placement, the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make place` | synthesis, scan replacement, floorplan, power grid, placement, scan stitching and setup repair |
 | `make cts` | clock trees, scan_clk balance, SRAM clock offset, setup and hold repair |
-| `make route` | global routing with antenna repair, fill cells, detailed routing |
+| `make route` | global routing, detailed routing with antenna repair |
+| `make eco` | extraction, clock fixes, repair and reroute on the routed database (flow/eco.tcl), then fill cells |
 | `make final` | extraction, final database, netlist, SPEF and GDS |
-| `make views` | hand-off views in `build/views`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode |
+| `make views` | hand-off views in `build/views`: GDS, LEF, Liberty per corner, netlist, SPEF (and one per corner), SDC per mode |
 | `make signoff` | everything above from the checkout, then `signoff run signoff/mra.toml` and the project's own checks (`scripts/own_checks.sh`); fails unless both pass |
 | `make own-checks` | scan shift simulation, four-state reset check, clock trees at each corner and mode, hold-buffer area, TopMetal2 spacing, floorplan check |
 | `make early` | early sign-off of the constraints on the placed database |
