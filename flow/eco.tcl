@@ -201,13 +201,21 @@ source [file join [file dirname [info script]] eco_clock.tcl]
 load_parasitics [lsort -unique $::eco_changed_nets]
 report_state clock
 
-repair_design -slew_margin 10 -cap_margin 10
+# The Liberty fanout limit of 8 binds repair only when the design carries
+# it; run 7 left buffers with up to 17 loads without it.
+set_max_fanout 8 [current_design]
+repair_design -slew_margin 20 -cap_margin 20
 report_state design
 drive_long_nets
+repair_design -slew_margin 20 -cap_margin 20
 report_state drive
-repair_timing -setup -setup_margin 0.05
+# The whole design is routed again after repair, and the nets that repair
+# made are timed on placement estimates until then: in run 7 setup went
+# from +0.051 to -0.301 ns and hold from +0.051 to -0.108 ns over that
+# route. Repair keeps margins of that size.
+repair_timing -setup -setup_margin 0.35
 report_state setup
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
+repair_timing -hold -hold_margin 0.17 -allow_setup_violations
 report_state hold
 
 # ----------------------------------------------------------------------------
@@ -274,6 +282,18 @@ set stream [open $::env(RESULTS_DIR)/eco_touched_nets.txt w]
 puts $stream [join [lsort [dict keys $touched]] "\n"]
 close $stream
 
+# The route stage's antenna diodes were placed for the old wires; the
+# antenna repair after this route places what the new wires need. Left in,
+# one took a tree leaf of run 7 to 9 loads.
+set diodes 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_antennanp* [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+    incr diodes
+  }
+}
+puts "eco: $diodes antenna diodes of the route stage removed"
+
 set removed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -291,9 +311,6 @@ source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -congestion_iterations 30 -verbose
 
-# The route stage's settings (flow/config.mk, NUM_CORES); more threads for
-# this route alone, which is most of the ECO's time
-set_thread_count 12
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze_eco.log -or_seed 1 -droute_end_iter 64 \
   -verbose 1 -drc_report_iter_step 5]

@@ -9,7 +9,7 @@
 # ::eco_changed_nets.
 #
 #   1. A tree buffer whose loads see more than the slew limit, or that has
-#      more than 8 loads (antenna diodes included), is cloned:
+#      more than 8 loads, is cloned:
 #      the copy hangs on the same input net, at the centre of the half of
 #      the loads that it takes, so every sink keeps its depth.
 #   2. An SRAM branch whose offset falls short of the slow corner's target
@@ -136,6 +136,10 @@ for {set round 0} {$round < 3} {incr round} {
       if {![$iterm isInputSignal]} {
         continue
       }
+      # the route stage's antenna diodes go before the ECO's new route
+      if {[string match sg13g2_antennanp* [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
       lappend loads $iterm
       set master_name [[[$iterm getInst] getMaster] getName]
       set limit [expr {[string match sg13g2_buf_* $master_name] ? $eco_tree_slew_limit : $eco_sink_slew_limit}]
@@ -144,8 +148,6 @@ for {set round 0} {$round < 3} {incr round} {
         set over [expr {max($over, $slew)}]
       }
     }
-    # antenna diodes count as loads too, and can take a net over the
-    # fanout limit of 8
     set wide [expr {[llength $loads] > 8}]
     if {($over == 0 && !$wide) || $driver eq "" || [llength $loads] < 2} {
       continue
