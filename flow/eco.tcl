@@ -215,8 +215,13 @@ report_state drive
 # route. Repair keeps margins of that size.
 repair_timing -setup -setup_margin 0.35
 report_state setup
-repair_timing -hold -hold_margin 0.17 -allow_setup_violations
+# Hold repair may not spend setup slack: with -allow_setup_violations and
+# this margin, run 8 went from +0.239 to -0.236 ns of setup. Setup is
+# repaired once more after it.
+repair_timing -hold -hold_margin 0.12
 report_state hold
+repair_timing -setup -setup_margin 0.35
+report_state final
 
 # ----------------------------------------------------------------------------
 # 3. Legalization
@@ -328,10 +333,12 @@ if {![design_is_routed]} {
   utl::error FLW 960 "the ECO left nets unrouted"
 }
 
+# Extraction drops the router's patches (minimum-area fill on Metal2 to
+# Metal4: 9,700 faults in run 7's layout, which was written after it), so
+# the database is written first.
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 extract 5_2_eco_after
 report_state after
-
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 set stream [open $pass_file w]
 puts $stream "eco done"
 close $stream
