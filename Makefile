@@ -188,7 +188,8 @@ SIGNOFF_FLAGS ?=
 signoff: views
 	status=0; \
 	mkdir -p build/checks; \
-	signoff run signoff/mra.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) | tee build/checks/signoff.log; \
+	signoff run signoff/mra.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
+	  | tee build/checks/signoff.log || status=1; \
 	tail -n 1 build/checks/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
 	scripts/own_checks.sh $(SIGNOFF_OUT)/parasitics || status=1; \
 	exit $$status

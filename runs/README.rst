@@ -11,8 +11,9 @@ its figures at the slow corner, and each run has a short record beside
 this file. WNS and TNS are setup figures in ns, hold is the worst hold
 slack in ns, overflow is global-route overflow, and area is standard-cell
 area in um2. Runs 1 to 5 give the flow's own figures with estimated
-parasitics, and run 6 gives sign-off's on the extracted layout (hold at
-the fast corner, DRC from the kit's deck). ``signoff.csv`` holds the
+parasitics, and runs 6 and 7 give sign-off's on the extracted layout
+(hold at the fast corner, DRC from the kit's deck; run 7's 38,940 are
+minimum-area faults of the router's lost patches, all but five). ``signoff.csv`` holds the
 main figures of run 6, written by ``signoff run --record``; later runs
 are compared with it.
 
@@ -27,4 +28,5 @@ are compared with it.
    4     ec4a5d2  clock tree  -0.130  -0.543  -2.261  ..        ..     ..         r04
    5     b64e680  clock tree  -0.004  ..      +0.050  ..        ..     ..         r05
    6     c5faece  sign-off    -4.028  -121.7  -0.158  0         0      764,813    r06
+   7     f77d855  sign-off    -0.229  -5.26   -0.108  0         38940  777,799    r07
    ====  =======  ==========  ======  ======  ======  ========  =====  =========  ===============
