@@ -89,8 +89,13 @@ proc walk_net {net} {
       lappend ::tree_pins $full_name
       continue
     }
-    lappend ::tree_pins $full_name
     set master_name [[$inst getMaster] getName]
+    # An antenna diode on a clock net is a load, not a sink: counted as one,
+    # a diode near the scan_clk root read as a sink at 0.710 ns in run 7.
+    if {[string match sg13g2_antennanp* $master_name]} {
+      continue
+    }
+    lappend ::tree_pins $full_name
     set output [clock_output $master_name $pin_name]
     if {$output eq ""} {
       lappend ::sinks $full_name $master_name
