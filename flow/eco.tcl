@@ -287,18 +287,10 @@ set stream [open $::env(RESULTS_DIR)/eco_touched_nets.txt w]
 puts $stream [join [lsort [dict keys $touched]] "\n"]
 close $stream
 
-# The route stage's antenna diodes were placed for the old wires; the
-# antenna repair after this route places what the new wires need. Left in,
-# one took a tree leaf of run 7 to 9 loads.
-set diodes 0
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_antennanp* [[$inst getMaster] getName]]} {
-    odb::dbInst_destroy $inst
-    incr diodes
-  }
-}
-puts "eco: $diodes antenna diodes of the route stage removed"
-
+# The route stage's antenna diodes stay. Run 8 removed them before the new
+# route: antenna repair then placed 269 new ones (6 in run 7, which kept
+# them), and setup read -1.110 ns after the route against -0.301 in run 7.
+# Sign-off counts a diode as capacitance, not as fanout.
 set removed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {

@@ -138,7 +138,7 @@ for {set round 0} {$round < 3} {incr round} {
       if {![$iterm isInputSignal]} {
         continue
       }
-      # the route stage's antenna diodes go before the ECO's new route
+      # sign-off counts an antenna diode as capacitance, not as fanout
       if {[string match sg13g2_antennanp* [[[$iterm getInst] getMaster] getName]]} {
         continue
       }
