@@ -287,10 +287,10 @@ set stream [open $::env(RESULTS_DIR)/eco_touched_nets.txt w]
 puts $stream [join [lsort [dict keys $touched]] "\n"]
 close $stream
 
-# The route stage's antenna diodes stay. Run 8 removed them before the new
-# route: antenna repair then placed 269 new ones (6 in run 7, which kept
-# them), and setup read -1.110 ns after the route against -0.301 in run 7.
-# Sign-off counts a diode as capacitance, not as fanout.
+# The route stage's antenna diodes stay: sign-off counts a diode as
+# capacitance, not as fanout, so removing them (run 8) served nothing.
+# The new route's antenna repair placed 269 diodes in run 8, 244 in run 9
+# with the old ones kept, and 6 in run 7.
 set removed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {

@@ -11,11 +11,11 @@ its figures at the slow corner, and each run has a short record beside
 this file. WNS and TNS are setup figures in ns, hold is the worst hold
 slack in ns, overflow is global-route overflow, and area is standard-cell
 area in um2. Runs 1 to 5 give the flow's own figures with estimated
-parasitics, and runs 6 to 8 give sign-off's on the extracted layout
+parasitics, and runs 6 to 9 give sign-off's on the extracted layout
 (hold at the fast corner, DRC from the kit's deck; run 7's 38,940 are
-minimum-area faults of the router's lost patches, all but five). ``signoff.csv`` holds the
-main figures of run 6, written by ``signoff run --record``; later runs
-are compared with it.
+minimum-area faults of the router's lost patches, all but five).
+``signoff.csv`` holds the main figures of run 9, written by ``signoff run
+--record``; later runs are compared with it.
 
 .. table:: Runs
 
@@ -30,4 +30,5 @@ are compared with it.
    6     c5faece  sign-off    -4.028  -121.7  -0.158  0         0      764,813    r06
    7     f77d855  sign-off    -0.229  -5.26   -0.108  0         38940  777,799    r07
    8     997651d  sign-off    -1.110  -1.11   +0.004  0         0      786,112    r08
+   9     5a20abb  sign-off    -0.322  -0.58   +0.006  0         0      786,406    r09
    ====  =======  ==========  ======  ======  ======  ========  =====  =========  ===============

@@ -18,53 +18,54 @@ notes are [doc/integration.rst](doc/integration.rst).
 
 The design is **not signed off**. The block is routed and streamed to GDS
 at full size (48 taps, seven SRAMs), and `make signoff` has run to a
-verdict in both modes three times. Run 7 ran in a fresh clone with an
+verdict in both modes four times. Run 7 ran in a fresh clone with an
 empty `build/` (its stages at commits ea2ac91, 83a4c7c and f77d855, each
 from the files of its commit) and added an ECO on the routed database
 (`make eco`): extraction at sign-off's corners, clock buffer clones,
-repair and a new route of the whole design. Run 8 repeated the ECO at
-commit 997651d on run 7's routed build. In run 8, 24 checks pass, among
-them lock, LVS, DRC, routing (each fails only on its now stale pending
-row), crossings, structure, antennas, grid, equivalence, gate-level
-simulation, IR drop, the bench, coverage and mutants, and hold is met
-everywhere. Open are one setup endpoint at -1.110 ns on a net that the
-ECO's new route made slow, seven SRAM address pins 38 ps over their slew
-limit and one pin at 300.1 fF, nine clock pins over 150 ps of slew, and
-the clock trees (core_clk skew 0.888 ns, scan_clk insertion 3.183 ns in
-shift mode).
+repair and a new route of the whole design. Runs 8 and 9 repeated the ECO
+on run 7's routed build; run 9 (commit 5a20abb) ran sign-off and the own
+checks in one `make signoff`. In run 9, 24 checks pass, among them lock,
+LVS, DRC, routing (the last two fail only on their stale pending rows),
+crossings, structure, antennas, grid, equivalence, gate-level simulation,
+IR drop, the bench, coverage and mutants; hold is met everywhere and every
+SRAM offset is within its tolerance. Open are setup at -0.322 ns on 7
+endpoints whose nets the ECO's new route made slow, nine SRAM address pins
+up to 52 ps over their slew limit, one clock pin at 155.7 ps (limit 150),
+and the clock trees (core_clk skew 0.920 ns and insertion 3.006 ns, behind
+the u_swap.act_clk gate).
 
 RTL freeze is declared at commit 36a6a73, the last change of the RTL:
 48 taps, 42,391 placed standard cells and seven SRAMs in run 6, core area
 1571.52 x 1572.48 um (2.471 mm2).
 Later RTL changes need a reason from a report, a review or a failing test.
 
-Figures below come from commit 997651d (run 8 in [runs/](runs/README.rst))
+Figures below come from commit 5a20abb (run 9 in [runs/](runs/README.rst))
 unless the source says otherwise. Clock figures are read without derate
-from sign-off's extracted parasitics, by the clock script of 57f24aa.
+from sign-off's extracted parasitics.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at 133.12 MHz, slow corner, 5% OCV | WNS >= 0 | -1.110 ns, 1 of 12,154 endpoints | sign-off, run 8 |
-| Hold at slow and fast corners | >= 0 | +0.004 ns worst (func and shift) | sign-off, run 8 |
-| Swap time (`bench_swap_cycles`) | <= 22 cycles | 18 | bench workload |
-| Stall cycles (`bench_stall_cycles`) | 0 | 0 | bench workload |
-| Placed cells | about 32,000 (ceiling 64,000) | 43,629 standard cells + 7 SRAMs | hold-area script, run 8 |
+| Setup at 133.12 MHz, slow corner, 5% OCV | WNS >= 0 | -0.322 ns, 7 of 12,154 endpoints | sign-off, run 9 |
+| Hold at slow and fast corners | >= 0 | +0.006 ns worst (func and shift) | sign-off, run 9 |
+| Swap time (`bench_swap_cycles`) | <= 22 cycles | 18 | sign-off bench, run 9 |
+| Stall cycles (`bench_stall_cycles`) | 0 | 0 | sign-off bench, run 9 |
+| Placed cells | about 32,000 (ceiling 64,000) | 43,683 standard cells + 7 SRAMs | hold-area script, run 9 |
 | Utilization at global placement | 53% | 53.1% | floorplan check |
-| Keep-out, pin sides, macros, routing layers, chains | plan | pass | floorplan check, run 8 |
-| Insertion delay, each clock | <= 2.7 ns | core_clk 2.797, smp_clk 1.908, host_clk 1.020; scan_clk 3.183 in shift (slow, extracted) | clock script, run 8 |
-| Skew | <= 0.6 ns | core_clk 0.888, smp_clk 0.106, host_clk 0.027; scan_clk 0.888 in shift (slow) | clock script, run 8 |
-| Scheduled SRAM offset | 0.60 / 0.42 / 0.30 ns +- 0.15 (slow / typ / fast) | all 11 pins within, error -0.114 to +0.089 ns | clock script, run 8 |
-| Clock-tree slew | <= 0.30 ns (SDC) | 0.340 ns at 7 pins (slow) | clock script, run 8 |
-| Clock pin slew (sign-off) | <= 150 ps, typical | 180.6 ps at 9 pins | sign-off, run 8 |
-| Hold buffers | < 8% of cell area | 2.31% (1,114 cells, 18,191 um2) | own script, run 8 |
-| Static IR drop | <= 3% per rail | 0.19% on VDD, 0.16% on VSS | sign-off, run 8 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | no line wider than 5 um; pass | own script, run 8 |
-| Scan shift through every chain | all bits | 8 chains, 87 to 849 flops, no error | own script, run 8 |
-| Control outputs after reset | never unknown | 800 of 800 samples known | own script, run 8 |
-| DRC (kit deck), antennas | clean | clean, clean | sign-off, run 8 |
-| LVS | clean | clean | sign-off, run 8 |
-| Mutants | 85% of 30, 70% of 20 | 86.7% (26 of 30), 80% (16 of 20) | sign-off, run 8 |
-| Coverage, lines and branches | 90% | 99.70%, 99.70% | sign-off, run 8 |
+| Keep-out, pin sides, macros, routing layers, chains | plan | pass | floorplan check, run 9 |
+| Insertion delay, each clock | <= 2.7 ns | core_clk 3.006, smp_clk 1.889, host_clk 1.025; scan_clk 3.203 in shift (slow, extracted) | clock script, run 9 |
+| Skew | <= 0.6 ns | core_clk 0.920, smp_clk 0.112, host_clk 0.029; scan_clk 0.920 in shift (slow) | clock script, run 9 |
+| Scheduled SRAM offset | 0.60 / 0.42 / 0.30 ns +- 0.15 (slow / typ / fast) | all 11 pins within, error -0.104 to +0.116 ns | clock script, run 9 |
+| Clock-tree slew | <= 0.30 ns (SDC) | 0.347 ns at 4 pins (slow) | clock script, run 9 |
+| Clock pin slew (sign-off) | <= 150 ps, typical | 155.7 ps at 1 pin | sign-off, run 9 |
+| Hold buffers | < 8% of cell area | 2.31% (1,114 cells, 18,191 um2) | own script, run 9 |
+| Static IR drop | <= 3% per rail | 0.19% on VDD, 0.17% on VSS | sign-off, run 9 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | no line wider than 5 um; pass | own script, run 9 |
+| Scan shift through every chain | all bits | 8 chains, 87 to 849 flops, no error | own script, run 9 |
+| Control outputs after reset | never unknown | 800 of 800 samples known | own script, run 9 |
+| DRC (kit deck), antennas | clean | clean, clean | sign-off, run 9 |
+| LVS | clean | clean | sign-off, run 9 |
+| Mutants | 85% of 30, 70% of 20 | 86.7% (26 of 30), 80% (16 of 20) | sign-off, run 9 |
+| Coverage, lines and branches | 90% | 99.70%, 99.70% | sign-off, run 9 |
 
 Each miss and each check not yet passed stands in
 [signoff/pending](signoff/pending).
