@@ -46,7 +46,7 @@ PLACE_INPUTS     = cat $(FLOW_STAMPS)/floorplan; \
                    $(call config_until,Clock tree)
 
 CTS_INPUTS       = cat $(FLOW_STAMPS)/place; \
-                   sha256sum flow/cts_prepare.tcl flow/clock_nets.tcl flow/scan_balance.tcl flow/clock_slew.tcl flow/sram_offset.tcl flow/post_cts.tcl \
+                   sha256sum flow/cts_prepare.tcl flow/clock_nets.tcl flow/scan_balance.tcl flow/clock_slew.tcl flow/gate_latency.tcl flow/sram_offset.tcl flow/post_cts.tcl \
                      constraints/mra_schedule.tcl; \
                    $(call config_until,Global routing)
 GRT_INPUTS       = cat $(FLOW_STAMPS)/cts; \
@@ -56,7 +56,7 @@ ROUTE_INPUTS     = cat $(FLOW_STAMPS)/grt; \
                    sha256sum flow/grt_layers.tcl; \
                    $(call config_until,Finishing)
 ECO_INPUTS       = cat $(FLOW_STAMPS)/route; \
-                   sha256sum flow/eco.tcl flow/eco_clock.tcl flow/clock_nets.tcl \
+                   sha256sum flow/eco.tcl flow/eco_extract.tcl flow/eco_clock.tcl flow/clock_nets.tcl flow/spef_corners.py \
                      flow/fastroute.tcl flow/grt_layers.tcl \
                      constraints/mra_schedule.tcl constraints/mra_clocks.tcl constraints/mra_flow.sdc; \
                    $(call config_until,Finishing)

@@ -142,6 +142,30 @@ for {set round 0} {$round < 3} {incr round} {
       continue
     }
     lassign [$driver getAvgXY] found driver_x driver_y
+    # A clock gate (sg13g2_slgcp_1, the kit's only size with a test enable)
+    # is too weak for a tree net: a buffer beside it takes all its loads.
+    # Splitting off its far loads instead left a chain of one-load buffers
+    # behind the u_swap.act_clk gate in run 9, each one adding about
+    # 0.1 ns and none lowering the gate's slew (0.347 ns extracted).
+    set driver_inst [$driver getInst]
+    if {[string match sg13g2_slgcp_* [[$driver_inst getMaster] getName]]} {
+      set name "clock_gate_drive_$split"
+      set buffer [odb::dbInst_create $block $buffer_master $name]
+      set branch [odb::dbNet_create $block "${name}_net"]
+      $branch setSigType CLOCK
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $branch
+      $buffer setLocation $driver_x $driver_y
+      $buffer setPlacementStatus PLACED
+      puts "clock_slew: [llength $loads] loads of [$net getName] moved to $name beside the gate [$driver_inst getName]"
+      incr split
+      incr changed
+      continue
+    }
     set far {}
     set sum_x 0
     set sum_y 0
@@ -167,7 +191,13 @@ for {set round 0} {$round < 3} {incr round} {
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $branch
-    $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    # A single far load gets its buffer half way: at the load itself, the
+    # buffer would leave the driver the same wire.
+    if {[llength $far] == 1} {
+      $buffer setLocation [expr {($sum_x + $driver_x) / 2}] [expr {($sum_y + $driver_y) / 2}]
+    } else {
+      $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    }
     $buffer setPlacementStatus PLACED
     puts "clock_slew: [llength $far] of [llength $loads] loads of [$net getName] moved to $name"
     incr split

@@ -17,7 +17,13 @@
 #   3. legalization with only new and resized cells free
 #   4. every signal wire removed, a global route and a detailed route of
 #      the whole design
-#   5. antenna repair, a second extraction and the timing after
+#   5. antenna repair; the database is written and extracted in a session
+#      of its own (flow/eco_extract.tcl), and the timing after read
+#   6. while setup, hold or an electrical limit still fails, a second round
+#      in the same session on that extraction: repair with smaller margins,
+#      legalization, the changed nets' wires removed and routed again by
+#      the router that routed the rest (no full route), antennas; its
+#      database replaces the first round's only if no figure is worse
 
 set eco_script [info script]
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -63,6 +69,24 @@ proc extract {name} {
   load_parasitics {}
 }
 
+# Extraction of a database written by this session, in a session of its own
+proc extract_written {db_file name} {
+  set openroad openroad
+  if {[info exists ::env(OPENROAD_EXE)] && $::env(OPENROAD_EXE) ne ""} {
+    set openroad $::env(OPENROAD_EXE)
+  }
+  set log $::env(LOG_DIR)/5_2_eco_extract_$name.log
+  set ::env(MRA_ECO_DB) $db_file
+  set ::env(MRA_ECO_SPEF) $name
+  exec $openroad -no_init -threads $::env(NUM_CORES) -exit \
+    [file join [file dirname $::eco_script] eco_extract.tcl] >& $log
+  if {![file exists $::env(RESULTS_DIR)/$name.spef]} {
+    utl::error FLW 962 "extraction of $db_file wrote no SPEF (see $log)"
+  }
+  set ::eco_spef $name
+  load_parasitics {}
+}
+
 proc report_state {label} {
   puts "eco: $label"
   puts "eco: $label setup WNS [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]]\
@@ -80,6 +104,8 @@ proc report_state {label} {
     }
   }
   puts "eco: $label electrical violations $count"
+  set ::eco_state($label) [list [expr {[sta::worst_slack_cmd max] * 1e9}] \
+    [expr {[sta::worst_slack_cmd min] * 1e9}] $count]
 }
 
 # repair_design buffers a net on its Steiner tree, which runs straight over
@@ -143,6 +169,9 @@ proc drive_long_nets {} {
     }
   }
   set count 0
+  if {![info exists ::eco_drive_count]} {
+    set ::eco_drive_count 0
+  }
   dict for {name net} $nets {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -157,9 +186,10 @@ proc drive_long_nets {} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [string map {\\ {}} $name]] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name eco_drive_$count -net_name eco_drive_${count}_net
+      -buffer_name eco_drive_$::eco_drive_count -net_name eco_drive_${::eco_drive_count}_net
     lappend ::eco_changed_nets $net
     incr count
+    incr ::eco_drive_count
   }
   puts "eco: $count long nets given a buffer at their driver ($slow_count slower than $slow_ns ns)"
 }
@@ -185,17 +215,106 @@ proc net_pins {net} {
   }
   return [lsort $pins]
 }
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set pins_before [$net getName] [net_pins $net]
+
+proc eco_snapshot {} {
+  set block [ord::get_db_block]
+  set ::eco_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set ::eco_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  set ::eco_pins_before [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set ::eco_pins_before [$net getName] [net_pins $net]
+    }
   }
 }
 
+# Margins: sign-off holds each pin to 80% of its Liberty slew limit (the
+# CIR banks' address pins to 0.595 ns), and the route after repair, with
+# its new antenna diodes, raised nine such pins by up to 0.05 ns over a
+# repair with 20% margins (run 9). The setup and hold margins cover the
+# nets that repair makes, which are timed on placement estimates until
+# they are routed: in run 7 setup went from +0.051 to -0.301 ns and hold
+# from +0.051 to -0.108 ns over the route.
+proc eco_repair {round slew_margin cap_margin setup_margin hold_margin} {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  report_state design$round
+  drive_long_nets
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  report_state drive$round
+  repair_timing -setup -setup_margin $setup_margin
+  report_state setup$round
+  # Hold repair may not spend setup slack: with -allow_setup_violations,
+  # run 8 went from +0.239 to -0.236 ns of setup. Setup is repaired once
+  # more after it.
+  repair_timing -hold -hold_margin $hold_margin
+  report_state hold$round
+  repair_timing -setup -setup_margin $setup_margin
+  report_state final$round
+}
+
+# ----------------------------------------------------------------------------
+# 3. Legalization
+# ----------------------------------------------------------------------------
+# Cells that repair left alone stay where they are.
+proc eco_legalize {} {
+  set block [ord::get_db_block]
+  set free {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::eco_before $name]
+        || [lindex [dict get $::eco_before $name] 0] ne [[$inst getMaster] getName]} {
+      lappend free $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "eco: [llength $free] new or resized cells"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# A net counts as changed if one of its cells is new, resized or moved, or
+# if its pins are not those of before.
+proc eco_touched {list_file} {
+  set block [ord::get_db_block]
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $::eco_before $name] && [dict get $::eco_before $name] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || [dict exists $touched $name]} {
+      continue
+    }
+    if {![dict exists $::eco_pins_before $name] || [dict get $::eco_pins_before $name] ne [net_pins $net]} {
+      dict set touched $name $net
+    }
+  }
+  puts "eco: [dict size $touched] nets changed"
+  set stream [open $list_file w]
+  puts $stream [join [lsort [dict keys $touched]] "\n"]
+  close $stream
+  return $touched
+}
+
+eco_snapshot
 set ::eco_changed_nets {}
 source [file join [file dirname [info script]] eco_clock.tcl]
 load_parasitics [lsort -unique $::eco_changed_nets]
@@ -204,47 +323,8 @@ report_state clock
 # The Liberty fanout limit of 8 binds repair only when the design carries
 # it; run 7 left buffers with up to 17 loads without it.
 set_max_fanout 8 [current_design]
-repair_design -slew_margin 20 -cap_margin 20
-report_state design
-drive_long_nets
-repair_design -slew_margin 20 -cap_margin 20
-report_state drive
-# The whole design is routed again after repair, and the nets that repair
-# made are timed on placement estimates until then: in run 7 setup went
-# from +0.051 to -0.301 ns and hold from +0.051 to -0.108 ns over that
-# route. Repair keeps margins of that size.
-repair_timing -setup -setup_margin 0.35
-report_state setup
-# Hold repair may not spend setup slack: with -allow_setup_violations and
-# this margin, run 8 went from +0.239 to -0.236 ns of setup. Setup is
-# repaired once more after it.
-repair_timing -hold -hold_margin 0.12
-report_state hold
-repair_timing -setup -setup_margin 0.35
-report_state final
-
-# ----------------------------------------------------------------------------
-# 3. Legalization
-# ----------------------------------------------------------------------------
-# Cells that repair left alone stay where they are.
-set free {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]
-      || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend free $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-puts "eco: [llength $free] new or resized cells"
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+eco_repair "" 35 25 0.35 0.12
+eco_legalize
 
 # ----------------------------------------------------------------------------
 # 4. Routing
@@ -256,36 +336,7 @@ check_placement -verbose
 # 339,000 shorts and minimum-area faults on wires it had not touched. So
 # every signal wire is removed and the whole design is routed again from a
 # global route, as in the route stage; cells stay where they are.
-#
-# A net counts as changed if one of its cells is new, resized or moved, or
-# if its pins are not those of before.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial] || [dict exists $touched $name]} {
-    continue
-  }
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-    dict set touched $name $net
-  }
-}
-puts "eco: [dict size $touched] nets changed"
-set stream [open $::env(RESULTS_DIR)/eco_touched_nets.txt w]
-puts $stream [join [lsort [dict keys $touched]] "\n"]
-close $stream
+eco_touched $::env(RESULTS_DIR)/eco_touched_nets.txt
 
 # The route stage's antenna diodes stay: sign-off counts a diode as
 # capacitance, not as fanout, so removing them (run 8) served nothing.
@@ -308,29 +359,96 @@ source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -congestion_iterations 30 -verbose
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze_eco.log -or_seed 1 -droute_end_iter 64 \
-  -verbose 1 -drc_report_iter_step 5]
-detailed_route {*}$route_args
+proc eco_detailed_route {drc_report} {
+  set route_args [list -output_drc $drc_report \
+    -output_maze $::env(RESULTS_DIR)/maze_eco.log -or_seed 1 -droute_end_iter 64 \
+    -verbose 1 -drc_report_iter_step 5]
+  file delete -force $drc_report
+  detailed_route {*}$route_args
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+  }
+  if {![design_is_routed]} {
+    utl::error FLW 960 "the ECO left nets unrouted"
+  }
+  if {![file exists $drc_report]} {
+    utl::error FLW 963 "the router wrote no report $drc_report"
+  }
+  set stream [open $drc_report]
+  set faults [regexp -all -line {^\s*violation type} [read $stream]]
+  close $stream
+  puts "eco: $faults routing faults left ($drc_report)"
+  return $faults
+}
 
 # ----------------------------------------------------------------------------
 # 5. Antennas, and the timing after
 # ----------------------------------------------------------------------------
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route {*}$route_args
-}
+eco_detailed_route $::env(REPORTS_DIR)/5_eco_drc.rpt
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if {![design_is_routed]} {
-  utl::error FLW 960 "the ECO left nets unrouted"
-}
 
 # Extraction drops the router's patches (minimum-area fill on Metal2 to
 # Metal4: 9,700 faults in run 7's layout, which was written after it), so
-# the database is written first.
+# the database is written first and extracted in a session of its own.
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
-extract 5_2_eco_after
+extract_written 5_2_route.odb 5_2_eco_after
 report_state after
+
+# ----------------------------------------------------------------------------
+# 6. Second round
+# ----------------------------------------------------------------------------
+# Repair now sees the routed wires of every net but its own new ones, so
+# its margins are smaller. Only the changed nets lose their wires; the
+# router of this session still holds the rest, and routes those nets
+# again after a global route of the unrouted nets (its antenna rounds work
+# the same way). The round's database is kept only if it is routed
+# without faults and setup, hold and the electrical count are each no
+# worse than after the first round; any failure leaves the first round's
+# database in place.
+proc eco_no_worse {first second} {
+  lassign $first setup1 hold1 electrical1
+  lassign $second setup2 hold2 electrical2
+  return [expr {$setup2 >= min($setup1, 0.0) && $hold2 >= min($hold1, 0.0)
+                && $electrical2 <= $electrical1
+                && ($setup2 > $setup1 || $hold2 > $hold1 || $electrical2 < $electrical1)}]
+}
+
+lassign $::eco_state(after) setup hold electrical
+if {$setup < 0.0 || $hold < 0.0 || $electrical > 0} {
+  if {[catch {
+    eco_snapshot
+    set ::eco_changed_nets {}
+    eco_repair 2 35 25 0.15 0.06
+    eco_legalize
+    set touched [eco_touched $::env(RESULTS_DIR)/eco_touched_nets_2.txt]
+    dict for {name net} $touched {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -congestion_iterations 30 -verbose
+    set faults [eco_detailed_route $::env(REPORTS_DIR)/5_eco_drc_2.rpt]
+    if {$faults > 0} {
+      error "$faults routing faults after the second round"
+    }
+    orfs_write_db $::env(RESULTS_DIR)/5_2_route_2.odb
+    extract_written 5_2_route_2.odb 5_2_eco_after_2
+    report_state after2
+    if {[eco_no_worse $::eco_state(after) $::eco_state(after2)]} {
+      file copy -force $::env(RESULTS_DIR)/5_2_route_2.odb $::env(RESULTS_DIR)/5_2_route.odb
+      puts "eco: second round kept"
+    } else {
+      puts "eco: second round not kept: $::eco_state(after) before it, $::eco_state(after2) after it"
+    }
+  } message]} {
+    puts "eco: second round failed, the first round's database stands: $message"
+  }
+} else {
+  puts "eco: no second round needed"
+}
+
 set stream [open $pass_file w]
 puts $stream "eco done"
 close $stream

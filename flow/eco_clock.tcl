@@ -29,8 +29,9 @@ set block [ord::get_db_block]
 # the typical corner by sign-off, about 0.20 ns at the slow one; other tree
 # pins to the SDC's cap of constraints/mra_clocks.tcl. Each less a margin:
 # with 0.18 ns for the register pins, the new route of run 7 left seven of
-# them at up to 171 ps at the typical corner.
-set eco_sink_slew_limit 0.15
+# them at up to 171 ps at the typical corner, and with 0.15 ns, one at
+# 155.7 ps (run 9).
+set eco_sink_slew_limit 0.13
 set stream [open constraints/mra_clocks.tcl]
 if {![regexp {set ::mra_clock_slew_cap\(core_clk\)\s+([0-9.]+)} [read $stream] -> slew_cap]} {
   utl::error FLW 966 "no clock slew cap in constraints/mra_clocks.tcl"

@@ -10,6 +10,7 @@ write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 
 source [file join [file dirname [info script]] scan_balance.tcl]
 source [file join [file dirname [info script]] clock_slew.tcl]
+source [file join [file dirname [info script]] gate_latency.tcl]
 source [file join [file dirname [info script]] sram_offset.tcl]
 
 # ----------------------------------------------------------------------------

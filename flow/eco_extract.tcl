@@ -1,0 +1,13 @@
+# ----------------------------------------------------------------------------
+# eco_extract.tcl: extraction of a written database, in a session of its own
+# ----------------------------------------------------------------------------
+# Run by flow/eco.tcl. Extraction drops the router's patches from the
+# database in memory (run 7), so the ECO session never extracts after its
+# route: this session reads the database that the ECO wrote, extracts it
+# with the platform's rules and writes the SPEF, and the ECO reads that.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(MRA_ECO_DB) 5_1_grt.sdc
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/$::env(MRA_ECO_SPEF).spef
