@@ -14,17 +14,18 @@ statement of work and the plan, and again later from the plan alone. Each
 finding below gives the failing case, its severity, the fix, and the test
 or run that covers it. The status column says whether that test or run
 has been done (see the run records for figures). Run 6 is the first
-whole sign-off run on a routed layout; runs 7 to 9 follow an ECO on the
-routed database. Run 6 showed a VDD to VSS short on TopMetal2 at the
-ring's notch around the keep-out; since then the vias left on trimmed
-strap ends are removed, and routing and LVS find no short (DR-05). Run 9
-met hold at every corner on every input, sample bus included (DR-09);
-the SRAM inputs met hold too, but the clock slew that their hold relies
-on is over the cap at four tree pins (DR-10, R2-4). The kit's DRC deck
-found no marker, macro gaps included, in runs 6, 8 and 9 (DR-06). The
-clock script found every SRAM offset within its tolerance at every corner
-in runs 8 and 9 (DR-07); the four tree pins reach 0.347 ns against the
-0.30 ns cap.
+whole sign-off run on a routed layout; runs 7 to 10 follow an ECO on the
+routed database, and run 10 is ``make signoff`` from a fresh clone at one
+commit. Run 6 showed a VDD to VSS short on TopMetal2 at the ring's notch
+around the keep-out; since then the vias left on trimmed strap ends are
+removed, and routing and LVS find no short (DR-05). Run 10 met setup at
+the slow corner (+0.117 ns), CIR read paths included (DR-13), and hold at
+every corner on every input, sample bus included (DR-09); the SRAM inputs
+met hold too, but the clock slew that their hold relies on is over the
+cap at four tree pins (0.416 ns against 0.30, DR-10, R2-4). The kit's DRC
+deck found no marker, macro gaps included, in runs 6, 8, 9 and 10
+(DR-06). The clock script found every SRAM offset within its tolerance at
+every corner in runs 8 to 10 (DR-07).
 
 .. table:: Findings of the first review
 
@@ -43,21 +44,21 @@ in runs 8 and 9 (DR-07); the four tree pins reach 0.347 ns against the
    DR-04  FIFO storage words timed at 0.5 ns into     serious   storage paths bounded by set_max_delay          sign-off crossings and constrained checks     early passes
           core_clk                                              -ignore_clock_latency and set_false_path
                                                                 -hold, no clock groups
-   DR-05  stock ring crosses the keep-out             serious   ring drawn by script with a notch               floorplan check over every layer, seen to     run 9 passes
+   DR-05  stock ring crosses the keep-out             serious   ring drawn by script with a notch               floorplan check over every layer, seen to     run 10 passes
                                                                                                                 fail on a stock ring
-   DR-06  abutted macros break Metal2 spacing         serious   at least 1 um (2 um planned) between macros     floorplan check of gaps, sign-off DRC         run 9 passes
-   DR-07  the SRAM clock offset assumed at every      serious   target 0.6 ns at the slow corner, fast SRAM     clock script at every corner, fast hold       run 9 passes
+   DR-06  abutted macros break Metal2 spacing         serious   at least 1 um (2 um planned) between macros     floorplan check of gaps, sign-off DRC         run 10 passes
+   DR-07  the SRAM clock offset assumed at every      serious   target 0.6 ns at the slow corner, fast SRAM     clock script at every corner, fast hold       run 10 passes
           corner                                                hold budgeted with 0.3 ns
    DR-08  smp_clk placed on the west edge             serious   smp_clk at the west end of the south edge       floorplan check of pin sides                  check passes
 
-   DR-09  sample-bus hold budgeted at the fast        minor     0.4 to 1.3 ns of hold delay per sample input    sign-off hold at the slow corner, hold        run 9 passes
+   DR-09  sample-bus hold budgeted at the fast        minor     0.4 to 1.3 ns of hold delay per sample input    sign-off hold at the slow corner, hold        run 10 passes
           corner only                                           at the slow corner                              buffer area script
-   DR-10  SRAM input hold understated                 minor     hold taken at the capped clock-pin slew         sign-off hold at the slow corner, clock       run 9 fails
+   DR-10  SRAM input hold understated                 minor     hold taken at the capped clock-pin slew         sign-off hold at the slow corner, clock       run 10 fails
                                                                                                                 slew script
    DR-11  host write to an active context lost or     minor     host context writes refused while armed,        bench: context write during a round           bench passes
           torn                                                  sticky flag
    DR-12  throughput stated as back-to-back pulses    minor     one pulse per beat, STALL_COUNT = 0             workload figure stall_cycles and its goal     bench passes
-   DR-13  two-port access time understated            minor     access corrected, CIR read setup keeps          sign-off setup at the slow corner             open
+   DR-13  two-port access time understated            minor     access corrected, CIR read setup keeps          sign-off setup at the slow corner             run 10 passes
                                                                 about 1.6 ns
    =====  ==========================================  ========  ==============================================  ============================================  =============
 
@@ -74,6 +75,6 @@ in runs 8 and 9 (DR-07); the four tree pins reach 0.347 ns against the
                                                                 the first swap cycle
    R2-3   keystream port accepts the next round's     serious   ks_ready held low while a round is busy,        bench: keystream write attempted during a     bench passes
           signs during a round                                  loading finishes before ARM                     round
-   R2-4   the clock slew cap that SRAM hold relies    minor     own script reads the slew at every clock-tree   clock slew script in make signoff             run 9 fails
+   R2-4   the clock slew cap that SRAM hold relies    minor     own script reads the slew at every clock-tree   clock slew script in make signoff             run 10 fails
           on is not measured                                    pin at each corner and mode
    =====  ==========================================  ========  ==============================================  ============================================  =============

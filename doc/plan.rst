@@ -185,16 +185,32 @@ sinks, so a buf_16 beside each clock port drives the wire to the mux.
 After the tree, a leaf net whose far loads break the slew cap has those
 loads moved to a buffer of their own, and a tree buffer with more than 8
 loads (the builder leaves 16 where a small tree has no middle levels) is
-cloned on its input net, each copy taking the loads on one side. The SDC
-caps the slew on core_clk's tree at 0.30 ns, the lower end of the range
-for which the SRAMs' input hold is specified.
+cloned on its input net, each copy taking the loads on one side. A clock
+gate (sg13g2_slgcp_1, the kit's only gate with a test enable) whose loads
+break the slew cap gets a buf_16 beside it that takes all its loads: the
+gate is too weak for a tree net, and moving its far loads to a buffer of
+their own left a chain of one-load buffers behind u_swap.act_clk in run 9.
+The builder balances each gated branch to the free ones by delay cells
+ahead of the gate, and counts the gate as a fast stage, so after these
+fixes the delay cells that drive a gate alone are removed while its
+registers' mean arrival stays later than the clock's mean by more than
+0.06 ns (flow/gate_latency.tcl). At the tree stage of run 10, on
+placement estimates at the slow corner, core_clk's skew was 0.382 ns and
+its insertion 2.210 to 2.591 ns, against 0.819 ns and up to 3.028 ns for
+run 9's tree on the same placement; extracted after the ECO, the skew was
+0.682 ns in run 10 against 0.920 ns in run 9. The SDC caps the slew
+on core_clk's tree at 0.30 ns, the lower end of the range for which the
+SRAMs' input hold is specified.
 
 The routed wires of some leaf nets detour round the SRAMs, so the tree is
 checked again on extracted parasitics in the ECO after detailed routing
-(section 10.3). A tree buffer whose loads see more than 0.18 ns at the slow
+(section 10.3). A tree buffer whose loads see more than 0.13 ns at the slow
 corner (register clock pins, held to 150 ps at the typical corner) or more
 than 0.29 ns (tree pins) is cloned on its input net, at the centre of the
-half of the loads that it takes, so every sink keeps its depth.
+half of the loads that it takes, so every sink keeps its depth. A buffer
+whose input net already has 8 loads is split instead: the copy hangs on
+the buffer's own output net, one level deeper, and takes the far half of
+the loads.
 
 7.2 Crossings
 -------------
@@ -437,17 +453,32 @@ is an ECO on the routed database (``make eco``, flow/eco.tcl):
    as sign-off's corner files do, so the ECO's timing before repair equals
    sign-off's (run 6: -4.028 ns setup, -0.158 ns hold in both);
 #. the clock fixes of sections 7.1 and 8 (flow/eco_clock.tcl);
-#. repair_design, then a buf_8 beside the driver of every net still over
-   a slew or capacitance limit (a flop above u_cir3 into a data pin on its
-   lower edge, for instance), setup repair and hold repair with both
-   corners loaded;
+#. repair_design with margins of 35% on slew and 25% on capacitance
+   (sign-off holds each pin to 80% of its Liberty limit, and the new route
+   with its antenna diodes raised nine SRAM address pins by up to 0.05 ns
+   over a repair with 20% in run 9), then a buf_8 beside the driver of
+   every net still over a slew or capacitance limit or whose driver's slew
+   is over 1 ns (a flop above u_cir3 into a data pin on its lower edge, for
+   instance), setup repair with a margin of 0.35 ns and hold repair with
+   0.12 ns, both corners loaded, and setup repair again;
 #. legalization with every cell that repair left alone locked;
-#. the wires of every net whose cells are new, resized or moved, or whose
-   pins changed, are removed; global routing routes only those nets, and
-   the detailed router routes them. Nets whose own wires the router cannot
-   read back (DRT-1010, a non-orthogonal segment at an off-grid SRAM or
-   port pin) are routed again too;
-#. antenna repair, a second extraction and the timing after.
+#. every signal wire is removed and the whole design is routed again,
+   global and detailed, cells in place. A router started on a routed
+   database reads some of its own wires back wrongly (DRT-1010 at off-grid
+   SRAM and port pins, then 339,000 faults on untouched wires in an
+   incremental route of run 7's changed nets), so a new session never
+   routes only the changed nets;
+#. antenna repair; the database is written, and extracted in a session of
+   its own (flow/eco_extract.tcl), since extraction drops the router's
+   patches from the database in memory;
+#. while setup, hold or an electrical limit still fails, a second round in
+   the same session on that extraction: the clock fixes again (the new
+   route moves clock wires too), repair as above with margins of
+   0.15 ns on setup and 0.06 ns on hold, legalization, and the wires of
+   only the changed nets removed and routed again by the router that
+   routed the rest (its antenna rounds work the same way). The second
+   round's database replaces the first's only if it routes without faults
+   and no figure (setup, hold, electrical count) is worse.
 
 11 Sign-off
 ===========

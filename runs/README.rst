@@ -11,11 +11,12 @@ its figures at the slow corner, and each run has a short record beside
 this file. WNS and TNS are setup figures in ns, hold is the worst hold
 slack in ns, overflow is global-route overflow, and area is standard-cell
 area in um2. Runs 1 to 5 give the flow's own figures with estimated
-parasitics, and runs 6 to 9 give sign-off's on the extracted layout
+parasitics, and runs 6 to 10 give sign-off's on the extracted layout
 (hold at the fast corner, DRC from the kit's deck; run 7's 38,940 are
 minimum-area faults of the router's lost patches, all but five).
-``signoff.csv`` holds the main figures of run 9, written by ``signoff run
---record``; later runs are compared with it.
+``signoff.csv`` holds the main figures of run 10, written by ``signoff
+run --record``; later runs are compared with it. Run 10 is the first
+``make signoff`` from a fresh clone at one commit, every stage included.
 
 .. table:: Runs
 
@@ -31,4 +32,5 @@ minimum-area faults of the router's lost patches, all but five).
    7     f77d855  sign-off    -0.229  -5.26   -0.108  0         38940  777,799    r07
    8     997651d  sign-off    -1.110  -1.11   +0.004  0         0      786,112    r08
    9     5a20abb  sign-off    -0.322  -0.58   +0.006  0         0      786,406    r09
+   10    0dd4150  sign-off    +0.117  0.00    +0.035  0         0      788,696    r10
    ====  =======  ==========  ======  ======  ======  ========  =====  =========  ===============

@@ -17,55 +17,63 @@ notes are [doc/integration.rst](doc/integration.rst).
 ## Status
 
 The design is **not signed off**. The block is routed and streamed to GDS
-at full size (48 taps, seven SRAMs), and `make signoff` has run to a
-verdict in both modes four times. Run 7 ran in a fresh clone with an
-empty `build/` (its stages at commits ea2ac91, 83a4c7c and f77d855, each
-from the files of its commit) and added an ECO on the routed database
-(`make eco`): extraction at sign-off's corners, clock buffer clones,
-repair and a new route of the whole design. Runs 8 and 9 repeated the ECO
-on run 7's routed build; run 9 (commit 5a20abb) ran sign-off and the own
-checks in one `make signoff`. In run 9, 24 checks pass, among them lock,
-LVS, DRC, routing (the last two fail only on their stale pending rows),
-crossings, structure, antennas, grid, equivalence, gate-level simulation,
-IR drop, the bench, coverage and mutants; hold is met everywhere and every
-SRAM offset is within its tolerance. Open are setup at -0.322 ns on 7
-endpoints whose nets the ECO's new route made slow, nine SRAM address pins
-up to 52 ps over their slew limit, one clock pin at 155.7 ps (limit 150),
-and the clock trees (core_clk skew 0.920 ns and insertion 3.006 ns, behind
-the u_swap.act_clk gate).
+at full size (48 taps, seven SRAMs). Run 10 is `make signoff` from a fresh
+clone of commit 0dd4150 with an empty `build/`: every stage from synthesis
+through the ECO on the routed database to the views, then `signoff run
+signoff/mra.toml` in both modes at every corner and the own checks, in 3
+hours 15 minutes to the sign-off verdict. In run 10, setup is met
+(+0.117 ns at the slow corner) and hold is met everywhere (+0.035 ns), no
+pin is over an electrical limit, and 26 checks pass, among them lock,
+LVS, DRC, routing, crossings, structure, antennas, grid, equivalence,
+gate-level simulation, IR drop, the bench, coverage and mutants; the
+slack and electrical checks fail only because their pending rows of that
+commit name nothing that fails. Open are the clock trees: four register
+clock pins over 150 ps at the typical corner (worst 168.1 ps), core_clk
+skew 0.682 ns (limit 0.6), scan_clk insertion 2.934 ns in shift mode
+(limit 2.7) and four tree pins up to 0.416 ns (cap 0.30); the tree pins
+and three of the slow clock pins lie on one u_corr.bank_clk branch that
+the ECO's clones and its new route made slow;
+and the SRAM offset fault, which cannot be judged while the clock check
+fails without it. The own checks of run 10 ran in a second `make signoff`
+in the same clone, with every stage up to date, after the first was
+stopped by hand during them ([runs/r10](runs/r10_fresh_signoff.rst)).
+Commits 34cbc3e and 79be4c7, after run 10, change only the ECO's clock
+fixes (a leaf buffer whose input net is full is split one level deeper,
+and the second round runs the clock fixes again on the new route's
+extraction); no whole run has been made with them yet.
 
 RTL freeze is declared at commit 36a6a73, the last change of the RTL:
 48 taps, 42,391 placed standard cells and seven SRAMs in run 6, core area
 1571.52 x 1572.48 um (2.471 mm2).
 Later RTL changes need a reason from a report, a review or a failing test.
 
-Figures below come from commit 5a20abb (run 9 in [runs/](runs/README.rst))
+Figures below come from commit 0dd4150 (run 10 in [runs/](runs/README.rst))
 unless the source says otherwise. Clock figures are read without derate
 from sign-off's extracted parasitics.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at 133.12 MHz, slow corner, 5% OCV | WNS >= 0 | -0.322 ns, 7 of 12,154 endpoints | sign-off, run 9 |
-| Hold at slow and fast corners | >= 0 | +0.006 ns worst (func and shift) | sign-off, run 9 |
-| Swap time (`bench_swap_cycles`) | <= 22 cycles | 18 | sign-off bench, run 9 |
-| Stall cycles (`bench_stall_cycles`) | 0 | 0 | sign-off bench, run 9 |
-| Placed cells | about 32,000 (ceiling 64,000) | 43,683 standard cells + 7 SRAMs | hold-area script, run 9 |
+| Setup at 133.12 MHz, slow corner, 5% OCV | WNS >= 0 | +0.117 ns | sign-off, run 10 |
+| Hold at slow and fast corners | >= 0 | +0.035 ns worst (func and shift) | sign-off, run 10 |
+| Swap time (`bench_swap_cycles`) | <= 22 cycles | 18 | sign-off bench, run 10 |
+| Stall cycles (`bench_stall_cycles`) | 0 | 0 | sign-off bench, run 10 |
+| Placed cells | about 32,000 (ceiling 64,000) | 43,812 standard cells + 7 SRAMs | hold-area script, run 10 |
 | Utilization at global placement | 53% | 53.1% | floorplan check |
-| Keep-out, pin sides, macros, routing layers, chains | plan | pass | floorplan check, run 9 |
-| Insertion delay, each clock | <= 2.7 ns | core_clk 3.006, smp_clk 1.889, host_clk 1.025; scan_clk 3.203 in shift (slow, extracted) | clock script, run 9 |
-| Skew | <= 0.6 ns | core_clk 0.920, smp_clk 0.112, host_clk 0.029; scan_clk 0.920 in shift (slow) | clock script, run 9 |
-| Scheduled SRAM offset | 0.60 / 0.42 / 0.30 ns +- 0.15 (slow / typ / fast) | all 11 pins within, error -0.104 to +0.116 ns | clock script, run 9 |
-| Clock-tree slew | <= 0.30 ns (SDC) | 0.347 ns at 4 pins (slow) | clock script, run 9 |
-| Clock pin slew (sign-off) | <= 150 ps, typical | 155.7 ps at 1 pin | sign-off, run 9 |
-| Hold buffers | < 8% of cell area | 2.31% (1,114 cells, 18,191 um2) | own script, run 9 |
-| Static IR drop | <= 3% per rail | 0.19% on VDD, 0.17% on VSS | sign-off, run 9 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | no line wider than 5 um; pass | own script, run 9 |
-| Scan shift through every chain | all bits | 8 chains, 87 to 849 flops, no error | own script, run 9 |
-| Control outputs after reset | never unknown | 800 of 800 samples known | own script, run 9 |
-| DRC (kit deck), antennas | clean | clean, clean | sign-off, run 9 |
-| LVS | clean | clean | sign-off, run 9 |
-| Mutants | 85% of 30, 70% of 20 | 86.7% (26 of 30), 80% (16 of 20) | sign-off, run 9 |
-| Coverage, lines and branches | 90% | 99.70%, 99.70% | sign-off, run 9 |
+| Keep-out, pin sides, macros, routing layers, chains | plan | pass | floorplan check, run 10 |
+| Insertion delay, each clock | <= 2.7 ns | core_clk 2.621, smp_clk 1.895, host_clk 1.014; scan_clk 2.934 in shift (slow, extracted) | clock script, run 10 |
+| Skew | <= 0.6 ns | core_clk 0.682, smp_clk 0.116, host_clk 0.028; scan_clk 0.682 in shift (slow) | clock script, run 10 |
+| Scheduled SRAM offset | 0.60 / 0.42 / 0.30 ns +- 0.15 (slow / typ / fast) | all 11 pins within, error -0.113 to +0.075 ns | clock script, run 10 |
+| Clock-tree slew | <= 0.30 ns (SDC) | 0.416 ns at 4 pins (slow) | clock script, run 10 |
+| Clock pin slew (sign-off) | <= 150 ps, typical | 168.1 ps worst, 4 pins over | sign-off, run 10 |
+| Hold buffers | < 8% of cell area | 2.31% (1,114 cells, 18,191 um2) | own script, run 10 |
+| Static IR drop | <= 3% per rail | 0.185% worst | sign-off, run 10 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | no line wider than 5 um; pass | own script, run 10 |
+| Scan shift through every chain | all bits | 8 chains, 87 to 849 flops, no error | own script, run 10 |
+| Control outputs after reset | never unknown | 800 of 800 samples known | own script, run 10 |
+| DRC (kit deck), antennas | clean | clean, clean | sign-off, run 10 |
+| LVS | clean | clean | sign-off, run 10 |
+| Mutants | 85% of 30, 70% of 20 | 86.7% (26 of 30), 80% (16 of 20) | sign-off, run 10 |
+| Coverage, lines and branches | 90% | 99.70%, 99.70% | sign-off, run 10 |
 
 Each miss and each check not yet passed stands in
 [signoff/pending](signoff/pending).
@@ -84,9 +92,9 @@ and GNU make. `.ci/run` installs the Debian packages that it uses.
 |---|---|
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage,goals`, the four-state reset check, the flow through placement, the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make place` | synthesis, scan replacement, floorplan, power grid, placement, scan stitching and setup repair |
-| `make cts` | clock trees, scan_clk balance, SRAM clock offset, setup and hold repair |
+| `make cts` | clock trees, scan_clk balance, clock gate buffers and delay trimming, SRAM clock offset, setup and hold repair |
 | `make route` | global routing, detailed routing with antenna repair |
-| `make eco` | extraction, clock fixes, repair and reroute on the routed database (flow/eco.tcl), then fill cells |
+| `make eco` | extraction, clock fixes, repair and a new route of the whole design on the routed database (flow/eco.tcl), then a second round of clock fixes and repair on the new route's extraction with only the changed nets routed again, then fill cells |
 | `make final` | extraction, final database, netlist, SPEF and GDS |
 | `make views` | hand-off views in `build/views`: GDS, LEF, Liberty per corner, netlist, SPEF (and one per corner), SDC per mode |
 | `make signoff` | everything above from the checkout, then `signoff run signoff/mra.toml` and the project's own checks (`scripts/own_checks.sh` on sign-off's parasitics); fails unless both pass |
