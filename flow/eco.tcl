@@ -20,8 +20,7 @@
 #   5. antenna repair; the database is written and extracted in a session
 #      of its own (flow/eco_extract.tcl), and the timing after read
 #   6. while setup, hold or an electrical limit still fails, a second round
-#      in the same session on that extraction: the clock fixes again and
-#      repair with smaller margins,
+#      in the same session on that extraction: repair with smaller margins,
 #      legalization, the changed nets' wires removed and routed again by
 #      the router that routed the rest (no full route), antennas; its
 #      database replaces the first round's only if no figure is worse
@@ -420,12 +419,6 @@ if {$setup < 0.0 || $hold < 0.0 || $electrical > 0} {
   if {[catch {
     eco_snapshot
     set ::eco_changed_nets {}
-    # The new route moves clock wires too: in run 10 one u_corr.bank_clk
-    # leaf reached 0.208 ns at the slow corner after it, and its parent
-    # net 0.415 ns, both within limits before it.
-    source [file join [file dirname $::eco_script] eco_clock.tcl]
-    load_parasitics [lsort -unique $::eco_changed_nets]
-    report_state clock2
     eco_repair 2 35 25 0.15 0.06
     eco_legalize
     set touched [eco_touched $::env(RESULTS_DIR)/eco_touched_nets_2.txt]

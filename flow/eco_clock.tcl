@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # eco_clock.tcl: clock tree fixes on extracted parasitics
 # ----------------------------------------------------------------------------
-# Sourced by flow/eco.tcl after each extraction, ahead of timing repair.
+# Sourced by flow/eco.tcl after the first extraction, ahead of timing repair.
 # The tree and the SRAM branches were sized on placement estimates; routed,
 # some leaf nets were slower than the clock slew limits and two SRAM
 # branches arrived 0.22 ns late (run 6). Nets changed here get placement
@@ -186,11 +186,7 @@ for {set round 0} {$round < 3} {incr round} {
     set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
     set points [lsort -integer -index $axis $points]
     set moved [lrange $points [expr {[llength $points] / 2}] end]
-    if {![info exists ::eco_clone_count]} {
-      set ::eco_clone_count 0
-    }
-    set name "eco_clone_$::eco_clone_count"
-    incr ::eco_clone_count
+    set name "eco_clone_$cloned"
     set copy [odb::dbInst_create $block $master $name]
     set branch [odb::dbNet_create $block "${name}_net"]
     $branch setSigType CLOCK
