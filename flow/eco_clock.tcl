@@ -161,17 +161,7 @@ for {set round 0} {$round < 3} {incr round} {
     if {[string match sg13g2_buf_* [$master getName]]} {
       set parent [eco_input_net $inst]
     }
-    # A buffer whose input net already has 8 loads cannot be cloned there:
-    # the copy hangs on the buffer's own output net instead, one level
-    # deeper, and takes the far half of the loads. In run 10 four
-    # u_corr.bank_clk leaves were left so, and three register clock pins
-    # on one of them were at 168 ps at the typical corner (limit 150).
-    set how "moved to"
-    if {$parent ne "NULL" && [eco_fanout $parent] >= 8 && $over > 0} {
-      set parent $net
-      set how "split to"
-    }
-    if {$parent eq "NULL" || ([eco_fanout $parent] >= 8 && $parent ne $net)} {
+    if {$parent eq "NULL" || [eco_fanout $parent] >= 8} {
       utl::warn FLW 961 [format "clock net %s: slew %.3f ns, driver %s cannot be cloned" \
         [$net getName] $over [$inst getName]]
       continue
@@ -204,8 +194,8 @@ for {set round 0} {$round < 3} {incr round} {
     $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
     $copy setPlacementStatus PLACED
     lappend estimate $net $branch $parent
-    puts [format "eco_clock: slew %.3f ns, fanout %d on %s: %d loads %s %s" \
-      $over [llength $loads] [$net getName] [llength $moved] $how $name]
+    puts [format "eco_clock: slew %.3f ns, fanout %d on %s: %d loads moved to %s" \
+      $over [llength $loads] [$net getName] [llength $moved] $name]
     incr cloned
     incr changed
   }
