@@ -207,10 +207,7 @@ checked again on extracted parasitics in the ECO after detailed routing
 (section 10.3). A tree buffer whose loads see more than 0.13 ns at the slow
 corner (register clock pins, held to 150 ps at the typical corner) or more
 than 0.29 ns (tree pins) is cloned on its input net, at the centre of the
-half of the loads that it takes, so every sink keeps its depth. A buffer
-whose input net already has 8 loads is split instead: the copy hangs on
-the buffer's own output net, one level deeper, and takes the far half of
-the loads.
+half of the loads that it takes, so every sink keeps its depth.
 
 7.2 Crossings
 -------------
@@ -472,8 +469,7 @@ is an ECO on the routed database (``make eco``, flow/eco.tcl):
    its own (flow/eco_extract.tcl), since extraction drops the router's
    patches from the database in memory;
 #. while setup, hold or an electrical limit still fails, a second round in
-   the same session on that extraction: the clock fixes again (the new
-   route moves clock wires too), repair as above with margins of
+   the same session on that extraction: repair as above with margins of
    0.15 ns on setup and 0.06 ns on hold, legalization, and the wires of
    only the changed nets removed and routed again by the router that
    routed the rest (its antenna rounds work the same way). The second

@@ -17,6 +17,8 @@ minimum-area faults of the router's lost patches, all but five).
 ``signoff.csv`` holds the main figures of run 10, written by ``signoff
 run --record``; later runs are compared with it. Run 10 is the first
 ``make signoff`` from a fresh clone at one commit, every stage included.
+Run 11 was stopped once sign-off had judged timing and clocks, and its
+changes were reverted.
 
 .. table:: Runs
 
@@ -33,4 +35,5 @@ run --record``; later runs are compared with it. Run 10 is the first
    8     997651d  sign-off    -1.110  -1.11   +0.004  0         0      786,112    r08
    9     5a20abb  sign-off    -0.322  -0.58   +0.006  0         0      786,406    r09
    10    0dd4150  sign-off    +0.117  0.00    +0.035  0         0      788,696    r10
+   11    79be4c7  sign-off    -0.635  -0.69   -0.123  ..        ..     ..         r11
    ====  =======  ==========  ======  ======  ======  ========  =====  =========  ===============

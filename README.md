@@ -37,10 +37,10 @@ and the SRAM offset fault, which cannot be judged while the clock check
 fails without it. The own checks of run 10 ran in a second `make signoff`
 in the same clone, with every stage up to date, after the first was
 stopped by hand during them ([runs/r10](runs/r10_fresh_signoff.rst)).
-Commits 34cbc3e and 79be4c7, after run 10, change only the ECO's clock
-fixes (a leaf buffer whose input net is full is split one level deeper,
-and the second round runs the clock fixes again on the new route's
-extraction); no whole run has been made with them yet.
+Run 11 tried two further ECO clock fixes on run 10's routed build and
+was worse (setup -0.635 ns, hold misses, one clock pin at 221.5 ps); both
+were reverted, and the flow files of the current commit are those of
+0dd4150 ([runs/r11](runs/r11_eco_clock_rounds.rst)).
 
 RTL freeze is declared at commit 36a6a73, the last change of the RTL:
 48 taps, 42,391 placed standard cells and seven SRAMs in run 6, core area
