@@ -91,3 +91,9 @@ max = 22
 [[goal]]
 figure = "bench_stall_cycles"
 max = 0
+
+# Outline: the die that 53% initial utilization gives at RTL freeze
+# (run 10: 2,629,360 um2). A larger outline misses the utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 2630000
