@@ -174,6 +174,24 @@ views: final
 	ls -l $(VIEWS)
 
 # ----------------------------------------------------------------------------
+# Scheduled offset table
+# ----------------------------------------------------------------------------
+# views/mra_offsets.rst is written from the functional clock tree reports of
+# scripts/clock_tree.sh, which scripts/own_checks.sh runs after the views and
+# then calls this target. It fails if an offset misses its target.
+
+OFFSET_REPORTS ?= build/checks/clock_tree
+OFFSET_RUN     ?= commit $(shell git rev-parse --short HEAD 2>/dev/null)
+
+.PHONY: offsets offsets-test
+
+offsets:
+	python3 scripts/offset_table.py $(OFFSET_REPORTS) --out views/mra_offsets.rst --run "$(OFFSET_RUN)"
+
+offsets-test:
+	scripts/test_offset_table.sh
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 # The sign-off command judges the level in both modes at every corner. The

@@ -32,6 +32,7 @@ run() {
 run scan_shift       python3 scripts/scan_shift.py "$results/6_final.v" --out "$out/scan_shift"
 run xcheck           tests/xcheck/run.sh
 run clock_tree       scripts/clock_tree.sh "$results/6_final.odb" "$out/clock_tree" $spef_dir
+run offset_table     make --no-print-directory offsets OFFSET_REPORTS="$out/clock_tree"
 run hold_buffer_area openroad -python -exit scripts/hold_area.py -- --odb "$results/6_final.odb"
 run tm2_spacing      "${PYTHON_EXE:-python3}" scripts/tm2_spacing.py "$results/6_final.gds"
 run floorplan        openroad -threads 1 -python -exit scripts/check_floorplan.py -- \
