@@ -9,13 +9,43 @@ KANJIROBA-MRA ranging accumulator: integration notes
 1 Block
 =======
 
-``mra`` is delivered as one hard block with seven SRAM macros inside. Its
-ports and behaviour are given in *KANJIROBA-MRA ranging accumulator:
-interface datasheet*. ``make views`` writes the hand-off views to
-``build/views``, listed below. Each Liberty model is written in an
-OpenROAD session with only its own corner loaded, because with several
-corners loaded the fast model takes the slow corner's clock-to-output and
-hides hold misses at the chip level.
+``mra`` is delivered as one hard block with seven SRAM macros inside, in
+functional and scan shift modes. Its ports and behaviour are given in
+*KANJIROBA-MRA ranging accumulator: interface datasheet*. The block is not
+signed off yet. The open items are listed in the README and in
+``signoff/pending``.
+
+The figures in these notes are from run 10 (commit 0dd4150, ``make
+signoff`` from a fresh clone), taken from its run record, its sign-off
+report, its hand-off views and the clock tree reports of
+``scripts/clock_tree.sh`` on its final database with sign-off's extracted
+parasitics. Budgets, limits and lengths that come from the specification
+name no run. The sources are the following.
+
+.. table:: Sources of the figures
+
+   ===============================  ==========================================
+   Figures                          Source
+   ===============================  ==========================================
+   outline, pins, power pins        run 10, ``build/views/mra.lef``
+   keep-out coordinates             run 10, ``build/flow/floorplan.mk``
+   insertion delay, skew            run 10, ``scripts/clock_tree.sh``, 4
+                                    threads, sign-off's parasitics
+   SRAM clock offsets               run 10, ``views/mra_offsets.rst``
+   port slack, port register skew,  run 10, sign-off report
+   power, IR drop
+   scan chain lengths and order     run 10, ``scan_chains.txt`` of the
+                                    placement stage, and the scan shift
+                                    simulation of its record
+   ===============================  ==========================================
+
+2 Hand-off views
+================
+
+``make views`` writes the hand-off views to ``build/views``, listed below.
+Each Liberty model is written in an OpenROAD session with only its own
+corner loaded, because with several corners loaded the fast model takes the
+slow corner's clock-to-output and hides hold misses at the chip level.
 
 .. table:: Hand-off views
 
@@ -37,52 +67,283 @@ The models carry no source latency and no drive from the SDC's port
 buffer, which the chip supplies. The scheduled SRAM clock offset is inside
 the block and shows only in the models' arcs.
 
-2 Floorplan
-===========
+3 Outline, keep-out and pins
+============================
 
-The block is near-square, about 1,632 x 1,633 um for the die. The
-north-west corner, 15% of the width by 20% of the height, is a keep-out
-for the baseband PLL's loop filter. The block has no shape of any layer
-there, and the chip must route nothing across it. Pins lie on four sides,
-on Metal2 to Metal5.
+3.1 Outline
+-----------
 
-.. table:: Pin sides
+The block is a rectangle of 1,621.44 x 1,621.62 um (2.629 mm2) in run 10,
+with its origin at the south-west corner. The core lies 30.24 um inside
+the outline on every side, and the supply ring lies between the two.
 
-   ==========  ===========================================================
-   Side        Ports
-   ==========  ===========================================================
-   West        sample bus (lower half), facing the ADC interface
-   North       keystream port and host port, east of the keep-out
-   East        result port
-   South       clocks (smp_clk at the west end), resets, test_mode,
-               scan_en, scan_in, scan_out
-   ==========  ===========================================================
+3.2 Keep-out
+------------
 
-3 Power
+The keep-out at the north-west corner holds the baseband PLL's loop
+filter. The block has no placement, routing or supply shape there, and no
+pin. In run 10's final database ``scripts/check_floorplan.py`` found no
+instance, row, wire, supply shape, fill or pin in it. Its coordinates in
+run 10 are given below, in block coordinates.
+
+.. table:: Keep-out
+
+   ======  ==========  ==========  ==========================
+   Edge    From (um)   To (um)     Share of the outline
+   ======  ==========  ==========  ==========================
+   x       0           243.36      15.0% of the width
+   y       1,296.54    1,621.62    20.0% of the height
+   ======  ==========  ==========  ==========================
+
+The abstract LEF models the keep-out as part of one obstruction that
+covers the whole outline on every layer from Metal1 to TopMetal2 (run 10).
+It has no shape of its own there, and no pin lies in it.
+
+3.3 Pins
+--------
+
+Signal pins are 0.2 um wide and 0.8 um deep, on Metal2 at the north and
+south edges and on Metal3 at the west and east edges. Their places in
+run 10 are listed below, measured along the edge from the south-west
+corner.
+
+.. table:: Pin plan
+
+   ======  ==========================================  =======  ===================
+   Side    Ports                                       Layer    Place (um)
+   ======  ==========================================  =======  ===================
+   West    smp_data[79:0], smp_slot, smp_time[39:0]    Metal3   y = 50.3 to 663.7
+   North   host_req, host_ack, host_we, host_addr,     Metal2   x = 263.4 to 515.1
+           host_wdata, host_rdata
+   North   ks_valid, ks_ready, ks_addr, ks_data        Metal2   x = 535.1 to 786.8
+   East    res_valid, res_ready, res_data[63:0]        Metal3   y = 760.1 to 1,186.2
+   South   smp_clk, smp_rst_n                          Metal2   x = 50.3 to 70.2
+   South   core_clk, core_rst_n, host_clk,             Metal2   x = 244.7 to 459.5
+           host_rst_n, scan_clk, test_mode, scan_en,
+           scan_in[7:0], scan_out[7:0]
+   ======  ==========================================  =======  ===================
+
+The sample bus faces the ADC interface on the lower west edge, and
+smp_clk enters at the west end of the south edge, next to it. The north
+pins lie east of the keep-out.
+
+4 Clocks and insertion delay
+============================
+
+The four clocks enter on the south edge and are asynchronous to each
+other. scan_clk clocks every flop when ``test_mode`` is 1. The insertion
+delay of each clock is measured from its port to the register clock pins,
+without derate, on run 10's extracted parasitics, with the port driven as
+the constraints assume (section 5). It is listed below.
+
+.. table:: Insertion delay in run 10 (ns)
+
+   ========  ======  =====  ========  =====  ======  =====
+   Clock     Corner  Sinks  Earliest  Mean   Latest  Skew
+   ========  ======  =====  ========  =====  ======  =====
+   core_clk  slow    4,254  1.939     2.173  2.621   0.682
+   core_clk  typ     4,254  1.240     1.409  1.759   0.519
+   core_clk  fast    4,254  0.849     0.969  1.258   0.409
+   smp_clk   slow    1,483  1.779     1.837  1.895   0.116
+   smp_clk   typ     1,483  1.127     1.166  1.210   0.083
+   smp_clk   fast    1,483  0.756     0.785  0.834   0.078
+   host_clk  slow    90     0.986     1.001  1.014   0.028
+   host_clk  typ     90     0.631     0.643  0.654   0.023
+   host_clk  fast    90     0.426     0.438  0.446   0.020
+   scan_clk  slow    5,827  2.252     2.463  2.934   0.682
+   scan_clk  typ     5,827  1.423     1.573  1.941   0.519
+   scan_clk  fast    5,827  0.965     1.070  1.374   0.409
+   ========  ======  =====  ========  =====  ======  =====
+
+For balancing at the chip, the mean is the block's insertion delay, since
+the port budgets of section 5 count from it. The sign-off report of run 10
+gives the same core_clk means within 1 ps. The scheduled SRAM clock pins
+(section 9) are not sinks in this table. scan_clk is measured in shift
+mode, in which its latest sink is over the specification's 2.7 ns (2.934 ns
+at the slow corner), and core_clk's skew is over its 0.6 ns. Both are open
+items of run 10.
+
+5 Port budgets
+==============
+
+Every input is assumed to be driven by a sg13g2_buf_4 and every output to
+load 10 fF. The chip's driver must be at least as strong, and its load no
+larger. The budgets are the time that the chip uses outside the block.
+Except on the sample bus, they count from the clock edge at the block's
+mean register arrival of section 4, so the chip's registers at these ports
+are balanced to that mean. The sample bus counts from smp_clk's edge at the
+pins. The budgets of both modes are listed below.
+
+.. table:: Port budgets
+
+   ====================  ==========================================  ========  ===========  ============
+   Interface             Ports                                       Clock     Input max,   Output max,
+                                                                               min (ns)     min (ns)
+   ====================  ==========================================  ========  ===========  ============
+   Sample bus            smp_data, smp_slot, smp_time                smp_clk   3.2, 0.4     ..
+   Keystream             ks_valid, ks_addr, ks_data; ks_ready        core_clk  3.4, 0       3.4, 0
+   Result                res_ready; res_valid, res_data              core_clk  3.8, 0       3.8, 0
+   Host                  host_req, host_we, host_addr, host_wdata;   host_clk  6.4, 0       6.4, 0
+                         host_ack, host_rdata
+   Scan, func mode       scan_in; scan_out                           core_clk  1.0, 0       1.0, 0
+   Every data port,      inputs except the clocks and test_mode;     scan_clk  8.0, 0       8.0, 0
+   shift mode            every output
+   ====================  ==========================================  ========  ===========  ============
+
+The resets are asynchronous. Each is referred to its own domain's clock
+only so that its path to the reset synchronizers is bounded by 7.512 ns,
+and it has no hold check. ``test_mode`` and ``scan_en`` are constant in
+each mode.
+
+In run 10 every port path met setup and hold in both modes at every
+corner. The least output setup slack was +0.203 ns (res_data[34], slow
+corner), and the least output hold slack +0.157 ns (ks_ready, fast
+corner). The core_clk port registers lay within 0.390 ns of the clock's
+mean at the slow corner, the smp_clk ones within 0.058 ns and the host_clk
+ones within 0.015 ns.
+
+6 Reset
 =======
 
-The block's grid ends in a TopMetal1 and TopMetal2 ring, notched around
-the keep-out, with straps on TopMetal1 and TopMetal2 over the core. The
-chip connects to the ring and the TopMetal2 straps. The static IR-drop
-limit of 3% per rail is shared between the levels, so the chip must leave
-the block a share of it and state that share.
+The three resets (``core_rst_n``, ``smp_rst_n``, ``host_rst_n``) are
+asynchronous and active low. Each may be asserted alone or with the
+others, in any order. Assertion takes effect at once, and release reaches
+each domain through its own synchronizer. A reset of one domain reaches the
+crossing logic of the others through two-stage synchronizers as a
+synchronous clear, so the clocks of all three domains must run while a
+reset is asserted. The sequence at power-up is the following.
 
-4 Clocks and resets
-===================
+.. table:: Reset sequence
 
-The four clocks enter on the south edge and are asynchronous to each other.
-The chip must drive each port with at most a sg13g2_buf_4 and load each
-output with about 10 fF, as the constraints assume. Each reset is
-asynchronous and must be held for at least 4 host_clk cycles (64.1 ns). In
-shift mode test_mode and scan_en are 1, scan_clk clocks every flop, and
-the resets reach the flops directly, so they must be held high while
-shifting.
+   ====  ===================================================================
+   Step  Action
+   ====  ===================================================================
+   1     Hold ``test_mode`` and ``scan_en`` at 0 and start the three
+         functional clocks.
+   2     Assert the three resets, together or in any order.
+   3     Hold each reset for at least 4 host_clk cycles (64.1 ns).
+   4     Release the resets in any order.
+   5     Configure over the host port, load the keystream, then set
+         ``CTRL.ARM``.
+   ====  ===================================================================
 
-5 Timing budgets
-================
+Each port accepts a transfer in the first cycle in which its ready or
+acknowledge is 1, and ``ks_ready``, ``res_valid`` and ``host_ack`` stay 0
+while the logic behind them is in reset. With ``test_mode`` at 1 every
+domain runs on scan_clk and the minimum length is 4 scan_clk cycles
+(160 ns). In shift mode the resets reach the flops directly, bypassing
+their synchronizers, so they must be held high while shifting.
 
-The constraints of both modes are ``constraints/mra_func.sdc`` and
-``constraints/mra_shift.sdc``. Port budgets are stated against the mean
-clock arrival at the block's registers, except the sample bus, which is
-timed against smp_clk's edge at the pins (data valid 3.2 ns after the edge
-at most and held 0.4 ns at least).
+7 Scan
+======
+
+The block has 8 scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``,
+shifted by scan_clk (25 MHz) with ``test_mode`` and ``scan_en`` at 1. Every
+flop except the synchronizers' first stages is on a chain. Each chain lies
+in one functional clock domain, and in shift mode every domain runs on
+scan_clk through its own root multiplexer, so the chains have no lockup
+latches. Run 10 met hold in shift mode at every corner (+0.035 ns worst,
+fast corner). The chains of run 10 are listed below.
+
+.. table:: Scan chains in run 10
+
+   =====  ========================  ==========  =======
+   Chain  Ports                     Domain      Flops
+   =====  ========================  ==========  =======
+   0      scan_in[0], scan_out[0]   smp_clk     738
+   1      scan_in[1], scan_out[1]   smp_clk     738
+   2      scan_in[2], scan_out[2]   core_clk    848
+   3      scan_in[3], scan_out[3]   host_clk    87
+   4      scan_in[4], scan_out[4]   core_clk    849
+   5      scan_in[5], scan_out[5]   core_clk    849
+   6      scan_in[6], scan_out[6]   core_clk    848
+   7      scan_in[7], scan_out[7]   core_clk    849
+   =====  ========================  ==========  =======
+
+A bit reaches ``scan_out[i]`` as many scan_clk cycles after it enters
+``scan_in[i]`` as chain i has flops. The shift simulation of run 10 passed
+through every chain without error. The placement stage writes the order
+file, ``build/flow/reports/ihp-sg13g2/mra/base/scan_chains.txt``, which
+gives each chain's domain and length and then its flops from scan_in to
+scan_out. The order follows the flops' placed locations, so it changes
+with every new placement. The order file is not among the hand-off views
+of section 2.
+
+8 Power
+=======
+
+8.1 Pins and grid
+-----------------
+
+The block has one supply, VDD at 1.2 V nominal, and one ground, VSS. Its
+grid has Metal1 rails under the rows, TopMetal1 straps running north and
+south, TopMetal2 straps running east and west, both 2.2 um wide at a pitch
+of 75.6 um per net, and Metal5 stripes over the SRAMs. A ring of 4.8 um
+legs, vertical on TopMetal1 and horizontal on TopMetal2, surrounds the core
+with a notch around the keep-out. The supply pins are the TopMetal2 shapes
+listed below. TopMetal1 carries no pin.
+
+.. table:: Supply pins in run 10
+
+   ====  =========  ======  ==========================================
+   Net   Layer      Shapes  Tracks (lower edge, um)
+   ====  =========  ======  ==========================================
+   VSS   TopMetal2  24      21 straps at y = 42.74 + 75.6 k (k = 0 to 20),
+                            ring legs at y = 14.14, 1,289.74, 1,602.68
+   VDD   TopMetal2  23      20 straps at y = 80.54 + 75.6 k (k = 0 to 19),
+                            ring legs at y = 20.94, 1,282.94, 1,595.88
+   ====  =========  ======  ==========================================
+
+The straps run from x = 14.14 to 1,607.30 um south of the keep-out, and
+from the notch (x = 245.36 um or more) to 1,607.30 um beside it. Because the abstract obstructs
+TopMetal1 and TopMetal2 over the whole outline, the chip connects by
+TopMetal2 wires laid along these shapes, on the same tracks. The IR-drop
+figure of section 8.2 holds only if every shape is held at its supply
+along its length.
+
+8.2 Current and IR drop
+-----------------------
+
+Sign-off analysed static IR drop with ideal supplies on the 23 VDD and 24
+VSS pin shapes and with each instance's power from the workload
+simulation at the typical corner. The total was 66.59 mW, that is 55.5 mA
+at 1.2 V. The results of run 10 are given below.
+
+.. table:: Static IR drop in run 10
+
+   ====  ======  =====  ===============================================
+   Rail  Drop    mV     Worst instance (block coordinates, um)
+   ====  ======  =====  ===============================================
+   VDD   0.185%  2.22   clkbuf_4_15_0_core_root_clk_regs (1,585.2, 1,197.8)
+   VSS   0.165%  1.98   clkbuf_6_55__f_core_root_clk_regs (1,134.0, 1,194.9)
+   ====  ======  =====  ===============================================
+
+The specification's limit of 3% per rail is shared between the levels,
+because the drops add. The drop in the chip's grid up to the block's pins
+must therefore stay within 3% less the block's share, and the chip states
+the share that it leaves the block.
+
+9 SRAM clock schedule
+=====================
+
+The clock pins of the seven SRAMs are scheduled ahead of the mean core_clk
+register arrival. The schedule is inside the block, and the chip does
+nothing for it. The offset table *KANJIROBA-MRA ranging accumulator:
+scheduled clock offsets* (``views/mra_offsets.rst``, written by
+``scripts/offset_table.py``) gives each pin's target, latency and error at
+each corner, with the constraint that justifies it. Its figures for run 10
+are summarized below.
+
+.. table:: SRAM clock offsets in run 10
+
+   =======  ===========  ==============  ================
+   Corner   Target (ns)  Offsets (ns)    Worst error (ns)
+   =======  ===========  ==============  ================
+   slow     0.60         0.517 to 0.675  -0.083
+   typical  0.42         0.307 to 0.443  -0.113
+   fast     0.30         0.192 to 0.307  -0.108
+   =======  ===========  ==============  ================
+
+Every offset is within the specification's 0.15 ns of its target and
+within +-0.8 ns. In shift mode scan_clk reaches the SRAM clock pins
+through the same branches, early too, while their enables are held low.
