@@ -15,9 +15,9 @@ anchor. It correlates the received STS pulses of up to 16 responders
 against their keystreams and returns one drift-corrected arrival time per
 responder slot. It is built in IHP SG13G2 at a 133.12 MHz core clock and
 hardened flat as one level, ``mra``, with seven SRAM macros and about
-32,000 placed standard cells. Its ports, registers and behaviour are given
-in *KANJIROBA-MRA ranging accumulator: interface datasheet*, which is the
-reference for verification.
+44,000 placed standard cells (section 10.1). Its ports, registers and
+behaviour are given in *KANJIROBA-MRA ranging accumulator: interface
+datasheet*, which is the reference for verification.
 
 Samples enter on the west edge in the radio's clock domain and cross into
 the core domain through an asynchronous FIFO. A sample line and window
@@ -321,7 +321,9 @@ and 621,917 um2 of macros, 1,171,917 um2 together, which needs 2,211,000
 um2 outside the keep-out. A core of about 1,500 x 1,500 um with 30 um from
 core to die for the ring gives this. The floorplan script computes the
 size from the synthesized netlist, so the figures in the run records
-replace these.
+replace these. In run 10 it took 34,586 cells of 636,025 um2 (5,806 scan
+flops) from that netlist, which gave a core of 1,560.96 x 1,561.14 um and
+a die of 1,621.44 x 1,621.62 um (2.629 mm2).
 
 9.2 Keep-out
 ------------
@@ -422,6 +424,18 @@ instances, well above the target. A mapped synthesis of the same RTL at
 with the same script), which brings the placed count nearest 32,000. The
 block is therefore built with 48 taps. The sample line is then 7 beats and
 the swap 18 cycles. The run records give the placed figures.
+
+The statement of work, section Scope, estimates about 32,000 placed
+standard cells. At 48 taps the routed block holds about 44,000. Run 10
+placed 43,812 standard cells of 788,696 um2 beside the seven SRAMs, and the
+synthesized netlist of the frozen RTL (commit 36a6a73) holds 42,434 cells. The difference comes
+from the kit. Every flop of the kit has a reset pin, so flops without a
+reset need tie cells (1,435 in run 10, each shared by up to eight pins),
+and the kit's fanout limit of 8 buffers the wide control nets of the taps
+(4,205 fanout buffers in run 10). The planned size is therefore about
+44,000 placed standard cells at 48 taps, with seven SRAMs. The design is
+neither padded nor cut to move this figure, and the cell ceiling of the
+limits (64,000) stays.
 
 10.2 Timing
 -----------
