@@ -172,7 +172,8 @@ larger. The budgets are the time that the chip uses outside the block.
 Except on the sample bus, they count from the clock edge at the block's
 mean register arrival of section 4, so the chip's registers at these ports
 are balanced to that mean. The sample bus counts from smp_clk's edge at the
-pins. The budgets of both modes are listed below.
+pins. The budgets of both modes are listed below, with the inputs of
+each interface ahead of the semicolon and its outputs after it.
 
 .. table:: Port budgets
 
@@ -285,19 +286,20 @@ listed below. TopMetal1 carries no pin.
 
 .. table:: Supply pins in run 10
 
-   ====  =========  ======  ==========================================
+   ====  =========  ======  ==============================================
    Net   Layer      Shapes  Tracks (lower edge, um)
-   ====  =========  ======  ==========================================
+   ====  =========  ======  ==============================================
    VSS   TopMetal2  24      21 straps at y = 42.74 + 75.6 k (k = 0 to 20),
                             ring legs at y = 14.14, 1,289.74, 1,602.68
    VDD   TopMetal2  23      20 straps at y = 80.54 + 75.6 k (k = 0 to 19),
                             ring legs at y = 20.94, 1,282.94, 1,595.88
-   ====  =========  ======  ==========================================
+   ====  =========  ======  ==============================================
 
 The straps run from x = 14.14 to 1,607.30 um south of the keep-out, and
-from the notch (x = 245.36 um or more) to 1,607.30 um beside it. Because the abstract obstructs
-TopMetal1 and TopMetal2 over the whole outline, the chip connects by
-TopMetal2 wires laid along these shapes, on the same tracks. The IR-drop
+from the notch (x = 245.36 um or more) to 1,607.30 um beside it. Because
+the abstract obstructs TopMetal1 and TopMetal2 over the whole outline, the
+chip connects by TopMetal2 wires laid along these shapes, on the same
+tracks. The IR-drop
 figure of section 8.2 holds only if every shape is held at its supply
 along its length.
 
@@ -311,12 +313,12 @@ at 1.2 V. The results of run 10 are given below.
 
 .. table:: Static IR drop in run 10
 
-   ====  ======  =====  ===============================================
+   ====  ======  =====  ====================================================
    Rail  Drop    mV     Worst instance (block coordinates, um)
-   ====  ======  =====  ===============================================
+   ====  ======  =====  ====================================================
    VDD   0.185%  2.22   clkbuf_4_15_0_core_root_clk_regs (1,585.2, 1,197.8)
    VSS   0.165%  1.98   clkbuf_6_55__f_core_root_clk_regs (1,134.0, 1,194.9)
-   ====  ======  =====  ===============================================
+   ====  ======  =====  ====================================================
 
 The specification's limit of 3% per rail is shared between the levels,
 because the drops add. The drop in the chip's grid up to the block's pins
