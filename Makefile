@@ -50,13 +50,14 @@ CTS_INPUTS       = cat $(FLOW_STAMPS)/place; \
                      constraints/mra_schedule.tcl; \
                    $(call config_until,Global routing)
 GRT_INPUTS       = cat $(FLOW_STAMPS)/cts; \
-                   sha256sum flow/fastroute.tcl flow/grt_layers.tcl; \
+                   sha256sum flow/fastroute.tcl flow/grt_layers.tcl flow/grt_parasitics.tcl \
+                     scripts/clock_tree.sh scripts/clock_tree.tcl flow/spef_corners.py; \
                    $(call config_until,Detailed routing)
 ROUTE_INPUTS     = cat $(FLOW_STAMPS)/grt; \
                    sha256sum flow/grt_layers.tcl; \
                    $(call config_until,Finishing)
 ECO_INPUTS       = cat $(FLOW_STAMPS)/route; \
-                   sha256sum flow/eco.tcl flow/eco_extract.tcl flow/eco_clock.tcl flow/clock_nets.tcl flow/spef_corners.py \
+                   sha256sum flow/eco.tcl flow/eco_extract.tcl flow/clock_nets.tcl flow/spef_corners.py \
                      flow/fastroute.tcl flow/grt_layers.tcl \
                      constraints/mra_schedule.tcl constraints/mra_clocks.tcl constraints/mra_flow.sdc; \
                    $(call config_until,Finishing)
@@ -109,9 +110,21 @@ cts: place
 	  $(ORFS) do-cts; \
 	  mkdir -p $(PICTURES); $(call PICTURE,4_cts,0))
 
+# The clock trees are judged on the global route's parasitics of their
+# routed nets; a miss is reported here and fails only the sign-off checks.
+GRT_CLOCKS := $(FLOW_REPORTS)/clock_tree_grt
+
 grt: cts
 	$(call stage,grt,$(GRT_INPUTS), \
-	  $(ORFS) do-grt)
+	  $(ORFS) do-grt; \
+	  mkdir -p $(GRT_CLOCKS)/parasitics; \
+	  python3 flow/spef_corners.py $(FLOW_RESULTS)/5_1_grt_slow.spef \
+	    --corner $(GRT_CLOCKS)/parasitics/slow_grt.spef $(CAP_SLOW) \
+	    --corner $(GRT_CLOCKS)/parasitics/typ_grt.spef 1.0 \
+	    --corner $(GRT_CLOCKS)/parasitics/fast_grt.spef $(CAP_FAST); \
+	  scripts/clock_tree.sh $(FLOW_RESULTS)/5_1_grt.odb $(GRT_CLOCKS) $(GRT_CLOCKS)/parasitics \
+	    > $(GRT_CLOCKS)/summary.txt 2>&1 || true; \
+	  grep -E "^(clock|PASS|FAIL)" $(GRT_CLOCKS)/summary.txt | sort -u)
 
 # The detailed route is kept as 5_2_route_dr.odb; the ECO on it writes
 # 5_2_route.odb, which the fill step reads.

@@ -7,23 +7,22 @@
 #
 # Placement estimates miss the detours that routed wires take round the
 # SRAMs: run 6 had nets of up to 238 fF behind size-1 gates and 4 ns of
-# setup slack lost to them. The routed database is extracted here, and
-# repair works on those parasitics; nets that repair changes get placement
+# setup slack lost to them. The routed database is extracted, and repair
+# works on those parasitics; nets that repair changes get placement
 # estimates until the next extraction.
 #
-#   1. extraction (OpenRCX, the platform's rules) and the timing before
-#   2. clock tree fixes (flow/eco_clock.tcl), then repair_design, setup
-#      repair and hold repair, both corners loaded
+#   1. extraction (OpenRCX, the platform's rules) in a session of its own,
+#      and the timing before
+#   2. repair_design, setup repair and hold repair, both corners loaded;
+#      clock nets are left as the tree stage built them
 #   3. legalization with only new and resized cells free
-#   4. every signal wire removed, a global route and a detailed route of
-#      the whole design
-#   5. antenna repair; the database is written and extracted in a session
-#      of its own (flow/eco_extract.tcl), and the timing after read
+#   4. the changed nets' wires removed, a global route of those nets and a
+#      detailed route in this session, antenna repair
+#   5. the database written and extracted in a session of its own
+#      (flow/eco_extract.tcl), and the timing after read
 #   6. while setup, hold or an electrical limit still fails, a second round
-#      in the same session on that extraction: repair with smaller margins,
-#      legalization, the changed nets' wires removed and routed again by
-#      the router that routed the rest (no full route), antennas; its
-#      database replaces the first round's only if no figure is worse
+#      on that extraction with smaller margins, kept only if no figure is
+#      worse
 
 set eco_script [info script]
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -61,15 +60,7 @@ proc load_parasitics {drop_nets} {
   }
 }
 
-proc extract {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  set ::eco_spef $name
-  load_parasitics {}
-}
-
-# Extraction of a database written by this session, in a session of its own
+# Extraction of a written database, in a session of its own
 proc extract_written {db_file name} {
   set openroad openroad
   if {[info exists ::env(OPENROAD_EXE)] && $::env(OPENROAD_EXE) ne ""} {
@@ -197,7 +188,10 @@ proc drive_long_nets {} {
 # ----------------------------------------------------------------------------
 # 1. Extraction and timing before
 # ----------------------------------------------------------------------------
-extract 5_2_eco_before
+# Extraction in this session drops the router's patches from the database
+# in memory, and the router then reads its own wires back wrongly (DRT-1010
+# at off-grid SRAM and port pins, run 6), so it runs in a session of its own.
+extract_written 5_2_route_dr.odb 5_2_eco_before
 report_state before
 
 # ----------------------------------------------------------------------------
@@ -316,9 +310,6 @@ proc eco_touched {list_file} {
 
 eco_snapshot
 set ::eco_changed_nets {}
-source [file join [file dirname [info script]] eco_clock.tcl]
-load_parasitics [lsort -unique $::eco_changed_nets]
-report_state clock
 
 # The Liberty fanout limit of 8 binds repair only when the design carries
 # it; run 7 left buffers with up to 17 loads without it.
@@ -329,31 +320,20 @@ eco_legalize
 # ----------------------------------------------------------------------------
 # 4. Routing
 # ----------------------------------------------------------------------------
-# A router started on a routed database reads some of its own wires back
-# wrongly: those with an extended point at off-grid SRAM and port pins stop
-# it with DRT-1010 (71 untouched nets of run 6's database), and with those
-# removed, an incremental route of run 7's 2,313 changed nets reported
-# 339,000 shorts and minimum-area faults on wires it had not touched. So
-# every signal wire is removed and the whole design is routed again from a
-# global route, as in the route stage; cells stay where they are.
-eco_touched $::env(RESULTS_DIR)/eco_touched_nets.txt
-
-# The route stage's antenna diodes stay: sign-off counts a diode as
-# capacitance, not as fanout, so removing them (run 8) served nothing.
-# The new route's antenna repair placed 269 diodes in run 8, 244 in run 9
-# with the old ones kept, and 6 in run 7.
-set removed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
+# Only the changed nets lose their wires; the router keeps the rest. A
+# clock net counts only if one of its sinks was resized or moved.
+set touched [eco_touched $::env(RESULTS_DIR)/eco_touched_nets.txt]
+set clock_count 0
+dict for {name net} $touched {
+  if {[$net getSigType] eq "CLOCK"} {
+    incr clock_count
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-    incr removed
   }
 }
-puts "eco: wires of all $removed routed signal nets removed"
+puts "eco: wires of [dict size $touched] changed nets removed, $clock_count of them clock nets"
 
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
