@@ -124,6 +124,7 @@ export HOLD_SLACK_MARGIN = 0.05
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = flow/grt_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/grt_parasitics.tcl
 
 # The flow's repair on global-route parasitics legalizes after every few
 # changes: repair_design took 15 minutes and hold repair 20 buffers in ten,
