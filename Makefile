@@ -138,18 +138,33 @@ final: eco
 # GDS, netlist and parasitics come from the final stage, with a copy of the
 # parasitics for each corner (build/views/parasitics). The abstract, the
 # Liberty model of each corner and the SDC of each mode are written from the
-# final database, one view an OpenROAD session.
+# final database, one view an OpenROAD session. The text views that the chip
+# reads are released into views/ by release-views, and sign-off holds the
+# two folders equal.
 
 VIEWS     := build/views
+RELEASE   := views
 # Sign-off's corner parasitics are the typical extraction with the
 # capacitance unit scaled (run 6); flow/eco.tcl times its corners so too.
 CAP_SLOW  := 1.12
 CAP_FAST  := 0.88
+SPEF_slow := slow_1p08V_125C.spef
+SPEF_typ  := typ_1p20V_25C.spef
+SPEF_fast := fast_1p32V_m40C.spef
 FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
-VIEW       = MRA_ODB=$(FINAL_ODB) MRA_SPEF=$(FLOW_RESULTS)/6_final.spef FLOW_HOME=$(FLOW_HOME) \
+VIEW       = MRA_ODB=$(FINAL_ODB) FLOW_HOME=$(FLOW_HOME) \
              openroad -no_init -threads 4 -exit flow/views.tcl
 
-.PHONY: views
+# $(1) corner: the pin slews that the SDC's port driver gives, then the model
+define model
+	MRA_VIEW=slews MRA_CORNER=$(1) MRA_SPEF=$(VIEWS)/parasitics/$(SPEF_$(1)) \
+	  MRA_OUT=$(VIEWS)/slews_$(1).tcl $(VIEW) > $(VIEWS)/slews_$(1).log 2>&1
+	MRA_VIEW=lib MRA_CORNER=$(1) MRA_SPEF=$(VIEWS)/parasitics/$(SPEF_$(1)) \
+	  MRA_SLEWS=$(VIEWS)/slews_$(1).tcl MRA_OUT=$(VIEWS)/mra_$(1).lib $(VIEW) > $(VIEWS)/lib_$(1).log 2>&1
+	test -s $(VIEWS)/mra_$(1).lib
+endef
+
+.PHONY: views release-views
 
 views: final
 	mkdir -p $(VIEWS)
@@ -158,20 +173,26 @@ views: final
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/mra.spef
 	mkdir -p $(VIEWS)/parasitics
 	python3 flow/spef_corners.py $(FLOW_RESULTS)/6_final.spef \
-	  --corner $(VIEWS)/parasitics/slow_1p08V_125C.spef $(CAP_SLOW) \
-	  --corner $(VIEWS)/parasitics/typ_1p20V_25C.spef 1.0 \
-	  --corner $(VIEWS)/parasitics/fast_1p32V_m40C.spef $(CAP_FAST)
+	  --corner $(VIEWS)/parasitics/$(SPEF_slow) $(CAP_SLOW) \
+	  --corner $(VIEWS)/parasitics/$(SPEF_typ) 1.0 \
+	  --corner $(VIEWS)/parasitics/$(SPEF_fast) $(CAP_FAST)
 	MRA_VIEW=lef MRA_OUT=$(VIEWS)/mra.lef $(VIEW) > $(VIEWS)/lef.log 2>&1
-	for corner in slow typ fast; do \
-	  MRA_VIEW=lib MRA_CORNER=$$corner MRA_OUT=$(VIEWS)/mra_$$corner.lib $(VIEW) > $(VIEWS)/lib_$$corner.log 2>&1; \
-	  test -s $(VIEWS)/mra_$$corner.lib; \
-	done
+	test -s $(VIEWS)/mra.lef
+	$(call model,slow)
+	$(call model,typ)
+	$(call model,fast)
 	for mode in func shift; do \
-	  MRA_VIEW=sdc MRA_MODE=$$mode MRA_OUT=$(VIEWS)/mra_$$mode.sdc $(VIEW) > $(VIEWS)/sdc_$$mode.log 2>&1; \
+	  MRA_VIEW=sdc MRA_MODE=$$mode MRA_SPEF=$(FLOW_RESULTS)/6_final.spef MRA_OUT=$(VIEWS)/mra_$$mode.sdc \
+	    $(VIEW) > $(VIEWS)/sdc_$$mode.log 2>&1; \
 	  test -s $(VIEWS)/mra_$$mode.sdc; \
 	done
-	test -s $(VIEWS)/mra.lef
 	ls -l $(VIEWS)
+
+# The text views of a release, each with its generator named in its first line
+release-views: views
+	mkdir -p $(RELEASE)
+	cp $(VIEWS)/mra.lef $(VIEWS)/mra_slow.lib $(VIEWS)/mra_typ.lib $(VIEWS)/mra_fast.lib \
+	  $(VIEWS)/mra_func.sdc $(VIEWS)/mra_shift.sdc $(RELEASE)/
 
 # ----------------------------------------------------------------------------
 # Sign-off
