@@ -16,6 +16,24 @@ odb   = "build/flow/results/ihp-sg13g2/mra/base/6_final.odb"
 gds   = "build/flow/results/ihp-sg13g2/mra/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
+# Released views
+# ----------------------------------------------------------------------------
+# The abstract, the Liberty models and the SDC of both modes in views/ are
+# those that make views writes from the final database (make release-views).
+
+[[rebuilt]]
+committed = "views/*.lef"
+built     = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built     = "build/views/*.sdc"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
