@@ -219,7 +219,7 @@ foreach key $keys {
 set optimistic_limit  0.020
 set pessimistic_limit 0.040
 set failed 0
-set waived 0
+set waivers {}
 puts [format "%-14s %-9s %-6s %-6s %9s %9s %9s  %s" group clock kind "" flat model diff worst]
 foreach group [lsort [array names worst]] {
   lassign $group bus clock kind
@@ -229,7 +229,7 @@ foreach group [lsort [array names worst]] {
     set verdict PASS
   } elseif {$kind eq "min" && $pessimism < 0} {
     set verdict WAIVED
-    incr waived
+    lappend waivers "$bus $clock: flat [format %.3f $flat_value] ns, model [format %.3f $model_value] ns at $name"
   } else {
     set verdict FAIL
     incr failed
@@ -239,8 +239,11 @@ foreach group [lsort [array names worst]] {
 foreach item $missing {
   puts "FAIL missing arc: $item"
 }
+foreach item $waivers {
+  puts "check_liberty: waived earliest clock-to-output $item"
+}
 set verdict [expr {$failed == 0 && [llength $missing] == 0 ? "PASS" : "FAIL"}]
 puts "check_liberty: $verdict $corner: [array size worst] groups, $failed outside\
       -[expr {round(1000 * $optimistic_limit)}]/+[expr {round(1000 * $pessimistic_limit)}] ps,\
-      $waived earliest clock-to-output waived, [llength $missing] arcs missing"
+      [llength $waivers] earliest clock-to-output waived, [llength $missing] arcs missing"
 exit [expr {$verdict eq "PASS" ? 0 : 1}]

@@ -26,7 +26,8 @@ run() {
     echo "FAIL  $name (see $log)" | tee -a "$summary"
     status=1
   fi
-  grep -E "^(FAIL|clock|offset|slew|hold_area|tm2_spacing|chain|scan_shift|xcheck)" "$log" | head -40 | sed 's/^/      /'
+  grep -E "^(FAIL|clock|offset|slew|hold_area|tm2_spacing|chain|scan_shift|xcheck|check_lef|check_liberty)" "$log" \
+    | head -40 | sed 's/^/      /'
 }
 
 run scan_shift       python3 scripts/scan_shift.py "$results/6_final.v" --out "$out/scan_shift"
@@ -36,5 +37,7 @@ run hold_buffer_area openroad -python -exit scripts/hold_area.py -- --odb "$resu
 run tm2_spacing      "${PYTHON_EXE:-python3}" scripts/tm2_spacing.py "$results/6_final.gds"
 run floorplan        openroad -threads 1 -python -exit scripts/check_floorplan.py -- \
                        --odb "$results/3_3_place_gp.odb" --config flow/config.mk
+run abstract         "${PYTHON_EXE:-python3}" scripts/check_lef.py --lef build/views/mra.lef --gds build/views/mra.gds
+run liberty          scripts/check_liberty.sh $spef_dir
 
 exit $status
