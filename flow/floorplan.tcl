@@ -22,10 +22,15 @@ foreach layer [$tech getLayers] {
   }
 }
 
-# Rows that reach into the keep-out start again at its east edge.
+# Rows that reach into the keep-out start again east of it. A cell's well
+# and implant reach 0.39 um beyond its outline, and the Metal1 rail on a
+# row's edge 0.22 um (run 10's fill cells below and beside the corner), so
+# the row that ends at the keep-out's lower edge is cut too, and rows start
+# one site past its east edge.
+set margin [expr {round(0.48 * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= [lindex $keepout_box 1] || [$box xMin] >= [lindex $keepout_box 2]} {
+  if {[$box yMax] < [lindex $keepout_box 1] || [$box xMin] >= [lindex $keepout_box 2] + $margin} {
     continue
   }
   set site    [$row getSite]
@@ -33,7 +38,7 @@ foreach row [$block getRows] {
   set orient  [$row getOrient]
   set spacing [$row getSpacing]
   set y       [$box yMin]
-  set start   [expr {[$box xMin] + int(ceil(double([lindex $keepout_box 2] - [$box xMin]) / $spacing)) * $spacing}]
+  set start   [expr {[$box xMin] + int(ceil(double([lindex $keepout_box 2] + $margin - [$box xMin]) / $spacing)) * $spacing}]
   set sites   [expr {([$box xMax] - $start) / $spacing}]
   odb::dbRow_destroy $row
   if {$sites > 0} {
