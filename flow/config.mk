@@ -101,10 +101,13 @@ export POST_DETAIL_PLACE_TCL = flow/place.tcl
 # The Liberty fanout limit of 8 also binds clock buffers. A buf_16 stage
 # costs about 0.12 ns at the slow corner and 300 um of wire under 0.01 ns,
 # so trunk buffers go every 300 um. Level balancing keeps the branches behind
-# clock gates as deep as the free ones.
+# clock gates as deep as the free ones. The builder's dummy loads (inv_16,
+# 44 fF each) are left out: on the global route of a trial they held leaf
+# nets over the slew cap, and without them core_clk's skew fell from 0.822
+# to 0.567 ns and its insertion from 2.687 to 2.434 ns (slow).
 export CTS_ARGS         = -sink_clustering_enable -repair_clock_nets \
                           -sink_clustering_size 8 -distance_between_buffers 300 \
-                          -balance_levels
+                          -balance_levels -dont_use_dummy_load
 
 # The SRAM clock pins leave the tree before it is built, and join it again
 # ahead of the registers by the scheduled offset (flow/sram_offset.tcl).
@@ -123,14 +126,12 @@ export HOLD_SLACK_MARGIN = 0.05
 # Metal5 and nothing routes above Metal5.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export PRE_GLOBAL_ROUTE_TCL = flow/grt_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = flow/grt_repair.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/grt_parasitics.tcl
 
-# The flow's repair on global-route parasitics legalizes after every few
-# changes: repair_design took 15 minutes and hold repair 20 buffers in ten,
-# so it is skipped. Setup and hold are repaired after the tree, and the
-# last misses are for an ECO on the routed database.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Slew, capacitance and setup are repaired on the global route's parasitics
+# (flow/grt_repair.tcl limits the timing repair there to setup).
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # ----------------------------------------------------------------------------
 # Detailed routing

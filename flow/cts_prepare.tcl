@@ -6,6 +6,10 @@ source [file join [file dirname [info script]] clock_nets.tcl]
 
 set block [ord::get_db_block]
 
+# Clock wires as routed: Metal5 across, Metal4 up and down
+set_wire_rc -clock -h_resistance 6.84051E-04 -h_capacitance 8.57431E-05 \
+  -v_resistance 6.31424E-04 -v_capacitance 1.66454E-04
+
 # ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
