@@ -101,7 +101,10 @@ puts [format "sram_offset: %d taps, register mean %.3f ns, SRAM target %.3f ns" 
 # ----------------------------------------------------------------------------
 # A branch is a chain of buf_16 cells spread evenly from the tap's driver to
 # the SRAM's clock pins, one for every segment_um of distance, so that no
-# segment breaks the clock slew cap.
+# segment breaks the clock slew cap. The last cell stands at the pins: one
+# a segment short of them was legalized into the channel on the far side
+# of the next SRAM, and its net went round that SRAM (0.66 ns of slew at
+# u_cir2 on the global route of a trial).
 
 set ::buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
 set segment_um 300.0
@@ -123,7 +126,7 @@ proc build_branch {name tap x0 y0 x1 y1 stages loads} {
     $output setSigType CLOCK
     [$buffer findITerm A] connect $input
     [$buffer findITerm X] connect $output
-    set fraction [expr {double($stage - 1) / $stages}]
+    set fraction [expr {double($stage) / $stages}]
     $buffer setLocation [expr {round($x0 + $fraction * ($x1 - $x0))}] [expr {round($y0 + $fraction * ($y1 - $y0))}]
     $buffer setPlacementStatus PLACED
     lappend insts $buffer
