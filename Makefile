@@ -50,7 +50,7 @@ CTS_INPUTS       = cat $(FLOW_STAMPS)/place; \
                      constraints/mra_schedule.tcl; \
                    $(call config_until,Global routing)
 GRT_INPUTS       = cat $(FLOW_STAMPS)/cts; \
-                   sha256sum flow/fastroute.tcl flow/grt_layers.tcl flow/grt_parasitics.tcl \
+                   sha256sum flow/fastroute.tcl flow/grt_layers.tcl flow/grt_repair.tcl flow/grt_parasitics.tcl \
                      scripts/clock_tree.sh scripts/clock_tree.tcl flow/spef_corners.py; \
                    $(call config_until,Detailed routing)
 ROUTE_INPUTS     = cat $(FLOW_STAMPS)/grt; \

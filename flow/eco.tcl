@@ -336,7 +336,7 @@ dict for {name net} $touched {
 puts "eco: wires of [dict size $touched] changed nets removed, $clock_count of them clock nets"
 
 source $::env(FASTROUTE_TCL)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
+source [file join [file dirname [info script]] grt_layers.tcl]
 global_route -congestion_iterations 30 -verbose
 
 proc eco_detailed_route {drc_report} {
