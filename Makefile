@@ -25,8 +25,9 @@ ORFS          := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CO
 SRAM_LEF      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 STDCELL_LEF   := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 PICTURES      := $(FLOW_WORK)/pictures
-PICTURE        = MRA_PICTURE_ODB=$(FLOW_RESULTS)/$(1).odb MRA_PICTURE_PNG=$(PICTURES)/$(1).png \
-                 MRA_PICTURE_SUPPLY=$(2) QT_QPA_PLATFORM=offscreen openroad -no_init -gui flow/picture.tcl
+PICTURE        = MRA_PICTURE_ODB=$(FLOW_RESULTS)/$(1).odb MRA_PICTURE_PNG=$(PICTURES)/$(1)$(3).png \
+                 MRA_PICTURE_SUPPLY=$(2) MRA_PICTURE_VIEW=$(or $(4),layout) \
+                 QT_QPA_PLATFORM=offscreen openroad -no_init -threads 4 -gui flow/picture.tcl
 
 # Settings of flow/config.mk up to the end of the named section
 config_until = awk '/^\# $(1)$$/ {exit} {print}' $(FLOW_CONFIG)
@@ -144,6 +145,16 @@ final: eco
 	$(call stage,final,$(FINAL_INPUTS), \
 	  $(ORFS) do-finish do-gds; \
 	  mkdir -p $(PICTURES); $(call PICTURE,6_final,0))
+
+# Pictures for the run records: the final layout, core_clk's tree nets and
+# the global route's congestion map, each 1,600 pixels wide
+.PHONY: pictures
+
+pictures:
+	mkdir -p $(PICTURES)
+	$(call PICTURE,6_final,0)
+	$(call PICTURE,6_final,0,_clock,clock)
+	$(call PICTURE,5_1_grt,0,_congestion,congestion)
 
 # ----------------------------------------------------------------------------
 # Hand-off views
