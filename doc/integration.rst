@@ -95,9 +95,19 @@ run 10 are given below, in block coordinates.
    y       1,296.54    1,621.62    20.0% of the height
    ======  ==========  ==========  ==========================
 
-The abstract LEF models the keep-out as part of one obstruction that
-covers the whole outline on every layer from Metal1 to TopMetal2 (run 10).
-It has no shape of its own there, and no pin lies in it.
+The abstract LEF gives the block an L-shaped footprint. Two OVERLAP
+rectangles cover the outline except the keep-out, so a placer that reads
+OVERLAP shapes accepts the loop filter there without an overlap fault. The
+routing obstructions on Metal1 to TopMetal2 still cover the whole outline,
+keep-out included, so the chip's router draws no wire over the loop filter,
+and a placer that reads only the block's size keeps standard cells out of
+the corner as well. A placer that does read the footprint may put cells
+there, so the chip must hold the corner with the loop filter or a
+placement blockage before it places standard cells. The loop filter's
+connections are made by abutment at the block's north or west edge, or
+drawn by hand, because the block's obstructions cover the corner too.
+``scripts/check_lef.py`` reads the abstract back and checks its pins,
+outline, obstructions and footprint against the pin plan and the GDS.
 
 3.3 Pins
 --------

@@ -178,10 +178,22 @@ delay is at most 2.7 ns and skew within 0.6 ns on every clock, except for
 the scheduled SRAM group of section 8.
 
 The trees are built by the flow's tree builder with buf_16 cells, clusters
-of at most 8 sinks (the kit's fanout limit) and a trunk buffer every
-300 um, and with level balancing so that branches behind clock gates are
-as deep as free ones. The builder moves each root mux to the centre of its
-sinks, so a buf_16 beside each clock port drives the wire to the mux.
+of at most 8 sinks (the kit's fanout limit), a trunk buffer every 300 um,
+level balancing so that branches behind clock gates are as deep as free
+ones, and no dummy loads. The builder's dummy loads are inv_16 cells of
+44 fF each, which held leaf nets over the slew cap once routed. The
+builder moves each root mux to the centre of its sinks, so a buf_16 beside
+each clock port drives the wire to the mux; scan_clk, which feeds all three
+muxes, gets its buffer once the tree is built, because with it in place
+earlier the builder leaves the muxes at the ports, each driving a whole
+trunk.
+
+Clock nets are routed on Metal4 and Metal5, which have a quarter of
+Metal2's resistance, and the trunk nets (those that drive only tree cells)
+at double width and spacing. The rule on every clock net overflowed the
+global route round the clustered leaf buffers. The wire estimates of the
+tree stage use the resistance and capacitance of those two layers.
+
 After the tree, a leaf net whose far loads break the slew cap has those
 loads moved to a buffer of their own, and a tree buffer with more than 8
 loads (the builder leaves 16 where a small tree has no middle levels) is
@@ -194,20 +206,14 @@ The builder balances each gated branch to the free ones by delay cells
 ahead of the gate, and counts the gate as a fast stage, so after these
 fixes the delay cells that drive a gate alone are removed while its
 registers' mean arrival stays later than the clock's mean by more than
-0.06 ns (flow/gate_latency.tcl). At the tree stage of run 10, on
-placement estimates at the slow corner, core_clk's skew was 0.382 ns and
-its insertion 2.210 to 2.591 ns, against 0.819 ns and up to 3.028 ns for
-run 9's tree on the same placement; extracted after the ECO, the skew was
-0.682 ns in run 10 against 0.920 ns in run 9. The SDC caps the slew
-on core_clk's tree at 0.30 ns, the lower end of the range for which the
-SRAMs' input hold is specified.
+0.06 ns (flow/gate_latency.tcl). The SDC caps the slew on core_clk's tree
+at 0.30 ns, the lower end of the range for which the SRAMs' input hold is
+specified.
 
-The routed wires of some leaf nets detour round the SRAMs, so the tree is
-checked again on extracted parasitics in the ECO after detailed routing
-(section 10.3). A tree buffer whose loads see more than 0.13 ns at the slow
-corner (register clock pins, held to 150 ps at the typical corner) or more
-than 0.29 ns (tree pins) is cloned on its input net, at the centre of the
-half of the loads that it takes, so every sink keeps its depth.
+The tree is judged on the parasitics of its global route, once its nets
+are routed, not on placement estimates: ``make grt`` runs the clock check
+on them (section 11). The ECO after detailed routing changes no clock
+cell. The trials that chose this tree, each judged so, are in run 13.
 
 7.2 Crossings
 -------------
@@ -330,9 +336,11 @@ a die of 1,621.44 x 1,621.62 um (2.629 mm2).
 
 The keep-out holds the baseband PLL's loop filter at the die's north-west
 corner, 15% of the die width by 20% of its height. It is blocked for
-placement and on every routing and supply layer. The stock power ring is
-a closed rectangle and would cross it, so the ring is drawn by script with
-a notch around it.
+placement and on every routing and supply layer. Rows end one site east
+of it and one row below it, because a cell's wells, implants and Metal1
+rails reach up to 0.39 um beyond its outline (run 10's fill cells did).
+The stock power ring is a closed rectangle and would cross it, so the ring
+is drawn by script with a notch around it.
 
 9.3 Macros
 ----------
@@ -450,20 +458,25 @@ delay of about 1 to 1.4 ns at the slow corner, so each needs 0.4 to 1.3 ns
 of hold delay there (two or three delay cells, about 1% of cell area), and
 setup keeps about 4 ns. Hold buffers stay under 8% of standard-cell area.
 
-10.3 Repair after routing
--------------------------
+10.3 Repair on the global route and after routing
+--------------------------------------------------
 
 Placement estimates run each net straight over the SRAMs, but routed wires
 go round them: in run 6, gates of size 1 drove up to 0.24 pF, and setup
-missed by 4 ns. The flow's repair on global-route parasitics legalized
-after every few changes and was too slow at this size, so the last repair
-is an ECO on the routed database (``make eco``, flow/eco.tcl):
+missed by 4 ns. Slew, capacitance and setup are therefore repaired on the
+global route's parasitics, with a setup margin of 0.2 ns for what detailed
+routing adds. The flow's hold repair there legalizes after every buffer
+(15 minutes for 30 of 202 endpoints on run 10's database), so hold is
+repaired after the tree and in the ECO only.
 
-#. extraction with the platform's OpenRCX rules; the slow and fast corners
-   take that extraction with the capacitance unit scaled by 1.12 and 0.88,
-   as sign-off's corner files do, so the ECO's timing before repair equals
-   sign-off's (run 6: -4.028 ns setup, -0.158 ns hold in both);
-#. the clock fixes of sections 7.1 and 8 (flow/eco_clock.tcl);
+The last repair is an ECO on the routed database (``make eco``,
+flow/eco.tcl):
+
+#. extraction with the platform's OpenRCX rules, in a session of its own;
+   the slow and fast corners take that extraction with the capacitance
+   unit scaled by 1.12 and 0.88, as sign-off's corner files do, so the
+   ECO's timing before repair equals sign-off's (run 6: -4.028 ns setup,
+   -0.158 ns hold in both);
 #. repair_design with margins of 35% on slew and 25% on capacitance
    (sign-off holds each pin to 80% of its Liberty limit, and the new route
    with its antenna diodes raised nine SRAM address pins by up to 0.05 ns
@@ -471,24 +484,25 @@ is an ECO on the routed database (``make eco``, flow/eco.tcl):
    every net still over a slew or capacitance limit or whose driver's slew
    is over 1 ns (a flop above u_cir3 into a data pin on its lower edge, for
    instance), setup repair with a margin of 0.35 ns and hold repair with
-   0.12 ns, both corners loaded, and setup repair again;
+   0.12 ns, both corners loaded, and setup repair again; no clock cell is
+   added, moved or resized;
 #. legalization with every cell that repair left alone locked;
-#. every signal wire is removed and the whole design is routed again,
-   global and detailed, cells in place. A router started on a routed
-   database reads some of its own wires back wrongly (DRT-1010 at off-grid
-   SRAM and port pins, then 339,000 faults on untouched wires in an
-   incremental route of run 7's changed nets), so a new session never
-   routes only the changed nets;
+#. the wires of the changed nets only are removed, and a global route and
+   a detailed route of the session route those nets. A clock net is among
+   them only where setup repair resized one of its registers. Until run
+   11 every signal wire was removed and the whole design routed again,
+   because the router stopped with DRT-1010 on wires at off-grid SRAM and
+   port pins; that router had read a database which the session had just
+   extracted, and extraction drops the router's patches from the database
+   in memory. With the extraction in its own session the router reads its
+   wires back without a fault (run 12);
 #. antenna repair; the database is written, and extracted in a session of
-   its own (flow/eco_extract.tcl), since extraction drops the router's
-   patches from the database in memory;
-#. while setup, hold or an electrical limit still fails, a second round in
-   the same session on that extraction: repair as above with margins of
-   0.15 ns on setup and 0.06 ns on hold, legalization, and the wires of
-   only the changed nets removed and routed again by the router that
-   routed the rest (its antenna rounds work the same way). The second
-   round's database replaces the first's only if it routes without faults
-   and no figure (setup, hold, electrical count) is worse.
+   its own (flow/eco_extract.tcl);
+#. while setup, hold or an electrical limit still fails, a second round on
+   that extraction: repair as above with margins of 0.15 ns on setup and
+   0.06 ns on hold, legalization, and the changed nets routed again. The
+   second round's database replaces the first's only if it routes without
+   faults and no figure (setup, hold, electrical count) is worse.
 
 11 Sign-off
 ===========
