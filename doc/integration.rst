@@ -16,7 +16,11 @@ signed off yet. The open items are listed in the README and in
 ``signoff/pending``.
 
 The figures in these notes are from run 10 (commit 0dd4150, ``make
-signoff`` from a fresh clone), taken from its run record, its sign-off
+signoff`` from a fresh clone). Run 14 (commit e81d3a1) is the later run,
+and the views in ``views/`` and the offset table are its own, but its ECO
+left 200 clock trunk nets open, whose parasitics are partial, so its clock
+and port figures are not given here. The run 10 figures are taken from
+its run record, its sign-off
 report, its hand-off views and the clock tree reports of
 ``scripts/clock_tree.sh`` on its final database with sign-off's extracted
 parasitics. Budgets, limits and lengths that come from the specification
@@ -31,7 +35,7 @@ name no run. The sources are the following.
    keep-out coordinates             run 10, ``build/flow/floorplan.mk``
    insertion delay, skew            run 10, ``scripts/clock_tree.sh``, 4
                                     threads, sign-off's parasitics
-   SRAM clock offsets               run 10, ``views/mra_offsets.rst``
+   SRAM clock offsets               run 10, its offset table
    port slack, port register skew,  run 10, sign-off report
    power, IR drop
    scan chain lengths and order     run 10, ``scan_chains.txt`` of the

@@ -14,11 +14,15 @@ area in um2. Runs 1 to 5 give the flow's own figures with estimated
 parasitics, and runs 6 to 10 give sign-off's on the extracted layout
 (hold at the fast corner, DRC from the kit's deck; run 7's 38,940 are
 minimum-area faults of the router's lost patches, all but five).
-``signoff.csv`` holds the main figures of run 10, written by ``signoff
+``signoff.csv`` holds the main figures of run 14, written by ``signoff
 run --record``; later runs are compared with it. Run 10 is the first
 ``make signoff`` from a fresh clone at one commit, every stage included.
 Run 11 was stopped once sign-off had judged timing and clocks, and its
-changes were reverted.
+changes were reverted. Run 12 gives the ECO's own figures on run 10's
+route, and run 13 holds clock tree trials judged on the global route.
+Run 14 is ``make signoff`` from a fresh clone of e81d3a1 and the source of
+``signoff.csv``; its DRC count is the minimum-area and spacing faults on
+the clock trunk nets that its ECO left open.
 
 .. table:: Runs
 
@@ -36,4 +40,8 @@ changes were reverted.
    9     5a20abb  sign-off    -0.322  -0.58   +0.006  0         0      786,406    r09
    10    0dd4150  sign-off    +0.117  0.00    +0.035  0         0      788,696    r10
    11    79be4c7  sign-off    -0.635  -0.69   -0.123  ..        ..     ..         r11
+   12    5b2f319  ECO         +0.097  ..      +0.052  ..        0      ..         r12
+   13    2cfaa6a  global      ..      ..      ..      ..        ..     ..         r13
+                  route
+   14    e81d3a1  sign-off    +0.129  0.00    -0.002  0         421    780,629    r14
    ====  =======  ==========  ======  ======  ======  ========  =====  =========  ===============
