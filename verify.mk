@@ -16,9 +16,11 @@ model-test:
 # Function: lock, design, bench and mutants through sign-off
 # ----------------------------------------------------------------------------
 
+# The goals are judged by make signoff: the die area goal needs the layout,
+# and a goal whose figure is missing is an error.
 function:
 	signoff run signoff/mra.toml -j $(SIGNOFF_JOBS) --out build/signoff/function \
-	  --only lock,design,bench,mutants,coverage,goals
+	  --only lock,design,bench,mutants,coverage
 
 # ----------------------------------------------------------------------------
 # Four-state reset check

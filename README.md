@@ -133,7 +133,7 @@ and GNU make. `.ci/run` installs the Debian packages that it uses.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage,goals`, the four-state reset check, the flow through placement, the floorplan and scan check, and `signoff run --early` on the placed database |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the four-state reset check, the flow through placement, the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make place` | synthesis, scan replacement, floorplan, power grid, placement, scan stitching and setup repair |
 | `make cts` | clock trees (clock nets on Metal4 and Metal5, double width and spacing on the trunks), scan_clk port buffer and balance, clock gate buffers and delay trimming, SRAM clock offset, setup and hold repair |
 | `make grt` | global routing, slew, capacitance and setup repair on its parasitics, and the clock check on them (`reports/.../clock_tree_grt`) |
