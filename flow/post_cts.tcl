@@ -37,6 +37,7 @@ detailed_placement
 
 source [file join [file dirname [info script]] scan_balance.tcl]
 source [file join [file dirname [info script]] clock_slew.tcl]
+source [file join [file dirname [info script]] clock_channels.tcl]
 source [file join [file dirname [info script]] gate_latency.tcl]
 source [file join [file dirname [info script]] sram_offset.tcl]
 
