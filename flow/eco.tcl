@@ -323,6 +323,16 @@ eco_legalize
 # Only the changed nets lose their wires; the router keeps the rest. A
 # clock net counts only if one of its sinks was resized or moved.
 set touched [eco_touched $::env(RESULTS_DIR)/eco_touched_nets.txt]
+
+# Nets under a non-default rule (the clock trunks) are routed again too:
+# read back by this router, their double-width wires lost pin connections
+# and minimum-area patches (run 14: 200 opens and 410 Metal4 and Metal5
+# area faults at sign-off, none in the route stage's database).
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    dict set touched [$net getName] $net
+  }
+}
 set clock_count 0
 dict for {name net} $touched {
   if {[$net getSigType] eq "CLOCK"} {
