@@ -164,12 +164,52 @@ proc port_buffer {name master_name port input output} {
   return $inst
 }
 
+# Chain ends: scan_out is referred to core_clk in functional mode, so the
+# last flop of a chain of another domain starts a crossing into it, which
+# the sign-off's crossing list must name (signoff/mra.toml, the entry of
+# scheme "other"). A serpentine cut ends wherever placement puts it (run 14
+# ended the host_clk chain on u_host.held_addr_q[11], which no entry
+# named), so each such chain ends on a register of its domain's listed
+# kind: the one nearest its scan_out port is moved to the end.
+set chain_ends [dict create \
+  smp_clk  {^u_fifo\.g_entry\\?\[[0-9]+\\?\]\.word_q} \
+  host_clk {^u_host\.held_wdata_q}]
+
+proc end_on_listed {flops pattern port_name} {
+  set box [port_box $port_name]
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach inst $flops {
+    if {[regexp -- $pattern [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    incr index
+  }
+  if {$best < 0} {
+    utl::error FLW 935 "no flop of the chain to $port_name matches $pattern, so it cannot end on a listed register"
+  }
+  set last [lindex $flops $best]
+  return [concat [lreplace $flops $best $best] [list $last]]
+}
+
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 foreach chain $chains port $ports {
   lassign $chain domain flops
   set port [lindex $port 0]
   set scan_in  "scan_in\[$port\]"
   set scan_out "scan_out\[$port\]"
+  if {$domain ne "core_clk"} {
+    if {![dict exists $chain_ends $domain]} {
+      utl::error FLW 936 "no chain end is listed for domain $domain"
+    }
+    set flops [end_on_listed $flops [dict get $chain_ends $domain] $scan_out]
+  }
 
   # scan_in through a port buffer to the first flop
   set in_net [input_port_net $scan_in]

@@ -108,10 +108,10 @@ reason = "read data is held in core_clk before the acknowledge level rises, and 
 
 [[crossing]]
 scheme = "other"
-from   = ["u_fifo.g_entry[*].word_q", "u_host.held_wdata_q", "u_core_rst_smp_sync.q"]
+from   = ["u_fifo.g_entry[*].word_q", "u_host.held_wdata_q"]
 to     = ["scan_out"]
 modes  = ["func"]
-reason = "these flops end scan chains of smp_clk and host_clk; scan_out carries data only in shift mode, where every chain is clocked by scan_clk, and is referred to core_clk in functional mode with no budget of its own"
+reason = "the stitching ends every chain of smp_clk on a FIFO word register and the chain of host_clk on a held write-data register (flow/scan_stitch.tcl); scan_out carries data only in shift mode, where every chain is clocked by scan_clk, and is referred to core_clk in functional mode with no budget of its own"
 
 # ----------------------------------------------------------------------------
 # Constant outputs
