@@ -31,6 +31,32 @@ set_input_delay  {*}$scan_arrival -min 0.0 [get_ports {scan_in[*] scan_en test_m
 set_output_delay {*}$scan_arrival -max 8.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_arrival -min 0.0 [get_ports {scan_out[*]}]
 
+# Shift mode also times the functional ports against scan_clk, as
+# mra_shift.sdc does, at scan_clk's mean register arrival. The host and
+# sample domains get scan_clk through their balancing delays, later than
+# that arrival, so their input ports need hold there that the functional
+# budgets do not ask for: run 14 missed it by 0.002 ns at host_wdata[21]
+# at the fast corner, with these ports timed only in functional mode here.
+set functional_inputs [get_ports {
+    core_rst_n smp_rst_n host_rst_n
+    smp_data[*] smp_slot smp_time[*]
+    ks_valid ks_addr[*] ks_data[*]
+    host_req host_we host_addr[*] host_wdata[*]
+    res_ready
+}]
+set functional_outputs {}
+foreach port [all_outputs] {
+  if {![string match {scan_out*} [get_name $port]]} {
+    lappend functional_outputs $port
+  }
+}
+# Only the hold side is added: the setup side (8 ns of a 40 ns period) is
+# never near binding, and against the crossing bounds on the reset ports
+# (set_max_delay, mra_crossings.tcl) its 8 ns would count into paths that
+# sign-off times against the functional clocks only.
+set_input_delay  {*}$scan_arrival -min 0.0 -add_delay $functional_inputs
+set_output_delay {*}$scan_arrival -min 0.0 -add_delay $functional_outputs
+
 # ----------------------------------------------------------------------------
 # Derates
 # ----------------------------------------------------------------------------
