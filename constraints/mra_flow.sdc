@@ -37,9 +37,13 @@ set_output_delay {*}$scan_arrival -min 0.0 [get_ports {scan_out[*]}]
 # that arrival, so their input ports need hold there that the functional
 # budgets do not ask for: run 14 missed it by 0.002 ns at host_wdata[21]
 # at the fast corner, with these ports timed only in functional mode here.
+#
+# The reset and sample ports are left out: their functional input delays
+# have no reference pin, and the sign-off's SDC helpers refuse a second
+# reading (the flow reads this file again after the tree) of a port that
+# holds a referenced delay beside an unreferenced one. Their functional
+# hold budgets (0.4 ns on the sample inputs) stand.
 set functional_inputs [get_ports {
-    core_rst_n smp_rst_n host_rst_n
-    smp_data[*] smp_slot smp_time[*]
     ks_valid ks_addr[*] ks_data[*]
     host_req host_we host_addr[*] host_wdata[*]
     res_ready
