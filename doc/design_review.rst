@@ -53,7 +53,7 @@ every corner in runs 8 to 10 (DR-07).
 
    DR-09  sample-bus hold budgeted at the fast        minor     0.4 to 1.3 ns of hold delay per sample input    sign-off hold at the slow corner, hold        run 10 passes
           corner only                                           at the slow corner                              buffer area script
-   DR-10  SRAM input hold understated                 minor     hold taken at the capped clock-pin slew         sign-off hold at the slow corner, clock       run 14 passes
+   DR-10  SRAM input hold understated                 minor     hold taken at the capped clock-pin slew         sign-off hold at the slow corner, clock       run 15 passes
                                                                                                                 slew script
    DR-11  host write to an active context lost or     minor     host context writes refused while armed,        bench: context write during a round           bench passes
           torn                                                  sticky flag
@@ -75,7 +75,7 @@ every corner in runs 8 to 10 (DR-07).
                                                                 the first swap cycle
    R2-3   keystream port accepts the next round's     serious   ks_ready held low while a round is busy,        bench: keystream write attempted during a     bench passes
           signs during a round                                  loading finishes before ARM                     round
-   R2-4   the clock slew cap that SRAM hold relies    minor     own script reads the slew at every clock-tree   clock slew script in make signoff             run 14 passes
+   R2-4   the clock slew cap that SRAM hold relies    minor     own script reads the slew at every clock-tree   clock slew script in make signoff             run 15 passes
           on is not measured                                    pin at each corner and mode
    =====  ==========================================  ========  ==============================================  ============================================  =============
 
@@ -83,32 +83,49 @@ every corner in runs 8 to 10 (DR-07).
 ==================
 
 Reading the records of runs 6 to 11 gave five further findings on the
-implementation, listed below with the run that covers each. Run 14 is
-``make signoff`` from a fresh clone at e81d3a1. In run 14 the SRAM inputs
-met hold at every corner, and the clock slew script found every tree pin
-within the 0.30 ns cap on sign-off's extracted parasitics (0.256 ns worst
-at the slow corner), so DR-10 and R2-4 pass there. That extraction has
-partial parasitics on the 200 clock trunk nets that run 14's ECO left
-open, so those figures are to be confirmed on a layout without the opens.
+implementation, and runs 14 and 15 three more; each is listed below with
+the run that covers it. Runs 14 and 15 are ``make signoff`` from a fresh
+clone, at e81d3a1 and b594972. In run 15 the SRAM inputs met hold at
+every corner (+0.107 ns worst at the slow corner), and the clock slew
+script found every tree pin within the 0.30 ns cap on sign-off's
+extracted parasitics, with no open net (0.288 ns worst at the slow
+corner), so DR-10 and R2-4 pass there.
 
 .. table:: Closure findings
 
    =====  ==========================================  ==============================================  ============================================  =============
    Id     Failing case                                Fix                                             Cover                                         Status
    =====  ==========================================  ==============================================  ============================================  =============
-   CL-1   routed timing seen only after detailed      slew, capacitance and setup repaired on the     setup at global route against the ECO's       run 14 fails
-          routing (-3.452 ns before run 10's ECO,     global route's parasitics                       extraction before repair, within 0.3 ns       (-0.225 and
-          -0.004 ns on estimates)                                                                                                                   -1.930 ns)
-   CL-2   clock tree mended after routing on          clock nets on Metal4 and Metal5, trunks at      clock check on the global route               run 14 fails
-          placement estimates, then moved by the      double width and spacing, no dummy loads,       (``make grt``), sign-off's clocks check       (27 tree pins,
-          ECO's route                                 scan_clk port buffer, SRAM branches ending at                                                 2 clock pins)
-                                                      their pins, no clock change in the ECO
-   CL-3   ECO routes the whole design again           extraction in a session of its own, only the    run 12 on run 10's route, sign-off routing    run 12 passes,
-                                                      changed nets routed again                       and LVS                                       run 14 fails
-                                                                                                                                                    on rule nets
-   CL-4   fault sram_offset_lost not judged while     clock trees that pass                           sign-off faults                               run 14 passes
-          the clock check fails
-   CL-5   hold at the fast corner thin (+0.035 ns     hold margins of the tree stage and the ECO      sign-off hold at every corner, hold buffer    run 14 fails
-          in run 10)                                  kept                                            area script                                   (-0.002 ns)
+   CL-1   routed timing seen only after detailed      slew, capacitance and setup repaired on the     setup at global route against the ECO's       run 15 fails
+          routing (-3.452 ns before run 10's ECO,     global route's parasitics                       extraction before repair, within 0.3 ns       (-0.615 and
+          -0.004 ns on estimates)                                                                                                                   -1.712 ns)
+   CL-2   clock tree mended after routing on          clock nets on Metal4 and Metal5, trunks at      clock check on the global route (make grt),   run 15:
+          placement estimates, then moved by the      double width and spacing, no dummy loads,       sign-off's clocks check, clock script on      global route
+          ECO's route                                 scan_clk port buffer, SRAM branches ending at   sign-off's parasitics                         and sign-off
+                                                      their pins, loads across an SRAM driven from                                                  pass, clock
+                                                      their side, no clock cell changed in the ECO                                                  script fails
+                                                                                                                                                    (skew 0.653
+                                                                                                                                                    ns)
+   CL-3   ECO routes the whole design again           extraction in a session of its own, only the    run 12 on run 10's route, sign-off routing    run 15 passes
+                                                      changed nets routed again                       and LVS
+   CL-4   fault sram_offset_lost not judged while     clock trees that pass                           sign-off faults                               run 14
+          the clock check fails                                                                                                                     passes, run
+                                                                                                                                                    15 not judged
+                                                                                                                                                    (clean run
+                                                                                                                                                    fails)
+   CL-5   hold at the fast corner thin (+0.035 ns in  hold margins of the tree stage and the ECO      sign-off hold at every corner, hold buffer    run 15 passes
+          run 10)                                     kept                                            area script                                   (+0.056 ns,
+                                                                                                                                                    2.41%)
+   CL-6   the ECO's router, reading back the trunk    the rule's nets routed again in the ECO with    sign-off routing, LVS, DRC, parasitics        run 15
+          wires under the double-width rule, lost     the changed nets                                                                              passes; the
+          their pin connections and area patches                                                                                                    rerouted
+          (run 14: 200 opens)                                                                                                                       trunks are
+                                                                                                                                                    longer (CL-2)
+   CL-7   a scan chain of host_clk ended on a         chains of smp_clk and host_clk end on the       sign-off crossings                            run 15 passes
+          register that the crossing list did not     listed registers
+          name (run 14)
+   CL-8   shift-mode hold at the functional input     flow constraints time the host, keystream and   sign-off hold in shift mode at every corner   run 15 passes
+          ports not timed by the flow (run 14:        result ports' hold against scan_clk
+          -0.002 ns at host_wdata[21])
    =====  ==========================================  ==============================================  ============================================  =============
 

@@ -16,10 +16,13 @@ signed off yet. The open items are listed in the README and in
 ``signoff/pending``.
 
 The figures in these notes are from run 10 (commit 0dd4150, ``make
-signoff`` from a fresh clone). Run 14 (commit e81d3a1) is the later run,
-and the views in ``views/`` and the offset table are its own, but its ECO
-left 200 clock trunk nets open, whose parasitics are partial, so its clock
-and port figures are not given here. The run 10 figures are taken from
+signoff`` from a fresh clone). Run 15 (commit b594972) is the latest
+run, and the views in ``views/`` and the offset table are its own; its
+layout passes every sign-off check of routing, timing and clocks, but its
+clock trees miss the project's own skew, scan_clk insertion and SRAM
+offset limits (README, Status), so its clock figures are not given here
+as a basis for balancing. Its outline, keep-out and pins are those of
+run 10 (the abstract is unchanged). The run 10 figures are taken from
 its run record, its sign-off
 report, its hand-off views and the clock tree reports of
 ``scripts/clock_tree.sh`` on its final database with sign-off's extracted

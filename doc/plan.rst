@@ -213,7 +213,11 @@ specified.
 The tree is judged on the parasitics of its global route, once its nets
 are routed, not on placement estimates: ``make grt`` runs the clock check
 on them (section 11). The ECO after detailed routing changes no clock
-cell. The trials that chose this tree, each judged so, are in run 13.
+cell; it routes the trunk nets under the double-width rule again (section
+10). Clock loads across an SRAM from their tree buffer get a driver on
+their side (flow/clock_channels.tcl): the buffer moves to them if all its
+loads are across, otherwise a copy on its input net takes them. The
+trials that chose this tree, each judged so, are in run 13.
 
 7.2 Crossings
 -------------
@@ -495,7 +499,12 @@ flow/eco.tcl):
    port pins; that router had read a database which the session had just
    extracted, and extraction drops the router's patches from the database
    in memory. With the extraction in its own session the router reads its
-   wires back without a fault (run 12);
+   wires back without a fault (run 12). The clock trunk nets under the
+   double-width rule are routed again with the changed nets: read back,
+   their wires lost pin connections and area patches (run 14: 200 open
+   nets). Rerouted among the kept wires they come out longer than the
+   route stage's (run 15: up to 28%), which moved core_clk's latest
+   branch by 0.18 ns (README, Status);
 #. antenna repair; the database is written, and extracted in a session of
    its own (flow/eco_extract.tcl);
 #. while setup, hold or an electrical limit still fails, a second round on

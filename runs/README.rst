@@ -14,15 +14,16 @@ area in um2. Runs 1 to 5 give the flow's own figures with estimated
 parasitics, and runs 6 to 10 give sign-off's on the extracted layout
 (hold at the fast corner, DRC from the kit's deck; run 7's 38,940 are
 minimum-area faults of the router's lost patches, all but five).
-``signoff.csv`` holds the main figures of run 14, written by ``signoff
+``signoff.csv`` holds the main figures of run 15, written by ``signoff
 run --record``; later runs are compared with it. Run 10 is the first
 ``make signoff`` from a fresh clone at one commit, every stage included.
 Run 11 was stopped once sign-off had judged timing and clocks, and its
 changes were reverted. Run 12 gives the ECO's own figures on run 10's
 route, and run 13 holds clock tree trials judged on the global route.
-Run 14 is ``make signoff`` from a fresh clone of e81d3a1 and the source of
-``signoff.csv``; its DRC count is the minimum-area and spacing faults on
-the clock trunk nets that its ECO left open.
+Run 14 is ``make signoff`` from a fresh clone of e81d3a1; its DRC count
+is the minimum-area and spacing faults on the clock trunk nets that its
+ECO left open. Run 15 is ``make signoff`` from a fresh clone of b594972
+and the source of ``signoff.csv``.
 
 .. table:: Runs
 
@@ -44,4 +45,5 @@ the clock trunk nets that its ECO left open.
    13    2cfaa6a  global      ..      ..      ..      ..        ..     ..         r13
                   route
    14    e81d3a1  sign-off    +0.129  0.00    -0.002  0         421    780,629    r14
+   15    b594972  sign-off    +0.237  0.00    +0.056  0         0      782,498    r15
    ====  =======  ==========  ======  ======  ======  ========  =====  =========  ===============
