@@ -23,7 +23,8 @@ route, and run 13 holds clock tree trials judged on the global route.
 Run 14 is ``make signoff`` from a fresh clone of e81d3a1; its DRC count
 is the minimum-area and spacing faults on the clock trunk nets that its
 ECO left open. Run 15 is ``make signoff`` from a fresh clone of b594972
-and the source of ``signoff.csv``.
+and the source of ``signoff.csv``. Run 16 is a trial on run 15's route:
+the clock trunks read back by the router without their rule.
 
 .. table:: Runs
 
@@ -46,4 +47,5 @@ and the source of ``signoff.csv``.
                   route
    14    e81d3a1  sign-off    +0.129  0.00    -0.002  0         421    780,629    r14
    15    b594972  sign-off    +0.237  0.00    +0.056  0         0      782,498    r15
+   16    b594972  route       ..      ..      ..      ..        ..     ..         r16
    ====  =======  ==========  ======  ======  ======  ========  =====  =========  ===============

@@ -62,6 +62,12 @@ the pending rows and every check of the layout pass there. The own
 checks of run 15b fail as run 15's do (clock trees, offset table,
 Liberty model); the rows of signoff/pending name them.
 
+Run 16, a trial on run 15's route, took the rule off the trunk nets
+before the ECO's router read them back, keeping their route-stage wires:
+4 open nets and 10 area faults remained, against run 14's 200 and 420
+([runs/r16](runs/r16_ndr_readback.rst)). It points at the next fix (keep
+the trunks, route only the few that fail again); it is not in the flow.
+
 Run 12 made the ECO route only its changed nets, in place of the whole
 design ([runs/r12](runs/r12_eco_incremental.rst)). Run 13 judged clock
 tree trials on the global route ([runs/r13](runs/r13_clock_trials.rst)),
