@@ -324,15 +324,30 @@ eco_legalize
 # clock net counts only if one of its sinks was resized or moved.
 set touched [eco_touched $::env(RESULTS_DIR)/eco_touched_nets.txt]
 
-# Nets under a non-default rule (the clock trunks) are routed again too:
-# read back by this router, their double-width wires lost pin connections
-# and minimum-area patches (run 14: 200 opens and 410 Metal4 and Metal5
-# area faults at sign-off, none in the route stage's database).
+# Nets under a non-default rule (the clock trunks) keep their wires from
+# the route stage, and lose the rule before this router reads them back.
+# Read back with the rule on, their double-width wires lost pin
+# connections and minimum-area patches (run 14: 200 opens and 410 Metal4
+# and Metal5 area faults at sign-off, none in the route stage's database);
+# routed again under the rule among the kept wires, they came out up to
+# 28% longer and broke the clock limits (run 15). With the rule off, four
+# trunk nets were left open (run 16): those are found after the route by
+# flow/route_check.py and routed again under their rule (eco_mend below).
+# A rule net with a changed pin is routed again under its rule at once.
+set ::eco_rules [dict create]
+set released 0
 foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    dict set touched [$net getName] $net
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL"} {
+    continue
+  }
+  dict set ::eco_rules [$net getName] $rule
+  if {![dict exists $touched [$net getName]]} {
+    $net setNonDefaultRule NULL
+    incr released
   }
 }
+puts "eco: rule taken off $released of [dict size $::eco_rules] rule nets, whose wires stay"
 set clock_count 0
 dict for {name net} $touched {
   if {[$net getSigType] eq "CLOCK"} {
@@ -372,16 +387,68 @@ proc eco_detailed_route {drc_report} {
   return $faults
 }
 
+# Nets whose written wires do not join all their pins, found by
+# flow/route_check.py on the written database in a session of its own, lose
+# their wires and are routed again, with their rule if they had one; at
+# most three rounds. The database is written again after each.
+proc eco_mend {db_name drc_report} {
+  set db_file $::env(RESULTS_DIR)/$db_name
+  for {set round 1} {$round <= 3} {incr round} {
+    set list_file $::env(REPORTS_DIR)/eco_route_check_${round}_[file rootname $db_name].txt
+    set log $::env(LOG_DIR)/5_2_eco_route_check.log
+    set openroad openroad
+    if {[info exists ::env(OPENROAD_EXE)] && $::env(OPENROAD_EXE) ne ""} {
+      set openroad $::env(OPENROAD_EXE)
+    }
+    exec $openroad -python -no_splash -exit \
+      [file join [file dirname $::eco_script] route_check.py] $db_file $list_file >>& $log
+    set names {}
+    set stream [open $list_file]
+    foreach line [split [read $stream] "\n"] {
+      if {$line ne ""} {
+        lappend names [lindex [split $line "\t"] 0]
+        puts "eco: route check: $line"
+      }
+    }
+    close $stream
+    if {[llength $names] == 0} {
+      puts "eco: route check of $db_name: every net joins its pins"
+      return 0
+    }
+    set block [ord::get_db_block]
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        utl::error FLW 964 "route check names net $name, which is not in the design"
+      }
+      if {[dict exists $::eco_rules $name]} {
+        $net setNonDefaultRule [dict get $::eco_rules $name]
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "eco: route check of $db_name, round $round: [llength $names] nets routed again"
+    global_route -congestion_iterations 30 -verbose
+    eco_detailed_route $drc_report
+    orfs_write_db $db_file
+  }
+  puts "eco: nets still fail the route check after three rounds"
+  return 1
+}
+
 # ----------------------------------------------------------------------------
 # 5. Antennas, and the timing after
 # ----------------------------------------------------------------------------
 eco_detailed_route $::env(REPORTS_DIR)/5_eco_drc.rpt
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 # Extraction drops the router's patches (minimum-area fill on Metal2 to
 # Metal4: 9,700 faults in run 7's layout, which was written after it), so
 # the database is written first and extracted in a session of its own.
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+eco_mend 5_2_route.odb $::env(REPORTS_DIR)/5_eco_drc.rpt
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 extract_written 5_2_route.odb 5_2_eco_after
 report_state after
 
@@ -424,6 +491,9 @@ if {$setup < 0.0 || $hold < 0.0 || $electrical > 0} {
       error "$faults routing faults after the second round"
     }
     orfs_write_db $::env(RESULTS_DIR)/5_2_route_2.odb
+    if {[eco_mend 5_2_route_2.odb $::env(REPORTS_DIR)/5_eco_drc_2.rpt]} {
+      error "nets left open after the second round"
+    }
     extract_written 5_2_route_2.odb 5_2_eco_after_2
     report_state after2
     if {[eco_no_worse $::eco_state(after) $::eco_state(after2)]} {
