@@ -1,8 +1,10 @@
 # ----------------------------------------------------------------------------
-# global_place.tcl: scan stitching and tie sharing after global placement
+# global_place.tcl: scan stitching, tie sharing and the reset ports' buffers
+# after global placement
 # ----------------------------------------------------------------------------
 # Stitching comes first, because it frees the tie cells of the scan outputs.
 
 set hook_dir [file dirname [info script]]
 source [file join $hook_dir scan_stitch.tcl]
 source [file join $hook_dir ties.tcl]
+source [file join $hook_dir port_buffers.tcl]
