@@ -389,31 +389,43 @@ proc eco_detailed_route {drc_report} {
 
 # Nets whose written wires do not join all their pins, found by
 # flow/route_check.py on the written database in a session of its own, lose
-# their wires and are routed again, with their rule if they had one; at
-# most three rounds. The database is written again after each.
+# their wires and are routed again, with their rule if they had one, and
+# the database is written and checked again. Each route reads the kept
+# trunks back once more, and may leave another few open (the trial of
+# run 17: 6 nets, then 2 others), so the rounds go on until none is
+# left, at most five.
+proc eco_route_check {db_file list_file} {
+  set openroad openroad
+  if {[info exists ::env(OPENROAD_EXE)] && $::env(OPENROAD_EXE) ne ""} {
+    set openroad $::env(OPENROAD_EXE)
+  }
+  exec $openroad -python -no_splash -exit \
+    [file join [file dirname $::eco_script] route_check.py] $db_file $list_file \
+    >>& $::env(LOG_DIR)/5_2_eco_route_check.log
+  set names {}
+  set stream [open $list_file]
+  foreach line [split [read $stream] "\n"] {
+    if {$line ne ""} {
+      lappend names [lindex [split $line "\t"] 0]
+      puts "eco: route check: $line"
+    }
+  }
+  close $stream
+  return $names
+}
+
 proc eco_mend {db_name drc_report} {
   set db_file $::env(RESULTS_DIR)/$db_name
-  for {set round 1} {$round <= 3} {incr round} {
-    set list_file $::env(REPORTS_DIR)/eco_route_check_${round}_[file rootname $db_name].txt
-    set log $::env(LOG_DIR)/5_2_eco_route_check.log
-    set openroad openroad
-    if {[info exists ::env(OPENROAD_EXE)] && $::env(OPENROAD_EXE) ne ""} {
-      set openroad $::env(OPENROAD_EXE)
-    }
-    exec $openroad -python -no_splash -exit \
-      [file join [file dirname $::eco_script] route_check.py] $db_file $list_file >>& $log
-    set names {}
-    set stream [open $list_file]
-    foreach line [split [read $stream] "\n"] {
-      if {$line ne ""} {
-        lappend names [lindex [split $line "\t"] 0]
-        puts "eco: route check: $line"
-      }
-    }
-    close $stream
+  for {set round 0} {1} {incr round} {
+    set names [eco_route_check $db_file \
+      $::env(REPORTS_DIR)/eco_route_check_[file rootname $db_name]_$round.txt]
     if {[llength $names] == 0} {
-      puts "eco: route check of $db_name: every net joins its pins"
+      puts "eco: route check of $db_name after $round rounds: every net joins its pins"
       return 0
+    }
+    if {$round >= 5} {
+      puts "eco: route check of $db_name after $round rounds: [llength $names] nets still open"
+      return 1
     }
     set block [ord::get_db_block]
     foreach name $names {
@@ -429,13 +441,11 @@ proc eco_mend {db_name drc_report} {
         odb::dbWire_destroy $wire
       }
     }
-    puts "eco: route check of $db_name, round $round: [llength $names] nets routed again"
+    puts "eco: route check of $db_name, round [expr {$round + 1}]: [llength $names] nets routed again"
     global_route -congestion_iterations 30 -verbose
     eco_detailed_route $drc_report
     orfs_write_db $db_file
   }
-  puts "eco: nets still fail the route check after three rounds"
-  return 1
 }
 
 # ----------------------------------------------------------------------------
