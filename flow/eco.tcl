@@ -17,12 +17,13 @@
 #      clock nets are left as the tree stage built them
 #   3. legalization with only new and resized cells free
 #   4. the changed nets' wires removed, a global route of those nets and a
-#      detailed route in this session, antenna repair
+#      detailed route in this session, antenna repair; the clock trunks keep
+#      their wires, and nets left open are routed again
 #   5. the database written and extracted in a session of its own
 #      (flow/eco_extract.tcl), and the timing after read
-#   6. while setup, hold or an electrical limit still fails, a second round
-#      on that extraction with smaller margins, kept only if no figure is
-#      worse
+#   6. while setup, hold or an electrical limit still fails, a second and
+#      then a third round on the last extraction with smaller margins, each
+#      kept only if no figure is worse
 
 set eco_script [info script]
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -463,16 +464,18 @@ extract_written 5_2_route.odb 5_2_eco_after
 report_state after
 
 # ----------------------------------------------------------------------------
-# 6. Second round
+# 6. Further rounds
 # ----------------------------------------------------------------------------
 # Repair now sees the routed wires of every net but its own new ones, so
 # its margins are smaller. Only the changed nets lose their wires; the
 # router of this session still holds the rest, and routes those nets
 # again after a global route of the unrouted nets (its antenna rounds work
-# the same way). The round's database is kept only if it is routed
-# without faults and setup, hold and the electrical count are each no
-# worse than after the first round; any failure leaves the first round's
-# database in place.
+# the same way). A round's database is kept only if it is routed without
+# faults or open nets and setup, hold and the electrical count are each no
+# worse than after the round before; any failure leaves that round's
+# database in place. A third round follows a kept second one while a
+# figure still fails: run 17's trial kept a second round that left one
+# SRAM data pin over its slew limit and two fanouts of 9.
 proc eco_no_worse {first second} {
   lassign $first setup1 hold1 electrical1
   lassign $second setup2 hold2 electrical2
@@ -481,14 +484,19 @@ proc eco_no_worse {first second} {
                 && ($setup2 > $setup1 || $hold2 > $hold1 || $electrical2 < $electrical1)}]
 }
 
-lassign $::eco_state(after) setup hold electrical
-if {$setup < 0.0 || $hold < 0.0 || $electrical > 0} {
+proc eco_round {round last} {
+  lassign $::eco_state($last) setup hold electrical
+  if {$setup >= 0.0 && $hold >= 0.0 && $electrical == 0} {
+    puts "eco: no round $round needed"
+    return 0
+  }
+  set kept 0
   if {[catch {
     eco_snapshot
     set ::eco_changed_nets {}
-    eco_repair 2 35 25 0.15 0.06
+    eco_repair $round 35 25 0.15 0.06
     eco_legalize
-    set touched [eco_touched $::env(RESULTS_DIR)/eco_touched_nets_2.txt]
+    set touched [eco_touched $::env(RESULTS_DIR)/eco_touched_nets_$round.txt]
     dict for {name net} $touched {
       set wire [$net getWire]
       if {$wire ne "NULL"} {
@@ -496,27 +504,31 @@ if {$setup < 0.0 || $hold < 0.0 || $electrical > 0} {
       }
     }
     global_route -congestion_iterations 30 -verbose
-    set faults [eco_detailed_route $::env(REPORTS_DIR)/5_eco_drc_2.rpt]
+    set faults [eco_detailed_route $::env(REPORTS_DIR)/5_eco_drc_$round.rpt]
     if {$faults > 0} {
-      error "$faults routing faults after the second round"
+      error "$faults routing faults after round $round"
     }
-    orfs_write_db $::env(RESULTS_DIR)/5_2_route_2.odb
-    if {[eco_mend 5_2_route_2.odb $::env(REPORTS_DIR)/5_eco_drc_2.rpt]} {
-      error "nets left open after the second round"
+    orfs_write_db $::env(RESULTS_DIR)/5_2_route_$round.odb
+    if {[eco_mend 5_2_route_$round.odb $::env(REPORTS_DIR)/5_eco_drc_$round.rpt]} {
+      error "nets left open after round $round"
     }
-    extract_written 5_2_route_2.odb 5_2_eco_after_2
-    report_state after2
-    if {[eco_no_worse $::eco_state(after) $::eco_state(after2)]} {
-      file copy -force $::env(RESULTS_DIR)/5_2_route_2.odb $::env(RESULTS_DIR)/5_2_route.odb
-      puts "eco: second round kept"
+    extract_written 5_2_route_$round.odb 5_2_eco_after_$round
+    report_state after$round
+    if {[eco_no_worse $::eco_state($last) $::eco_state(after$round)]} {
+      file copy -force $::env(RESULTS_DIR)/5_2_route_$round.odb $::env(RESULTS_DIR)/5_2_route.odb
+      puts "eco: round $round kept"
+      set kept 1
     } else {
-      puts "eco: second round not kept: $::eco_state(after) before it, $::eco_state(after2) after it"
+      puts "eco: round $round not kept: $::eco_state($last) before it, $::eco_state(after$round) after it"
     }
   } message]} {
-    puts "eco: second round failed, the first round's database stands: $message"
+    puts "eco: round $round failed, the database before it stands: $message"
   }
-} else {
-  puts "eco: no second round needed"
+  return $kept
+}
+
+if {[eco_round 2 after]} {
+  eco_round 3 after2
 }
 
 set stream [open $pass_file w]
