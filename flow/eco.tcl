@@ -333,8 +333,8 @@ set touched [eco_touched $::env(RESULTS_DIR)/eco_touched_nets.txt]
 # routed again under the rule among the kept wires, they came out up to
 # 28% longer and broke the clock limits (run 15). With the rule off, four
 # trunk nets were left open (run 16): those are found after the route by
-# flow/route_check.py and routed again under their rule (eco_mend below).
-# A rule net with a changed pin is routed again under its rule at once.
+# flow/route_check.py and routed again (eco_mend below). A rule net with a
+# changed pin is routed again under its rule at once.
 set ::eco_rules [dict create]
 set released 0
 foreach net [$block getNets] {
@@ -390,8 +390,10 @@ proc eco_detailed_route {drc_report} {
 
 # Nets whose written wires do not join all their pins, found by
 # flow/route_check.py on the written database in a session of its own, lose
-# their wires and are routed again, with their rule if they had one, and
-# the database is written and checked again. Each route reads the kept
+# their wires and are routed again at the default width, and the database
+# is written and checked again. Routed again under the double-width rule
+# among the kept wires, such trunks broke Metal2 to Metal5 spacing in 278
+# places at sign-off (run 17's trial), though the router reported none. Each route reads the kept
 # trunks back once more, and may leave another few open (the trial of
 # run 17: 6 nets, then 2 others), so the rounds go on until none is
 # left, at most five.
@@ -433,9 +435,6 @@ proc eco_mend {db_name drc_report} {
       set net [$block findNet $name]
       if {$net eq "NULL"} {
         utl::error FLW 964 "route check names net $name, which is not in the design"
-      }
-      if {[dict exists $::eco_rules $name]} {
-        $net setNonDefaultRule [dict get $::eco_rules $name]
       }
       set wire [$net getWire]
       if {$wire ne "NULL"} {
