@@ -15,15 +15,14 @@ functional and scan shift modes. Its ports and behaviour are given in
 signed off yet. The open items are listed in the README and in
 ``signoff/pending``.
 
-The figures in these notes are from run 10 (commit 0dd4150, ``make
-signoff`` from a fresh clone). Run 15 (commit b594972) is the latest
-run, and the views in ``views/`` and the offset table are its own; its
-layout passes every sign-off check of routing, timing and clocks, but its
-clock trees miss the project's own skew, scan_clk insertion and SRAM
-offset limits (README, Status), so its clock figures are not given here
-as a basis for balancing. Its outline, keep-out and pins are those of
-run 10 (the abstract is unchanged). The run 10 figures are taken from
-its run record, its sign-off
+The figures in these notes are from run 18 (``make signoff`` from a
+fresh clone; the layout of commit 63b978c), whose views are the ones in
+``views/`` with its offset table. Its layout passes every sign-off check
+of routing, timing and clocks; its clock trees miss the project's own
+core_clk skew, scan_clk insertion and two SRAM offsets at the slow corner
+(README, Status), which are marked where they are given. Its outline,
+keep-out, pins and supply pins are those of run 10 (the abstract is the
+same file). The figures are taken from its run record, its sign-off
 report, its hand-off views and the clock tree reports of
 ``scripts/clock_tree.sh`` on its final database with sign-off's extracted
 parasitics. Budgets, limits and lengths that come from the specification
@@ -34,16 +33,16 @@ name no run. The sources are the following.
    ===============================  ==========================================
    Figures                          Source
    ===============================  ==========================================
-   outline, pins, power pins        run 10, ``build/views/mra.lef``
-   keep-out coordinates             run 10, ``build/flow/floorplan.mk``
-   insertion delay, skew            run 10, ``scripts/clock_tree.sh``, 4
+   outline, pins, power pins        run 18, ``build/views/mra.lef``
+   keep-out coordinates             run 18, ``build/flow/floorplan.mk``
+   insertion delay, skew            run 18, ``scripts/clock_tree.sh``, 4
                                     threads, sign-off's parasitics
-   SRAM clock offsets               run 10, its offset table
-   port slack, port register skew,  run 10, sign-off report
+   SRAM clock offsets               run 18, its offset table
+   port slack, port register skew,  run 18, sign-off report
    power, IR drop
-   scan chain lengths and order     run 10, ``scan_chains.txt`` of the
+   scan chain lengths and order     run 18, ``scan_chains.txt`` of the
                                     placement stage, and the scan shift
-                                    simulation of its record
+                                    simulation of its own checks
    ===============================  ==========================================
 
 2 Hand-off views
@@ -80,7 +79,7 @@ the block and shows only in the models' arcs.
 3.1 Outline
 -----------
 
-The block is a rectangle of 1,621.44 x 1,621.62 um (2.629 mm2) in run 10,
+The block is a rectangle of 1,621.44 x 1,621.62 um (2.629 mm2) in run 18,
 with its origin at the south-west corner. The core lies 30.24 um inside
 the outline on every side, and the supply ring lies between the two.
 
@@ -89,9 +88,9 @@ the outline on every side, and the supply ring lies between the two.
 
 The keep-out at the north-west corner holds the baseband PLL's loop
 filter. The block has no placement, routing or supply shape there, and no
-pin. In run 10's final database ``scripts/check_floorplan.py`` found no
+pin. In run 18's final database ``scripts/check_floorplan.py`` found no
 instance, row, wire, supply shape, fill or pin in it. Its coordinates in
-run 10 are given below, in block coordinates.
+run 18 are given below, in block coordinates.
 
 .. table:: Keep-out
 
@@ -121,7 +120,7 @@ outline, obstructions and footprint against the pin plan and the GDS.
 
 Signal pins are 0.2 um wide and 0.8 um deep, on Metal2 at the north and
 south edges and on Metal3 at the west and east edges. Their places in
-run 10 are listed below, measured along the edge from the south-west
+run 18 are listed below, measured along the edge from the south-west
 corner.
 
 .. table:: Pin plan
@@ -150,35 +149,35 @@ pins lie east of the keep-out.
 The four clocks enter on the south edge and are asynchronous to each
 other. scan_clk clocks every flop when ``test_mode`` is 1. The insertion
 delay of each clock is measured from its port to the register clock pins,
-without derate, on run 10's extracted parasitics, with the port driven as
+without derate, on run 18's extracted parasitics, with the port driven as
 the constraints assume (section 5). It is listed below.
 
-.. table:: Insertion delay in run 10 (ns)
+.. table:: Insertion delay in run 18 (ns)
 
    ========  ======  =====  ========  =====  ======  =====
    Clock     Corner  Sinks  Earliest  Mean   Latest  Skew
    ========  ======  =====  ========  =====  ======  =====
-   core_clk  slow    4,254  1.939     2.173  2.621   0.682
-   core_clk  typ     4,254  1.240     1.409  1.759   0.519
-   core_clk  fast    4,254  0.849     0.969  1.258   0.409
-   smp_clk   slow    1,483  1.779     1.837  1.895   0.116
-   smp_clk   typ     1,483  1.127     1.166  1.210   0.083
-   smp_clk   fast    1,483  0.756     0.785  0.834   0.078
-   host_clk  slow    90     0.986     1.001  1.014   0.028
-   host_clk  typ     90     0.631     0.643  0.654   0.023
-   host_clk  fast    90     0.426     0.438  0.446   0.020
-   scan_clk  slow    5,827  2.252     2.463  2.934   0.682
-   scan_clk  typ     5,827  1.423     1.573  1.941   0.519
-   scan_clk  fast    5,827  0.965     1.070  1.374   0.409
+   core_clk  slow    4,254  1.825     2.056  2.476   0.651
+   core_clk  typ     4,254  1.175     1.331  1.636   0.461
+   core_clk  fast    4,254  0.812     0.918  1.152   0.339
+   smp_clk   slow    1,483  1.749     1.808  1.851   0.101
+   smp_clk   typ     1,483  1.101     1.150  1.184   0.083
+   smp_clk   fast    1,483  0.745     0.776  0.803   0.058
+   host_clk  slow    90     0.978     0.988  1.001   0.023
+   host_clk  typ     90     0.630     0.641  0.654   0.023
+   host_clk  fast    90     0.430     0.442  0.454   0.024
+   scan_clk  slow    5,827  2.069     2.280  2.720   0.651
+   scan_clk  typ     5,827  1.341     1.479  1.802   0.461
+   scan_clk  fast    5,827  0.932     1.022  1.271   0.339
    ========  ======  =====  ========  =====  ======  =====
 
 For balancing at the chip, the mean is the block's insertion delay, since
-the port budgets of section 5 count from it. The sign-off report of run 10
-gives the same core_clk means within 1 ps. The scheduled SRAM clock pins
+the port budgets of section 5 count from it. The sign-off report of run 18
+gives the same means within 1 ps. The scheduled SRAM clock pins
 (section 9) are not sinks in this table. scan_clk is measured in shift
-mode, in which its latest sink is over the specification's 2.7 ns (2.934 ns
-at the slow corner), and core_clk's skew is over its 0.6 ns. Both are open
-items of run 10.
+mode, in which its latest sink is over the specification's 2.7 ns (2.720 ns
+at the slow corner), and core_clk's skew is over its 0.6 ns (0.651 ns at
+the slow corner). Both are open items of run 18.
 
 5 Port budgets
 ==============
@@ -213,12 +212,11 @@ only so that its path to the reset synchronizers is bounded by 7.512 ns,
 and it has no hold check. ``test_mode`` and ``scan_en`` are constant in
 each mode.
 
-In run 10 every port path met setup and hold in both modes at every
-corner. The least output setup slack was +0.203 ns (res_data[34], slow
-corner), and the least output hold slack +0.157 ns (ks_ready, fast
-corner). The core_clk port registers lay within 0.390 ns of the clock's
-mean at the slow corner, the smp_clk ones within 0.058 ns and the host_clk
-ones within 0.015 ns.
+In run 18 every path met setup and hold in both modes at every corner,
+port paths included (+0.339 ns of setup and +0.080 ns of hold worst over
+the whole block). The core_clk port registers lay within 0.176 ns of the
+clock's mean at the slow corner, the smp_clk ones within 0.058 ns and the
+host_clk ones within 0.010 ns; scan_clk's within 0.198 ns in shift mode.
 
 6 Reset
 =======
@@ -252,6 +250,11 @@ domain runs on scan_clk and the minimum length is 4 scan_clk cycles
 (160 ns). In shift mode the resets reach the flops directly, bypassing
 their synchronizers, so they must be held high while shifting.
 
+Each reset port drives one input buffer placed at its pin, so the port
+net inside the block is a few microns long and the Liberty models'
+recovery arcs at the reset ports match the flat block within 2.5 ps
+(run 18). The long net to the synchronizers is the buffer's.
+
 7 Scan
 ======
 
@@ -260,10 +263,10 @@ shifted by scan_clk (25 MHz) with ``test_mode`` and ``scan_en`` at 1. Every
 flop except the synchronizers' first stages is on a chain. Each chain lies
 in one functional clock domain, and in shift mode every domain runs on
 scan_clk through its own root multiplexer, so the chains have no lockup
-latches. Run 10 met hold in shift mode at every corner (+0.035 ns worst,
-fast corner). The chains of run 10 are listed below.
+latches. Run 18 met hold in shift mode at every corner (+0.090 ns worst,
+fast corner). The chains of run 18 are listed below.
 
-.. table:: Scan chains in run 10
+.. table:: Scan chains in run 18
 
    =====  ========================  ==========  =======
    Chain  Ports                     Domain      Flops
@@ -273,13 +276,13 @@ fast corner). The chains of run 10 are listed below.
    2      scan_in[2], scan_out[2]   core_clk    848
    3      scan_in[3], scan_out[3]   host_clk    87
    4      scan_in[4], scan_out[4]   core_clk    849
-   5      scan_in[5], scan_out[5]   core_clk    849
-   6      scan_in[6], scan_out[6]   core_clk    848
+   5      scan_in[5], scan_out[5]   core_clk    848
+   6      scan_in[6], scan_out[6]   core_clk    849
    7      scan_in[7], scan_out[7]   core_clk    849
    =====  ========================  ==========  =======
 
 A bit reaches ``scan_out[i]`` as many scan_clk cycles after it enters
-``scan_in[i]`` as chain i has flops. The shift simulation of run 10 passed
+``scan_in[i]`` as chain i has flops. The shift simulation of run 18 passed
 through every chain without error. The placement stage writes the order
 file, ``build/flow/reports/ihp-sg13g2/mra/base/scan_chains.txt``, which
 gives each chain's domain and length and then its flops from scan_in to
@@ -301,7 +304,7 @@ legs, vertical on TopMetal1 and horizontal on TopMetal2, surrounds the core
 with a notch around the keep-out. The supply pins are the TopMetal2 shapes
 listed below. TopMetal1 carries no pin.
 
-.. table:: Supply pins in run 10
+.. table:: Supply pins in run 18
 
    ====  =========  ======  ==============================================
    Net   Layer      Shapes  Tracks (lower edge, um)
@@ -325,16 +328,17 @@ along its length.
 
 Sign-off analysed static IR drop with ideal supplies on the 23 VDD and 24
 VSS pin shapes and with each instance's power from the workload
-simulation at the typical corner. The total was 66.59 mW, that is 55.5 mA
-at 1.2 V. The results of run 10 are given below.
+simulation at the typical corner. The total was 62.97 mW, that is 52.5 mA
+at 1.2 V. The results of run 18 are given below.
 
-.. table:: Static IR drop in run 10
+.. table:: Static IR drop in run 18
 
    ====  ======  =====  ====================================================
    Rail  Drop    mV     Worst instance (block coordinates, um)
    ====  ======  =====  ====================================================
-   VDD   0.185%  2.22   clkbuf_4_15_0_core_root_clk_regs (1,585.2, 1,197.8)
-   VSS   0.165%  1.98   clkbuf_6_55__f_core_root_clk_regs (1,134.0, 1,194.9)
+   VDD   0.153%  1.84   clkbuf_3_4__f_u_corr.g_group[5].u_group_gate.gated_clk
+                        (321.4, 798.1)
+   VSS   0.149%  1.78   clkbuf_5_22__f_u_window.line_clk (694.3, 673.2)
    ====  ======  =====  ====================================================
 
 The specification's limit of 3% per rail is shared between the levels,
@@ -350,19 +354,20 @@ register arrival. The schedule is inside the block, and the chip does
 nothing for it. The offset table *KANJIROBA-MRA ranging accumulator:
 scheduled clock offsets* (``views/mra_offsets.rst``, written by
 ``scripts/offset_table.py``) gives each pin's target, latency and error at
-each corner, with the constraint that justifies it. Its figures for run 10
+each corner, with the constraint that justifies it. Its figures for run 18
 are summarized below.
 
-.. table:: SRAM clock offsets in run 10
+.. table:: SRAM clock offsets in run 18
 
    =======  ===========  ==============  ================
    Corner   Target (ns)  Offsets (ns)    Worst error (ns)
    =======  ===========  ==============  ================
-   slow     0.60         0.517 to 0.675  -0.083
-   typical  0.42         0.307 to 0.443  -0.113
-   fast     0.30         0.192 to 0.307  -0.108
+   slow     0.60         0.440 to 0.614  -0.160
+   typical  0.42         0.268 to 0.408  -0.152
+   fast     0.30         0.174 to 0.286  -0.126
    =======  ===========  ==============  ================
 
-Every offset is within the specification's 0.15 ns of its target and
-within +-0.8 ns. In shift mode scan_clk reaches the SRAM clock pins
+Every offset is within +-0.8 ns. All but u_cir3's two pins are within the
+specification's 0.15 ns of their target; u_cir3 misses it by 0.010 ns at
+the slow corner and 0.002 ns at the typical one, an open item of run 18. In shift mode scan_clk reaches the SRAM clock pins
 through the same branches, early too, while their enables are held low.

@@ -439,8 +439,8 @@ the swap 18 cycles. The run records give the placed figures.
 
 The statement of work, section Scope, estimates about 32,000 placed
 standard cells. At 48 taps the routed block holds about 44,000. Run 10
-placed 43,812 standard cells of 788,696 um2 beside the seven SRAMs, and the
-synthesized netlist of the frozen RTL (commit 36a6a73) holds 42,434 cells. The difference comes
+placed 43,812 standard cells of 788,696 um2 beside the seven SRAMs (run
+18, the latest: 43,233 of 782,924 um2), and the synthesized netlist of the frozen RTL (commit 36a6a73) holds 42,434 cells. The difference comes
 from the kit. Every flop of the kit has a reset pin, so flops without a
 reset need tie cells (1,435 in run 10, each shared by up to eight pins),
 and the kit's fanout limit of 8 buffers the wide control nets of the taps
@@ -500,18 +500,27 @@ flow/eco.tcl):
    extracted, and extraction drops the router's patches from the database
    in memory. With the extraction in its own session the router reads its
    wires back without a fault (run 12). The clock trunk nets under the
-   double-width rule are routed again with the changed nets: read back,
+   double-width rule keep the route stage's wires, and the rule is taken
+   off them before the router reads them back: read back under the rule,
    their wires lost pin connections and area patches (run 14: 200 open
-   nets). Rerouted among the kept wires they come out longer than the
-   route stage's (run 15: up to 28%), which moved core_clk's latest
-   branch by 0.18 ns (README, Status);
-#. antenna repair; the database is written, and extracted in a session of
-   its own (flow/eco_extract.tcl);
+   nets), and routed again under the rule among the kept wires they came
+   out up to 28% longer (run 15), which moved core_clk's latest branch by
+   0.18 ns;
+#. the database is written, and flow/route_check.py names each net whose
+   written wires do not join all its pins or leave a floating piece (run
+   18: three trunk nets after the first route). Those nets lose their
+   wires and are routed again at the default width, and the check runs
+   again, up to five times; routed again under the rule, such nets broke
+   metal spacing in 278 places at sign-off (run 17);
+#. antenna repair; the database is extracted in a session of its own
+   (flow/eco_extract.tcl);
 #. while setup, hold or an electrical limit still fails, a second round on
-   that extraction: repair as above with margins of 0.15 ns on setup and
-   0.06 ns on hold, legalization, and the changed nets routed again. The
-   second round's database replaces the first's only if it routes without
-   faults and no figure (setup, hold, electrical count) is worse.
+   that extraction, and a third after a kept second: repair as above with
+   margins of 0.15 ns on setup and 0.06 ns on hold, legalization, the
+   changed nets routed again and the route check. A round's database
+   replaces the one before only if it routes without faults or open nets
+   and no figure (setup, hold, electrical count) is worse (run 18: both
+   kept, +0.339 ns setup, +0.080 ns hold, no electrical violation).
 
 11 Sign-off
 ===========

@@ -22,9 +22,12 @@ changes were reverted. Run 12 gives the ECO's own figures on run 10's
 route, and run 13 holds clock tree trials judged on the global route.
 Run 14 is ``make signoff`` from a fresh clone of e81d3a1; its DRC count
 is the minimum-area and spacing faults on the clock trunk nets that its
-ECO left open. Run 15 is ``make signoff`` from a fresh clone of b594972
-and the source of ``signoff.csv``. Run 16 is a trial on run 15's route:
-the clock trunks read back by the router without their rule.
+ECO left open. Run 15 is ``make signoff`` from a fresh clone of b594972.
+Run 16 is a trial on run 15's route: the clock trunks read back by the
+router without their rule. Run 17 is a trial of the ECO that keeps the
+trunks, on run 15's route. Run 18 is ``make signoff`` from a fresh clone
+(flow stages to the detailed route at a1a234d, the ECO and all after it
+at 63b978c) and the source of ``signoff.csv``.
 
 .. table:: Runs
 
@@ -48,4 +51,6 @@ the clock trunks read back by the router without their rule.
    14    e81d3a1  sign-off    +0.129  0.00    -0.002  0         421    780,629    r14
    15    b594972  sign-off    +0.237  0.00    +0.056  0         0      782,498    r15
    16    b594972  route       ..      ..      ..      ..        ..     ..         r16
+   17    efd5a2c  sign-off    +0.158  0.00    +0.051  0         378    781,965    r17
+   18    63b978c  sign-off    +0.339  0.00    +0.080  0         0      782,924    r18
    ====  =======  ==========  ======  ======  ======  ========  =====  =========  ===============

@@ -2,9 +2,9 @@
 .. r17_eco_trunks_kept.rst: the ECO keeps the route stage's clock trunks
 .. ----------------------------------------------------------------------------
 
-===========================================================
+============================================================
 Run 17: the ECO keeps the route stage's clock trunks (trial)
-===========================================================
+============================================================
 
 Run 15's ECO routed the 377 nets under the double-width clock rule again
 among the kept wires, which made the trunks up to 28% longer and broke
