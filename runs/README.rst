@@ -27,7 +27,8 @@ Run 16 is a trial on run 15's route: the clock trunks read back by the
 router without their rule. Run 17 is a trial of the ECO that keeps the
 trunks, on run 15's route. Run 18 is ``make signoff`` from a fresh clone
 (flow stages to the detailed route at a1a234d, the ECO and all after it
-at 63b978c) and the source of ``signoff.csv``.
+at 63b978c) and the source of ``signoff.csv``. Run 19 holds two clock
+tree trials on run 18's placement, judged on the global route.
 
 .. table:: Runs
 
@@ -53,4 +54,6 @@ at 63b978c) and the source of ``signoff.csv``.
    16    b594972  route       ..      ..      ..      ..        ..     ..         r16
    17    efd5a2c  sign-off    +0.158  0.00    +0.051  0         378    781,965    r17
    18    63b978c  sign-off    +0.339  0.00    +0.080  0         0      782,924    r18
+   19    63b978c  global      +0.051  ..      -0.005  0         ..     ..         r19
+                  route
    ====  =======  ==========  ======  ======  ======  ========  =====  =========  ===============

@@ -65,6 +65,14 @@ with its cause. The slow Liberty model, 47.2 ps pessimistic at
 host_rst_n in run 15, passes in run 18 (within 2.5 ps), now that the
 reset ports' input buffers stand at their pins.
 
+Run 19 holds two clock tree trials on run 18's placement, judged on the
+global route ([runs/r19](runs/r19_tree_trials.rst)): a late clock gate
+taken off a delay cell that it shares with another gate cut core_clk's
+skew there from 0.559 to 0.448 ns and scan_clk's insertion from 2.655 to
+2.544 ns, but left the SRAM offsets 0.108 ns short; aiming the offsets
+past their target fed the SRAM branches from the root nets and slowed
+the whole tree by 0.46 ns. Neither is in the flow.
+
 Run 17, a trial of the trunk-keeping ECO on run 15's route, kept the
 trunks and passed the offset table, but its nets routed again under the
 double-width rule broke metal spacing in 278 places
