@@ -12,9 +12,10 @@
 #
 # For each gate, the mean arrival of its registers is compared with the
 # mean of all registers of its clock. While it is later by more than
-# gate_step, the delay cell that drives the gate's clock pin alone is
-# removed and the gate joins that cell's input net. Arrivals are read at
-# the slow corner without derate, on placement estimates.
+# gate_step, the gate leaves the delay cell that drives its clock pin and
+# joins that cell's input net; a cell that drives nothing else is removed.
+# Arrivals are read at the slow corner without derate, on placement
+# estimates.
 
 source [file join [file dirname [info script]] clock_nets.tcl]
 
@@ -127,15 +128,34 @@ foreach port_name {core_clk smp_clk} {
           incr loads
         }
       }
-      if {$driver eq "" || $loads != 1 || ![string match delaybuf_* [[$driver getInst] getName]]} {
+      if {$driver eq "" || ![string match delaybuf_* [[$driver getInst] getName]]} {
         break
       }
       set cell [$driver getInst]
       set input_net [[$cell findITerm A] getNet]
-      $clock_pin disconnect
-      odb::dbInst_destroy $cell
-      odb::dbNet_destroy $net
-      $clock_pin connect $input_net
+      if {$loads == 1} {
+        $clock_pin disconnect
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $net
+        $clock_pin connect $input_net
+      } else {
+        # A delay cell shared with other loads stays for them, and the late
+        # gate alone joins the cell's input net, if that net has room under
+        # the fanout limit of 8 (run 19, trial A: the bank gate of u_corr
+        # behind delaybuf_0_core_clk, shared with the flush gate).
+        set input_loads 0
+        foreach iterm [$input_net getITerms] {
+          if {[$iterm isInputSignal]} {
+            incr input_loads
+          }
+        }
+        if {$input_loads >= 8} {
+          break
+        }
+        $clock_pin disconnect
+        $clock_pin connect $input_net
+        puts "gate_latency: [$gate getName] taken off the shared [$cell getName]"
+      }
       incr count
       incr removed
       estimate_parasitics -placement

@@ -1,6 +1,27 @@
 # ----------------------------------------------------------------------------
-# grt_parasitics.tcl: global-route parasitics for the clock tree check
+# grt_parasitics.tcl: second repair on the global route, and its parasitics
 # ----------------------------------------------------------------------------
+# The flow's hook after the global route (POST_GLOBAL_ROUTE_TCL), before the
+# stage writes its database.
+#
+# Second repair. The stage's own repair (flow/grt_repair.tcl) times the
+# nets that it changes before the incremental route that follows it. In
+# run 18 that route lengthened the nets it had repaired: the repair ended
+# at -0.024 ns against its 0.2 ns margin, the written database at -0.567
+# ns, with an a221oi_1 driving 0.175 pF at 3.4 ns of slew into
+# u_regs.response_rdata[0], and detailed routing then left -1.794 ns.
+# The repair runs once more on the routes as they now stand; only the
+# nets that it changes are routed again.
+
+estimate_parasitics -global_routing
+log_cmd repair_design
+log_cmd repair_timing -setup -setup_margin 0.2 -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_second_repair.rpt
+report_worst_slack -max -digits 3
+
 # make grt runs scripts/clock_tree.sh on these, so that the trees are judged
 # on their routed nets. The estimate is written once a corner, as
 # 5_1_grt_slow.spef and 5_1_grt_fast.spef, with the same values in both.

@@ -4,8 +4,17 @@
 # Sourced by flow/post_cts.tcl. Each SRAM gets a branch of clock buffers,
 # fed from the ungated core_clk net whose arrival plus that branch comes
 # nearest the target: the mean register arrival less the slow corner's
-# offset. Taps are tried in the order of their estimate and the best
-# measured one is kept.
+# offset and a bias. Taps and branch lengths are tried in the order of
+# their estimate and the best measured one is kept.
+#
+# The root mux net is no tap. The mux (mux2_2) drives the whole tree:
+# SRAM branches on its net made every register 0.46 ns later (run 19,
+# trial B), and even two buffer inputs beside it 0.11 ns later (run 20's
+# first trial).
+#
+# The bias: in run 18 the offsets lost up to 0.13 ns (0.06 ns on
+# average) from these placement estimates to the routed layout, and ended
+# 0.160 ns short at u_cir3 against a tolerance of 0.15 ns.
 
 source constraints/mra_schedule.tcl
 source [file join [file dirname [info script]] clock_nets.tcl]
@@ -69,16 +78,30 @@ proc mean_register_arrival {clock_name corner} {
 # Taps are the nets below the root mux that only buffers drive, so an SRAM
 # branch is never behind a clock gate.
 
-set taps [tree_nets $block $mra_schedule_clock 0]
+set root_net [root_mux_net $block $mra_schedule_clock]
+set taps {}
+foreach net [tree_nets $block $mra_schedule_clock 0] {
+  if {$net ne $root_net} {
+    lappend taps $net
+  }
+}
 
-# Arrival at the driver of each tap and its place. A tap must stay within
-# the kit's fanout limit of 8 with the SRAM buffer added.
+# A tap must stay within the kit's fanout limit of 8 with the SRAM buffer
+# added, counting the branches already on it.
+proc tap_room {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return [expr {$loads < 8}]
+}
+
+# Arrival at the driver of each tap and its place
 sta::worst_slack_cmd max
 set tap_data {}
 foreach net $taps {
-  if {[llength [$net getITerms]] > 8} {
-    continue
-  }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set arrival [clock_arrival [iterm_pin $iterm] $mra_schedule_clock slow]
@@ -90,8 +113,9 @@ foreach net $taps {
   }
 }
 
+set offset_bias 0.08
 set register_mean [mean_register_arrival $mra_schedule_clock slow]
-set target_offset $mra_schedule_offset(slow)
+set target_offset [expr {$mra_schedule_offset(slow) + $offset_bias}]
 set target [expr {$register_mean - $target_offset}]
 puts [format "sram_offset: %d taps, register mean %.3f ns, SRAM target %.3f ns" \
   [llength $tap_data] $register_mean $target]
@@ -100,15 +124,18 @@ puts [format "sram_offset: %d taps, register mean %.3f ns, SRAM target %.3f ns" 
 # One branch per SRAM
 # ----------------------------------------------------------------------------
 # A branch is a chain of buf_16 cells spread evenly from the tap's driver to
-# the SRAM's clock pins, one for every segment_um of distance, so that no
-# segment breaks the clock slew cap. The last cell stands at the pins: one
+# the SRAM's clock pins, one for every segment_um of distance, or fewer, down
+# to one for every longest_um, where the branch must be shorter to reach
+# the target; the clock check holds every tree pin of the longer segments
+# to the slew cap. The last cell stands at the pins: one
 # a segment short of them was legalized into the channel on the far side
 # of the next SRAM, and its net went round that SRAM (0.66 ns of slew at
 # u_cir2 on the global route of a trial).
 
 set ::buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
 set segment_um 300.0
-set tries_per_sram 4
+set longest_um 500.0
+set tries_per_sram 6
 
 # First guess: 0.13 ns a stage and 0.2 ns per mm of wire
 proc estimate {tap_arrival distance_um stages} {
@@ -168,13 +195,20 @@ foreach inst [$block getInsts] {
   }
   lassign [[lindex $clock_iterms 0] getAvgXY] found pin_x pin_y
 
+  set target [expr {$register_mean - $target_offset}]
   set ranked {}
   foreach tap $tap_data {
     lassign $tap net arrival x y
+    if {![tap_room $net]} {
+      continue
+    }
     set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
-    set stages [expr {max(1, int(ceil($distance / $segment_um)))}]
-    set error [expr {abs([estimate $arrival $distance $stages] - $target)}]
-    lappend ranked [list $error $net $x $y $stages]
+    set fewest [expr {max(1, int(ceil($distance / $longest_um)))}]
+    set most   [expr {max(1, int(ceil($distance / $segment_um)))}]
+    for {set stages $fewest} {$stages <= $most} {incr stages} {
+      set error [expr {abs([estimate $arrival $distance $stages] - $target)}]
+      lappend ranked [list $error $net $x $y $stages]
+    }
   }
   set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$tries_per_sram - 1}]]
 
@@ -197,7 +231,11 @@ foreach inst [$block getInsts] {
   build_branch $name $net $x $y $pin_x $pin_y $stages $clock_iterms
   puts [format "sram_offset: %s fed from %s by %d buffers, arrival %.3f ns, offset %.3f ns" \
     [$inst getName] [$net getName] $stages $arrival [expr {$register_mean - $arrival}]]
+  # the branch loads its tap, so the registers' mean is taken again
+  estimate_parasitics -placement
+  set register_mean [mean_register_arrival $mra_schedule_clock slow]
 }
+puts [format "sram_offset: register mean %.3f ns with the branches" $register_mean]
 
 detailed_placement
 estimate_parasitics -placement
