@@ -15,12 +15,13 @@ functional and scan shift modes. Its ports and behaviour are given in
 signed off yet. The open items are listed in the README and in
 ``signoff/pending``.
 
-The figures in these notes are from run 18 (``make signoff`` from a
-fresh clone; the layout of commit 63b978c), whose views are the ones in
+The figures in these notes are from run 21 (``make signoff`` from a
+fresh clone; the layout of commit 7c5e084), whose views are the ones in
 ``views/`` with its offset table. Its layout passes every sign-off check
-of routing, timing and clocks; its clock trees miss the project's own
-core_clk skew, scan_clk insertion and two SRAM offsets at the slow corner
-(README, Status), which are marked where they are given. Its outline,
+of routing, timing and clocks; its clock trees meet the project's own
+insertion, skew and SRAM offset limits, and miss its clock slew cap at
+two tree pins inside the block (README, Status), which is marked where it
+bears on these notes. Its outline,
 keep-out, pins and supply pins are those of run 10 (the abstract is the
 same file). The figures are taken from its run record, its sign-off
 report, its hand-off views and the clock tree reports of
@@ -33,14 +34,14 @@ name no run. The sources are the following.
    ===============================  ==========================================
    Figures                          Source
    ===============================  ==========================================
-   outline, pins, power pins        run 18, ``build/views/mra.lef``
-   keep-out coordinates             run 18, ``build/flow/floorplan.mk``
-   insertion delay, skew            run 18, ``scripts/clock_tree.sh``, 4
+   outline, pins, power pins        run 21, ``build/views/mra.lef``
+   keep-out coordinates             run 21, ``build/flow/floorplan.mk``
+   insertion delay, skew            run 21, ``scripts/clock_tree.sh``, 4
                                     threads, sign-off's parasitics
-   SRAM clock offsets               run 18, its offset table
-   port slack, port register skew,  run 18, sign-off report
+   SRAM clock offsets               run 21, its offset table
+   port slack, port register skew,  run 21, sign-off report
    power, IR drop
-   scan chain lengths and order     run 18, ``scan_chains.txt`` of the
+   scan chain lengths and order     run 21, ``scan_chains.txt`` of the
                                     placement stage, and the scan shift
                                     simulation of its own checks
    ===============================  ==========================================
@@ -73,13 +74,23 @@ The models carry no source latency and no drive from the SDC's port
 buffer, which the chip supplies. The scheduled SRAM clock offset is inside
 the block and shows only in the models' arcs.
 
+Each model holds one clock-to-output arc an output, from its latest
+path, so its earliest clock-to-output is that arc too. At ``res_data``
+the block's earliest path is shorter: in run 21 the flat block's earliest
+clock-to-output is 2.981 ns at the slow corner (1.898 ns typical, 1.289
+ns fast, at ``res_data[2]``), against 4.742, 2.975 and 1.986 ns in the
+models. ``scripts/check_liberty.sh`` reports this group as waived, not
+passed. A chip that times hold on ``res_data`` from the models must use
+the flat block's figures, or the block's SDC budget (output minimum 0
+ns), which sign-off meets.
+
 3 Outline, keep-out and pins
 ============================
 
 3.1 Outline
 -----------
 
-The block is a rectangle of 1,621.44 x 1,621.62 um (2.629 mm2) in run 18,
+The block is a rectangle of 1,621.44 x 1,621.62 um (2.629 mm2) in run 21,
 with its origin at the south-west corner. The core lies 30.24 um inside
 the outline on every side, and the supply ring lies between the two.
 
@@ -88,9 +99,9 @@ the outline on every side, and the supply ring lies between the two.
 
 The keep-out at the north-west corner holds the baseband PLL's loop
 filter. The block has no placement, routing or supply shape there, and no
-pin. In run 18's final database ``scripts/check_floorplan.py`` found no
+pin. In run 21's final database ``scripts/check_floorplan.py`` found no
 instance, row, wire, supply shape, fill or pin in it. Its coordinates in
-run 18 are given below, in block coordinates.
+run 21 are given below, in block coordinates.
 
 .. table:: Keep-out
 
@@ -120,7 +131,7 @@ outline, obstructions and footprint against the pin plan and the GDS.
 
 Signal pins are 0.2 um wide and 0.8 um deep, on Metal2 at the north and
 south edges and on Metal3 at the west and east edges. Their places in
-run 18 are listed below, measured along the edge from the south-west
+run 21 are listed below, measured along the edge from the south-west
 corner.
 
 .. table:: Pin plan
@@ -149,35 +160,37 @@ pins lie east of the keep-out.
 The four clocks enter on the south edge and are asynchronous to each
 other. scan_clk clocks every flop when ``test_mode`` is 1. The insertion
 delay of each clock is measured from its port to the register clock pins,
-without derate, on run 18's extracted parasitics, with the port driven as
+without derate, on run 21's extracted parasitics, with the port driven as
 the constraints assume (section 5). It is listed below.
 
-.. table:: Insertion delay in run 18 (ns)
+.. table:: Insertion delay in run 21 (ns)
 
    ========  ======  =====  ========  =====  ======  =====
    Clock     Corner  Sinks  Earliest  Mean   Latest  Skew
    ========  ======  =====  ========  =====  ======  =====
-   core_clk  slow    4,254  1.825     2.056  2.476   0.651
-   core_clk  typ     4,254  1.175     1.331  1.636   0.461
-   core_clk  fast    4,254  0.812     0.918  1.152   0.339
-   smp_clk   slow    1,483  1.749     1.808  1.851   0.101
-   smp_clk   typ     1,483  1.101     1.150  1.184   0.083
-   smp_clk   fast    1,483  0.745     0.776  0.803   0.058
-   host_clk  slow    90     0.978     0.988  1.001   0.023
-   host_clk  typ     90     0.630     0.641  0.654   0.023
-   host_clk  fast    90     0.430     0.442  0.454   0.024
-   scan_clk  slow    5,827  2.069     2.280  2.720   0.651
-   scan_clk  typ     5,827  1.341     1.479  1.802   0.461
-   scan_clk  fast    5,827  0.932     1.022  1.271   0.339
+   core_clk  slow    4,254  1.860     2.088  2.378   0.518
+   core_clk  typ     4,254  1.198     1.353  1.576   0.378
+   core_clk  fast    4,254  0.827     0.935  1.119   0.291
+   smp_clk   slow    1,483  1.712     1.768  1.817   0.105
+   smp_clk   typ     1,483  1.078     1.126  1.164   0.086
+   smp_clk   fast    1,483  0.732     0.762  0.797   0.065
+   host_clk  slow    90     0.988     0.998  1.012   0.023
+   host_clk  typ     90     0.637     0.649  0.661   0.024
+   host_clk  fast    90     0.436     0.448  0.461   0.025
+   scan_clk  slow    5,827  2.103     2.297  2.621   0.518
+   scan_clk  typ     5,827  1.363     1.491  1.740   0.378
+   scan_clk  fast    5,827  0.938     1.031  1.237   0.299
    ========  ======  =====  ========  =====  ======  =====
 
 For balancing at the chip, the mean is the block's insertion delay, since
-the port budgets of section 5 count from it. The sign-off report of run 18
-gives the same means within 1 ps. The scheduled SRAM clock pins
+the port budgets of section 5 count from it. The sign-off report of run 21
+gives the same means within 2 ps. The scheduled SRAM clock pins
 (section 9) are not sinks in this table. scan_clk is measured in shift
-mode, in which its latest sink is over the specification's 2.7 ns (2.720 ns
-at the slow corner), and core_clk's skew is over its 0.6 ns (0.651 ns at
-the slow corner). Both are open items of run 18.
+mode. Every clock is within the specification's 2.7 ns of insertion and
+0.6 ns of skew at every corner. Two core_clk tree buffer inputs inside
+the block are over the constraints' clock slew cap of 0.30 ns at the slow
+corner (0.372 and 0.359 ns), an open item of run 21; no register clock
+pin and no port is among them.
 
 5 Port budgets
 ==============
@@ -212,11 +225,11 @@ only so that its path to the reset synchronizers is bounded by 7.512 ns,
 and it has no hold check. ``test_mode`` and ``scan_en`` are constant in
 each mode.
 
-In run 18 every path met setup and hold in both modes at every corner,
-port paths included (+0.339 ns of setup and +0.080 ns of hold worst over
-the whole block). The core_clk port registers lay within 0.176 ns of the
-clock's mean at the slow corner, the smp_clk ones within 0.058 ns and the
-host_clk ones within 0.010 ns; scan_clk's within 0.198 ns in shift mode.
+In run 21 every path met setup and hold in both modes at every corner,
+port paths included (+0.229 ns of setup and +0.075 ns of hold worst over
+the whole block). The core_clk port registers lay within 0.170 ns of the
+clock's mean at the slow corner, the smp_clk ones within 0.056 ns and the
+host_clk ones within 0.010 ns; scan_clk's within 0.189 ns in shift mode.
 
 6 Reset
 =======
@@ -253,7 +266,8 @@ their synchronizers, so they must be held high while shifting.
 Each reset port drives one input buffer placed at its pin, so the port
 net inside the block is a few microns long and the Liberty models'
 recovery arcs at the reset ports match the flat block within 2.5 ps
-(run 18). The long net to the synchronizers is the buffer's.
+(run 18; in run 21 every arc is within the check's -20/+40 ps). The long
+net to the synchronizers is the buffer's.
 
 7 Scan
 ======
@@ -263,10 +277,10 @@ shifted by scan_clk (25 MHz) with ``test_mode`` and ``scan_en`` at 1. Every
 flop except the synchronizers' first stages is on a chain. Each chain lies
 in one functional clock domain, and in shift mode every domain runs on
 scan_clk through its own root multiplexer, so the chains have no lockup
-latches. Run 18 met hold in shift mode at every corner (+0.090 ns worst,
-fast corner). The chains of run 18 are listed below.
+latches. Run 21 met hold in shift mode at every corner (+0.075 ns worst,
+fast corner). The chains of run 21 are listed below.
 
-.. table:: Scan chains in run 18
+.. table:: Scan chains in run 21
 
    =====  ========================  ==========  =======
    Chain  Ports                     Domain      Flops
@@ -282,7 +296,7 @@ fast corner). The chains of run 18 are listed below.
    =====  ========================  ==========  =======
 
 A bit reaches ``scan_out[i]`` as many scan_clk cycles after it enters
-``scan_in[i]`` as chain i has flops. The shift simulation of run 18 passed
+``scan_in[i]`` as chain i has flops. The shift simulation of run 21 passed
 through every chain without error. The placement stage writes the order
 file, ``build/flow/reports/ihp-sg13g2/mra/base/scan_chains.txt``, which
 gives each chain's domain and length and then its flops from scan_in to
@@ -304,7 +318,7 @@ legs, vertical on TopMetal1 and horizontal on TopMetal2, surrounds the core
 with a notch around the keep-out. The supply pins are the TopMetal2 shapes
 listed below. TopMetal1 carries no pin.
 
-.. table:: Supply pins in run 18
+.. table:: Supply pins in run 21
 
    ====  =========  ======  ==============================================
    Net   Layer      Shapes  Tracks (lower edge, um)
@@ -328,17 +342,16 @@ along its length.
 
 Sign-off analysed static IR drop with ideal supplies on the 23 VDD and 24
 VSS pin shapes and with each instance's power from the workload
-simulation at the typical corner. The total was 62.97 mW, that is 52.5 mA
-at 1.2 V. The results of run 18 are given below.
+simulation at the typical corner. The total was 62.86 mW, that is 52.4 mA
+at 1.2 V. The results of run 21 are given below.
 
-.. table:: Static IR drop in run 18
+.. table:: Static IR drop in run 21
 
    ====  ======  =====  ====================================================
    Rail  Drop    mV     Worst instance (block coordinates, um)
    ====  ======  =====  ====================================================
-   VDD   0.153%  1.84   clkbuf_3_4__f_u_corr.g_group[5].u_group_gate.gated_clk
-                        (321.4, 798.1)
-   VSS   0.149%  1.78   clkbuf_5_22__f_u_window.line_clk (694.3, 673.2)
+   VDD   0.154%  1.84   clkbuf_6_5__f_core_root_clk_regs (141.4, 752.7)
+   VSS   0.150%  1.80   clkbuf_5_22__f_u_window.line_clk (694.3, 673.2)
    ====  ======  =====  ====================================================
 
 The specification's limit of 3% per rail is shared between the levels,
@@ -354,20 +367,19 @@ register arrival. The schedule is inside the block, and the chip does
 nothing for it. The offset table *KANJIROBA-MRA ranging accumulator:
 scheduled clock offsets* (``views/mra_offsets.rst``, written by
 ``scripts/offset_table.py``) gives each pin's target, latency and error at
-each corner, with the constraint that justifies it. Its figures for run 18
+each corner, with the constraint that justifies it. Its figures for run 21
 are summarized below.
 
-.. table:: SRAM clock offsets in run 18
+.. table:: SRAM clock offsets in run 21
 
    =======  ===========  ==============  ================
    Corner   Target (ns)  Offsets (ns)    Worst error (ns)
    =======  ===========  ==============  ================
-   slow     0.60         0.440 to 0.614  -0.160
-   typical  0.42         0.268 to 0.408  -0.152
-   fast     0.30         0.174 to 0.286  -0.126
+   slow     0.60         0.544 to 0.655  -0.056
+   typical  0.42         0.321 to 0.431  -0.099
+   fast     0.30         0.202 to 0.301  -0.098
    =======  ===========  ==============  ================
 
-Every offset is within +-0.8 ns. All but u_cir3's two pins are within the
-specification's 0.15 ns of their target; u_cir3 misses it by 0.010 ns at
-the slow corner and 0.002 ns at the typical one, an open item of run 18. In shift mode scan_clk reaches the SRAM clock pins
+Every offset is within +-0.8 ns and within the specification's 0.15 ns
+of its target at every corner. In shift mode scan_clk reaches the SRAM clock pins
 through the same branches, early too, while their enables are held low.

@@ -204,17 +204,21 @@ gate is too weak for a tree net, and moving its far loads to a buffer of
 their own left a chain of one-load buffers behind u_swap.act_clk in run 9.
 The builder balances each gated branch to the free ones by delay cells
 ahead of the gate, and counts the gate as a fast stage, so after these
-fixes the delay cells that drive a gate alone are removed while its
-registers' mean arrival stays later than the clock's mean by more than
-0.06 ns (flow/gate_latency.tcl). The SDC caps the slew on core_clk's tree
+fixes, while a gate's registers' mean arrival stays later than the
+clock's mean by more than 0.06 ns, the gate leaves the delay cell ahead
+of it and joins that cell's input net; a cell left with no load is
+removed (flow/gate_latency.tcl). In run 18 u_corr's bank gate shared its
+delay cell with the flush gate, and its registers ended 0.4 ns later
+than the mean once routed. The SDC caps the slew on core_clk's tree
 at 0.30 ns, the lower end of the range for which the SRAMs' input hold is
 specified.
 
 The tree is judged on the parasitics of its global route, once its nets
 are routed, not on placement estimates: ``make grt`` runs the clock check
 on them (section 11). The ECO after detailed routing changes no clock
-cell; it routes the trunk nets under the double-width rule again (section
-10). Clock loads across an SRAM from their tree buffer get a driver on
+cell; it keeps the trunk nets' wires but reads them back without the
+double-width rule (section 10), and so writes them at the default width:
+the trunks of the final layout are single width, an open item of run 21. Clock loads across an SRAM from their tree buffer get a driver on
 their side (flow/clock_channels.tcl): the buffer moves to them if all its
 loads are across, otherwise a copy on its input net takes them. The
 trials that chose this tree, each judged so, are in run 13.
@@ -289,18 +293,19 @@ ignores pin latencies, so the offset is built after clock tree synthesis
 by a script.
 
 The SRAM clock pins are disconnected before the tree is built. Afterwards
-each SRAM gets a branch of buf_16 cells, one for every 300 um from the tap
-to its clock pins, so that no segment breaks the slew cap. The tap is an
-ungated core_clk net, never one behind a clock gate, with fewer than 8
-loads. Candidate taps are ranked by an estimate of their arrival plus the
-branch, the four best are built and timed at the slow corner, and the one
-nearest the target is kept.
-
-Routed, a branch can arrive later than the placement estimate showed. In
-the ECO after detailed routing, a branch whose offset at the slow corner,
-on extracted parasitics, falls short of the target by more than 0.05 ns
-is fed from the input net of its tap's driver, one level up the tree, as
-long as each step comes nearer the target (three levels at most).
+each SRAM gets a branch of buf_16 cells, one for every 300 to 500 um from
+the tap to its clock pins. The tap is an ungated core_clk net below the
+root mux, never one behind a clock gate, with fewer than 8 loads counting
+the branches already on it. The root mux (a mux2_2) drives the whole
+tree, and any load on its net slows every register: SRAM branches there
+made every register 0.46 ns later (run 19), two buffer inputs beside it
+0.11 ns (run 20). Candidate taps and branch lengths are ranked by an
+estimate of their arrival, the six best are built and timed at the slow
+corner on placement estimates, and the one nearest the target is kept;
+the register mean is taken again after each branch. The target is the
+slow corner's offset plus 0.08 ns, since routed branches arrived up to
+0.13 ns later than their placement estimate in run 18. The ECO after
+detailed routing changes no clock net.
 
 The offset is made of tree buffer delay, so its target at the typical and
 fast corners scales with the tree's delay there (0.70 and 0.53 of the slow
@@ -440,7 +445,7 @@ the swap 18 cycles. The run records give the placed figures.
 The statement of work, section Scope, estimates about 32,000 placed
 standard cells. At 48 taps the routed block holds about 44,000. Run 10
 placed 43,812 standard cells of 788,696 um2 beside the seven SRAMs (run
-18, the latest: 43,233 of 782,924 um2), and the synthesized netlist of the frozen RTL (commit 36a6a73) holds 42,434 cells. The difference comes
+21, the latest: 43,240 of 783,208 um2), and the synthesized netlist of the frozen RTL (commit 36a6a73) holds 42,434 cells. The difference comes
 from the kit. Every flop of the kit has a reset pin, so flops without a
 reset need tie cells (1,435 in run 10, each shared by up to eight pins),
 and the kit's fanout limit of 8 buffers the wide control nets of the taps
@@ -471,7 +476,14 @@ missed by 4 ns. Slew, capacitance and setup are therefore repaired on the
 global route's parasitics, with a setup margin of 0.2 ns for what detailed
 routing adds. The flow's hold repair there legalizes after every buffer
 (15 minutes for 30 of 202 endpoints on run 10's database), so hold is
-repaired after the tree and in the ECO only.
+repaired after the tree and in the ECO only. The incremental route after
+that repair lengthens some of the nets that it repaired (run 18: -0.024
+ns at the repair, -0.567 ns in the stage's database), so the design and
+setup repair run once more on the routes as they then stand, before the
+database is written (flow/grt_parasitics.tcl; run 21: +0.277 ns). The
+kit's transition limit of 2.5 ns lets a size-1 gate drive a long net
+through both repairs; detailed routing then loses about 1.3 ns of setup
+on such nets (run 21: -1.304 ns before the ECO), which the ECO repairs.
 
 The last repair is an ECO on the routed database (``make eco``,
 flow/eco.tcl):
@@ -505,7 +517,9 @@ flow/eco.tcl):
    their wires lost pin connections and area patches (run 14: 200 open
    nets), and routed again under the rule among the kept wires they came
    out up to 28% longer (run 15), which moved core_clk's latest branch by
-   0.18 ns;
+   0.18 ns. Without the rule the kept wires are written at the default
+   width of 0.2 um (runs 18 and 21: no clock wire of double width in the
+   final database);
 #. the database is written, and flow/route_check.py names each net whose
    written wires do not join all its pins or leave a floating piece (run
    18: three trunk nets after the first route). Those nets lose their
@@ -519,8 +533,8 @@ flow/eco.tcl):
    margins of 0.15 ns on setup and 0.06 ns on hold, legalization, the
    changed nets routed again and the route check. A round's database
    replaces the one before only if it routes without faults or open nets
-   and no figure (setup, hold, electrical count) is worse (run 18: both
-   kept, +0.339 ns setup, +0.080 ns hold, no electrical violation).
+   and no figure (setup, hold, electrical count) is worse (run 21: both
+   kept, +0.229 ns setup, +0.075 ns hold, no electrical violation).
 
 11 Sign-off
 ===========
