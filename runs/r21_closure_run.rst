@@ -157,7 +157,11 @@ by reading the net's wires in the databases:
   0.4 um wide, and in the final database every clock wire is 0.2 um.
   Run 18's final database is the same. The trunks' resistance doubles
   in the ECO, which the clock check on the global route, with the rule,
-  does not see.
+  does not see. Setting the rule back on the 365 trunk nets of the final
+  database (a probe after the run, not in the flow) leaves every clock
+  wire at 0.2 um: the ECO's router writes the wires that it reads back at
+  the width that it read them with, so the width has to be kept while
+  that router holds them.
 
 .. table:: Clock wire on each layer and width, all clock nets (mm)
 
