@@ -161,7 +161,11 @@ by reading the net's wires in the databases:
   database (a probe after the run, not in the flow) leaves every clock
   wire at 0.2 um: the ECO's router writes the wires that it reads back at
   the width that it read them with, so the width has to be kept while
-  that router holds them.
+  that router holds them. A trial ECO on a copy of run 21's build with
+  the rule left on the trunk nets while its router read them back (a
+  change to ``flow/eco.tcl`` not in the flow) left 189 of the 365 trunk
+  nets open after its first route (run 14: 200), as the route check
+  found; it was stopped there, before its mending route.
 
 .. table:: Clock wire on each layer and width, all clock nets (mm)
 
