@@ -13,6 +13,18 @@
 # centre. Where only some do, those loads move to a copy of the buffer on
 # its input net, at their centre, so every sink keeps its depth; the input
 # net must have room under the fanout limit of 8.
+#
+# Either way the crossing moves up a level, to the input net, which then
+# reaches across the column. In run 21 one such net, clknet_4_8_0 of
+# core_clk, drove two moved buffers 540 and 620 um from its driver, with
+# three near ones: 1,479 um of wire once routed, and its far pins at 0.312
+# ns of slew after detailed routing and 0.372 ns at sign-off, over the cap
+# of 0.30 ns, where the global route had given 0.224 ns. The tree builder
+# puts a buffer every 300 um; on an input net that the moves leave with
+# loads beyond 1.5 times that from its driver, those loads move to a
+# repeater beside the nearest of them. The repeater costs a buffer's delay
+# (about 0.12 ns at the slow corner) and saves the long wire's: in run 21
+# the far pins arrived 0.18 ns after the near ones on the same net.
 
 source [file join [file dirname [info script]] clock_nets.tcl]
 
@@ -39,6 +51,8 @@ proc across_sram {x0 y0 x1 y1} {
 
 set moved  0
 set copied 0
+set repeat_um 450
+set ::channel_inputs {}
 foreach port_name {core_clk smp_clk} {
   foreach net [tree_nets $block $port_name 1] {
     set driver ""
@@ -76,6 +90,7 @@ foreach port_name {core_clk smp_clk} {
     # All loads across: the buffer moves
     if {[llength $across] == [llength $loads]} {
       $inst setLocation $centre_x $centre_y
+      lappend ::channel_inputs [[$inst findITerm A] getNet]
       puts "clock_channels: [$inst getName] moved to its [llength $loads] loads across an SRAM"
       incr moved
       continue
@@ -105,11 +120,64 @@ foreach port_name {core_clk smp_clk} {
     [$copy findITerm X] connect $branch
     $copy setLocation $centre_x $centre_y
     $copy setPlacementStatus PLACED
+    lappend ::channel_inputs $input_net
     puts "clock_channels: [llength $across] of [llength $loads] loads of [$net getName] moved to $name"
     incr copied
   }
 }
-puts "clock_channels: $moved buffers moved, $copied copies added"
-if {$moved + $copied > 0} {
+# Repeaters on the input nets that the moves stretched
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set repeated 0
+foreach net [lsort -unique $::channel_inputs] {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far {}
+  set nearest ""
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+    if {$distance > $repeat_um} {
+      lappend far $iterm
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $x $y]
+      }
+    }
+  }
+  if {[llength $far] == 0 || [llength $far] == [llength $loads]} {
+    if {[llength $far] > 0} {
+      utl::warn FLW 948 "every load of [$net getName] lies beyond $repeat_um um of its driver; no repeater"
+    }
+    continue
+  }
+  set name "[[$driver getInst] getName]_repeat"
+  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+  set branch [odb::dbNet_create $block "${name}_net"]
+  $branch setSigType CLOCK
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm X] connect $branch
+  lassign $nearest distance x y
+  $repeater setLocation $x $y
+  $repeater setPlacementStatus PLACED
+  puts [format "clock_channels: %d of %d loads of %s, the nearest %.0f um from its driver, moved to %s" \
+    [llength $far] [llength $loads] [$net getName] $distance $name]
+  incr repeated
+}
+puts "clock_channels: $moved buffers moved, $copied copies added, $repeated repeaters added"
+if {$moved + $copied + $repeated > 0} {
   detailed_placement
 }

@@ -10,11 +10,12 @@
 # at -0.024 ns against its 0.2 ns margin, the written database at -0.567
 # ns, with an a221oi_1 driving 0.175 pF at 3.4 ns of slew into
 # u_regs.response_rdata[0], and detailed routing then left -1.794 ns.
-# The repair runs once more on the routes as they now stand; only the
+# The repair runs once more on the routes as they now stand, with the
+# electrical margins of flow/grt_repair.tcl; only the
 # nets that it changes are routed again.
 
 estimate_parasitics -global_routing
-log_cmd repair_design
+repair_design_helper
 log_cmd repair_timing -setup -setup_margin 0.2 -repair_tns 100
 global_route -start_incremental
 detailed_placement

@@ -20,3 +20,18 @@ source [file join [file dirname [info script]] grt_layers.tcl]
 proc repair_timing_helper {args} {
   log_cmd repair_timing -setup -setup_margin 0.2 -repair_tns 100 -verbose
 }
+
+# ----------------------------------------------------------------------------
+# Electrical repair with margins
+# ----------------------------------------------------------------------------
+# Detailed routing raises long nets by about 40% over the global route (run
+# 21: a nand2_1 driving 0.226 pF at 2.1 ns of slew on the global route,
+# 0.324 pF and 3.0 ns once routed, setup -1.304 ns before the ECO against
+# +0.277 ns on the global route). The kit's limits (2.5 ns, 0.3 pF) let such
+# a driver stand through every repair, so the repairs on the global route
+# hold data nets to 40% of the transition limit (1.0 ns) and 70% of the
+# capacitance limit (0.21 pF), which leaves room for that rise.
+
+proc repair_design_helper {} {
+  log_cmd repair_design -slew_margin 60 -cap_margin 30 -verbose
+}
