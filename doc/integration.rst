@@ -15,8 +15,8 @@ functional and scan shift modes. Its ports and behaviour are given in
 signed off yet. The open items are listed in the README and in
 ``signoff/pending``.
 
-The figures in these notes are from run 21 (``make signoff`` from a
-fresh clone; the layout of commit 7c5e084), whose views are the ones in
+The figures in these notes are from run 22 (``make signoff`` from a
+fresh clone; the layout of commit bce5228), whose views are the ones in
 ``views/`` with its offset table. Its layout passes every sign-off check
 of routing, timing and clocks; its clock trees meet the project's own
 insertion, skew and SRAM offset limits, and miss its clock slew cap at
@@ -34,14 +34,14 @@ name no run. The sources are the following.
    ===============================  ==========================================
    Figures                          Source
    ===============================  ==========================================
-   outline, pins, power pins        run 21, ``build/views/mra.lef``
-   keep-out coordinates             run 21, ``build/flow/floorplan.mk``
-   insertion delay, skew            run 21, ``scripts/clock_tree.sh``, 4
+   outline, pins, power pins        run 22, ``build/views/mra.lef``
+   keep-out coordinates             run 22, ``build/flow/floorplan.mk``
+   insertion delay, skew            run 22, ``scripts/clock_tree.sh``, 4
                                     threads, sign-off's parasitics
-   SRAM clock offsets               run 21, its offset table
-   port slack, port register skew,  run 21, sign-off report
+   SRAM clock offsets               run 22, its offset table
+   port slack, port register skew,  run 22, sign-off report
    power, IR drop
-   scan chain lengths and order     run 21, ``scan_chains.txt`` of the
+   scan chain lengths and order     run 22, ``scan_chains.txt`` of the
                                     placement stage, and the scan shift
                                     simulation of its own checks
    ===============================  ==========================================
@@ -76,10 +76,10 @@ the block and shows only in the models' arcs.
 
 Each model holds one clock-to-output arc an output, from its latest
 path, so its earliest clock-to-output is that arc too. At ``res_data``
-the block's earliest path is shorter: in run 21 the flat block's earliest
-clock-to-output is 2.981 ns at the slow corner (1.898 ns typical, 1.289
-ns fast, at ``res_data[2]``), against 4.742, 2.975 and 1.986 ns in the
-models. ``scripts/check_liberty.sh`` reports this group as waived, not
+the block's earliest path is shorter: in run 22 the flat block's earliest
+clock-to-output is 2.978 ns at the slow corner (1.893 ns typical at
+``res_data[2]``, 1.287 ns fast at ``res_data[13]``), against 4.686, 2.934
+and 1.963 ns in the models. ``scripts/check_liberty.sh`` reports this group as waived, not
 passed. A chip that times hold on ``res_data`` from the models must use
 the flat block's figures, or the block's SDC budget (output minimum 0
 ns), which sign-off meets.
@@ -90,7 +90,7 @@ ns), which sign-off meets.
 3.1 Outline
 -----------
 
-The block is a rectangle of 1,621.44 x 1,621.62 um (2.629 mm2) in run 21,
+The block is a rectangle of 1,621.44 x 1,621.62 um (2.629 mm2) in run 22,
 with its origin at the south-west corner. The core lies 30.24 um inside
 the outline on every side, and the supply ring lies between the two.
 
@@ -99,9 +99,9 @@ the outline on every side, and the supply ring lies between the two.
 
 The keep-out at the north-west corner holds the baseband PLL's loop
 filter. The block has no placement, routing or supply shape there, and no
-pin. In run 21's final database ``scripts/check_floorplan.py`` found no
+pin. In run 22's final database ``scripts/check_floorplan.py`` found no
 instance, row, wire, supply shape, fill or pin in it. Its coordinates in
-run 21 are given below, in block coordinates.
+run 22 are given below, in block coordinates.
 
 .. table:: Keep-out
 
@@ -131,7 +131,7 @@ outline, obstructions and footprint against the pin plan and the GDS.
 
 Signal pins are 0.2 um wide and 0.8 um deep, on Metal2 at the north and
 south edges and on Metal3 at the west and east edges. Their places in
-run 21 are listed below, measured along the edge from the south-west
+run 22 are listed below, measured along the edge from the south-west
 corner.
 
 .. table:: Pin plan
@@ -160,36 +160,36 @@ pins lie east of the keep-out.
 The four clocks enter on the south edge and are asynchronous to each
 other. scan_clk clocks every flop when ``test_mode`` is 1. The insertion
 delay of each clock is measured from its port to the register clock pins,
-without derate, on run 21's extracted parasitics, with the port driven as
+without derate, on run 22's extracted parasitics, with the port driven as
 the constraints assume (section 5). It is listed below.
 
-.. table:: Insertion delay in run 21 (ns)
+.. table:: Insertion delay in run 22 (ns)
 
    ========  ======  =====  ========  =====  ======  =====
    Clock     Corner  Sinks  Earliest  Mean   Latest  Skew
    ========  ======  =====  ========  =====  ======  =====
-   core_clk  slow    4,254  1.860     2.088  2.378   0.518
-   core_clk  typ     4,254  1.198     1.353  1.576   0.378
-   core_clk  fast    4,254  0.827     0.935  1.119   0.291
-   smp_clk   slow    1,483  1.712     1.768  1.817   0.105
-   smp_clk   typ     1,483  1.078     1.126  1.164   0.086
-   smp_clk   fast    1,483  0.732     0.762  0.797   0.065
-   host_clk  slow    90     0.988     0.998  1.012   0.023
-   host_clk  typ     90     0.637     0.649  0.661   0.024
-   host_clk  fast    90     0.436     0.448  0.461   0.025
-   scan_clk  slow    5,827  2.103     2.297  2.621   0.518
-   scan_clk  typ     5,827  1.363     1.491  1.740   0.378
-   scan_clk  fast    5,827  0.938     1.031  1.237   0.299
+   core_clk  slow    4,254  1.850     2.083  2.427   0.577
+   core_clk  typ     4,254  1.192     1.347  1.608   0.417
+   core_clk  fast    4,254  0.823     0.931  1.136   0.313
+   smp_clk   slow    1,483  1.719     1.762  1.800   0.081
+   smp_clk   typ     1,483  1.083     1.120  1.156   0.073
+   smp_clk   fast    1,483  0.733     0.757  0.790   0.057
+   host_clk  slow    90     0.977     0.987  0.999   0.022
+   host_clk  typ     90     0.630     0.641  0.653   0.023
+   host_clk  fast    90     0.431     0.443  0.455   0.024
+   scan_clk  slow    5,827  2.061     2.263  2.638   0.577
+   scan_clk  typ     5,827  1.332     1.464  1.749   0.417
+   scan_clk  fast    5,827  0.923     1.011  1.236   0.313
    ========  ======  =====  ========  =====  ======  =====
 
 For balancing at the chip, the mean is the block's insertion delay, since
-the port budgets of section 5 count from it. The sign-off report of run 21
-gives the same means within 2 ps. The scheduled SRAM clock pins
+the port budgets of section 5 count from it. The sign-off report of run 22
+gives the same means within 3 ps. The scheduled SRAM clock pins
 (section 9) are not sinks in this table. scan_clk is measured in shift
 mode. Every clock is within the specification's 2.7 ns of insertion and
 0.6 ns of skew at every corner. Two core_clk tree buffer inputs inside
 the block are over the constraints' clock slew cap of 0.30 ns at the slow
-corner (0.372 and 0.359 ns), an open item of run 21; no register clock
+corner (0.322 and 0.316 ns), an open item of run 22; no register clock
 pin and no port is among them.
 
 5 Port budgets
@@ -225,11 +225,11 @@ only so that its path to the reset synchronizers is bounded by 7.512 ns,
 and it has no hold check. ``test_mode`` and ``scan_en`` are constant in
 each mode.
 
-In run 21 every path met setup and hold in both modes at every corner,
-port paths included (+0.229 ns of setup and +0.075 ns of hold worst over
-the whole block). The core_clk port registers lay within 0.170 ns of the
-clock's mean at the slow corner, the smp_clk ones within 0.056 ns and the
-host_clk ones within 0.010 ns; scan_clk's within 0.189 ns in shift mode.
+In run 22 every path met setup and hold in both modes at every corner,
+port paths included (+0.115 ns of setup and +0.070 ns of hold worst over
+the whole block). The core_clk port registers lay within 0.202 ns of the
+clock's mean at the slow corner, the smp_clk ones within 0.043 ns and the
+host_clk ones within 0.010 ns; scan_clk's within 0.233 ns in shift mode.
 
 6 Reset
 =======
@@ -266,7 +266,7 @@ their synchronizers, so they must be held high while shifting.
 Each reset port drives one input buffer placed at its pin, so the port
 net inside the block is a few microns long and the Liberty models'
 recovery arcs at the reset ports match the flat block within 2.5 ps
-(run 18; in run 21 every arc is within the check's -20/+40 ps). The long
+(run 18; in run 22 every arc is within the check's -20/+40 ps). The long
 net to the synchronizers is the buffer's.
 
 7 Scan
@@ -277,10 +277,10 @@ shifted by scan_clk (25 MHz) with ``test_mode`` and ``scan_en`` at 1. Every
 flop except the synchronizers' first stages is on a chain. Each chain lies
 in one functional clock domain, and in shift mode every domain runs on
 scan_clk through its own root multiplexer, so the chains have no lockup
-latches. Run 21 met hold in shift mode at every corner (+0.075 ns worst,
-fast corner). The chains of run 21 are listed below.
+latches. Run 22 met hold in shift mode at every corner (+0.099 ns worst,
+fast corner). The chains of run 22 are listed below.
 
-.. table:: Scan chains in run 21
+.. table:: Scan chains in run 22
 
    =====  ========================  ==========  =======
    Chain  Ports                     Domain      Flops
@@ -296,7 +296,7 @@ fast corner). The chains of run 21 are listed below.
    =====  ========================  ==========  =======
 
 A bit reaches ``scan_out[i]`` as many scan_clk cycles after it enters
-``scan_in[i]`` as chain i has flops. The shift simulation of run 21 passed
+``scan_in[i]`` as chain i has flops. The shift simulation of run 22 passed
 through every chain without error. The placement stage writes the order
 file, ``build/flow/reports/ihp-sg13g2/mra/base/scan_chains.txt``, which
 gives each chain's domain and length and then its flops from scan_in to
@@ -318,7 +318,7 @@ legs, vertical on TopMetal1 and horizontal on TopMetal2, surrounds the core
 with a notch around the keep-out. The supply pins are the TopMetal2 shapes
 listed below. TopMetal1 carries no pin.
 
-.. table:: Supply pins in run 21
+.. table:: Supply pins in run 22
 
    ====  =========  ======  ==============================================
    Net   Layer      Shapes  Tracks (lower edge, um)
@@ -342,10 +342,10 @@ along its length.
 
 Sign-off analysed static IR drop with ideal supplies on the 23 VDD and 24
 VSS pin shapes and with each instance's power from the workload
-simulation at the typical corner. The total was 62.86 mW, that is 52.4 mA
-at 1.2 V. The results of run 21 are given below.
+simulation at the typical corner. The total was 62.88 mW, that is 52.4 mA
+at 1.2 V. The results of run 22 are given below.
 
-.. table:: Static IR drop in run 21
+.. table:: Static IR drop in run 22
 
    ====  ======  =====  ====================================================
    Rail  Drop    mV     Worst instance (block coordinates, um)
@@ -367,17 +367,17 @@ register arrival. The schedule is inside the block, and the chip does
 nothing for it. The offset table *KANJIROBA-MRA ranging accumulator:
 scheduled clock offsets* (``views/mra_offsets.rst``, written by
 ``scripts/offset_table.py``) gives each pin's target, latency and error at
-each corner, with the constraint that justifies it. Its figures for run 21
+each corner, with the constraint that justifies it. Its figures for run 22
 are summarized below.
 
-.. table:: SRAM clock offsets in run 21
+.. table:: SRAM clock offsets in run 22
 
    =======  ===========  ==============  ================
    Corner   Target (ns)  Offsets (ns)    Worst error (ns)
    =======  ===========  ==============  ================
-   slow     0.60         0.544 to 0.655  -0.056
-   typical  0.42         0.321 to 0.431  -0.099
-   fast     0.30         0.202 to 0.301  -0.098
+   slow     0.60         0.566 to 0.665  +0.065
+   typical  0.42         0.336 to 0.437  -0.084
+   fast     0.30         0.215 to 0.307  -0.085
    =======  ===========  ==============  ================
 
 Every offset is within +-0.8 ns and within the specification's 0.15 ns

@@ -218,10 +218,19 @@ are routed, not on placement estimates: ``make grt`` runs the clock check
 on them (section 11). The ECO after detailed routing changes no clock
 cell; it keeps the trunk nets' wires but reads them back without the
 double-width rule (section 10), and so writes them at the default width:
-the trunks of the final layout are single width, an open item of run 21. Clock loads across an SRAM from their tree buffer get a driver on
+the trunks of the final layout are single width, an open item of runs 21
+and 22. Clock loads across an SRAM from their tree buffer get a driver on
 their side (flow/clock_channels.tcl): the buffer moves to them if all its
-loads are across, otherwise a copy on its input net takes them. The
-trials that chose this tree, each judged so, are in run 13.
+loads are across, otherwise a copy on its input net takes them. The input
+net then reaches across the column; where its loads lie beyond 450 um
+(1.5 times the tree's buffer distance) of its driver, they move to a
+repeater beside the nearest of them (run 22: six repeaters). In run 21
+one such net left two tree pins at 0.372 and 0.359 ns, over the slew cap;
+with its repeater they are within it in run 22, and the worst pins are
+now on u_corr's bank clock root, whose far loads lie 335 to 428 um from
+its driver, above and below it in the column (0.322 and 0.316 ns at the
+slow corner). The trials that chose this tree, each judged so, are in
+run 13.
 
 7.2 Crossings
 -------------
@@ -445,7 +454,7 @@ the swap 18 cycles. The run records give the placed figures.
 The statement of work, section Scope, estimates about 32,000 placed
 standard cells. At 48 taps the routed block holds about 44,000. Run 10
 placed 43,812 standard cells of 788,696 um2 beside the seven SRAMs (run
-21, the latest: 43,240 of 783,208 um2), and the synthesized netlist of the frozen RTL (commit 36a6a73) holds 42,434 cells. The difference comes
+22, the latest: 43,168 of 780,548 um2), and the synthesized netlist of the frozen RTL (commit 36a6a73) holds 42,434 cells. The difference comes
 from the kit. Every flop of the kit has a reset pin, so flops without a
 reset need tie cells (1,435 in run 10, each shared by up to eight pins),
 and the kit's fanout limit of 8 buffers the wide control nets of the taps
@@ -481,9 +490,16 @@ that repair lengthens some of the nets that it repaired (run 18: -0.024
 ns at the repair, -0.567 ns in the stage's database), so the design and
 setup repair run once more on the routes as they then stand, before the
 database is written (flow/grt_parasitics.tcl; run 21: +0.277 ns). The
-kit's transition limit of 2.5 ns lets a size-1 gate drive a long net
-through both repairs; detailed routing then loses about 1.3 ns of setup
-on such nets (run 21: -1.304 ns before the ECO), which the ECO repairs.
+kit's transition limit of 2.5 ns let a size-1 gate drive a long net
+through both repairs, and detailed routing then lost 1.58 ns of setup on
+such a net (run 21: -1.304 ns before the ECO). Both repairs on the global
+route therefore hold data nets to 40% of the transition limit (1.0 ns)
+and 70% of the capacitance limit (0.21 pF) (flow/grt_repair.tcl). In run
+22 that repair buffered 251 nets and resized 137 cells, took 25 minutes,
+and the loss fell to 0.755 ns (+0.209 ns on the global route, -0.546 ns
+before the ECO, target 0.3 ns), again on one long net behind a size-1
+gate (an o21ai_1 driving 0.093 pF at 1.4 ns of slew once routed). The
+ECO repairs what is left.
 
 The last repair is an ECO on the routed database (``make eco``,
 flow/eco.tcl):
@@ -533,8 +549,9 @@ flow/eco.tcl):
    margins of 0.15 ns on setup and 0.06 ns on hold, legalization, the
    changed nets routed again and the route check. A round's database
    replaces the one before only if it routes without faults or open nets
-   and no figure (setup, hold, electrical count) is worse (run 21: both
-   kept, +0.229 ns setup, +0.075 ns hold, no electrical violation).
+   and no figure (setup, hold, electrical count) is worse (run 22: the
+   second kept, +0.115 ns setup, +0.070 ns hold, no electrical violation;
+   no third needed).
 
 11 Sign-off
 ===========

@@ -14,7 +14,7 @@ area in um2. Runs 1 to 5 give the flow's own figures with estimated
 parasitics, and runs 6 to 10 give sign-off's on the extracted layout
 (hold at the fast corner, DRC from the kit's deck; run 7's 38,940 are
 minimum-area faults of the router's lost patches, all but five).
-``signoff.csv`` holds the main figures of run 21, written by ``signoff
+``signoff.csv`` holds the main figures of run 22, written by ``signoff
 run --record``; later runs are compared with it. Run 10 is the first
 ``make signoff`` from a fresh clone at one commit, every stage included.
 Run 11 was stopped once sign-off had judged timing and clocks, and its
@@ -29,9 +29,11 @@ trunks, on run 15's route. Run 18 is ``make signoff`` from a fresh clone
 (flow stages to the detailed route at a1a234d, the ECO and all after it
 at 63b978c). Run 19 holds two clock tree trials on run 18's placement,
 judged on the global route, and run 20 the SRAM offset trials on it.
-Run 21 is ``make signoff`` from a fresh clone of 7c5e084 and the source
-of ``signoff.csv``; run 21b is ``make signoff`` at 3135d3f in a copy of
-its build, every flow stage unchanged.
+Run 21 is ``make signoff`` from a fresh clone of 7c5e084; run 21b is
+``make signoff`` at 3135d3f in a copy of its build, every flow stage
+unchanged. Run 22 is ``make signoff`` from a fresh clone of bce5228 and
+the source of ``signoff.csv``; run 22b is ``make signoff`` at 1c9aa84,
+where its views were released, in a copy of its build.
 
 .. table:: Runs
 
@@ -62,4 +64,5 @@ its build, every flow stage unchanged.
    20    7c5e084  global      +0.277  ..      -0.017  0         ..     ..         r20
                   route
    21    7c5e084  sign-off    +0.229  0.00    +0.075  0         0      783,208    r21
+   22    bce5228  sign-off    +0.115  0.00    +0.070  0         0      780,548    r22
    ====  =======  ==========  ======  ======  ======  ========  =====  =========  ===============

@@ -17,63 +17,64 @@ notes are [doc/integration.rst](doc/integration.rst).
 ## Status
 
 The design is **not signed off**. The block is routed and streamed to GDS
-at full size (48 taps, seven SRAMs). Run 21 is `make signoff` from a
-fresh clone of 7c5e084 with an empty `build/`: every stage from
+at full size (48 taps, seven SRAMs). Run 22 is `make signoff` from a
+fresh clone of bce5228 with an empty `build/`: every stage from
 synthesis through the tree, the repairs on the global route, the
 detailed route and the ECO to the views, then `signoff run
 signoff/mra.toml` in both modes at every corner and the own checks
-([runs/r21](runs/r21_closure_run.rst)). Commit 3135d3f then released
-run 21's views into `views/` and wrote its pending rows; run 21b is
-`make signoff` at 3135d3f in a copy of run 21's build, where every flow
-stage found its inputs unchanged and did not run again, so the layout
-is run 21's. Commits after 3135d3f change documents and records only.
+([runs/r22](runs/r22_closure_run.rst)). Commit 1c9aa84 then released
+run 22's views into `views/`; run 22b is `make signoff` at 1c9aa84 in a
+copy of run 22's build, where every flow stage found its inputs
+unchanged and did not run again, so the layout is run 22's. Commits
+after 1c9aa84 change documents and records only.
 
-In run 21 every check of the layout passes at sign-off: setup at the
-slow corner (+0.229 ns), hold at every corner in both modes (+0.075 ns
+In run 22 every check of the layout passes at sign-off: setup at the
+slow corner (+0.115 ns), hold at every corner in both modes (+0.070 ns
 worst), electrical limits, the clock checks (insertion, skew, clock-pin
 slew), crossings, routing (0 router violations), DRC, LVS, antennas,
-parasitics, IR drop, the die area goal and the rest. Run 21's own
+parasitics, IR drop, the die area goal and the rest. Run 22's own
 verdict is SIGNOFF FAIL with 29 checks passing: `rebuilt` failed because
-`views/` still held run 18's views, and `faults` is open on its pending
+`views/` still held run 21's views, and `faults` is open on its pending
 row.
 
-Run 21b, `make signoff` at 3135d3f on run 21's build, ended in
+Run 22b, `make signoff` at 1c9aa84 on run 22's build, ended in
 **SIGNOFF OPEN with 31 checks passing and none failing**: `faults` is
 open on its pending row, `frozen` and `levels` do not apply, and
 `rebuilt`, `record` and every check of the layout pass. SIGNOFF OPEN is
-not a sign-off. The own checks of run 21b fail as run 21's do (the
+not a sign-off. The own checks of run 22b fail as run 22's do (the
 clock script alone); the rows of signoff/pending name them.
 
-Every own check of run 21 passes but one: the SRAM offset table now
-passes at every corner (worst error -0.099 ns at the typical corner,
-tolerance 0.15 ns), and the clock trees meet their insertion and skew
-limits (core_clk skew 0.518 ns, scan_clk insertion 2.621 ns in shift
-mode, at the slow corner). What stays open is two core_clk tree pins
-over the SDC's slew cap of 0.30 ns, 0.372 and 0.359 ns at the slow
-corner (0.245 ns on the global route): both are loads of one net that
-crosses the CIR column's SRAMs for about 600 um, which the detailed
-route laid 32% longer than in run 18, partly on Metal3 and Metal2. The
-run also showed that the ECO, which reads the clock trunks back without
-their double-width rule so as to keep them, writes every clock wire at
-the default width: the final databases of runs 18 and 21 hold no clock
-wire of double width, so the trunks' resistance doubles after the
-clock check on the global route.
+Every own check of run 22 passes but one: the SRAM offset table passes
+at every corner (worst error -0.085 ns at the fast corner, tolerance
+0.15 ns), and the clock trees meet their insertion and skew limits
+(core_clk skew 0.577 ns, scan_clk insertion 2.638 ns in shift mode, at
+the slow corner). What stays open is two core_clk tree pins over the
+SDC's slew cap of 0.30 ns, 0.322 and 0.316 ns at the slow corner: both
+are loads of u_corr's bank clock root, which drives buffers 335 to 428
+um away, above and below it in the CIR column. Run 21's two pins over the
+cap (0.372 and 0.359 ns, on another net across the same column) are
+within it now, behind the repeater that run 22's flow gives a net
+stretched beyond 450 um. From the global route to sign-off the clock
+figures still rise (core_clk skew from 0.464 to 0.577 ns), because the
+detailed route lays long trunks differently from run to run and the ECO
+writes every clock wire at the default width: the final databases of
+runs 18, 21 and 22 hold no clock wire of double width.
 Since the fault `sram_offset_lost` is judged by the clock script,
 sign-off's faults check cannot judge it while the clean layout fails
-too. Also open: setup after detailed routing, before the ECO, is
--1.304 ns against +0.277 ns on the global route (target within 0.3 ns);
-the ECO closes it. Each stands in [signoff/pending](signoff/pending)
-with its cause and next step.
+too. Also open: setup after detailed routing, before the ECO, is -0.546
+ns against +0.209 ns on the global route (target within 0.3 ns; run 21:
+-1.304 against +0.277 ns); the ECO closes it. Each stands in
+[signoff/pending](signoff/pending) with its cause and next step.
 
-Run 21 carries three changes from run 20's trials on run 18's placement
-([runs/r20](runs/r20_offset_trials.rst)): a late clock gate taken off a
-delay cell that it shares with another gate (run 19), SRAM branches
-aimed 0.08 ns past their target from taps below the root mux, and a
-second setup repair on the global route, which took it from -0.567 to
-+0.277 ns. Against run 18, core_clk skew fell from 0.651 to 0.518 ns,
-scan_clk insertion from 2.720 to 2.621 ns, and the worst offset error
-from 0.160 to 0.099 ns. SRAM root buffers beside the root mux, also
-tried in run 20, slowed every register by 0.11 ns and were dropped.
+Run 22 carries two changes at causes that run 21 found: a repeater on a
+clock net that the channel step stretches beyond 450 um, and the
+repairs on the global route holding data nets to 1.0 ns of slew and
+0.21 pF, which took the loss from the global route to the detailed
+route from 1.58 to 0.755 ns. Run 21
+([runs/r21](runs/r21_closure_run.rst)) brought the offsets within their
+tolerance at every corner, with SRAM branches from taps below the root
+mux, a late clock gate taken off a shared delay cell and a second repair
+on the global route ([runs/r20](runs/r20_offset_trials.rst)).
 
 Run 18 ([runs/r18](runs/r18_closure_run.rst)) kept the clock trunks
 through the ECO and held the reset ports' input buffers at their pins;
@@ -95,39 +96,39 @@ reset) and its fanout limit of 8 buffers the wide control nets (plan,
 section 10.1).
 Later RTL changes need a reason from a report, a review or a failing test.
 
-Figures below come from run 21 (the layout of commit 7c5e084,
+Figures below come from run 22 (the layout of commit bce5228,
 [runs/](runs/README.rst)) unless the source says otherwise. Clock figures
 are read without derate from sign-off's extracted parasitics.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at 133.12 MHz, slow corner, 5% OCV | WNS >= 0 | +0.229 ns | sign-off, run 21 |
-| Hold at slow, typical and fast corners | >= 0 | +0.075 ns worst (fast, func and shift) | sign-off, run 21 |
-| Swap time (`bench_swap_cycles`) | <= 22 cycles | 18 | sign-off bench, run 21 |
-| Stall cycles (`bench_stall_cycles`) | 0 | 0 | sign-off bench, run 21 |
-| Die area | <= 2,630,000 um2 | 2,629,360 um2 | sign-off goals, run 21 |
-| Placed cells | about 32,000 planned, about 44,000 at 48 taps (ceiling 64,000) | 43,240 standard cells + 7 SRAMs, 783,208 um2 | hold-area script, run 21 |
-| Keep-out, pin sides, macros, routing layers, chains | plan | pass | floorplan check, run 21 |
-| Insertion delay, each clock | <= 2.7 ns | core_clk 2.378, smp_clk 1.817, host_clk 1.012; scan_clk 2.621 in shift (slow) | clock script, run 21 |
-| Skew | <= 0.6 ns | core_clk 0.518, smp_clk 0.105, host_clk 0.023; scan_clk 0.518 in shift (slow) | clock script, run 21 |
-| Scheduled SRAM offset | 0.60 / 0.42 / 0.30 ns +- 0.15 (slow / typ / fast) | 33 of 33 within; worst error -0.099 ns (typical) ([views/mra_offsets.rst](views/mra_offsets.rst)) | offset table, run 21 |
-| Clock-tree slew | <= 0.30 ns (SDC) | 0.372 ns worst (slow), 2 of 6,635 tree pins over | clock script, run 21 |
-| Clock pins and clocks (sign-off) | insertion, skew, 150 ps pin slew (typical) | pass | sign-off, run 21 |
-| Clock trees on the global route | limits above | pass at every corner and mode: core_clk skew 0.429, scan_clk 2.526 ns, tree slew 0.275 ns (slow) | clock script, run 21 |
-| Setup before the ECO against the global route | within 0.3 ns | -1.304 against +0.277 ns | flow, run 21 |
-| Hold buffers | < 8% of cell area | 2.60% (1,247 cells, 20,363 um2) | own script, run 21 |
-| Static IR drop | <= 3% per rail | 0.154% worst (VDD) | sign-off, run 21 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | no line wider than 5 um; pass | own script, run 21 |
-| Scan shift through every chain | all bits | 8 chains, 87 to 849 flops, no error | own script, run 21 |
-| Control outputs after reset | never unknown | pass | own script, run 21 |
-| Routing, LVS | clean | clean | sign-off, run 21 |
-| DRC (kit deck), antennas | clean | clean | sign-off, run 21 |
-| Crossings | each listed | pass | sign-off, run 21 |
-| Faults planted in the design | each caught | 4 of 5; sram_offset_lost not judged, its clean run fails the clock script | sign-off, run 21 |
-| Abstract against pin plan, GDS and keep-out | pass | pass | own script, run 21 |
-| Liberty models against the flat block | -20 / +40 ps | pass at every corner, 51 groups each; the earliest clock-to-output of res_data waived, the models' single arc 1.761 ns later than the flat block's earliest path (slow; doc/integration.rst, section 2) | own script, run 21 |
-| Mutants | 85% of 30, 70% of 20 | 86.7% (26 of 30), 80% (16 of 20) | sign-off, run 21 |
-| Coverage, lines and branches | 90% | 99.70%, 99.70% | sign-off, run 21 |
+| Setup at 133.12 MHz, slow corner, 5% OCV | WNS >= 0 | +0.115 ns | sign-off, run 22 |
+| Hold at slow, typical and fast corners | >= 0 | +0.070 ns worst (fast, func) | sign-off, run 22 |
+| Swap time (`bench_swap_cycles`) | <= 22 cycles | 18 | sign-off bench, run 22 |
+| Stall cycles (`bench_stall_cycles`) | 0 | 0 | sign-off bench, run 22 |
+| Die area | <= 2,630,000 um2 | 2,629,360 um2 | sign-off goals, run 22 |
+| Placed cells | about 32,000 planned, about 44,000 at 48 taps (ceiling 64,000) | 43,168 standard cells + 7 SRAMs, 780,548 um2 | hold-area script, run 22 |
+| Keep-out, pin sides, macros, routing layers, chains | plan | pass | floorplan check, run 22 |
+| Insertion delay, each clock | <= 2.7 ns | core_clk 2.427, smp_clk 1.800, host_clk 0.999; scan_clk 2.638 in shift (slow) | clock script, run 22 |
+| Skew | <= 0.6 ns | core_clk 0.577, smp_clk 0.081, host_clk 0.022; scan_clk 0.577 in shift (slow) | clock script, run 22 |
+| Scheduled SRAM offset | 0.60 / 0.42 / 0.30 ns +- 0.15 (slow / typ / fast) | 33 of 33 within; worst error -0.085 ns (fast) ([views/mra_offsets.rst](views/mra_offsets.rst)) | offset table, run 22 |
+| Clock-tree slew | <= 0.30 ns (SDC) | 0.322 ns worst (slow), 2 of 6,647 tree pins over | clock script, run 22 |
+| Clock pins and clocks (sign-off) | insertion, skew, 150 ps pin slew (typical) | pass | sign-off, run 22 |
+| Clock trees on the global route | limits above | pass at every corner and mode: core_clk skew 0.464, scan_clk 2.557 ns, tree slew 0.275 ns (slow) | clock script, run 22 |
+| Setup before the ECO against the global route | within 0.3 ns | -0.546 against +0.209 ns | flow, run 22 |
+| Hold buffers | < 8% of cell area | 2.34% (1,120 cells, 18,289 um2) | own script, run 22 |
+| Static IR drop | <= 3% per rail | 0.154% worst (VDD) | sign-off, run 22 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | no line wider than 5 um; pass | own script, run 22 |
+| Scan shift through every chain | all bits | 8 chains, 87 to 849 flops, no error | own script, run 22 |
+| Control outputs after reset | never unknown | pass | own script, run 22 |
+| Routing, LVS | clean | clean | sign-off, run 22 |
+| DRC (kit deck), antennas | clean | clean | sign-off, run 22 |
+| Crossings | each listed | pass | sign-off, run 22 |
+| Faults planted in the design | each caught | 4 of 5; sram_offset_lost not judged, its clean run fails the clock script | sign-off, run 22 |
+| Abstract against pin plan, GDS and keep-out | pass | pass | own script, run 22 |
+| Liberty models against the flat block | -20 / +40 ps | pass at every corner, 51 groups each; the earliest clock-to-output of res_data waived, the models' single arc 1.708 ns later than the flat block's earliest path (slow; doc/integration.rst, section 2) | own script, run 22 |
+| Mutants | 85% of 30, 70% of 20 | 86.7% (26 of 30), 80% (16 of 20) | sign-off, run 22 |
+| Coverage, lines and branches | 90% | 99.70%, 99.70% | sign-off, run 22 |
 
 Each miss and each check not yet passed stands in
 [signoff/pending](signoff/pending).
@@ -135,7 +136,7 @@ Each miss and each check not yet passed stands in
 ## Release
 
 Release 1.0 is not made: `signoff run signoff/mra.toml --release` admits
-no open item, and run 21b has the open items above, so it was not run.
+no open item, and run 22b has the open items above, so it was not run.
 The release will hold the views below, each checked against the
 signed-off layout, with doc/interface.rst, doc/plan.rst,
 doc/integration.rst and the constraints in `constraints/`.
@@ -148,19 +149,18 @@ doc/integration.rst and the constraints in `constraints/`.
 | Scheduled SRAM offsets | `views/mra_offsets.rst` | written by the own checks | `scripts/offset_table.py` |
 | GDS, netlist, SPEF (and one per corner) | not committed | `build/views/mra.gds`, `mra.v`, `mra.spef`, `parasitics/` | sign-off |
 
-The committed views are run 21's (layout of commit 7c5e084), and run
-21b's `rebuilt` check held them equal to the ones that it built. The build
-products of run 21 are the following (size in bytes, first 16 hex
-digits of the SHA-256). Each build writes them anew; the figures are
-run 21's.
+The committed views are run 22's (layout of commit bce5228), and run
+22b's `rebuilt` check held them equal to the ones that it built. The build products of run 22 are
+the following (size in bytes, first 16 hex digits of the SHA-256). Each
+build writes them anew; the figures are run 22's.
 
 | Product | Bytes | SHA-256 |
 |---|---|---|
-| `build/views/mra.gds` | 53,411,406 | ca078b6f0d67a767 |
-| `build/views/mra.v` | 5,470,762 | bd36e6ba04295106 |
-| `build/views/mra.spef` (typical) | 45,415,445 | bb9c8cae384dd2e0 |
-| `build/views/parasitics/slow_1p08V_125C.spef` | 45,415,448 | 1caa153883bbb025 |
-| `build/views/parasitics/fast_1p32V_m40C.spef` | 45,415,448 | 5a78469365e3a3f0 |
+| `build/views/mra.gds` | 53,366,230 | 67e045a9e0c8c861 |
+| `build/views/mra.v` | 5,459,951 | 19c93a466fa96103 |
+| `build/views/mra.spef` (typical) | 45,345,552 | 8e3ed806d6ebfbe5 |
+| `build/views/parasitics/slow_1p08V_125C.spef` | 45,345,555 | 1368505fa55c4ade |
+| `build/views/parasitics/fast_1p32V_m40C.spef` | 45,345,555 | a726a28f688f61be |
 
 The tests that show each project check failing on a bad input run on a
 built layout: `scripts/test_check_lef.sh`,
