@@ -85,7 +85,7 @@ every corner in runs 8 to 10 (DR-07).
 ==================
 
 Reading the records of runs 6 to 11 gave five further findings on the
-implementation, runs 14 to 17 five more and runs 18 to 22 three more;
+implementation, runs 14 to 17 five more and runs 18 to 24 four more;
 each is listed below with the run that covers it. Runs 14, 15, 18, 21
 and 22 are ``make signoff`` from a fresh clone, at e81d3a1, b594972,
 63b978c (its flow stages to the detailed route at a1a234d), 7c5e084 and
@@ -163,15 +163,25 @@ the cap (0.256 ns worst).
           clock wire at the default width (run 21:
           0.372 ns at the slow corner, 0.245 ns on
           the global route)
-   CL-13  u_corr's bank clock root drives copies      none yet; a repeater for each side of the       clock slew script on sign-off's parasitics    run 22 fails
-          made by the channel step 335 to 428 um      column with two or more far loads beyond 300                                                  (2 tree pins)
-          away, up and down the CIR column (2.1 mm    um, and a clock check on the global route that
-          of wire); its far pins, under 0.22 ns on    allows for the rise, are the next steps
-          the global route, reach 0.302 and 0.308 ns
-          after the detailed route and 0.316 and
-          0.322 ns at sign-off, and core_clk's skew
-          rises from 0.464 to 0.577 ns: the clock
-          check on the global route does not see
-          what routing and the ECO add
+   CL-13  u_corr's bank clock root drives copies      a repeater for each side of the column with     clock slew script on sign-off's parasitics    run 22 fails
+          made by the channel step 335 to 428 um      two or more far loads beyond 300 um (run 23,                                                  (2 tree
+          away, up and down the CIR column (2.1 mm    off the main line); u_corr's bank gate taken                                                  pins); run 23
+          of wire); its far pins, under 0.22 ns on    off its delay cell at a clock gate step of                                                    passes the
+          the global route, reach 0.302 and 0.308 ns  0.03 ns (run 25, off the main line)                                                           slew cap,
+          after the detailed route and 0.316 and                                                                                                    fails skew
+          0.322 ns at sign-off, and core_clk's skew                                                                                                 (0.666 ns);
+          rises from 0.464 to 0.577 ns: the clock                                                                                                   run 25 passes
+          check on the global route does not see                                                                                                    on the global
+          what routing and the ECO add                                                                                                              route (0.451
+                                                                                                                                                    ns)
+   CL-14  the ECO's router writes every kept trunk    the kept trunks held out of the router as       route check, clock wire widths and clock      run 24: the
+          at the default width, since it reads the    special shapes while it runs, their wires       script after the ECO                          router runs
+          trunks back without their rule (runs 18 to  detached and given back (run 24, off the main                                                 with the
+          22; run 22: 118 mm of trunk at 0.4 um       line)                                                                                         trunks held;
+          before the ECO, none after, and 0.047 ns                                                                                                  the trial was
+          of core_clk skew added)                                                                                                                   not finished,
+                                                                                                                                                    no figure
+                                                                                                                                                    after the ECO
+                                                                                                                                                    yet
    =====  ==========================================  ==============================================  ============================================  =============
 

@@ -33,7 +33,10 @@ Run 21 is ``make signoff`` from a fresh clone of 7c5e084; run 21b is
 ``make signoff`` at 3135d3f in a copy of its build, every flow stage
 unchanged. Run 22 is ``make signoff`` from a fresh clone of bce5228 and
 the source of ``signoff.csv``; run 22b is ``make signoff`` at 1c9aa84,
-where its views were released, in a copy of its build.
+where its views were released, in a copy of its build. Run 23 is ``make
+signoff`` from a fresh clone of 6529c67, a tree trial off the main line;
+run 24 holds ECO trials on run 22's route, and run 25 a trial of the
+clock gate step on run 23's placement, judged on the global route.
 
 .. table:: Runs
 
@@ -65,4 +68,8 @@ where its views were released, in a copy of its build.
                   route
    21    7c5e084  sign-off    +0.229  0.00    +0.075  0         0      783,208    r21
    22    bce5228  sign-off    +0.115  0.00    +0.070  0         0      780,548    r22
+   23    6529c67  sign-off    +0.218  0.00    +0.064  0         0      781,994    r23
+   24    2d3e7e3  ECO         ..      ..      ..      ..        ..     ..         r24
+   25    47d5019  global      +0.202  ..      -0.015  0         ..     ..         r25
+                  route
    ====  =======  ==========  ======  ======  ======  ========  =====  =========  ===============

@@ -66,6 +66,23 @@ ns against +0.209 ns on the global route (target within 0.3 ns; run 21:
 -1.304 against +0.277 ns); the ECO closes it. Each stands in
 [signoff/pending](signoff/pending) with its cause and next step.
 
+Three trials followed run 22, none of them on the main line, and the
+figures of this section stay run 22's. Run 23
+([runs/r23](runs/r23_repeater_sides.rst)), `make signoff` from a fresh
+clone of 6529c67, gave a repeater to each side of the CIR column on the
+nets that the channel step stretches: every tree pin was within the slew
+cap at sign-off (0.265 ns worst), but core_clk's skew was 0.666 ns and
+scan_clk's insertion 2.731 ns, over their limits, because u_corr's bank
+gate kept a delay cell ahead of it. Run 25
+([runs/r25](runs/r25_gate_step_trial.rst)) took that cell off on run
+23's placement and was judged on the global route: 0.451 ns of skew and
+2.544 ns of scan_clk insertion, the best of the three runs there. Run 24
+([runs/r24](runs/r24_eco_held_trunks.rst)) tried an ECO that holds the
+clock trunks out of its router, so that their double-width wires are
+kept; its router ran with the trunks held and the changed nets routed
+round them, but the trial was not finished in this session, and the
+clock figures after such an ECO are not known yet.
+
 Run 22 carries two changes at causes that run 21 found: a repeater on a
 clock net that the channel step stretches beyond 450 um, and the
 repairs on the global route holding data nets to 1.0 ns of slew and
