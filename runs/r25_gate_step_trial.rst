@@ -47,5 +47,5 @@ width; the ECO that holds the trunks (run 24) is what the margin rests
 on. Setup and hold on the global route are the ECO's to repair, as in
 every run.
 
-The trial was not taken further in this session: the detailed route,
+The trial was not taken further: the detailed route,
 the ECO and sign-off of its tree take about 2.5 hours.

@@ -80,7 +80,7 @@ gate kept a delay cell ahead of it. Run 25
 ([runs/r24](runs/r24_eco_held_trunks.rst)) tried an ECO that holds the
 clock trunks out of its router, so that their double-width wires are
 kept; its router ran with the trunks held and the changed nets routed
-round them, but the trial was not finished in this session, and the
+round them, but the trial was not finished, and the
 clock figures after such an ECO are not known yet.
 
 Run 22 carries two changes at causes that run 21 found: a repeater on a
