@@ -21,8 +21,12 @@
 # ns of slew after detailed routing and 0.372 ns at sign-off, over the cap
 # of 0.30 ns, where the global route had given 0.224 ns. The tree builder
 # puts a buffer every 300 um; on an input net that the moves leave with
-# loads beyond 1.5 times that from its driver, those loads move to a
-# repeater beside the nearest of them. The repeater costs a buffer's delay
+# two or more loads beyond that distance on one side of its driver, up or
+# down the column, those loads move to a repeater beside the nearest of
+# them. Run 22 gave repeaters only to nets with loads beyond 450 um, and
+# u_corr's bank clock root, with far loads at 335 and 428 um above its
+# driver and 427 um below, came out of detailed routing with two pins at
+# 0.302 and 0.308 ns. The repeater costs a buffer's delay
 # (about 0.12 ns at the slow corner) and saves the long wire's: in run 21
 # the far pins arrived 0.18 ns after the near ones on the same net.
 
@@ -51,7 +55,7 @@ proc across_sram {x0 y0 x1 y1} {
 
 set moved  0
 set copied 0
-set repeat_um 450
+set repeat_um 300
 set ::channel_inputs {}
 foreach port_name {core_clk smp_clk} {
   foreach net [tree_nets $block $port_name 1] {
@@ -125,7 +129,11 @@ foreach port_name {core_clk smp_clk} {
     incr copied
   }
 }
-# Repeaters on the input nets that the moves stretched
+# Repeaters on the input nets that the moves stretched. The columns stack
+# their SRAMs vertically, so the far loads of such a net lie up or down the
+# column from its driver; each side with two or more loads beyond the
+# buffer distance gets a repeater beside the nearest of them. A single far
+# load keeps its wire, which a repeater beside it would not shorten.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set repeated 0
 foreach net [lsort -unique $::channel_inputs] {
@@ -142,40 +150,41 @@ foreach net [lsort -unique $::channel_inputs] {
     continue
   }
   lassign [$driver getAvgXY] found driver_x driver_y
-  set far {}
-  set nearest ""
+  set sides [dict create up {} down {}]
   foreach iterm $loads {
     lassign [$iterm getAvgXY] found x y
     set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
     if {$distance > $repeat_um} {
-      lappend far $iterm
-      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-        set nearest [list $distance $x $y]
-      }
+      dict lappend sides [expr {$y > $driver_y ? "up" : "down"}] [list $distance $iterm $x $y]
     }
   }
-  if {[llength $far] == 0 || [llength $far] == [llength $loads]} {
-    if {[llength $far] > 0} {
+  dict for {side far} $sides {
+    if {[llength $far] < 2} {
+      continue
+    }
+    if {[llength $far] == [llength $loads]} {
       utl::warn FLW 948 "every load of [$net getName] lies beyond $repeat_um um of its driver; no repeater"
+      continue
     }
-    continue
+    set far [lsort -real -index 0 $far]
+    lassign [lindex $far 0] distance nearest x y
+    set name "[[$driver getInst] getName]_repeat_$side"
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+    set branch [odb::dbNet_create $block "${name}_net"]
+    $branch setSigType CLOCK
+    foreach item $far {
+      set iterm [lindex $item 1]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm X] connect $branch
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+    puts [format "clock_channels: %d of %d loads of %s %s the column, the nearest %.0f um from its driver, moved to %s" \
+      [llength $far] [llength $loads] [$net getName] $side $distance $name]
+    incr repeated
   }
-  set name "[[$driver getInst] getName]_repeat"
-  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
-  set branch [odb::dbNet_create $block "${name}_net"]
-  $branch setSigType CLOCK
-  foreach iterm $far {
-    $iterm disconnect
-    $iterm connect $branch
-  }
-  [$repeater findITerm A] connect $net
-  [$repeater findITerm X] connect $branch
-  lassign $nearest distance x y
-  $repeater setLocation $x $y
-  $repeater setPlacementStatus PLACED
-  puts [format "clock_channels: %d of %d loads of %s, the nearest %.0f um from its driver, moved to %s" \
-    [llength $far] [llength $loads] [$net getName] $distance $name]
-  incr repeated
 }
 puts "clock_channels: $moved buffers moved, $copied copies added, $repeated repeaters added"
 if {$moved + $copied + $repeated > 0} {
