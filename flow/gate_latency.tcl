@@ -15,12 +15,16 @@
 # gate_step, the gate leaves the delay cell that drives its clock pin and
 # joins that cell's input net; a cell that drives nothing else is removed.
 # Arrivals are read at the slow corner without derate, on placement
-# estimates.
+# estimates, which miss the detours of the routed tree: in run 23 u_corr's
+# bank gate was 0.060 ns late on them and kept its delay cell (the step
+# was 0.06 ns), and after detailed routing its latest register arrived
+# 0.40 ns after the clock's mean, which set core_clk's skew. The step is
+# 0.03 ns.
 
 source [file join [file dirname [info script]] clock_nets.tcl]
 
 set block     [ord::get_db_block]
-set gate_step 0.06
+set gate_step 0.03
 
 set ::clock_tree_built 0
 read_sdc $::env(MRA_SDC)
