@@ -326,29 +326,37 @@ eco_legalize
 set touched [eco_touched $::env(RESULTS_DIR)/eco_touched_nets.txt]
 
 # Nets under a non-default rule (the clock trunks) keep their wires from
-# the route stage, and lose the rule before this router reads them back.
-# Read back with the rule on, their double-width wires lost pin
-# connections and minimum-area patches (run 14: 200 opens and 410 Metal4
-# and Metal5 area faults at sign-off, none in the route stage's database);
-# routed again under the rule among the kept wires, they came out up to
-# 28% longer and broke the clock limits (run 15). With the rule off, four
-# trunk nets were left open (run 16): those are found after the route by
-# flow/route_check.py and routed again (eco_mend below). A rule net with a
-# changed pin is routed again under its rule at once.
+# the route stage, and keep their rule. Read back by the router under the
+# rule, their double-width wires lost pin connections and minimum-area
+# patches (run 14: 200 opens; run 21's trial: 189 of 365); with the rule
+# taken off before the read-back (runs 16 to 22), the router wrote every
+# clock wire again at the default width. So the kept trunks are held out
+# of the router altogether while it runs (flow/eco_protect.tcl), and
+# their wires come back untouched. A rule net with a changed pin is routed
+# again under its rule.
+source [file join [file dirname [info script]] eco_protect.tcl]
 set ::eco_rules [dict create]
-set released 0
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
-  if {$rule eq "NULL"} {
-    continue
-  }
-  dict set ::eco_rules [$net getName] $rule
-  if {![dict exists $touched [$net getName]]} {
-    $net setNonDefaultRule NULL
-    incr released
+  if {$rule ne "NULL"} {
+    dict set ::eco_rules [$net getName] $rule
   }
 }
-puts "eco: rule taken off $released of [dict size $::eco_rules] rule nets, whose wires stay"
+
+# The rule nets to hold out of a route: every one but those named
+proc eco_kept_trunks {routed_names} {
+  set block [ord::get_db_block]
+  set nets {}
+  dict for {name rule} $::eco_rules {
+    if {[lsearch -exact $routed_names $name] < 0} {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        lappend nets $net
+      }
+    }
+  }
+  return $nets
+}
 set clock_count 0
 dict for {name net} $touched {
   if {[$net getSigType] eq "CLOCK"} {
@@ -363,7 +371,25 @@ puts "eco: wires of [dict size $touched] changed nets removed, $clock_count of t
 
 source $::env(FASTROUTE_TCL)
 source [file join [file dirname [info script]] grt_layers.tcl]
+eco_protect [eco_kept_trunks [dict keys $touched]]
 global_route -congestion_iterations 30 -verbose
+
+# Held trunk nets named in the router's report of faults
+proc eco_held_faults {drc_report} {
+  if {![file exists $drc_report]} {
+    return {}
+  }
+  set stream [open $drc_report]
+  set text [read $stream]
+  close $stream
+  set names {}
+  foreach {all name} [regexp -all -inline -line {net:(\S+)} $text] {
+    if {[dict exists $::eco_protected $name]} {
+      lappend names $name
+    }
+  }
+  return [lsort -unique $names]
+}
 
 proc eco_detailed_route {drc_report} {
   set route_args [list -output_drc $drc_report \
@@ -375,6 +401,25 @@ proc eco_detailed_route {drc_report} {
     repair_antennas
     detailed_route {*}$route_args
   }
+  # A fault against a held trunk is one that the router cannot mend, since
+  # it may not move the trunk (the first trial: two Metal2 spacing faults
+  # between a trunk and a changed net). Such trunks lose their rule, take
+  # part in a global route and a route again, and are written at the
+  # default width; the other trunks stay held.
+  set held [eco_held_faults $drc_report]
+  if {[llength $held] > 0} {
+    puts "eco: [llength $held] held trunk nets in routing faults, routed again without their rule: [join $held]"
+    eco_unprotect
+    set block [ord::get_db_block]
+    foreach name $held {
+      [$block findNet $name] setNonDefaultRule NULL
+    }
+    eco_protect [eco_kept_trunks $held]
+    global_route -congestion_iterations 30 -verbose
+    file delete -force $drc_report
+    detailed_route {*}$route_args
+  }
+  eco_unprotect
   if {![design_is_routed]} {
     utl::error FLW 960 "the ECO left nets unrouted"
   }
@@ -442,6 +487,7 @@ proc eco_mend {db_name drc_report} {
       }
     }
     puts "eco: route check of $db_name, round [expr {$round + 1}]: [llength $names] nets routed again"
+    eco_protect [eco_kept_trunks $names]
     global_route -congestion_iterations 30 -verbose
     eco_detailed_route $drc_report
     orfs_write_db $db_file
@@ -502,6 +548,7 @@ proc eco_round {round last} {
         odb::dbWire_destroy $wire
       }
     }
+    eco_protect [eco_kept_trunks [dict keys $touched]]
     global_route -congestion_iterations 30 -verbose
     set faults [eco_detailed_route $::env(REPORTS_DIR)/5_eco_drc_$round.rpt]
     if {$faults > 0} {
