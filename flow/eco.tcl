@@ -344,11 +344,14 @@ foreach net [$block getNets] {
 }
 
 # The rule nets to hold out of a route: every one but those named
+set ::eco_released {}
 proc eco_kept_trunks {routed_names} {
+  set ::eco_routed_names $routed_names
   set block [ord::get_db_block]
   set nets {}
   dict for {name rule} $::eco_rules {
-    if {[lsearch -exact $routed_names $name] < 0} {
+    if {[lsearch -exact $routed_names $name] < 0
+        && [lsearch -exact $::eco_released $name] < 0} {
       set net [$block findNet $name]
       if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         lappend nets $net
@@ -391,44 +394,75 @@ proc eco_held_faults {drc_report} {
   return [lsort -unique $names]
 }
 
-proc eco_detailed_route {drc_report} {
-  set route_args [list -output_drc $drc_report \
-    -output_maze $::env(RESULTS_DIR)/maze_eco.log -or_seed 1 -droute_end_iter 64 \
+proc eco_route_args {drc_report iterations} {
+  return [list -output_drc $drc_report \
+    -output_maze $::env(RESULTS_DIR)/maze_eco.log -or_seed 1 -droute_end_iter $iterations \
     -verbose 1 -drc_report_iter_step 5]
-  file delete -force $drc_report
-  detailed_route {*}$route_args
-  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas
-    detailed_route {*}$route_args
-  }
-  # A fault against a held trunk is one that the router cannot mend, since
-  # it may not move the trunk (the first trial: two Metal2 spacing faults
-  # between a trunk and a changed net). Such trunks lose their rule, take
-  # part in a global route and a route again, and are written at the
-  # default width; the other trunks stay held.
-  set held [eco_held_faults $drc_report]
-  if {[llength $held] > 0} {
-    puts "eco: [llength $held] held trunk nets in routing faults, routed again without their rule: [join $held]"
-    eco_unprotect
-    set block [ord::get_db_block]
-    foreach name $held {
-      [$block findNet $name] setNonDefaultRule NULL
-    }
-    eco_protect [eco_kept_trunks $held]
-    global_route -congestion_iterations 30 -verbose
-    file delete -force $drc_report
-    detailed_route {*}$route_args
-  }
-  eco_unprotect
-  if {![design_is_routed]} {
-    utl::error FLW 960 "the ECO left nets unrouted"
-  }
+}
+
+proc eco_report_faults {drc_report} {
   if {![file exists $drc_report]} {
     utl::error FLW 963 "the router wrote no report $drc_report"
   }
   set stream [open $drc_report]
   set faults [regexp -all -line {^\s*violation type} [read $stream]]
   close $stream
+  return $faults
+}
+
+# A pass of the router with the kept trunks held. A fault against a held
+# trunk is one that the router cannot mend, since it may not move the
+# trunk: in run 24, two Metal2 spacing faults between a trunk and a
+# changed net stood through all 64 iterations of the route and of each
+# antenna round (about 30 minutes each). So the first route of a pass
+# stops at 20 iterations (the faults of run 24's ECO were down to 2 by
+# the fourth); the held trunks that its report names lose their rule and
+# their wire and are routed again at the default width, the other trunks
+# staying held, at most three times. Faults left between routed nets get
+# the full 64 iterations.
+proc eco_route_pass {drc_report} {
+  file delete -force $drc_report
+  detailed_route {*}[eco_route_args $drc_report 20]
+  for {set release 0} {$release < 3} {incr release} {
+    set held [eco_held_faults $drc_report]
+    if {[llength $held] == 0} {
+      break
+    }
+    puts "eco: [llength $held] held trunk nets in routing faults, routed again without their rule: [join $held]"
+    eco_unprotect
+    set block [ord::get_db_block]
+    foreach name $held {
+      set net [$block findNet $name]
+      $net setNonDefaultRule NULL
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      lappend ::eco_released $name
+    }
+    eco_protect [eco_kept_trunks $::eco_routed_names]
+    global_route -congestion_iterations 30 -verbose
+    file delete -force $drc_report
+    detailed_route {*}[eco_route_args $drc_report 20]
+  }
+  if {[eco_report_faults $drc_report] > 0} {
+    file delete -force $drc_report
+    detailed_route {*}[eco_route_args $drc_report 64]
+  }
+}
+
+proc eco_detailed_route {drc_report} {
+  eco_route_pass $drc_report
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    eco_route_pass $drc_report
+  }
+  puts "eco: [llength $::eco_released] trunk nets released from their rule so far: [join $::eco_released]"
+  eco_unprotect
+  if {![design_is_routed]} {
+    utl::error FLW 960 "the ECO left nets unrouted"
+  }
+  set faults [eco_report_faults $drc_report]
   puts "eco: $faults routing faults left ($drc_report)"
   return $faults
 }

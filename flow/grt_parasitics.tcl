@@ -25,6 +25,11 @@ report_worst_slack -max -digits 3
 
 # make grt runs scripts/clock_tree.sh on these, so that the trees are judged
 # on their routed nets. The estimate is written once a corner, as
-# 5_1_grt_slow.spef and 5_1_grt_fast.spef, with the same values in both.
+# 5_1_grt_slow.spef and 5_1_grt_fast.spef, with the platform's values in
+# both (make grt scales them to each corner); the stage's reports after it
+# see the scaled values of flow/grt_repair.tcl again.
 
+mra_corner_rc 1
 estimate_parasitics -global_routing -spef_file $::env(RESULTS_DIR)/5_1_grt.spef
+mra_corner_rc
+estimate_parasitics -global_routing

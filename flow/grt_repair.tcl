@@ -5,6 +5,45 @@
 source [file join [file dirname [info script]] grt_layers.tcl]
 
 # ----------------------------------------------------------------------------
+# Wire capacitance of each corner
+# ----------------------------------------------------------------------------
+# Sign-off's extraction scales the capacitance of the slow corner by 1.12
+# and of the fast corner by 0.88 (flow/spef_corners.py); the platform's
+# layer values, which the global route's estimates use, hold for the
+# typical corner. On run 22's global route, the same netlist timed with
+# its estimate scaled by 1.12 read -0.219 ns against the flow's +0.209
+# ns, so more than half of the 0.755 ns lost to detailed routing (-0.546
+# ns before the ECO) was this factor, on nets that the repairs here had
+# left over 1.0 ns of slew (the worst path's o21ai_1: 1.087 ns scaled,
+# 1.403 ns once routed). The repairs of this stage see each corner's
+# capacitance. mra_corner_rc 1 puts back the platform's values for all
+# corners, for the estimate that make grt scales itself.
+
+proc mra_corner_rc {{plain 0}} {
+  set stream [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set text [read $stream]
+  close $stream
+  set count 0
+  foreach {all layer res cap} [regexp -all -inline -line \
+      {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)\s*$} $text] {
+    if {$plain} {
+      set_layer_rc -layer $layer -resistance $res -capacitance $cap
+    } else {
+      foreach {corner factor} {slow 1.12 fast 0.88} {
+        set_layer_rc -corner $corner -layer $layer -resistance $res \
+          -capacitance [expr {$cap * $factor}]
+      }
+    }
+    incr count
+  }
+  if {$count != 5} {
+    utl::error FLW 980 "setRC.tcl gave $count layers of Metal1 to Metal5, not 5"
+  }
+  puts "mra: layer capacitance [expr {$plain ? {of the platform} : {scaled by 1.12 (slow) and 0.88 (fast)}}]"
+}
+mra_corner_rc
+
+# ----------------------------------------------------------------------------
 # Setup repair only
 # ----------------------------------------------------------------------------
 # Placement estimates run straight over the SRAMs, whose obstructions leave
