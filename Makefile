@@ -134,10 +134,22 @@ route: grt
 	  $(ORFS) do-5_2_route; \
 	  cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_dr.odb)
 
+# A held clock trunk in a routing fault stops the ECO, which writes its name
+# to $(ECO_RELEASE); the stage then runs again with the trunks named there
+# released from their rule, at most three times (flow/eco.tcl).
+ECO_RELEASE := $(FLOW_RESULTS)/eco_released_trunks.txt
+
 eco: route
 	$(call stage,eco,$(ECO_INPUTS), \
-	  rm -f $(FLOW_WORK)/eco.pass; \
-	  MRA_ECO_PASS=$(FLOW_WORK)/eco.pass $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco; \
+	  rm -f $(FLOW_WORK)/eco.pass $(ECO_RELEASE); \
+	  for attempt in 1 2 3; do \
+	    rm -f $(FLOW_WORK)/eco.pass; \
+	    lines=$$(cat $(ECO_RELEASE) 2>/dev/null | wc -l); \
+	    MRA_ECO_PASS=$(FLOW_WORK)/eco.pass MRA_ECO_RELEASE=$(ECO_RELEASE) \
+	      $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_$$attempt || true; \
+	    test -f $(FLOW_WORK)/eco.pass && break; \
+	    test "$$(cat $(ECO_RELEASE) 2>/dev/null | wc -l)" -gt "$$lines"; \
+	  done; \
 	  test -f $(FLOW_WORK)/eco.pass; \
 	  $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
 

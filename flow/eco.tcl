@@ -335,6 +335,33 @@ set touched [eco_touched $::env(RESULTS_DIR)/eco_touched_nets.txt]
 # their wires come back untouched. A rule net with a changed pin is routed
 # again under its rule.
 source [file join [file dirname [info script]] eco_protect.tcl]
+
+# Trunks that a held route of an earlier attempt of this stage left in a
+# routing fault (flow/eco.tcl writes them to MRA_ECO_RELEASE and stops;
+# make eco runs the stage again) lose their rule and their wire here, and
+# are routed with the changed nets at the default width.
+set ::eco_released {}
+if {[file exists $::env(MRA_ECO_RELEASE)]} {
+  set stream [open $::env(MRA_ECO_RELEASE)]
+  foreach name [split [read $stream] "\n"] {
+    if {$name eq ""} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 968 "released trunk net $name not found"
+    }
+    $net setNonDefaultRule NULL
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    lappend ::eco_released $name
+  }
+  close $stream
+}
+puts "eco: [llength $::eco_released] trunk nets released from their rule and routed again: [join $::eco_released]"
+
 set ::eco_rules [dict create]
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
@@ -344,14 +371,11 @@ foreach net [$block getNets] {
 }
 
 # The rule nets to hold out of a route: every one but those named
-set ::eco_released {}
 proc eco_kept_trunks {routed_names} {
-  set ::eco_routed_names $routed_names
   set block [ord::get_db_block]
   set nets {}
   dict for {name rule} $::eco_rules {
-    if {[lsearch -exact $routed_names $name] < 0
-        && [lsearch -exact $::eco_released $name] < 0} {
+    if {[lsearch -exact $routed_names $name] < 0} {
       set net [$block findNet $name]
       if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         lappend nets $net
@@ -416,34 +440,22 @@ proc eco_report_faults {drc_report} {
 # changed net stood through all 64 iterations of the route and of each
 # antenna round (about 30 minutes each). So the first route of a pass
 # stops at 20 iterations (the faults of run 24's ECO were down to 2 by
-# the fourth); the held trunks that its report names lose their rule and
-# their wire and are routed again at the default width, the other trunks
-# staying held, at most three times. Faults left between routed nets get
+# the fourth). The held trunks that its report names are written to
+# MRA_ECO_RELEASE and the stage stops; make eco runs it again, with those
+# trunks released from the start. Released within the session instead,
+# a trunk's new guide did not reach its pins (DRT-0218 in run 27), and
+# with its wire kept and no guide, the router could not move it (run 24:
+# 6 faults through 60 iterations). Faults left between routed nets get
 # the full 64 iterations.
 proc eco_route_pass {drc_report} {
   file delete -force $drc_report
   detailed_route {*}[eco_route_args $drc_report 20]
-  for {set release 0} {$release < 3} {incr release} {
-    set held [eco_held_faults $drc_report]
-    if {[llength $held] == 0} {
-      break
-    }
-    puts "eco: [llength $held] held trunk nets in routing faults, routed again without their rule: [join $held]"
-    eco_unprotect
-    set block [ord::get_db_block]
-    foreach name $held {
-      set net [$block findNet $name]
-      $net setNonDefaultRule NULL
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      lappend ::eco_released $name
-    }
-    eco_protect [eco_kept_trunks $::eco_routed_names]
-    global_route -congestion_iterations 30 -verbose
-    file delete -force $drc_report
-    detailed_route {*}[eco_route_args $drc_report 20]
+  set held [eco_held_faults $drc_report]
+  if {[llength $held] > 0} {
+    set stream [open $::env(MRA_ECO_RELEASE) a]
+    puts $stream [join $held "\n"]
+    close $stream
+    utl::error FLW 967 "[llength $held] held trunk nets in routing faults ([join $held]); the stage runs again with them released"
   }
   if {[eco_report_faults $drc_report] > 0} {
     file delete -force $drc_report
@@ -457,7 +469,6 @@ proc eco_detailed_route {drc_report} {
     repair_antennas
     eco_route_pass $drc_report
   }
-  puts "eco: [llength $::eco_released] trunk nets released from their rule so far: [join $::eco_released]"
   eco_unprotect
   if {![design_is_routed]} {
     utl::error FLW 960 "the ECO left nets unrouted"
