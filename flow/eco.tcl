@@ -401,7 +401,10 @@ source [file join [file dirname [info script]] grt_layers.tcl]
 eco_protect [eco_kept_trunks [dict keys $touched]]
 global_route -congestion_iterations 30 -verbose
 
-# Held trunk nets named in the router's report of faults
+# Held trunk nets in the router's report of faults: those that a fault
+# names, and every other held trunk with a shape within 2 um of such a
+# fault. Released alone, run 27's trunk left its fault to the next trunk
+# beside it, 1.4 um away (scan_balance_host_clk_1_net beside net11783).
 proc eco_held_faults {drc_report} {
   if {![file exists $drc_report]} {
     return {}
@@ -409,10 +412,41 @@ proc eco_held_faults {drc_report} {
   set stream [open $drc_report]
   set text [read $stream]
   close $stream
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set reach [expr {2 * $dbu}]
   set names {}
-  foreach {all name} [regexp -all -inline -line {net:(\S+)} $text] {
-    if {[dict exists $::eco_protected $name]} {
-      lappend names $name
+  set boxes {}
+  foreach fault [lrange [split [regsub -all -line {^violation type} $text "\x01"] "\x01"] 1 end] {
+    set held 0
+    foreach {all name} [regexp -all -inline -line {net:(\S+)} $fault] {
+      if {![dict exists $::eco_protected $name]} {
+        set name [string map {\\ {}} $name]
+      }
+      if {[dict exists $::eco_protected $name]} {
+        lappend names $name
+        set held 1
+      }
+    }
+    if {$held && [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $fault \
+        all x0 y0 x1 y1]} {
+      lappend boxes [list [expr {round($x0 * $dbu) - $reach}] [expr {round($y0 * $dbu) - $reach}] \
+        [expr {round($x1 * $dbu) + $reach}] [expr {round($y1 * $dbu) + $reach}]]
+    }
+  }
+  if {[llength $boxes] > 0} {
+    set block [ord::get_db_block]
+    dict for {name held} $::eco_protected {
+      set net [$block findNet $name]
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {[$sbox xMax] >= $x0 && [$sbox xMin] <= $x1 && [$sbox yMax] >= $y0 && [$sbox yMin] <= $y1} {
+              lappend names $name
+            }
+          }
+        }
+      }
     }
   }
   return [lsort -unique $names]
