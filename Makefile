@@ -144,11 +144,11 @@ eco: route
 	  rm -f $(FLOW_WORK)/eco.pass $(ECO_RELEASE); \
 	  for attempt in 1 2 3; do \
 	    rm -f $(FLOW_WORK)/eco.pass; \
-	    lines=$$(cat $(ECO_RELEASE) 2>/dev/null | wc -l); \
+	    lines=$$(if [ -f $(ECO_RELEASE) ]; then wc -l < $(ECO_RELEASE); else echo 0; fi); \
 	    MRA_ECO_PASS=$(FLOW_WORK)/eco.pass MRA_ECO_RELEASE=$(ECO_RELEASE) \
 	      $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_$$attempt || true; \
 	    test -f $(FLOW_WORK)/eco.pass && break; \
-	    test "$$(cat $(ECO_RELEASE) 2>/dev/null | wc -l)" -gt "$$lines"; \
+	    { test -f $(ECO_RELEASE) && test "$$(wc -l < $(ECO_RELEASE))" -gt "$$lines"; } || exit 1; \
 	  done; \
 	  test -f $(FLOW_WORK)/eco.pass; \
 	  $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
