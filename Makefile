@@ -62,7 +62,10 @@ ECO_INPUTS       = cat $(FLOW_STAMPS)/route; \
                      flow/fastroute.tcl flow/grt_layers.tcl \
                      constraints/mra_schedule.tcl constraints/mra_clocks.tcl constraints/mra_flow.sdc; \
                    $(call config_until,Finishing)
-FINAL_INPUTS     = cat $(FLOW_STAMPS)/eco; \
+FIX_INPUTS       = cat $(FLOW_STAMPS)/eco; \
+                   sha256sum flow/eco_fix.tcl flow/def_patches.py flow/eco_protect.tcl \
+                     flow/fastroute.tcl flow/grt_layers.tcl
+FINAL_INPUTS     = cat $(FLOW_STAMPS)/fix; \
                    cat $(FLOW_CONFIG)
 
 # $(1) stage, $(2) command listing its inputs, $(3) commands of the stage
@@ -86,7 +89,7 @@ define check
 	test -f $(FLOW_WORK)/check_$(1).pass
 endef
 
-.PHONY: synth floorplan place cts grt route eco final
+.PHONY: synth floorplan place cts grt route eco fix final
 
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS), \
@@ -153,7 +156,15 @@ eco: route
 	  test -f $(FLOW_WORK)/eco.pass; \
 	  $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
 
-final: eco
+# Nets that the ECO laid across or beside a kept trunk's minimum-area
+# patch, which its router did not see, are routed again (flow/eco_fix.tcl)
+fix: eco
+	$(call stage,fix,$(FIX_INPUTS), \
+	  rm -f $(FLOW_WORK)/fix.pass; \
+	  MRA_FIX_PASS=$(FLOW_WORK)/fix.pass $(ORFS) run RUN_SCRIPT=flow/eco_fix.tcl RUN_LOG_NAME_STEM=5_4_fix; \
+	  test -f $(FLOW_WORK)/fix.pass)
+
+final: fix
 	$(call stage,final,$(FINAL_INPUTS), \
 	  $(ORFS) do-finish do-gds; \
 	  mkdir -p $(PICTURES); $(call PICTURE,6_final,0))
