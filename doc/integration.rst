@@ -12,21 +12,19 @@ KANJIROBA-MRA ranging accumulator: integration notes
 ``mra`` is delivered as one hard block with seven SRAM macros inside, in
 functional and scan shift modes. Its ports and behaviour are given in
 *KANJIROBA-MRA ranging accumulator: interface datasheet*. The block is not
-signed off yet. The open items are listed in the README and in
-``signoff/pending``.
+signed off yet: its sign-off verdict and release are stated in the
+README.
 
-The figures in these notes are from run 22 (``make signoff`` from a
-fresh clone; the layout of commit bce5228), whose views are the ones in
-``views/`` with its offset table. Its layout passes every sign-off check
-of routing, timing and clocks; its clock trees meet the project's own
-insertion, skew and SRAM offset limits, and miss its clock slew cap at
-two tree pins inside the block (README, Status), which is marked where it
-bears on these notes. Its outline,
-keep-out, pins and supply pins are those of run 10 (the abstract is the
-same file). The figures are taken from its run record, its sign-off
-report, its hand-off views and the clock tree reports of
-``scripts/clock_tree.sh`` on its final database with sign-off's extracted
-parasitics. Budgets, limits and lengths that come from the specification
+The figures in these notes are from run 26b (``make signoff`` at
+c35dfea, on the build of run 26 from a fresh clone), whose views are the
+ones in ``views/`` with its offset table. Its layout passes every
+sign-off check, and its clock trees meet the project's own insertion,
+skew, clock slew and SRAM offset limits. Its outline, keep-out, pins and
+supply pins are those of run 10 (the abstract is the same file). The
+figures are taken from its run record, its sign-off report, its hand-off
+views and the clock tree reports of ``scripts/clock_tree.sh`` on its
+final database with sign-off's extracted parasitics. Budgets, limits and
+lengths that come from the specification
 name no run. The sources are the following.
 
 .. table:: Sources of the figures
@@ -34,14 +32,14 @@ name no run. The sources are the following.
    ===============================  ==========================================
    Figures                          Source
    ===============================  ==========================================
-   outline, pins, power pins        run 22, ``build/views/mra.lef``
-   keep-out coordinates             run 22, ``build/flow/floorplan.mk``
-   insertion delay, skew            run 22, ``scripts/clock_tree.sh``, 4
+   outline, pins, power pins        run 26b, ``build/views/mra.lef``
+   keep-out coordinates             run 26b, ``build/flow/floorplan.mk``
+   insertion delay, skew            run 26b, ``scripts/clock_tree.sh``, 4
                                     threads, sign-off's parasitics
-   SRAM clock offsets               run 22, its offset table
-   port slack, port register skew,  run 22, sign-off report
+   SRAM clock offsets               run 26b, its offset table
+   port slack, port register skew,  run 26b, sign-off report
    power, IR drop
-   scan chain lengths and order     run 22, ``scan_chains.txt`` of the
+   scan chain lengths and order     run 26b, ``scan_chains.txt`` of the
                                     placement stage, and the scan shift
                                     simulation of its own checks
    ===============================  ==========================================
@@ -76,10 +74,10 @@ the block and shows only in the models' arcs.
 
 Each model holds one clock-to-output arc an output, from its latest
 path, so its earliest clock-to-output is that arc too. At ``res_data``
-the block's earliest path is shorter: in run 22 the flat block's earliest
-clock-to-output is 2.978 ns at the slow corner (1.893 ns typical at
-``res_data[2]``, 1.287 ns fast at ``res_data[13]``), against 4.686, 2.934
-and 1.963 ns in the models. ``scripts/check_liberty.sh`` reports this group as waived, not
+the block's earliest path is shorter: in run 26b the flat block's earliest
+clock-to-output is 3.022 ns at the slow corner (1.928 ns typical, 1.309
+ns fast, each at ``res_data[23]``), against 4.709, 2.964 and 1.990 ns in
+the models. ``scripts/check_liberty.sh`` reports this group as waived, not
 passed. A chip that times hold on ``res_data`` from the models must use
 the flat block's figures, or the block's SDC budget (output minimum 0
 ns), which sign-off meets.
@@ -90,7 +88,7 @@ ns), which sign-off meets.
 3.1 Outline
 -----------
 
-The block is a rectangle of 1,621.44 x 1,621.62 um (2.629 mm2) in run 22,
+The block is a rectangle of 1,621.44 x 1,621.62 um (2.629 mm2) in run 26b,
 with its origin at the south-west corner. The core lies 30.24 um inside
 the outline on every side, and the supply ring lies between the two.
 
@@ -99,9 +97,9 @@ the outline on every side, and the supply ring lies between the two.
 
 The keep-out at the north-west corner holds the baseband PLL's loop
 filter. The block has no placement, routing or supply shape there, and no
-pin. In run 22's final database ``scripts/check_floorplan.py`` found no
+pin. In run 26b's final database ``scripts/check_floorplan.py`` found no
 instance, row, wire, supply shape, fill or pin in it. Its coordinates in
-run 22 are given below, in block coordinates.
+run 26b are given below, in block coordinates.
 
 .. table:: Keep-out
 
@@ -131,7 +129,7 @@ outline, obstructions and footprint against the pin plan and the GDS.
 
 Signal pins are 0.2 um wide and 0.8 um deep, on Metal2 at the north and
 south edges and on Metal3 at the west and east edges. Their places in
-run 22 are listed below, measured along the edge from the south-west
+run 26b are listed below, measured along the edge from the south-west
 corner.
 
 .. table:: Pin plan
@@ -160,37 +158,35 @@ pins lie east of the keep-out.
 The four clocks enter on the south edge and are asynchronous to each
 other. scan_clk clocks every flop when ``test_mode`` is 1. The insertion
 delay of each clock is measured from its port to the register clock pins,
-without derate, on run 22's extracted parasitics, with the port driven as
+without derate, on run 26b's extracted parasitics, with the port driven as
 the constraints assume (section 5). It is listed below.
 
-.. table:: Insertion delay in run 22 (ns)
+.. table:: Insertion delay in run 26b (ns)
 
    ========  ======  =====  ========  =====  ======  =====
    Clock     Corner  Sinks  Earliest  Mean   Latest  Skew
    ========  ======  =====  ========  =====  ======  =====
-   core_clk  slow    4,254  1.850     2.083  2.427   0.577
-   core_clk  typ     4,254  1.192     1.347  1.608   0.417
-   core_clk  fast    4,254  0.823     0.931  1.136   0.313
-   smp_clk   slow    1,483  1.719     1.762  1.800   0.081
-   smp_clk   typ     1,483  1.083     1.120  1.156   0.073
-   smp_clk   fast    1,483  0.733     0.757  0.790   0.057
-   host_clk  slow    90     0.977     0.987  0.999   0.022
-   host_clk  typ     90     0.630     0.641  0.653   0.023
-   host_clk  fast    90     0.431     0.443  0.455   0.024
-   scan_clk  slow    5,827  2.061     2.263  2.638   0.577
-   scan_clk  typ     5,827  1.332     1.464  1.749   0.417
-   scan_clk  fast    5,827  0.923     1.011  1.236   0.313
+   core_clk  slow    4,254  1.895     2.114  2.380   0.485
+   core_clk  typ     4,254  1.230     1.377  1.560   0.331
+   core_clk  fast    4,254  0.854     0.953  1.094   0.240
+   smp_clk   slow    1,483  1.741     1.798  1.845   0.104
+   smp_clk   typ     1,483  1.096     1.143  1.179   0.083
+   smp_clk   fast    1,483  0.742     0.772  0.803   0.061
+   host_clk  slow    90     0.976     0.987  0.996   0.019
+   host_clk  typ     90     0.629     0.639  0.646   0.017
+   host_clk  fast    90     0.429     0.439  0.444   0.015
+   scan_clk  slow    5,827  2.083     2.285  2.569   0.485
+   scan_clk  typ     5,827  1.348     1.480  1.679   0.331
+   scan_clk  fast    5,827  0.937     1.022  1.176   0.240
    ========  ======  =====  ========  =====  ======  =====
 
 For balancing at the chip, the mean is the block's insertion delay, since
-the port budgets of section 5 count from it. The sign-off report of run 22
-gives the same means within 3 ps. The scheduled SRAM clock pins
-(section 9) are not sinks in this table. scan_clk is measured in shift
-mode. Every clock is within the specification's 2.7 ns of insertion and
-0.6 ns of skew at every corner. Two core_clk tree buffer inputs inside
-the block are over the constraints' clock slew cap of 0.30 ns at the slow
-corner (0.322 and 0.316 ns), an open item of run 22; no register clock
-pin and no port is among them.
+the port budgets of section 5 count from it. The scheduled SRAM clock
+pins (section 9) are not sinks in this table. scan_clk is measured in
+shift mode. Every clock is within the specification's 2.7 ns of
+insertion and 0.6 ns of skew at every corner, and every clock tree pin
+is within the constraints' clock slew cap of 0.30 ns (0.267 ns worst, at
+the slow corner).
 
 5 Port budgets
 ==============
@@ -225,11 +221,11 @@ only so that its path to the reset synchronizers is bounded by 7.512 ns,
 and it has no hold check. ``test_mode`` and ``scan_en`` are constant in
 each mode.
 
-In run 22 every path met setup and hold in both modes at every corner,
-port paths included (+0.115 ns of setup and +0.070 ns of hold worst over
-the whole block). The core_clk port registers lay within 0.202 ns of the
-clock's mean at the slow corner, the smp_clk ones within 0.043 ns and the
-host_clk ones within 0.010 ns; scan_clk's within 0.233 ns in shift mode.
+In run 26b every path met setup and hold in both modes at every corner,
+port paths included (+0.272 ns of setup and +0.074 ns of hold worst over
+the whole block). The core_clk port registers lay within 0.237 ns of the
+clock's mean at the slow corner, the smp_clk ones within 0.057 ns and the
+host_clk ones within 0.011 ns; scan_clk's within 0.255 ns in shift mode.
 
 6 Reset
 =======
@@ -266,7 +262,7 @@ their synchronizers, so they must be held high while shifting.
 Each reset port drives one input buffer placed at its pin, so the port
 net inside the block is a few microns long and the Liberty models'
 recovery arcs at the reset ports match the flat block within 2.5 ps
-(run 18; in run 22 every arc is within the check's -20/+40 ps). The long
+(run 18; in run 26b every arc is within the check's -20/+40 ps). The long
 net to the synchronizers is the buffer's.
 
 7 Scan
@@ -277,10 +273,10 @@ shifted by scan_clk (25 MHz) with ``test_mode`` and ``scan_en`` at 1. Every
 flop except the synchronizers' first stages is on a chain. Each chain lies
 in one functional clock domain, and in shift mode every domain runs on
 scan_clk through its own root multiplexer, so the chains have no lockup
-latches. Run 22 met hold in shift mode at every corner (+0.099 ns worst,
-fast corner). The chains of run 22 are listed below.
+latches. Run 26b met hold in shift mode at every corner (+0.110 ns worst,
+fast corner). The chains of run 26b are listed below.
 
-.. table:: Scan chains in run 22
+.. table:: Scan chains in run 26b
 
    =====  ========================  ==========  =======
    Chain  Ports                     Domain      Flops
@@ -296,7 +292,7 @@ fast corner). The chains of run 22 are listed below.
    =====  ========================  ==========  =======
 
 A bit reaches ``scan_out[i]`` as many scan_clk cycles after it enters
-``scan_in[i]`` as chain i has flops. The shift simulation of run 22 passed
+``scan_in[i]`` as chain i has flops. The shift simulation of run 26b passed
 through every chain without error. The placement stage writes the order
 file, ``build/flow/reports/ihp-sg13g2/mra/base/scan_chains.txt``, which
 gives each chain's domain and length and then its flops from scan_in to
@@ -318,7 +314,7 @@ legs, vertical on TopMetal1 and horizontal on TopMetal2, surrounds the core
 with a notch around the keep-out. The supply pins are the TopMetal2 shapes
 listed below. TopMetal1 carries no pin.
 
-.. table:: Supply pins in run 22
+.. table:: Supply pins in run 26b
 
    ====  =========  ======  ==============================================
    Net   Layer      Shapes  Tracks (lower edge, um)
@@ -342,16 +338,16 @@ along its length.
 
 Sign-off analysed static IR drop with ideal supplies on the 23 VDD and 24
 VSS pin shapes and with each instance's power from the workload
-simulation at the typical corner. The total was 62.88 mW, that is 52.4 mA
-at 1.2 V. The results of run 22 are given below.
+simulation at the typical corner. The total was 63.07 mW, that is 52.6 mA
+at 1.2 V. The results of run 26b are given below.
 
-.. table:: Static IR drop in run 22
+.. table:: Static IR drop in run 26b
 
    ====  ======  =====  ====================================================
    Rail  Drop    mV     Worst instance (block coordinates, um)
    ====  ======  =====  ====================================================
-   VDD   0.154%  1.84   clkbuf_6_5__f_core_root_clk_regs (141.4, 752.7)
-   VSS   0.150%  1.80   clkbuf_5_22__f_u_window.line_clk (694.3, 673.2)
+   VDD   0.153%  1.84   clkbuf_6_5__f_core_root_clk_regs (141.4, 752.7)
+   VSS   0.149%  1.79   clkbuf_5_22__f_u_window.line_clk (694.3, 673.2)
    ====  ======  =====  ====================================================
 
 The specification's limit of 3% per rail is shared between the levels,
@@ -367,17 +363,17 @@ register arrival. The schedule is inside the block, and the chip does
 nothing for it. The offset table *KANJIROBA-MRA ranging accumulator:
 scheduled clock offsets* (``views/mra_offsets.rst``, written by
 ``scripts/offset_table.py``) gives each pin's target, latency and error at
-each corner, with the constraint that justifies it. Its figures for run 22
+each corner, with the constraint that justifies it. Its figures for run 26b
 are summarized below.
 
-.. table:: SRAM clock offsets in run 22
+.. table:: SRAM clock offsets in run 26b
 
    =======  ===========  ==============  ================
    Corner   Target (ns)  Offsets (ns)    Worst error (ns)
    =======  ===========  ==============  ================
-   slow     0.60         0.566 to 0.665  +0.065
-   typical  0.42         0.336 to 0.437  -0.084
-   fast     0.30         0.215 to 0.307  -0.085
+   slow     0.60         0.559 to 0.651  +0.051
+   typical  0.42         0.333 to 0.426  -0.087
+   fast     0.30         0.212 to 0.298  -0.088
    =======  ===========  ==============  ================
 
 Every offset is within +-0.8 ns and within the specification's 0.15 ns

@@ -207,7 +207,9 @@ ahead of the gate, and counts the gate as a fast stage, so after these
 fixes, while a gate's registers' mean arrival stays later than the
 clock's mean by more than 0.06 ns, the gate leaves the delay cell ahead
 of it and joins that cell's input net; a cell left with no load is
-removed (flow/gate_latency.tcl). In run 18 u_corr's bank gate shared its
+removed (flow/gate_latency.tcl). The step is 0.03 ns since run 25 (0.06
+ns before: in run 23 u_corr's bank gate, 0.060 ns late, kept its cell and
+core_clk's skew was 0.666 ns). In run 18 u_corr's bank gate shared its
 delay cell with the flush gate, and its registers ended 0.4 ns later
 than the mean once routed. The SDC caps the slew on core_clk's tree
 at 0.30 ns, the lower end of the range for which the SRAMs' input hold is
@@ -216,20 +218,20 @@ specified.
 The tree is judged on the parasitics of its global route, once its nets
 are routed, not on placement estimates: ``make grt`` runs the clock check
 on them (section 11). The ECO after detailed routing changes no clock
-cell; it keeps the trunk nets' wires but reads them back without the
-double-width rule (section 10), and so writes them at the default width:
-the trunks of the final layout are single width, an open item of runs 21
-and 22. Clock loads across an SRAM from their tree buffer get a driver on
+cell, and holds the trunk nets out of its router, so that their
+double-width wires come through (section 10; run 26b: 116.0 of 118.7 mm
+of trunk at 0.4 um). Clock loads across an SRAM from their tree buffer get a driver on
 their side (flow/clock_channels.tcl): the buffer moves to them if all its
 loads are across, otherwise a copy on its input net takes them. The input
 net then reaches across the column; where its loads lie beyond 450 um
 (1.5 times the tree's buffer distance) of its driver, they move to a
-repeater beside the nearest of them (run 22: six repeaters). In run 21
-one such net left two tree pins at 0.372 and 0.359 ns, over the slew cap;
-with its repeater they are within it in run 22, and the worst pins are
-now on u_corr's bank clock root, whose far loads lie 335 to 428 um from
-its driver, above and below it in the column (0.322 and 0.316 ns at the
-slow corner). The trials that chose this tree, each judged so, are in
+repeater beside the nearest of them, one on each side of the column
+where two or more loads lie beyond 300 um on that side (run 23). In run
+21 one such net left two tree pins at 0.372 and 0.359 ns, over the slew
+cap, and in run 22 u_corr's bank clock root, whose far loads lie 335 to
+428 um from its driver above and below it in the column, two more (0.322
+and 0.316 ns); behind the repeaters of each side, run 26b's worst tree
+pin is 0.267 ns at the slow corner. The trials that chose this tree, each judged so, are in
 run 13.
 
 7.2 Crossings
@@ -454,7 +456,7 @@ the swap 18 cycles. The run records give the placed figures.
 The statement of work, section Scope, estimates about 32,000 placed
 standard cells. At 48 taps the routed block holds about 44,000. Run 10
 placed 43,812 standard cells of 788,696 um2 beside the seven SRAMs (run
-22, the latest: 43,168 of 780,548 um2), and the synthesized netlist of the frozen RTL (commit 36a6a73) holds 42,434 cells. The difference comes
+26b, the closing run: 43,374 of 784,790 um2), and the synthesized netlist of the frozen RTL (commit 36a6a73) holds 42,434 cells. The difference comes
 from the kit. Every flop of the kit has a reset pin, so flops without a
 reset need tie cells (1,435 in run 10, each shared by up to eight pins),
 and the kit's fanout limit of 8 buffers the wide control nets of the taps
@@ -498,8 +500,16 @@ and 70% of the capacitance limit (0.21 pF) (flow/grt_repair.tcl). In run
 22 that repair buffered 251 nets and resized 137 cells, took 25 minutes,
 and the loss fell to 0.755 ns (+0.209 ns on the global route, -0.546 ns
 before the ECO, target 0.3 ns), again on one long net behind a size-1
-gate (an o21ai_1 driving 0.093 pF at 1.4 ns of slew once routed). The
-ECO repairs what is left.
+gate (an o21ai_1 driving 0.093 pF at 1.4 ns of slew once routed). Those
+repairs had timed the wires at the platform's capacitance, while
+sign-off's slow corner scales the extraction's by 1.12: run 22's
+netlist, +0.209 ns on the flow's estimate, read -0.219 ns with the
+estimate so scaled. Since run 26 the repairs on the global route see
+each corner's capacitance (1.12 slow, 0.88 fast; the estimate that make
+grt judges the trees on is written with the platform's values and
+scaled by make grt itself), and detailed routing lost 0.071 ns (+0.190
+ns on the global route, +0.119 ns before the ECO). The ECO repairs what
+is left.
 
 The last repair is an ECO on the routed database (``make eco``,
 flow/eco.tcl):
@@ -528,14 +538,18 @@ flow/eco.tcl):
    extracted, and extraction drops the router's patches from the database
    in memory. With the extraction in its own session the router reads its
    wires back without a fault (run 12). The clock trunk nets under the
-   double-width rule keep the route stage's wires, and the rule is taken
-   off them before the router reads them back: read back under the rule,
-   their wires lost pin connections and area patches (run 14: 200 open
-   nets), and routed again under the rule among the kept wires they came
-   out up to 28% longer (run 15), which moved core_clk's latest branch by
-   0.18 ns. Without the rule the kept wires are written at the default
-   width of 0.2 um (runs 18 and 21: no clock wire of double width in the
-   final database);
+   double-width rule keep the route stage's wires, held out of the router
+   while it runs (flow/eco_protect.tcl): each stands as special shapes of
+   its wire's segments and vias, with its wire detached, its pins
+   disconnected and its guides cleared, and gets its wire back after the
+   route. Read back under the rule, their wires lost pin connections and
+   area patches (run 14: 200 open nets); routed again under the rule they
+   came out up to 28% longer (run 15); read back without the rule they
+   were written at the default width (runs 18 to 22). A held trunk that a
+   routing fault names, with every held trunk within 2 um of the fault,
+   is written to a file, and the stage runs again with those trunks
+   released from their rule and routed with the changed nets (run 26:
+   four trunks);
 #. the database is written, and flow/route_check.py names each net whose
    written wires do not join all its pins or leave a floating piece (run
    18: three trunk nets after the first route). Those nets lose their
@@ -549,9 +563,15 @@ flow/eco.tcl):
    margins of 0.15 ns on setup and 0.06 ns on hold, legalization, the
    changed nets routed again and the route check. A round's database
    replaces the one before only if it routes without faults or open nets
-   and no figure (setup, hold, electrical count) is worse (run 22: the
-   second kept, +0.115 ns setup, +0.070 ns hold, no electrical violation;
-   no third needed).
+   and no figure (setup, hold, electrical count) is worse (run 26: the
+   second and third kept, +0.272 ns setup, +0.074 ns hold);
+#. the fix stage (flow/eco_fix.tcl): the held shapes lack the trunks'
+   minimum-area patches, RECT entries of a wire that OpenDB's path
+   iterator does not return, so the stage reads them from a DEF of the
+   design (flow/def_patches.py), and every net with a shape within its
+   layer's minimum spacing of one is routed again with the trunks and
+   their patches held (run 26: three nets, one of them across a patch on
+   Metal3).
 
 11 Sign-off
 ===========

@@ -14,7 +14,7 @@ area in um2. Runs 1 to 5 give the flow's own figures with estimated
 parasitics, and runs 6 to 10 give sign-off's on the extracted layout
 (hold at the fast corner, DRC from the kit's deck; run 7's 38,940 are
 minimum-area faults of the router's lost patches, all but five).
-``signoff.csv`` holds the main figures of run 22, written by ``signoff
+``signoff.csv`` holds the main figures of run 26b, written by ``signoff
 run --record``; later runs are compared with it. Run 10 is the first
 ``make signoff`` from a fresh clone at one commit, every stage included.
 Run 11 was stopped once sign-off had judged timing and clocks, and its
@@ -31,12 +31,18 @@ at 63b978c). Run 19 holds two clock tree trials on run 18's placement,
 judged on the global route, and run 20 the SRAM offset trials on it.
 Run 21 is ``make signoff`` from a fresh clone of 7c5e084; run 21b is
 ``make signoff`` at 3135d3f in a copy of its build, every flow stage
-unchanged. Run 22 is ``make signoff`` from a fresh clone of bce5228 and
-the source of ``signoff.csv``; run 22b is ``make signoff`` at 1c9aa84,
+unchanged. Run 22 is ``make signoff`` from a fresh clone of bce5228 (the
+source of ``signoff.csv`` until run 26b); run 22b is ``make signoff`` at 1c9aa84,
 where its views were released, in a copy of its build. Run 23 is ``make
 signoff`` from a fresh clone of 6529c67, a tree trial off the main line;
 run 24 holds ECO trials on run 22's route, and run 25 a trial of the
-clock gate step on run 23's placement, judged on the global route.
+clock gate step on run 23's placement, judged on the global route. Run
+26 is ``make signoff`` from a fresh clone (stages to the detailed route
+at fd4dcd6, the ECO at a3ba520), stopped in sign-off once routing and
+LVS had failed; run 26b is ``make signoff`` at c35dfea in the same
+checkout, with the fix stage after the ECO, and the source of
+``signoff.csv``. Run 27 is the held-trunk ECO on run 23's detailed
+route.
 
 .. table:: Runs
 
@@ -72,4 +78,7 @@ clock gate step on run 23's placement, judged on the global route.
    24    2d3e7e3  ECO         ..      ..      ..      ..        ..     ..         r24
    25    47d5019  global      +0.202  ..      -0.015  0         ..     ..         r25
                   route
+   26    a3ba520  sign-off    ..      ..      ..      0         ..     ..         r26
+   26b   c35dfea  sign-off    +0.272  0.00    +0.074  0         0      784,790    r26
+   27    ebe65f9  ECO         +0.181  ..      +0.053  ..        0      ..         r27
    ====  =======  ==========  ======  ======  ======  ========  =====  =========  ===============

@@ -16,94 +16,77 @@ notes are [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The design is **not signed off**. The block is routed and streamed to GDS
-at full size (48 taps, seven SRAMs). Run 22 is `make signoff` from a
-fresh clone of bce5228 with an empty `build/`: every stage from
-synthesis through the tree, the repairs on the global route, the
-detailed route and the ECO to the views, then `signoff run
-signoff/mra.toml` in both modes at every corner and the own checks
-([runs/r22](runs/r22_closure_run.rst)). Commit 1c9aa84 then released
-run 22's views into `views/`; run 22b is `make signoff` at 1c9aa84 in a
-copy of run 22's build, where every flow stage found its inputs
-unchanged and did not run again, so the layout is run 22's. Commits
-after 1c9aa84 change documents and records only.
+The design is **not signed off yet**. In run 26b every check of the
+layout passes at sign-off, and its verdict is SIGNOFF FAIL on one item
+alone: every planted fault was caught, `sram_offset_lost` included, so
+the pending row that had held that fault open had nothing left under
+it, and sign-off fails a pending row under which nothing fails. The row
+is removed at c0427f1. Release 1.0 is not made yet: `signoff run
+signoff/mra.toml --release` follows as `make signoff` at c0427f1, where
+no row is left.
 
-In run 22 every check of the layout passes at sign-off: setup at the
-slow corner (+0.115 ns), hold at every corner in both modes (+0.070 ns
-worst), electrical limits, the clock checks (insertion, skew, clock-pin
-slew), crossings, routing (0 router violations), DRC, LVS, antennas,
-parasitics, IR drop, the die area goal and the rest. Run 22's own
-verdict is SIGNOFF FAIL with 29 checks passing: `rebuilt` failed because
-`views/` still held run 21's views, and `faults` is open on its pending
-row.
+Run 26 is `make signoff SIGNOFF_FLAGS=--record` from a fresh clone with
+an empty `build/`: every stage from synthesis through the detailed route
+at fd4dcd6, then the ECO at a3ba520 in the same checkout, where the
+earlier stages found their inputs unchanged
+([runs/r26](runs/r26_closure_run.rst)). Its sign-off found three routing
+faults between nets that the ECO routed and the clock trunks' minimum-area
+patches, and failed LVS on the short among them; it was stopped there.
+Run 26b is `make signoff SIGNOFF_FLAGS=--record` at c35dfea in the same
+checkout: every stage through the ECO found its inputs unchanged, and the
+new fix stage (`flow/eco_fix.tcl`), which routes again the nets beside a
+trunk's patch, the final stage, the views, `signoff run
+signoff/mra.toml` in both modes at every corner and the own checks ran.
+The views in `views/` are run 26's, released at c35dfea, and run 26b's
+`rebuilt` check held them equal to the ones that it built. Commit
+c0427f1 removes the faults row from `signoff/pending` and commits run
+26b's figures (`runs/signoff.csv`) and offset table; the commits after
+it change documents and records only.
 
-Run 22b, `make signoff` at 1c9aa84 on run 22's build, ended in
-**SIGNOFF OPEN with 31 checks passing and none failing**: `faults` is
-open on its pending row, `frozen` and `levels` do not apply, and
-`rebuilt`, `record` and every check of the layout pass. SIGNOFF OPEN is
-not a sign-off. The own checks of run 22b fail as run 22's do (the
-clock script alone); the rows of signoff/pending name them.
+In run 26b every check of the layout passes at sign-off: setup at the
+slow corner (+0.272 ns), hold at every corner in both modes (+0.074 ns
+worst), electrical limits, the clock checks (insertion, skew, port skew,
+clock-pin slew), crossings, routing (0 violations, 0 opens, 0 shorts),
+DRC (862 rules, 0 markers), LVS, antennas, parasitics, IR drop (0.153%),
+the goals (die area 2,629,360 um2, swap 18 cycles, no stall) and
+`rebuilt`; `faults` caught all five faults, and failed only on the stale
+row. Its verdict was SIGNOFF FAIL with 30 checks passing (`frozen`,
+`levels` and `record` do not apply; `record` wrote runs/signoff.csv).
+Every own check of run 26b passes: the clock trees meet every limit
+(core_clk skew 0.485 ns, scan_clk insertion 2.569 ns in shift mode,
+worst tree pin slew 0.267 ns, at the slow corner), the SRAM offsets are
+within their tolerance at every corner (worst error -0.088 ns), and scan
+shift, four-state reset, hold-buffer area, TopMetal2 spacing, floorplan,
+abstract and Liberty models pass. Setup after the detailed route, before
+the ECO, is +0.119 ns against +0.190 ns on the global route, within the
+target of 0.3 ns.
 
-Every own check of run 22 passes but one: the SRAM offset table passes
-at every corner (worst error -0.085 ns at the fast corner, tolerance
-0.15 ns), and the clock trees meet their insertion and skew limits
-(core_clk skew 0.577 ns, scan_clk insertion 2.638 ns in shift mode, at
-the slow corner). What stays open is two core_clk tree pins over the
-SDC's slew cap of 0.30 ns, 0.322 and 0.316 ns at the slow corner: both
-are loads of u_corr's bank clock root, which drives buffers 335 to 428
-um away, above and below it in the CIR column. Run 21's two pins over the
-cap (0.372 and 0.359 ns, on another net across the same column) are
-within it now, behind the repeater that run 22's flow gives a net
-stretched beyond 450 um. From the global route to sign-off the clock
-figures still rise (core_clk skew from 0.464 to 0.577 ns), because the
-detailed route lays long trunks differently from run to run and the ECO
-writes every clock wire at the default width: the final databases of
-runs 18, 21 and 22 hold no clock wire of double width.
-Since the fault `sram_offset_lost` is judged by the clock script,
-sign-off's faults check cannot judge it while the clean layout fails
-too. Also open: setup after detailed routing, before the ECO, is -0.546
-ns against +0.209 ns on the global route (target within 0.3 ns; run 21:
--1.304 against +0.277 ns); the ECO closes it. Each stands in
-[signoff/pending](signoff/pending) with its cause and next step.
+The closure work that led here, each step at a cause that a run found:
 
-Three trials followed run 22, none of them on the main line, and the
-figures of this section stay run 22's. Run 23
-([runs/r23](runs/r23_repeater_sides.rst)), `make signoff` from a fresh
-clone of 6529c67, gave a repeater to each side of the CIR column on the
-nets that the channel step stretches: every tree pin was within the slew
-cap at sign-off (0.265 ns worst), but core_clk's skew was 0.666 ns and
-scan_clk's insertion 2.731 ns, over their limits, because u_corr's bank
-gate kept a delay cell ahead of it. Run 25
-([runs/r25](runs/r25_gate_step_trial.rst)) took that cell off on run
-23's placement and was judged on the global route: 0.451 ns of skew and
-2.544 ns of scan_clk insertion, the best of the three runs there. Run 24
-([runs/r24](runs/r24_eco_held_trunks.rst)) tried an ECO that holds the
-clock trunks out of its router, so that their double-width wires are
-kept; its router ran with the trunks held and the changed nets routed
-round them, but the trial was not finished, and the
-clock figures after such an ECO are not known yet.
+- Routed timing. The repairs on the global route see each corner's wire
+  capacitance, as sign-off's extraction does (1.12 at the slow corner):
+  without it, run 22's netlist read +0.209 ns on the global route and
+  -0.219 ns with the estimate scaled. Run 26 lost 0.071 ns from the
+  global route (+0.190 ns) to the detailed route (+0.119 ns), against
+  0.755 ns in run 22 and 1.58 ns in run 21 (target 0.3 ns).
+- Clock trees. Repeaters on each side of the CIR column for the clock
+  nets that the channel step stretches (run 23), and u_corr's bank gate
+  off its delay cell at a clock gate step of 0.03 ns (run 25): core_clk's
+  skew is 0.447 ns on the global route, 0.487 ns after the detailed
+  route and 0.485 ns at sign-off (run 22: 0.464, 0.530 and 0.577 ns).
+- The ECO holds the kept clock trunks out of its router as special
+  shapes, so that their double-width wires come through (runs 24 and
+  27): 116.0 of 118.7 mm of trunk stay at 0.4 um, and the ECO adds no
+  skew, where in runs 18 to 22 it wrote every clock wire at the default
+  width. A trunk in a routing fault is released from its rule at the
+  start of a new attempt (run 26: four trunks, three of them at host_clk's
+  root mux). The held shapes lack the trunks' minimum-area patches,
+  which the fix stage mends after the ECO (run 26: three nets).
 
-Run 22 carries two changes at causes that run 21 found: a repeater on a
-clock net that the channel step stretches beyond 450 um, and the
-repairs on the global route holding data nets to 1.0 ns of slew and
-0.21 pF, which took the loss from the global route to the detailed
-route from 1.58 to 0.755 ns. Run 21
-([runs/r21](runs/r21_closure_run.rst)) brought the offsets within their
-tolerance at every corner, with SRAM branches from taps below the root
-mux, a late clock gate taken off a shared delay cell and a second repair
-on the global route ([runs/r20](runs/r20_offset_trials.rst)).
-
-Run 18 ([runs/r18](runs/r18_closure_run.rst)) kept the clock trunks
-through the ECO and held the reset ports' input buffers at their pins;
-run 17 ([runs/r17](runs/r17_eco_trunks_kept.rst)) showed that nets
-routed again under the double-width rule break metal spacing; run 16
-([runs/r16](runs/r16_ndr_readback.rst)) took the rule off the trunks
-before the ECO's router read them back; run 15
-([runs/r15](runs/r15_closure_run.rst)) routed every trunk again under
-the rule and lengthened them by up to 28%. Run 12 made the ECO route
-only its changed nets ([runs/r12](runs/r12_eco_incremental.rst)); run
-13 judged clock tree trials on the global route
-([runs/r13](runs/r13_clock_trials.rst)).
+Earlier runs are indexed in [runs/](runs/README.rst): run 22 met every
+check of the layout but two tree pins over the slew cap; runs 18 to 21
+kept the trunks through the ECO and scheduled the SRAM offsets; runs 12
+to 17 made the ECO route only its changed nets.
 
 RTL freeze is declared at commit 36a6a73, the last change of the RTL:
 48 taps and seven SRAMs, 42,434 synthesized cells. The statement of work
@@ -113,49 +96,49 @@ reset) and its fanout limit of 8 buffers the wide control nets (plan,
 section 10.1).
 Later RTL changes need a reason from a report, a review or a failing test.
 
-Figures below come from run 22 (the layout of commit bce5228,
+Figures below come from run 26b (the layout of the flow at c35dfea,
 [runs/](runs/README.rst)) unless the source says otherwise. Clock figures
 are read without derate from sign-off's extracted parasitics.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at 133.12 MHz, slow corner, 5% OCV | WNS >= 0 | +0.115 ns | sign-off, run 22 |
-| Hold at slow, typical and fast corners | >= 0 | +0.070 ns worst (fast, func) | sign-off, run 22 |
-| Swap time (`bench_swap_cycles`) | <= 22 cycles | 18 | sign-off bench, run 22 |
-| Stall cycles (`bench_stall_cycles`) | 0 | 0 | sign-off bench, run 22 |
-| Die area | <= 2,630,000 um2 | 2,629,360 um2 | sign-off goals, run 22 |
-| Placed cells | about 32,000 planned, about 44,000 at 48 taps (ceiling 64,000) | 43,168 standard cells + 7 SRAMs, 780,548 um2 | hold-area script, run 22 |
-| Keep-out, pin sides, macros, routing layers, chains | plan | pass | floorplan check, run 22 |
-| Insertion delay, each clock | <= 2.7 ns | core_clk 2.427, smp_clk 1.800, host_clk 0.999; scan_clk 2.638 in shift (slow) | clock script, run 22 |
-| Skew | <= 0.6 ns | core_clk 0.577, smp_clk 0.081, host_clk 0.022; scan_clk 0.577 in shift (slow) | clock script, run 22 |
-| Scheduled SRAM offset | 0.60 / 0.42 / 0.30 ns +- 0.15 (slow / typ / fast) | 33 of 33 within; worst error -0.085 ns (fast) ([views/mra_offsets.rst](views/mra_offsets.rst)) | offset table, run 22 |
-| Clock-tree slew | <= 0.30 ns (SDC) | 0.322 ns worst (slow), 2 of 6,647 tree pins over | clock script, run 22 |
-| Clock pins and clocks (sign-off) | insertion, skew, 150 ps pin slew (typical) | pass | sign-off, run 22 |
-| Clock trees on the global route | limits above | pass at every corner and mode: core_clk skew 0.464, scan_clk 2.557 ns, tree slew 0.275 ns (slow) | clock script, run 22 |
-| Setup before the ECO against the global route | within 0.3 ns | -0.546 against +0.209 ns | flow, run 22 |
-| Hold buffers | < 8% of cell area | 2.34% (1,120 cells, 18,289 um2) | own script, run 22 |
-| Static IR drop | <= 3% per rail | 0.154% worst (VDD) | sign-off, run 22 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | no line wider than 5 um; pass | own script, run 22 |
-| Scan shift through every chain | all bits | 8 chains, 87 to 849 flops, no error | own script, run 22 |
-| Control outputs after reset | never unknown | pass | own script, run 22 |
-| Routing, LVS | clean | clean | sign-off, run 22 |
-| DRC (kit deck), antennas | clean | clean | sign-off, run 22 |
-| Crossings | each listed | pass | sign-off, run 22 |
-| Faults planted in the design | each caught | 4 of 5; sram_offset_lost not judged, its clean run fails the clock script | sign-off, run 22 |
-| Abstract against pin plan, GDS and keep-out | pass | pass | own script, run 22 |
-| Liberty models against the flat block | -20 / +40 ps | pass at every corner, 51 groups each; the earliest clock-to-output of res_data waived, the models' single arc 1.708 ns later than the flat block's earliest path (slow; doc/integration.rst, section 2) | own script, run 22 |
-| Mutants | 85% of 30, 70% of 20 | 86.7% (26 of 30), 80% (16 of 20) | sign-off, run 22 |
-| Coverage, lines and branches | 90% | 99.70%, 99.70% | sign-off, run 22 |
+| Setup at 133.12 MHz, slow corner, 5% OCV | WNS >= 0 | +0.272 ns | sign-off, run 26b |
+| Hold at slow, typical and fast corners | >= 0 | +0.074 ns worst (fast, func) | sign-off, run 26b |
+| Swap time (`bench_swap_cycles`) | <= 22 cycles | 18 | sign-off bench, run 26b |
+| Stall cycles (`bench_stall_cycles`) | 0 | 0 | sign-off bench, run 26b |
+| Die area | <= 2,630,000 um2 | 2,629,360 um2 | sign-off goals, run 26b |
+| Placed cells | about 32,000 planned, about 44,000 at 48 taps (ceiling 64,000) | 43,374 standard cells + 7 SRAMs, 784,790 um2 | hold-area script, run 26b |
+| Keep-out, pin sides, macros, routing layers, chains | plan | pass | floorplan check, run 26b |
+| Insertion delay, each clock | <= 2.7 ns | core_clk 2.380, smp_clk 1.845, host_clk 0.996; scan_clk 2.569 in shift (slow) | clock script, run 26b |
+| Skew | <= 0.6 ns | core_clk 0.485, smp_clk 0.104, host_clk 0.019; scan_clk 0.485 in shift (slow) | clock script, run 26b |
+| Scheduled SRAM offset | 0.60 / 0.42 / 0.30 ns +- 0.15 (slow / typ / fast) | 33 of 33 within; worst error -0.088 ns ([views/mra_offsets.rst](views/mra_offsets.rst)) | offset table, run 26b |
+| Clock-tree slew | <= 0.30 ns (SDC) | 0.267 ns worst (slow), none of 6,649 tree pins over | clock script, run 26b |
+| Clock pins and clocks (sign-off) | insertion, skew, 150 ps pin slew (typical) | pass (pin slew 80.5 ps worst, typical) | sign-off, run 26b |
+| Clock trees on the global route | limits above | pass at every corner and mode: core_clk skew 0.447, scan_clk 2.538 ns (slow) | clock script, run 26 |
+| Setup before the ECO against the global route | within 0.3 ns | +0.119 against +0.190 ns (0.071 ns lost) | flow, run 26 |
+| Hold buffers | < 8% of cell area | 2.51% (1,208 cells, 19,726 um2) | own script, run 26b |
+| Static IR drop | <= 3% per rail | 0.153% worst (VDD) | sign-off, run 26b |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | no line wider than 5 um; pass | own script, run 26b |
+| Scan shift through every chain | all bits | 8 chains, 87 to 849 flops, no error | own script, run 26b |
+| Control outputs after reset | never unknown | pass | own script, run 26b |
+| Routing, LVS | clean | clean (0 violations, 0 opens, 0 shorts) | sign-off, run 26b |
+| DRC (kit deck), antennas | clean | clean | sign-off, run 26b |
+| Crossings | each listed | pass | sign-off, run 26b |
+| Faults planted in the design | each caught | 5 of 5 caught, sram_offset_lost included | sign-off, run 26b |
+| Abstract against pin plan, GDS and keep-out | pass | pass | own script, run 26b |
+| Liberty models against the flat block | -20 / +40 ps | pass at every corner, 51 groups each; the earliest clock-to-output of res_data waived, the models' single arc 1.687 ns later than the flat block's earliest path (slow; doc/integration.rst, section 2) | own script, run 26b |
+| Mutants | 85% of 30, 70% of 20 | 86.7% (26 of 30), 80% (16 of 20) | sign-off, run 26b |
+| Coverage, lines and branches | 90% | 99.70%, 99.70% | sign-off, run 26b |
 
-Each miss and each check not yet passed stands in
-[signoff/pending](signoff/pending).
+Nothing is open in [signoff/pending](signoff/pending) at c0427f1: the faults row is removed, and the clock tree and routed timing rows are met in run 26b.
 
 ## Release
 
-Release 1.0 is not made: `signoff run signoff/mra.toml --release` admits
-no open item, and run 22b has the open items above, so it was not run.
-The release will hold the views below, each checked against the
-signed-off layout, with doc/interface.rst, doc/plan.rst,
+Release 1.0 is not made yet: `signoff run signoff/mra.toml --release`
+admits no open item, and run 26b's verdict failed on the stale faults
+row, which c0427f1 removes; the release is to come from `make signoff
+SIGNOFF_FLAGS=--release` at c0427f1. It will hold the views below, each checked against
+the signed-off layout, with doc/interface.rst, doc/plan.rst,
 doc/integration.rst and the constraints in `constraints/`.
 
 | View | Committed | Built by `make views` | Check |
@@ -166,18 +149,20 @@ doc/integration.rst and the constraints in `constraints/`.
 | Scheduled SRAM offsets | `views/mra_offsets.rst` | written by the own checks | `scripts/offset_table.py` |
 | GDS, netlist, SPEF (and one per corner) | not committed | `build/views/mra.gds`, `mra.v`, `mra.spef`, `parasitics/` | sign-off |
 
-The committed views are run 22's (layout of commit bce5228), and run
-22b's `rebuilt` check held them equal to the ones that it built. The build products of run 22 are
-the following (size in bytes, first 16 hex digits of the SHA-256). Each
-build writes them anew; the figures are run 22's.
+The committed views are run 26's (the layout of the flow at a3ba520,
+before the fix stage), released at c35dfea, and run 26b's `rebuilt`
+check held them equal to the ones that it built from the fixed layout.
+The build products of run 26b are the following (size in bytes, first 16
+hex digits of the SHA-256). Each build writes them anew; the figures are
+run 26b's.
 
 | Product | Bytes | SHA-256 |
 |---|---|---|
-| `build/views/mra.gds` | 53,366,230 | 67e045a9e0c8c861 |
-| `build/views/mra.v` | 5,459,951 | 19c93a466fa96103 |
-| `build/views/mra.spef` (typical) | 45,345,552 | 8e3ed806d6ebfbe5 |
-| `build/views/parasitics/slow_1p08V_125C.spef` | 45,345,555 | 1368505fa55c4ade |
-| `build/views/parasitics/fast_1p32V_m40C.spef` | 45,345,555 | a726a28f688f61be |
+| `build/views/mra.gds` | 53,429,318 | 4e9cbabd855103c0 |
+| `build/views/mra.v` | 5,477,559 | 4a3c972a368e4b64 |
+| `build/views/mra.spef` (typical) | 45,491,064 | a1f2f795430891f8 |
+| `build/views/parasitics/slow_1p08V_125C.spef` | 45,491,067 | 5cf9ebbd79ba5f92 |
+| `build/views/parasitics/fast_1p32V_m40C.spef` | 45,491,067 | a492e85234b36cbe |
 
 The tests that show each project check failing on a bad input run on a
 built layout: `scripts/test_check_lef.sh`,
@@ -199,9 +184,10 @@ and GNU make. `.ci/run` installs the Debian packages that it uses.
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the four-state reset check, the flow through placement, the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make place` | synthesis, scan replacement, floorplan, power grid, placement, scan stitching, the reset ports' input buffers held at their pins, and setup repair |
 | `make cts` | clock trees (clock nets on Metal4 and Metal5, double width and spacing on the trunks), scan_clk port buffer and balance, clock gate buffers and delay trimming, SRAM clock offset from taps below the root mux, setup and hold repair |
-| `make grt` | global routing, slew, capacitance and setup repair on its parasitics, once more after its incremental route, and the clock check on them (`reports/.../clock_tree_grt`) |
+| `make grt` | global routing, slew, capacitance and setup repair on its parasitics with each corner's wire capacitance, once more after its incremental route, and the clock check on them (`reports/.../clock_tree_grt`) |
 | `make route` | detailed routing with antenna repair |
-| `make eco` | extraction, repair and a route of the changed nets only on the routed database (flow/eco.tcl), no clock cell changed; the clock trunks keep the route stage's wires, and nets that `flow/route_check.py` finds open are routed again; a second and a third round on the new extraction while anything still fails, then fill cells |
+| `make eco` | extraction, repair and a route of the changed nets only on the routed database (flow/eco.tcl), no clock cell changed; the clock trunks are held out of its router (`flow/eco_protect.tcl`) and keep the route stage's double-width wires, a trunk in a routing fault is released from its rule in a new attempt, and nets that `flow/route_check.py` finds open are routed again; a second and a third round on the new extraction while anything still fails, then fill cells |
+| `make fix` | every net within minimum spacing of a kept trunk's minimum-area patch routed again with the trunks and their patches held (`flow/eco_fix.tcl`, `flow/def_patches.py`) |
 | `make final` | extraction, final database, netlist, SPEF and GDS |
 | `make views` | hand-off views in `build/views`: GDS, LEF, Liberty per corner, netlist, SPEF (and one per corner), SDC per mode |
 | `make release-views` | copies the text views (LEF, Liberty, SDC) into `views/`, which sign-off holds equal to the built ones |
