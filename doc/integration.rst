@@ -11,9 +11,9 @@ KANJIROBA-MRA ranging accumulator: integration notes
 
 ``mra`` is delivered as one hard block with seven SRAM macros inside, in
 functional and scan shift modes. Its ports and behaviour are given in
-*KANJIROBA-MRA ranging accumulator: interface datasheet*. The block is not
-signed off yet: its sign-off verdict and release are stated in the
-README.
+*KANJIROBA-MRA ranging accumulator: interface datasheet*. The block is
+signed off as release 1.0 (commit c0427f1, SIGNOFF PASS in run 26c); the
+README states the release and what it holds.
 
 The figures in these notes are from run 26b (``make signoff`` at
 c35dfea, on the build of run 26 from a fresh clone), whose views are the

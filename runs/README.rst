@@ -41,7 +41,8 @@ clock gate step on run 23's placement, judged on the global route. Run
 at fd4dcd6, the ECO at a3ba520), stopped in sign-off once routing and
 LVS had failed; run 26b is ``make signoff`` at c35dfea in the same
 checkout, with the fix stage after the ECO, and the source of
-``signoff.csv``. Run 27 is the held-trunk ECO on run 23's detailed
+``signoff.csv``; run 26c is ``make signoff SIGNOFF_FLAGS=--release`` at
+c0427f1 in that checkout, SIGNOFF PASS, release 1.0. Run 27 is the held-trunk ECO on run 23's detailed
 route.
 
 .. table:: Runs
@@ -80,5 +81,6 @@ route.
                   route
    26    a3ba520  sign-off    ..      ..      ..      0         ..     ..         r26
    26b   c35dfea  sign-off    +0.272  0.00    +0.074  0         0      784,790    r26
+   26c   c0427f1  release     +0.272  0.00    +0.074  0         0      784,790    r26
    27    ebe65f9  ECO         +0.181  ..      +0.053  ..        0      ..         r27
    ====  =======  ==========  ======  ======  ======  ========  =====  =========  ===============

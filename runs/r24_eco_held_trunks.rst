@@ -70,3 +70,7 @@ against a held trunk should release it before the antenna rounds, not
 after them, so that the router does not spend its 64 iterations on it
 three times; then the clock wire widths, the route check and the clock
 script after the ECO.
+
+Run 27 finished the trial on run 23's route with the release moved to
+the start of a new attempt of the stage, and run 26 used it in ``make
+signoff`` (``r27_eco_held_release.rst``, ``r26_closure_run.rst``).

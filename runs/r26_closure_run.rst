@@ -231,6 +231,21 @@ their patches, so the fix stage must follow it; its own electrical
 count ended at one violation in each round while sign-off's electrical
 check passes; the four released trunks run at the default width.
 
+Release run (run 26c)
+=====================
+
+``make signoff SIGNOFF_FLAGS=--release`` at c0427f1, where the stale
+faults row is removed from ``signoff/pending`` and run 26b's figures and
+offset table are committed, in the same checkout: every flow stage found
+its inputs unchanged, the views were built again, and sign-off ran with
+the release bars (nothing may be open). It ended in **SIGNOFF PASS mra:
+32 passed; not applicable: frozen, levels**, with ``rebuilt``,
+``faults`` (5 of 5 caught) and ``record`` (17 figures within 2% of
+run 26b's) passing, and every own check passed. Its figures are run
+26b's (setup +0.2719 ns, hold +0.0737 ns, IR 0.153%, 43,374 cells,
+0 DRC markers, 0 router violations). It took 46 minutes in all, views,
+sign-off and own checks.
+
 Pictures
 ========
 

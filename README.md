@@ -16,14 +16,14 @@ notes are [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The design is **not signed off yet**. In run 26b every check of the
-layout passes at sign-off, and its verdict is SIGNOFF FAIL on one item
-alone: every planted fault was caught, `sram_offset_lost` included, so
-the pending row that had held that fault open had nothing left under
-it, and sign-off fails a pending row under which nothing fails. The row
-is removed at c0427f1. Release 1.0 is not made yet: `signoff run
-signoff/mra.toml --release` follows as `make signoff` at c0427f1, where
-no row is left.
+**Release 1.0 is commit c0427f1, signed off: SIGNOFF PASS.** Run 26c is
+`make signoff SIGNOFF_FLAGS=--release` at c0427f1 in the checkout of
+runs 26 and 26b: every flow stage found its inputs unchanged, the views
+were built again, and `signoff run signoff/mra.toml --release` in both
+modes at every corner ended in **SIGNOFF PASS mra: 32 passed; not
+applicable: frozen, levels**, with every own check passing. Nothing is
+open: `signoff/pending` is empty. The layout and every figure below are
+run 26b's, which run 26c judged again unchanged.
 
 Run 26 is `make signoff SIGNOFF_FLAGS=--record` from a fresh clone with
 an empty `build/`: every stage from synthesis through the detailed route
@@ -97,7 +97,8 @@ section 10.1).
 Later RTL changes need a reason from a report, a review or a failing test.
 
 Figures below come from run 26b (the layout of the flow at c35dfea,
-[runs/](runs/README.rst)) unless the source says otherwise. Clock figures
+[runs/](runs/README.rst)), which run 26c at c0427f1 judged again
+unchanged, unless the source says otherwise. Clock figures
 are read without derate from sign-off's extracted parasitics.
 
 | Target | Limit | Measured | Source |
@@ -130,16 +131,21 @@ are read without derate from sign-off's extracted parasitics.
 | Mutants | 85% of 30, 70% of 20 | 86.7% (26 of 30), 80% (16 of 20) | sign-off, run 26b |
 | Coverage, lines and branches | 90% | 99.70%, 99.70% | sign-off, run 26b |
 
-Nothing is open in [signoff/pending](signoff/pending) at c0427f1: the faults row is removed, and the clock tree and routed timing rows are met in run 26b.
+Nothing is open in [signoff/pending](signoff/pending) at c0427f1: the
+faults row is removed, and the clock tree and routed timing rows are met
+in run 26b. Run 26c's `--release` sign-off at c0427f1 passed with the
+list empty.
 
 ## Release
 
-Release 1.0 is not made yet: `signoff run signoff/mra.toml --release`
-admits no open item, and run 26b's verdict failed on the stale faults
-row, which c0427f1 removes; the release is to come from `make signoff
-SIGNOFF_FLAGS=--release` at c0427f1. It will hold the views below, each checked against
-the signed-off layout, with doc/interface.rst, doc/plan.rst,
-doc/integration.rst and the constraints in `constraints/`.
+Release 1.0 is commit c0427f1 (tag `mra-1.0`), signed off by run 26c
+(`make signoff SIGNOFF_FLAGS=--release`, SIGNOFF PASS, 32 checks passed,
+nothing open). It holds the views below, each checked against the
+signed-off layout, with doc/interface.rst, doc/plan.rst,
+doc/integration.rst and the constraints in `constraints/`. After `make
+views` the built views lie in `build/views/`; the text views are
+committed in `views/`, where sign-off's `rebuilt` check holds them equal
+to the built ones.
 
 | View | Committed | Built by `make views` | Check |
 |---|---|---|---|
