@@ -41,7 +41,13 @@ The views in `views/` are run 26's, released at c35dfea, and run 26b's
 `rebuilt` check held them equal to the ones that it built. Commit
 c0427f1 removes the faults row from `signoff/pending` and commits run
 26b's figures (`runs/signoff.csv`) and offset table; the commits after
-it change documents and records only.
+it change documents and records only. No single fresh clone has run
+every stage at c0427f1: the stages of runs 26 to 26c ran at the commits
+named above, and each later make found the earlier stages' inputs
+unchanged by content. Two weaknesses stay in the flow: the ECO holds
+the trunks without their minimum-area patches, so the fix stage must
+follow it, and the ECO's own electrical count ended each of its rounds
+at one violation that sign-off's electrical check does not find.
 
 In run 26b every check of the layout passes at sign-off: setup at the
 slow corner (+0.272 ns), hold at every corner in both modes (+0.074 ns
