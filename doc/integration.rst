@@ -58,7 +58,8 @@ slow corner's clock-to-output and hides hold misses at the chip level.
    File                Content
    ==================  ================================================
    mra.gds             layout, SRAM and standard-cell layouts merged
-   mra.lef             abstract, occupied layers blocked
+   mra.lef             abstract, occupied layers blocked, antenna
+                       areas at the signal pins
    mra_slow.lib        timing model, 1.08 V, 125 C
    mra_typ.lib         timing model, 1.20 V, 25 C
    mra_fast.lib        timing model, 1.32 V, -40 C
@@ -151,6 +152,40 @@ corner.
 The sample bus faces the ADC interface on the lower west edge, and
 smp_clk enters at the west end of the south edge, next to it. The north
 pins lie east of the keep-out.
+
+Each signal pin of the abstract carries its antenna areas, so that the
+chip's router can check the wires that it joins to the block: an input
+gives the gate area that its net reaches inside the block under
+``ANTENNAMODEL OXIDE1``, and an output its driver's diffusion area. The
+areas are summed from the standard cells' LEF over the pin's net in the
+final database (``flow/views.tcl``); where a cell gives a pin's area on
+several layers the least is written. ``scripts/check_lef.py`` fails an
+input without a gate area and an output without a diffusion area. In the
+abstract built from run 26b's layout the areas are these:
+
+.. table:: Antenna areas at the signal pins
+
+   ======================================  =====  ==========  ===============
+   Pins                                    Count  Gate (um2)  Diffusion (um2)
+   ======================================  =====  ==========  ===============
+   inputs into a hold delay cell           216    0.1092      none
+   the same, with an antenna diode         27     0.1092      2.0154
+   inputs into a buffer (resets, modes)    12     0.1807 or   none
+                                                  0.2132
+   clock inputs (buf_16)                   4      1.4508      none
+   outputs from a buffer                   100    none        0.7068 to
+                                                              1.4136
+   reserved outputs from a tie cell        7      none        0.2992
+   ======================================  =====  ==========  ===============
+
+The gate areas are small: at the kit's metal ratio limit of 200 (rule
+Ant.b), 0.1092 um2 of gate allows about 22 um2 of metal without a diode,
+which is about 100 um of minimum-width Metal2. The chip should place an antenna
+diode beside each pin whose wire is longer, or let its router repair from
+these areas. The abstract gives no partial metal areas
+(``ANTENNAPARTIALMETALAREA``): the block's own wire on a pin's net is not
+counted in the chip's check, and was checked inside the block only, with
+its own gates.
 
 4 Clocks and insertion delay
 ============================

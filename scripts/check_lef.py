@@ -192,8 +192,10 @@ def read_pin(reader, name):
             read_shapes(reader, pin["shapes"])
             continue
         words = reader.statement(token)
-        if token in ("DIRECTION", "USE", "SHAPE") and len(words) == 1:
+        if token in ("DIRECTION", "USE", "SHAPE", "ANTENNAMODEL") and len(words) == 1:
             pin[token.lower()] = words[0]
+        elif token in ("ANTENNAGATEAREA", "ANTENNADIFFAREA") and len(words) == 1:
+            pin[token.lower()] = pin.get(token.lower(), 0.0) + number(words[0], reader)
         else:
             raise Unparsed(f"line {reader.line}: {token} {' '.join(words)}")
 
@@ -323,6 +325,23 @@ def main():
     report.check(not wrong_layer, "pin layers",
                  "west and east on Metal3, north and south on Metal2"
                  + (f"; other layer: {describe(wrong_layer)}" if wrong_layer else ""))
+
+    # Antenna areas: each input names the gate area that its net reaches in
+    # the block, under the oxide model, and each output its driver's
+    # diffusion area, so that the chip's router can check the wires to them.
+    no_gate = [name for name, pin in signals.items() if pin.get("direction") == "INPUT"
+               and not (pin.get("antennagatearea", 0.0) > 0.0 and pin.get("antennamodel") == "OXIDE1")]
+    no_diff = [name for name, pin in signals.items() if pin.get("direction") == "OUTPUT"
+               and not pin.get("antennadiffarea", 0.0) > 0.0]
+    inputs = sum(1 for pin in signals.values() if pin.get("direction") == "INPUT")
+    outputs = sum(1 for pin in signals.values() if pin.get("direction") == "OUTPUT")
+    report.check(not no_gate and not no_diff and inputs + outputs == len(signals), "pin antennas",
+                 f"{inputs - len(no_gate)} of {inputs} inputs with a gate area, "
+                 f"{outputs - len(no_diff)} of {outputs} outputs with a diffusion area"
+                 + (f"; no gate area: {describe(no_gate)}" if no_gate else "")
+                 + (f"; no diffusion area: {describe(no_diff)}" if no_diff else "")
+                 + (f"; {len(signals) - inputs - outputs} pins neither input nor output"
+                    if inputs + outputs != len(signals) else ""))
 
     supply_problems = []
     for name, use in SUPPLY_PINS.items():

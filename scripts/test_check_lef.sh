@@ -62,6 +62,8 @@ no_overlap           keep-out footprint       0 OVERLAP shapes
 overlap_full         keep-out footprint       none open
 obstruction_gap      obstructions             open: Metal4
 obstruction_gap      keep-out routing         open: Metal4
+antenna_gate_missing  pin antennas            no gate area: host_req
+antenna_diff_missing  pin antennas            no diffusion area: res_valid
 CASES
 )
 

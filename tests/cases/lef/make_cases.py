@@ -65,6 +65,8 @@ def main():
         "no_overlap":       lambda t: without_layer(t, "OVERLAP"),
         "overlap_full":     lambda t: re.sub(r"(LAYER OVERLAP ;\n)", f"\\1      RECT 0 0 {width:g} {height:g} ;\n", t),
         "obstruction_gap":  lambda t: without_layer(t, "Metal4"),
+        "antenna_gate_missing": lambda t: edit_pin(t, "host_req", lambda b: re.sub(r"    ANTENNAGATEAREA [^\n]*\n", "", b)),
+        "antenna_diff_missing": lambda t: edit_pin(t, "res_valid", lambda b: re.sub(r"    ANTENNADIFFAREA [^\n]*\n", "", b)),
         "unparsed":         lambda t: replace_once(t, obstruction, "\n  PROPERTY keepout 1 ;" + obstruction),
         "truncated":        lambda t: t[:len(t) // 2],
     }
