@@ -136,7 +136,8 @@ foreach port_name {core_clk smp_clk} {
 # load keeps its wire, which a repeater beside it would not shorten.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set repeated 0
-foreach net [lsort -unique $::channel_inputs] {
+# By name, as in clock_slew.tcl: an order by handle differs from run to run.
+foreach net [lmap name [lsort -unique [lmap net $::channel_inputs {$net getName}]] {$block findNet $name}] {
   set driver ""
   set loads {}
   foreach iterm [$net getITerms] {

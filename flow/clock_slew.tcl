@@ -53,7 +53,9 @@ proc clone_wide_buffers {block limit} {
       lappend nets {*}[tree_nets $block $port 1]
     }
     set changed 0
-    foreach net [lsort -unique $nets] {
+    # By name: the handles are addresses, and an order by address differs
+    # from run to run, and with it the clones' names and the layout.
+    foreach net [lmap name [lsort -unique [lmap net $nets {$net getName}]] {$block findNet $name}] {
       set driver ""
       set loads {}
       foreach iterm [$net getITerms] {
