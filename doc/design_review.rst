@@ -204,5 +204,13 @@ R2-4 passes.
           across or beside them: in run 26 a Metal3                                                                                                 faults)
           short and two Metal2 spacing faults at
           sign-off, none in the router's report
+   CL-17  the flow does not repeat itself: fresh      the tree's nets and the stretched clock         the tree stage twice from one placement,      run 30: tree
+          clones at 70d4633 and dab6917 (runs 28      inputs taken in the order of their names        MD5 of its databases; a fresh clone of the    stage repeats
+          and 29) built run 26's netlist, placement   (4539a3c)                                       whole flow twice                              (8715e35e);
+          and first tree bit for bit, then three                                                                                                    later stages
+          different trees, because the tree stage                                                                                                   not yet run
+          cloned buffers in the order of their
+          handles (addresses), so a fresh clone's
+          views cannot equal the committed ones
    =====  ==========================================  ==============================================  ============================================  =============
 

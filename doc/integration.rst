@@ -12,12 +12,15 @@ KANJIROBA-MRA ranging accumulator: integration notes
 ``mra`` is delivered as one hard block with seven SRAM macros inside, in
 functional and scan shift modes. Its ports and behaviour are given in
 *KANJIROBA-MRA ranging accumulator: interface datasheet*. The block is
-signed off as release 1.0 (commit c0427f1, SIGNOFF PASS in run 26c); the
-README states the release and what it holds.
+signed off as release 1.1 (commit dab6917, SIGNOFF PASS in run 26d),
+which is release 1.0 (commit c0427f1, SIGNOFF PASS in run 26c) with
+antenna areas at the abstract's signal pins; the README states the
+release and what it holds.
 
 The figures in these notes are from run 26b (``make signoff`` at
 c35dfea, on the build of run 26 from a fresh clone), whose views are the
-ones in ``views/`` with its offset table. Its layout passes every
+ones in ``views/`` with its offset table; the abstract was built from
+its final database at dab6917. Its layout passes every
 sign-off check, and its clock trees meet the project's own insertion,
 skew, clock slew and SRAM offset limits. Its outline, keep-out, pins and
 supply pins are those of run 10 (the abstract is the same file). The

@@ -42,8 +42,13 @@ at fd4dcd6, the ECO at a3ba520), stopped in sign-off once routing and
 LVS had failed; run 26b is ``make signoff`` at c35dfea in the same
 checkout, with the fix stage after the ECO, and the source of
 ``signoff.csv``; run 26c is ``make signoff SIGNOFF_FLAGS=--release`` at
-c0427f1 in that checkout, SIGNOFF PASS, release 1.0. Run 27 is the held-trunk ECO on run 23's detailed
-route.
+c0427f1 in that checkout, SIGNOFF PASS, release 1.0, and run 26d the
+same at dab6917, SIGNOFF PASS, release 1.1. Run 27 is the held-trunk ECO
+on run 23's detailed route. Runs 28 and 29 are ``make signoff
+SIGNOFF_FLAGS=--release`` from fresh clones of 70d4633 and dab6917;
+run 28 was stopped in the ECO, and its figures are those before the
+ECO. Run 30 is the clock tree stage at 4539a3c, twice from run 28's
+placement, which wrote identical databases.
 
 .. table:: Runs
 
@@ -82,5 +87,8 @@ route.
    26    a3ba520  sign-off    ..      ..      ..      0         ..     ..         r26
    26b   c35dfea  sign-off    +0.272  0.00    +0.074  0         0      784,790    r26
    26c   c0427f1  release     +0.272  0.00    +0.074  0         0      784,790    r26
+   26d   dab6917  release     +0.272  0.00    +0.074  0         0      784,790    r28
    27    ebe65f9  ECO         +0.181  ..      +0.053  ..        0      ..         r27
+   28    70d4633  route       +0.119  ..      -0.043  0         ..     ..         r28
+   30    4539a3c  clock tree  -0.004  ..      +0.039  ..        ..     ..         r28
    ====  =======  ==========  ======  ======  ======  ========  =====  =========  ===============

@@ -16,14 +16,17 @@ notes are [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Release 1.0 is commit c0427f1, signed off: SIGNOFF PASS.** Run 26c is
-`make signoff SIGNOFF_FLAGS=--release` at c0427f1 in the checkout of
-runs 26 and 26b: every flow stage found its inputs unchanged, the views
+**Release 1.1 is commit dab6917, signed off: SIGNOFF PASS.** Run 26d is
+`make signoff SIGNOFF_FLAGS=--release` at dab6917 in the checkout of
+runs 26 to 26c: every flow stage found its inputs unchanged, the views
 were built again, and `signoff run signoff/mra.toml --release` in both
 modes at every corner ended in **SIGNOFF PASS mra: 32 passed; not
 applicable: frozen, levels**, with every own check passing. Nothing is
-open: `signoff/pending` is empty. The layout and every figure below are
-run 26b's, which run 26c judged again unchanged.
+open: `signoff/pending` is empty. Release 1.1 adds antenna areas at the
+signal pins of the abstract to release 1.0 (commit c0427f1, run 26c,
+SIGNOFF PASS); its layout, its other views and every figure below are
+run 26b's, which runs 26c and 26d judged again unchanged (the GDS,
+netlist and parasitics of run 26d have the checksums of run 26b's).
 
 Run 26 is `make signoff SIGNOFF_FLAGS=--record` from a fresh clone with
 an empty `build/`: every stage from synthesis through the detailed route
@@ -37,17 +40,32 @@ checkout: every stage through the ECO found its inputs unchanged, and the
 new fix stage (`flow/eco_fix.tcl`), which routes again the nets beside a
 trunk's patch, the final stage, the views, `signoff run
 signoff/mra.toml` in both modes at every corner and the own checks ran.
-The views in `views/` are run 26's, released at c35dfea, and run 26b's
-`rebuilt` check held them equal to the ones that it built. Commit
-c0427f1 removes the faults row from `signoff/pending` and commits run
-26b's figures (`runs/signoff.csv`) and offset table; the commits after
-it change documents and records only. No single fresh clone has run
-every stage at c0427f1: the stages of runs 26 to 26c ran at the commits
-named above, and each later make found the earlier stages' inputs
-unchanged by content. Two weaknesses stay in the flow: the ECO holds
-the trunks without their minimum-area patches, so the fix stage must
-follow it, and the ECO's own electrical count ended each of its rounds
-at one violation that sign-off's electrical check does not find.
+The Liberty models and SDCs in `views/` are run 26's, released at
+c35dfea, and the abstract was built from run 26b's final database at
+dab6917; runs 26b to 26d held them equal to the ones that they built.
+
+No single fresh clone has run every stage at the release commit and
+ended in SIGNOFF PASS, and none can while the flow does not repeat
+itself ([runs/r28](runs/r28_fresh_clones.rst)): runs 28 and 29, `make
+signoff SIGNOFF_FLAGS=--release` from fresh clones of 70d4633 and
+dab6917, built the same netlist, placement and first clock tree as run 26,
+bit for bit, and then three different trees: the tree stage cloned the
+clock buffers over the fanout limit in the order of their handles, which
+are addresses and differ from run to run, so the clones' names and every
+later stage differed (setup before the ECO +0.119, +0.119 and +0.098 ns,
+hold -0.036, -0.043 and -0.034 ns in runs 26, 28 and 29). Views built
+from such a layout cannot equal the committed ones.
+Commit 4539a3c orders the clones by net name: two runs of the tree
+stage from run 28's placement wrote identical databases (run 30). The
+flow at the head of `main` has that change, and no layout of it has been
+routed or judged yet: the release layout is the flow's of the commits
+named above. Two weaknesses stay in the flow: the ECO holds the trunks
+without their minimum-area patches, so the fix stage must follow it, and
+the ECO's own electrical count ended each of its rounds at one
+violation that sign-off's electrical check does not report; in run 26b's
+last round it is a buf_2 whose net has four buffer loads and five
+antenna diodes, nine pins that OpenSTA counts against the fanout limit
+of 8.
 
 In run 26b every check of the layout passes at sign-off: setup at the
 slow corner (+0.272 ns), hold at every corner in both modes (+0.074 ns
@@ -65,7 +83,10 @@ within their tolerance at every corner (worst error -0.088 ns), and scan
 shift, four-state reset, hold-buffer area, TopMetal2 spacing, floorplan,
 abstract and Liberty models pass. Setup after the detailed route, before
 the ECO, is +0.119 ns against +0.190 ns on the global route, within the
-target of 0.3 ns.
+target of 0.3 ns. A copy of the kit's antenna deck in which only a net
+with its own antenna diode is exempt, and every other net is held to the
+ratio without a diode, found no marker in run 26b's GDS (a probe of 28
+minutes, not part of `make signoff`; [runs/r28](runs/r28_fresh_clones.rst)).
 
 The closure work that led here, each step at a cause that a run found:
 
@@ -103,8 +124,8 @@ section 10.1).
 Later RTL changes need a reason from a report, a review or a failing test.
 
 Figures below come from run 26b (the layout of the flow at c35dfea,
-[runs/](runs/README.rst)), which run 26c at c0427f1 judged again
-unchanged, unless the source says otherwise. Clock figures
+[runs/](runs/README.rst)), which runs 26c at c0427f1 and 26d at dab6917
+judged again unchanged, unless the source says otherwise. Clock figures
 are read without derate from sign-off's extracted parasitics.
 
 | Target | Limit | Measured | Source |
@@ -137,16 +158,19 @@ are read without derate from sign-off's extracted parasitics.
 | Mutants | 85% of 30, 70% of 20 | 86.7% (26 of 30), 80% (16 of 20) | sign-off, run 26b |
 | Coverage, lines and branches | 90% | 99.70%, 99.70% | sign-off, run 26b |
 
-Nothing is open in [signoff/pending](signoff/pending) at c0427f1: the
-faults row is removed, and the clock tree and routed timing rows are met
-in run 26b. Run 26c's `--release` sign-off at c0427f1 passed with the
-list empty.
+Nothing is open in [signoff/pending](signoff/pending) at dab6917 or
+since: the faults row was removed at c0427f1, and the clock tree and
+routed timing rows are met in run 26b. The `--release` sign-offs of
+runs 26c at c0427f1 and 26d at dab6917 passed with the list empty.
 
 ## Release
 
-Release 1.0 is commit c0427f1 (tag `mra-1.0`), signed off by run 26c
+Release 1.1 is commit dab6917 (tag `mra-1.1`), signed off by run 26d
 (`make signoff SIGNOFF_FLAGS=--release`, SIGNOFF PASS, 32 checks passed,
-nothing open). It holds the views below, each checked against the
+nothing open). It is release 1.0 (commit c0427f1, tag `mra-1.0`, run
+26c, SIGNOFF PASS) with antenna areas at the abstract's signal pins
+(doc/integration.rst, section 3.3) and the check of them. It holds the
+views below, each checked against the
 signed-off layout, with doc/interface.rst, doc/plan.rst,
 doc/integration.rst and the constraints in `constraints/`. After `make
 views` the built views lie in `build/views/`; the text views are
@@ -155,18 +179,20 @@ to the built ones.
 
 | View | Committed | Built by `make views` | Check |
 |---|---|---|---|
-| Abstract (L-shaped footprint round the keep-out) | `views/mra.lef` | `build/views/mra.lef` | `scripts/check_lef.py`, `[[rebuilt]]` |
+| Abstract (L-shaped footprint round the keep-out, antenna areas at the signal pins) | `views/mra.lef` | `build/views/mra.lef` | `scripts/check_lef.py`, `[[rebuilt]]` |
 | Liberty, slow, typical and fast | `views/mra_{slow,typ,fast}.lib` | `build/views/` | `scripts/check_liberty.sh`, `[[rebuilt]]` |
 | SDC, functional and shift | `views/mra_{func,shift}.sdc` | `build/views/` | `[[rebuilt]]` |
 | Scheduled SRAM offsets | `views/mra_offsets.rst` | written by the own checks | `scripts/offset_table.py` |
 | GDS, netlist, SPEF (and one per corner) | not committed | `build/views/mra.gds`, `mra.v`, `mra.spef`, `parasitics/` | sign-off |
 
-The committed views are run 26's (the layout of the flow at a3ba520,
-before the fix stage), released at c35dfea, and run 26b's `rebuilt`
-check held them equal to the ones that it built from the fixed layout.
+The committed Liberty models and SDCs are run 26's (the layout of the
+flow at a3ba520, before the fix stage), released at c35dfea, and the
+`rebuilt` checks of runs 26b to 26d held them equal to the ones that
+they built from the fixed layout. The abstract was built at dab6917 from
+run 26b's final database, and run 26d's `rebuilt` check held it equal.
 The build products of run 26b are the following (size in bytes, first 16
-hex digits of the SHA-256). Each build writes them anew; the figures are
-run 26b's.
+hex digits of the SHA-256); run 26d built the same five files. Each
+build writes them anew.
 
 | Product | Bytes | SHA-256 |
 |---|---|---|
@@ -201,7 +227,7 @@ and GNU make. `.ci/run` installs the Debian packages that it uses.
 | `make eco` | extraction, repair and a route of the changed nets only on the routed database (flow/eco.tcl), no clock cell changed; the clock trunks are held out of its router (`flow/eco_protect.tcl`) and keep the route stage's double-width wires, a trunk in a routing fault is released from its rule in a new attempt, and nets that `flow/route_check.py` finds open are routed again; a second and a third round on the new extraction while anything still fails, then fill cells |
 | `make fix` | every net within minimum spacing of a kept trunk's minimum-area patch routed again with the trunks and their patches held (`flow/eco_fix.tcl`, `flow/def_patches.py`) |
 | `make final` | extraction, final database, netlist, SPEF and GDS |
-| `make views` | hand-off views in `build/views`: GDS, LEF, Liberty per corner, netlist, SPEF (and one per corner), SDC per mode |
+| `make views` | hand-off views in `build/views`: GDS, LEF (with antenna areas at the signal pins), Liberty per corner, netlist, SPEF (and one per corner), SDC per mode |
 | `make release-views` | copies the text views (LEF, Liberty, SDC) into `views/`, which sign-off holds equal to the built ones |
 | `make pictures` | final layout, core_clk's tree nets and the global route's congestion map, 1,600 pixels wide |
 | `make signoff` | everything above from the checkout, then `signoff run signoff/mra.toml` and the project's own checks (`scripts/own_checks.sh` on sign-off's parasitics); fails unless both pass |
