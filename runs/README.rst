@@ -47,7 +47,9 @@ same at dab6917, SIGNOFF PASS, release 1.1. Run 27 is the held-trunk ECO
 on run 23's detailed route. Runs 28 and 29 are ``make signoff
 SIGNOFF_FLAGS=--release`` from fresh clones of 70d4633 and dab6917;
 run 28 was stopped in the ECO, and its figures are those before the
-ECO. Run 30 is the clock tree stage at 4539a3c, twice from run 28's
+ECO; run 29 passed every check of the layout and failed ``rebuilt`` and
+``record``, since its Liberty models come from another layout than the
+committed ones. Run 30 is the clock tree stage at 4539a3c, twice from run 28's
 placement, which wrote identical databases.
 
 .. table:: Runs
@@ -90,5 +92,6 @@ placement, which wrote identical databases.
    26d   dab6917  release     +0.272  0.00    +0.074  0         0      784,790    r28
    27    ebe65f9  ECO         +0.181  ..      +0.053  ..        0      ..         r27
    28    70d4633  route       +0.119  ..      -0.043  0         ..     ..         r28
+   29    dab6917  sign-off    +0.209  0.00    +0.068  0         0      784,978    r28
    30    4539a3c  clock tree  -0.004  ..      +0.039  ..        ..     ..         r28
    ====  =======  ==========  ======  ======  ======  ========  =====  =========  ===============

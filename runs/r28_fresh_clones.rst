@@ -14,7 +14,7 @@ Four runs and a probe, each with 8 threads:
   70d4633 with an empty ``build/``, stopped in the ECO's second attempt to
   free its cores for run 26d.
 - Run 29: ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of
-  dab6917 with an empty ``build/``.
+  dab6917 with an empty ``build/``, to the end.
 - Run 30: the clock tree stage and the global route at 4539a3c, twice each,
   in two copies of run 28's build from its placement.
 - A probe of run 26b's GDS with a stricter copy of the kit's antenna deck.
@@ -89,7 +89,35 @@ detailed route they part:
 Run 28 reached the second ECO attempt, with the same four trunks
 released as in run 26, and was stopped there.
 
-Run 29's result is given in the section below, added when it ended.
+Run 29, from the fresh clone of dab6917, ran every stage at that one
+commit: 5 hours 10 minutes to the end of the own checks, beside run 28
+and run 26d. Its ECO needed two attempts and released the same four
+trunks as run 26's; round 3 was kept (setup +0.209 ns, hold +0.068 ns).
+Sign-off: **SIGNOFF FAIL mra (not signed off): 30 passed; failed:
+rebuilt, record; not applicable: frozen, levels**.
+
+- Every check of the layout passes: setup +0.209 ns at the slow corner
+  (u_regs.cir_bank_q[1] to u_regs.response_rdata[5], run 26b's worst
+  path too), hold +0.068 ns worst (fast, func, into u_ks1.u_mem/A_DIN[48]),
+  electrical, clocks, crossings, routing, DRC, LVS, antennas,
+  parasitics, IR drop 0.154% (VDD), goals, faults (5 of 5 caught).
+- ``rebuilt`` fails on the three Liberty models (543 to 680 entries
+  differ, such as core_clk's clock-to-output 1.43899 against 1.41115 ns
+  at the slow corner), because they come from another layout than the
+  committed ones; the abstract and both SDCs are equal.
+- ``record`` fails on one figure: 482 endpoints under timing exceptions
+  against the 470 recorded in run 26b (16 of 17 figures within 2%).
+- Own checks: every one passes. core_clk skew 0.489 ns, scan_clk
+  insertion 2.563 ns and skew 0.489 ns in shift mode, worst tree pin
+  0.268 ns (slow corner), every SRAM offset within 0.15 ns of its target
+  (worst error -0.087 ns), hold buffers 2.53% (1,215 cells), 43,405
+  standard cells, 784,978 um2, scan shift through the 8 chains,
+  four-state reset, TopMetal2 spacing, floorplan, abstract, and its
+  own Liberty models against the flat block at every corner.
+
+So a fresh clone at one commit builds a layout that passes every check
+of the layout, and sign-off fails it only where its views are held to
+the views of another layout.
 
 Run 30: clones in the order of their names
 ==========================================

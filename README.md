@@ -53,8 +53,13 @@ bit for bit, and then three different trees: the tree stage cloned the
 clock buffers over the fanout limit in the order of their handles, which
 are addresses and differ from run to run, so the clones' names and every
 later stage differed (setup before the ECO +0.119, +0.119 and +0.098 ns,
-hold -0.036, -0.043 and -0.034 ns in runs 26, 28 and 29). Views built
-from such a layout cannot equal the committed ones.
+hold -0.036, -0.043 and -0.034 ns in runs 26, 28 and 29). Run 29 ran
+to the end at dab6917: its layout passes every check of the layout
+(setup +0.209 ns, hold +0.068 ns, routing, DRC, LVS, IR drop 0.154%,
+every own check, core_clk skew 0.489 ns, scan_clk 2.563 ns), and its
+verdict is SIGNOFF FAIL, 30 passed, failed `rebuilt` and `record`,
+because its Liberty models come from another layout than the committed
+ones and 482 endpoints fall under exceptions against run 26b's 470.
 Commit 4539a3c orders the clones by net name: two runs of the tree
 stage from run 28's placement wrote identical databases (run 30). The
 flow at the head of `main` has that change, and no layout of it has been
