@@ -16,61 +16,21 @@ notes are [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Release 1.1 is commit dab6917, signed off: SIGNOFF PASS.** Run 26d is
-`make signoff SIGNOFF_FLAGS=--release` at dab6917 in the checkout of
-runs 26 to 26c: every flow stage found its inputs unchanged, the views
-were built again, and `signoff run signoff/mra.toml --release` in both
-modes at every corner ended in **SIGNOFF PASS mra: 32 passed; not
-applicable: frozen, levels**, with every own check passing. Nothing is
-open: `signoff/pending` is empty. Release 1.1 adds antenna areas at the
-signal pins of the abstract to release 1.0 (commit c0427f1, run 26c,
-SIGNOFF PASS); its layout, its other views and every figure below are
-run 26b's, which runs 26c and 26d judged again unchanged (the GDS,
-netlist and parasitics of run 26d have the checksums of run 26b's).
-
-Run 26 is `make signoff SIGNOFF_FLAGS=--record` from a fresh clone with
-an empty `build/`: every stage from synthesis through the detailed route
-at fd4dcd6, then the ECO at a3ba520 in the same checkout, where the
-earlier stages found their inputs unchanged
-([runs/r26](runs/r26_closure_run.rst)). Its sign-off found three routing
-faults between nets that the ECO routed and the clock trunks' minimum-area
-patches, and failed LVS on the short among them; it was stopped there.
-Run 26b is `make signoff SIGNOFF_FLAGS=--record` at c35dfea in the same
-checkout: every stage through the ECO found its inputs unchanged, and the
-new fix stage (`flow/eco_fix.tcl`), which routes again the nets beside a
-trunk's patch, the final stage, the views, `signoff run
-signoff/mra.toml` in both modes at every corner and the own checks ran.
-The Liberty models and SDCs in `views/` are run 26's, released at
-c35dfea, and the abstract was built from run 26b's final database at
-dab6917; runs 26b to 26d held them equal to the ones that they built.
-
-No single fresh clone has run every stage at the release commit and
-ended in SIGNOFF PASS, and none can while the flow does not repeat
-itself ([runs/r28](runs/r28_fresh_clones.rst)): runs 28 and 29, `make
-signoff SIGNOFF_FLAGS=--release` from fresh clones of 70d4633 and
-dab6917, built the same netlist, placement and first clock tree as run 26,
-bit for bit, and then three different trees: the tree stage cloned the
-clock buffers over the fanout limit in the order of their handles, which
-are addresses and differ from run to run, so the clones' names and every
-later stage differed (setup before the ECO +0.119, +0.119 and +0.098 ns,
-hold -0.036, -0.043 and -0.034 ns in runs 26, 28 and 29). Run 29 ran
-to the end at dab6917: its layout passes every check of the layout
-(setup +0.209 ns, hold +0.068 ns, routing, DRC, LVS, IR drop 0.154%,
-every own check, core_clk skew 0.489 ns, scan_clk 2.563 ns), and its
-verdict is SIGNOFF FAIL, 30 passed, failed `rebuilt` and `record`,
-because its Liberty models come from another layout than the committed
-ones and 482 endpoints fall under exceptions against run 26b's 470.
-Commit 4539a3c orders the clones by net name: two runs of the tree
-stage from run 28's placement wrote identical databases (run 30). The
-flow at the head of `main` has that change, and no layout of it has been
-routed or judged yet: the release layout is the flow's of the commits
-named above. Two weaknesses stay in the flow: the ECO holds the trunks
-without their minimum-area patches, so the fix stage must follow it, and
-the ECO's own electrical count ended each of its rounds at one
-violation that sign-off's electrical check does not report; in run 26b's
-last round it is a buf_2 whose net has four buffer loads and five
-antenna diodes, nine pins that OpenSTA counts against the fanout limit
-of 8.
+**No release is signed off yet.** The statement of work signs a design
+off when one `make signoff` from a clean checkout ends in SIGNOFF PASS
+with every own check passing. Releases 1.0 (c0427f1, run 26c) and 1.1
+(dab6917, run 26d) ended in SIGNOFF PASS only in an incremental
+checkout, whose flow stages had run at three commits (fd4dcd6, a3ba520
+and c35dfea), so neither is signed off by that rule. The one fresh clone
+of dab6917, run 29, ended in **SIGNOFF FAIL, 30 passed, failed `rebuilt`
+and `record`**: its Liberty models come from another layout than the
+committed ones, and 482 endpoints fall under exceptions against run
+26b's 470 ([runs/r28](runs/r28_fresh_clones.rst)). The cause, clock
+clones made in the order of their handles, is fixed at 4539a3c. Both
+checks stand in [signoff/pending](signoff/pending) with run 29's figures
+until a clean-checkout run passes them. Every other check of run 29
+passed: setup +0.209 ns, hold +0.068 ns, routing, DRC, LVS, IR drop
+0.154%, and every own check.
 
 In run 26b every check of the layout passes at sign-off: setup at the
 slow corner (+0.272 ns), hold at every corner in both modes (+0.074 ns
@@ -163,17 +123,18 @@ are read without derate from sign-off's extracted parasitics.
 | Mutants | 85% of 30, 70% of 20 | 86.7% (26 of 30), 80% (16 of 20) | sign-off, run 26b |
 | Coverage, lines and branches | 90% | 99.70%, 99.70% | sign-off, run 26b |
 
-Nothing is open in [signoff/pending](signoff/pending) at dab6917 or
-since: the faults row was removed at c0427f1, and the clock tree and
-routed timing rows are met in run 26b. The `--release` sign-offs of
-runs 26c at c0427f1 and 26d at dab6917 passed with the list empty.
+[signoff/pending](signoff/pending) holds `rebuilt` and `record` from
+run 29, the fresh clone of dab6917. The `--release` sign-offs of runs
+26c at c0427f1 and 26d at dab6917 passed with the list empty, in an
+incremental checkout.
 
 ## Release
 
-Release 1.1 is commit dab6917 (tag `mra-1.1`), signed off by run 26d
-(`make signoff SIGNOFF_FLAGS=--release`, SIGNOFF PASS, 32 checks passed,
-nothing open). It is release 1.0 (commit c0427f1, tag `mra-1.0`, run
-26c, SIGNOFF PASS) with antenna areas at the abstract's signal pins
+Release 1.1 is commit dab6917 (tag `mra-1.1`). It is not signed off:
+run 26d (`make signoff SIGNOFF_FLAGS=--release`, SIGNOFF PASS, 32 checks
+passed) ran in an incremental checkout, and run 29 from a fresh clone of
+it ended in SIGNOFF FAIL (see Status). It is release 1.0 (commit c0427f1, tag `mra-1.0`, run
+26c, SIGNOFF PASS in the same incremental checkout) with antenna areas at the abstract's signal pins
 (doc/integration.rst, section 3.3) and the check of them. It holds the
 views below, each checked against the
 signed-off layout, with doc/interface.rst, doc/plan.rst,
