@@ -32,14 +32,18 @@ PICTURE        = MRA_PICTURE_ODB=$(FLOW_RESULTS)/$(1).odb MRA_PICTURE_PNG=$(PICT
 # Settings of flow/config.mk up to the end of the named section
 config_until = awk '/^\# $(1)$$/ {exit} {print}' $(FLOW_CONFIG)
 
-# Settings given on the command line count as inputs too.
-SYNTH_INPUTS     = sha256sum rtl/*.sv constraints/* flow/flow.sdc; \
+# Settings given on the command line count as inputs too. The constraints
+# that the flow reads are flow/flow.sdc and what it sources; sign-off's mode
+# SDCs (constraints/mra_func.sdc, constraints/mra_shift.sdc) are read by the
+# views and sign-off only, which run on every make signoff.
+FLOW_CONSTRAINTS = $(filter-out constraints/mra_func.sdc constraints/mra_shift.sdc,$(wildcard constraints/*))
+SYNTH_INPUTS     = sha256sum rtl/*.sv $(FLOW_CONSTRAINTS) flow/flow.sdc; \
                    echo "$(MRA_SDC) $(SDC_FILE) $(VERILOG_FILES)"; \
                    $(call config_until,Floorplan)
 FLOORPLAN_INPUTS = sha256sum $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc \
                      flow/floorplan.py flow/floorplan.tcl flow/scan_replace.tcl flow/tracks.tcl \
                      flow/fastroute.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
-                     flow/pdn_ring.tcl flow/check.tcl flow/picture.tcl constraints/*; \
+                     flow/pdn_ring.tcl flow/check.tcl flow/picture.tcl $(FLOW_CONSTRAINTS); \
                    $(call config_until,Placement)
 PLACE_INPUTS     = cat $(FLOW_STAMPS)/floorplan; \
                    sha256sum flow/global_place.tcl flow/scan_stitch.tcl flow/ties.tcl flow/port_buffers.tcl \
@@ -51,9 +55,12 @@ CTS_INPUTS       = cat $(FLOW_STAMPS)/place; \
                      constraints/mra_schedule.tcl; \
                    $(call config_until,Global routing)
 GRT_INPUTS       = cat $(FLOW_STAMPS)/cts; \
-                   sha256sum flow/fastroute.tcl flow/grt_layers.tcl flow/grt_repair.tcl flow/grt_parasitics.tcl \
-                     scripts/clock_tree.sh scripts/clock_tree.tcl flow/spef_corners.py; \
+                   sha256sum flow/fastroute.tcl flow/grt_layers.tcl flow/grt_repair.tcl flow/grt_parasitics.tcl; \
                    $(call config_until,Detailed routing)
+GRT_CLOCK_INPUTS = cat $(FLOW_STAMPS)/grt; \
+                   sha256sum scripts/clock_tree.sh scripts/clock_tree.tcl flow/spef_corners.py \
+                     constraints/*; \
+                   echo "$(CAP_SLOW) $(CAP_FAST)"
 ROUTE_INPUTS     = cat $(FLOW_STAMPS)/grt; \
                    sha256sum flow/grt_layers.tcl; \
                    $(call config_until,Finishing)
@@ -116,11 +123,18 @@ cts: place
 
 # The clock trees are judged on the global route's parasitics of their
 # routed nets; a miss is reported here and fails only the sign-off checks.
+# The report is a stage of its own, since it reads sign-off's mode SDCs,
+# which the global route does not.
 GRT_CLOCKS := $(FLOW_REPORTS)/clock_tree_grt
+
+.PHONY: grt-clocks
 
 grt: cts
 	$(call stage,grt,$(GRT_INPUTS), \
-	  $(ORFS) do-grt; \
+	  $(ORFS) do-grt)
+
+grt-clocks: grt
+	$(call stage,grt_clocks,$(GRT_CLOCK_INPUTS), \
 	  mkdir -p $(GRT_CLOCKS)/parasitics; \
 	  python3 flow/spef_corners.py $(FLOW_RESULTS)/5_1_grt_slow.spef \
 	    --corner $(GRT_CLOCKS)/parasitics/slow_grt.spef $(CAP_SLOW) \
@@ -132,7 +146,7 @@ grt: cts
 
 # The detailed route is kept as 5_2_route_dr.odb; the ECO on it writes
 # 5_2_route.odb, which the fill step reads.
-route: grt
+route: grt grt-clocks
 	$(call stage,route,$(ROUTE_INPUTS), \
 	  $(ORFS) do-5_2_route; \
 	  cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_dr.odb)

@@ -16,10 +16,14 @@ set_clock_uncertainty -hold  0.050 [get_clocks scan_clk]
 # Mode
 # ----------------------------------------------------------------------------
 
-# Shift mode selects scan_clk at every root mux and holds the scan enable
-# high, so every flop shifts and every clock gate is open.
+# Test mode selects scan_clk at every root mux. The scan enable is not held
+# constant: it is timed as an input below, so that one mode covers the
+# shift cycles (scan_en 1: every flop shifts, every clock gate is open) and
+# the capture cycles (scan_en 0: the functional paths, across the core,
+# sample and host domains too, each clocked by scan_clk through its own
+# tree). Setup and hold at scan_clk then cover the enable's net to every
+# scan flop and clock gate, and every capture path.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Drivers and loads

@@ -66,7 +66,7 @@ reason = "scan flops and chains are inserted by the back end after synthesis"
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
-# The schemes of the Architecture, section 4 (Clocks, resets and test). Each
+# The schemes of the implementation plan, section 7.2 (Crossings). Each
 # crossing is also bounded in the SDC by set_max_delay -ignore_clock_latency
 # at the faster clock's period, with set_false_path -hold.
 
