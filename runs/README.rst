@@ -95,3 +95,46 @@ placement, which wrote identical databases.
    29    dab6917  sign-off    +0.209  0.00    +0.068  0         0      784,978    r28
    30    4539a3c  clock tree  -0.004  ..      +0.039  ..        ..     ..         r28
    ====  =======  ==========  ======  ======  ======  ========  =====  =========  ===============
+
+Closure history
+===============
+
+Releases 1.0 and 1.1 were judged in the checkout of run 26, whose flow
+stages ran at three commits: every stage through the detailed route at
+fd4dcd6, the ECO at a3ba520, and the fix stage and everything after it
+at c35dfea (run 26b). Runs 26c at c0427f1 and 26d at dab6917 found every
+flow stage unchanged, built the views again and ended in SIGNOFF PASS.
+The first fresh clone of a release commit, run 29 at dab6917, built
+another clock tree, because the tree stage cloned the buffers over the
+fanout limit in the order of their handles, and failed ``rebuilt`` and
+``record`` (r28). Commit 4539a3c orders them by net name.
+
+The closure work, each step at a cause that a run found:
+
+- Routed timing. The repairs on the global route see each corner's wire
+  capacitance, as sign-off's extraction does (1.12 at the slow corner).
+  Without it, run 22's netlist read +0.209 ns on the global route and
+  -0.219 ns with the estimate scaled. Run 26 lost 0.071 ns from the
+  global route (+0.190 ns) to the detailed route (+0.119 ns), against
+  0.755 ns in run 22 and 1.58 ns in run 21 (target 0.3 ns).
+- Clock trees. Repeaters on each side of the CIR column for the clock
+  nets that the channel step stretches (run 23), and u_corr's bank gate
+  off its delay cell at a clock gate step of 0.03 ns (run 25). Core_clk's
+  skew is 0.447 ns on the global route, 0.487 ns after the detailed route
+  and 0.485 ns at sign-off in run 26b (run 22: 0.464, 0.530 and 0.577 ns).
+- Clock trunks in the ECO. The ECO holds the kept trunks out of its
+  router as special shapes, so that their double-width wires come
+  through (runs 24 and 27). In run 26b 116.0 of 118.7 mm of trunk stay at
+  0.4 um and the ECO adds no skew, where in runs 18 to 22 it wrote every
+  clock wire at the default width. A trunk in a routing fault is released
+  from its rule at the start of a new attempt (run 26: four trunks, three
+  of them at host_clk's root mux). The held shapes lack the trunks'
+  minimum-area patches, which the fix stage mends after the ECO (run 26:
+  three nets).
+- Repeatable runs. Clock clones and repeaters are made in the order of
+  their nets' names (4539a3c), so the tree stage writes the same
+  database from the same placement (run 30).
+
+Run 22 met every check of the layout but two tree pins over the slew
+cap, runs 18 to 21 kept the trunks through the ECO and scheduled the SRAM
+offsets, and runs 12 to 17 made the ECO route only its changed nets.

@@ -16,82 +16,23 @@ notes are [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**No release is signed off yet.** The statement of work signs a design
-off when one `make signoff` from a clean checkout ends in SIGNOFF PASS
-with every own check passing. Releases 1.0 (c0427f1, run 26c) and 1.1
-(dab6917, run 26d) ended in SIGNOFF PASS only in an incremental
-checkout, whose flow stages had run at three commits (fd4dcd6, a3ba520
-and c35dfea), so neither is signed off by that rule. The one fresh clone
-of dab6917, run 29, ended in **SIGNOFF FAIL, 30 passed, failed `rebuilt`
-and `record`**: its Liberty models come from another layout than the
-committed ones, and 482 endpoints fall under exceptions against run
-26b's 470 ([runs/r28](runs/r28_fresh_clones.rst)). The cause, clock
-clones made in the order of their handles, is fixed at 4539a3c. Both
-checks stand in [signoff/pending](signoff/pending) with run 29's figures
-until a clean-checkout run passes them. Every other check of run 29
-passed: setup +0.209 ns, hold +0.068 ns, routing, DRC, LVS, IR drop
-0.154%, and every own check.
+No release is signed off yet. Releases 1.0 (c0427f1) and 1.1 (dab6917)
+passed sign-off only in an incremental checkout, and run 29, a fresh
+clone of dab6917, ended in SIGNOFF FAIL on `rebuilt` and `record`
+([runs/r28](runs/r28_fresh_clones.rst)). Both stand in
+[signoff/pending](signoff/pending). Release 1.2 is being built from a
+clean checkout. RTL freeze is at 36a6a73, and a later RTL change needs a
+reason from a report, a review or a failing test. The run history is in
+[runs/](runs/README.rst).
 
-In run 26b every check of the layout passes at sign-off: setup at the
-slow corner (+0.272 ns), hold at every corner in both modes (+0.074 ns
-worst), electrical limits, the clock checks (insertion, skew, port skew,
-clock-pin slew), crossings, routing (0 violations, 0 opens, 0 shorts),
-DRC (862 rules, 0 markers), LVS, antennas, parasitics, IR drop (0.153%),
-the goals (die area 2,629,360 um2, swap 18 cycles, no stall) and
-`rebuilt`; `faults` caught all five faults, and failed only on the stale
-row. Its verdict was SIGNOFF FAIL with 30 checks passing (`frozen`,
-`levels` and `record` do not apply; `record` wrote runs/signoff.csv).
-Every own check of run 26b passes: the clock trees meet every limit
-(core_clk skew 0.485 ns, scan_clk insertion 2.569 ns in shift mode,
-worst tree pin slew 0.267 ns, at the slow corner), the SRAM offsets are
-within their tolerance at every corner (worst error -0.088 ns), and scan
-shift, four-state reset, hold-buffer area, TopMetal2 spacing, floorplan,
-abstract and Liberty models pass. Setup after the detailed route, before
-the ECO, is +0.119 ns against +0.190 ns on the global route, within the
-target of 0.3 ns. A copy of the kit's antenna deck in which only a net
-with its own antenna diode is exempt, and every other net is held to the
-ratio without a diode, found no marker in run 26b's GDS (a probe of 28
-minutes, not part of `make signoff`; [runs/r28](runs/r28_fresh_clones.rst)).
+## Results
 
-The closure work that led here, each step at a cause that a run found:
-
-- Routed timing. The repairs on the global route see each corner's wire
-  capacitance, as sign-off's extraction does (1.12 at the slow corner):
-  without it, run 22's netlist read +0.209 ns on the global route and
-  -0.219 ns with the estimate scaled. Run 26 lost 0.071 ns from the
-  global route (+0.190 ns) to the detailed route (+0.119 ns), against
-  0.755 ns in run 22 and 1.58 ns in run 21 (target 0.3 ns).
-- Clock trees. Repeaters on each side of the CIR column for the clock
-  nets that the channel step stretches (run 23), and u_corr's bank gate
-  off its delay cell at a clock gate step of 0.03 ns (run 25): core_clk's
-  skew is 0.447 ns on the global route, 0.487 ns after the detailed
-  route and 0.485 ns at sign-off (run 22: 0.464, 0.530 and 0.577 ns).
-- The ECO holds the kept clock trunks out of its router as special
-  shapes, so that their double-width wires come through (runs 24 and
-  27): 116.0 of 118.7 mm of trunk stay at 0.4 um, and the ECO adds no
-  skew, where in runs 18 to 22 it wrote every clock wire at the default
-  width. A trunk in a routing fault is released from its rule at the
-  start of a new attempt (run 26: four trunks, three of them at host_clk's
-  root mux). The held shapes lack the trunks' minimum-area patches,
-  which the fix stage mends after the ECO (run 26: three nets).
-
-Earlier runs are indexed in [runs/](runs/README.rst): run 22 met every
-check of the layout but two tree pins over the slew cap; runs 18 to 21
-kept the trunks through the ECO and scheduled the SRAM offsets; runs 12
-to 17 made the ECO route only its changed nets.
-
-RTL freeze is declared at commit 36a6a73, the last change of the RTL:
-48 taps and seven SRAMs, 42,434 synthesized cells. The statement of work
-planned about 32,000 placed cells; the routed block holds about 44,000,
-because every flop of the kit has a reset pin (ties for flops without
-reset) and its fanout limit of 8 buffers the wide control nets (plan,
-section 10.1).
-Later RTL changes need a reason from a report, a review or a failing test.
-
-Figures below come from run 26b (the layout of the flow at c35dfea,
-[runs/](runs/README.rst)), which runs 26c at c0427f1 and 26d at dab6917
-judged again unchanged, unless the source says otherwise. Clock figures
-are read without derate from sign-off's extracted parasitics.
+The figures come from run 26b (the layout of the flow at c35dfea), which
+runs 26c and 26d judged again unchanged. Clock figures are read without
+derate from sign-off's extracted parasitics. The statement of work
+planned about 32,000 placed cells. The routed block holds about 44,000,
+because every flop of the kit has a reset pin and its fanout limit of 8
+buffers the wide control nets (plan, section 10.1).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -123,25 +64,13 @@ are read without derate from sign-off's extracted parasitics.
 | Mutants | 85% of 30, 70% of 20 | 86.7% (26 of 30), 80% (16 of 20) | sign-off, run 26b |
 | Coverage, lines and branches | 90% | 99.70%, 99.70% | sign-off, run 26b |
 
-[signoff/pending](signoff/pending) holds `rebuilt` and `record` from
-run 29, the fresh clone of dab6917. The `--release` sign-offs of runs
-26c at c0427f1 and 26d at dab6917 passed with the list empty, in an
-incremental checkout.
-
 ## Release
 
-Release 1.1 is commit dab6917 (tag `mra-1.1`). It is not signed off:
-run 26d (`make signoff SIGNOFF_FLAGS=--release`, SIGNOFF PASS, 32 checks
-passed) ran in an incremental checkout, and run 29 from a fresh clone of
-it ended in SIGNOFF FAIL (see Status). It is release 1.0 (commit c0427f1, tag `mra-1.0`, run
-26c, SIGNOFF PASS in the same incremental checkout) with antenna areas at the abstract's signal pins
-(doc/integration.rst, section 3.3) and the check of them. It holds the
-views below, each checked against the
-signed-off layout, with doc/interface.rst, doc/plan.rst,
-doc/integration.rst and the constraints in `constraints/`. After `make
-views` the built views lie in `build/views/`; the text views are
-committed in `views/`, where sign-off's `rebuilt` check holds them equal
-to the built ones.
+Release 1.1 is commit dab6917 (tag `mra-1.1`), not signed off (see
+Status). The views below are written by `make views` into `build/views/`
+from the final database. The text views are committed in `views/` by
+`make release-views`, and sign-off's `rebuilt` check holds them equal to
+the built ones.
 
 | View | Committed | Built by `make views` | Check |
 |---|---|---|---|
@@ -150,23 +79,6 @@ to the built ones.
 | SDC, functional and shift | `views/mra_{func,shift}.sdc` | `build/views/` | `[[rebuilt]]` |
 | Scheduled SRAM offsets | `views/mra_offsets.rst` | written by the own checks | `scripts/offset_table.py` |
 | GDS, netlist, SPEF (and one per corner) | not committed | `build/views/mra.gds`, `mra.v`, `mra.spef`, `parasitics/` | sign-off |
-
-The committed Liberty models and SDCs are run 26's (the layout of the
-flow at a3ba520, before the fix stage), released at c35dfea, and the
-`rebuilt` checks of runs 26b to 26d held them equal to the ones that
-they built from the fixed layout. The abstract was built at dab6917 from
-run 26b's final database, and run 26d's `rebuilt` check held it equal.
-The build products of run 26b are the following (size in bytes, first 16
-hex digits of the SHA-256); run 26d built the same five files. Each
-build writes them anew.
-
-| Product | Bytes | SHA-256 |
-|---|---|---|
-| `build/views/mra.gds` | 53,429,318 | 4e9cbabd855103c0 |
-| `build/views/mra.v` | 5,477,559 | 4a3c972a368e4b64 |
-| `build/views/mra.spef` (typical) | 45,491,064 | a1f2f795430891f8 |
-| `build/views/parasitics/slow_1p08V_125C.spef` | 45,491,067 | 5cf9ebbd79ba5f92 |
-| `build/views/parasitics/fast_1p32V_m40C.spef` | 45,491,067 | a492e85234b36cbe |
 
 The tests that show each project check failing on a bad input run on a
 built layout: `scripts/test_check_lef.sh`,
