@@ -69,6 +69,172 @@ proc lef_antenna_areas {paths} {
   return $areas
 }
 
+# Rect cut to a window, or empty where they do not overlap
+proc clip_rect {rect window} {
+  lassign $rect x0 y0 x1 y1
+  lassign $window window_x0 window_y0 window_x1 window_y1
+  set x0 [expr {max($x0, $window_x0)}]
+  set y0 [expr {max($y0, $window_y0)}]
+  set x1 [expr {min($x1, $window_x1)}]
+  set y1 [expr {min($y1, $window_y1)}]
+  if {$x0 >= $x1 || $y0 >= $y1} {
+    return {}
+  }
+  return [list $x0 $y0 $x1 $y1]
+}
+
+# Block shapes over the keep-out, cut to it, as {layer x0 y0 x1 y1} in
+# database units: special wires, signal wires, fill, and each instance's
+# outline on every layer of its master. Pins are written whole in the PIN
+# sections. The path iterator does not return the minimum-area patches of
+# signal wires, so the abstract check's GDS search is the full cover.
+proc keepout_shapes {block keepout} {
+  set found {}
+  set paths  [odb::dbWirePathItr]
+  set path   [odb::dbWirePath]
+  set shape  [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        set cut [clip_rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $keepout]
+        if {$cut eq ""} {
+          continue
+        }
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          set layers [list [$via getBottomLayer] [$via getTopLayer]]
+        } else {
+          set layers [list [$box getTechLayer]]
+        }
+        foreach layer $layers {
+          lappend found [list [$layer getName] {*}$cut]
+        }
+      }
+    }
+
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $shape]} {
+        set box [$shape cget -shape]
+        set cut [clip_rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $keepout]
+        if {$cut eq ""} {
+          continue
+        }
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getVia]
+          }
+          set layers [list [$via getBottomLayer] [$via getTopLayer]]
+        } else {
+          set layers [list [$shape cget -layer]]
+        }
+        foreach layer $layers {
+          lappend found [list [$layer getName] {*}$cut]
+        }
+      }
+    }
+  }
+
+  foreach fill [$block getFills] {
+    set rect [$fill getRect]
+    set cut [clip_rect [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] $keepout]
+    if {$cut ne ""} {
+      lappend found [list [[$fill getTechLayer] getName] {*}$cut]
+    }
+  }
+
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set cut [clip_rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $keepout]
+    if {$cut eq ""} {
+      continue
+    }
+    set master [$inst getMaster]
+    set layers {}
+    foreach obstruction [$master getObstructions] {
+      lappend layers [$obstruction getTechLayer]
+    }
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          lappend layers [$geometry getTechLayer]
+        }
+      }
+    }
+    foreach layer [lsort -unique $layers] {
+      if {$layer ne "NULL"} {
+        lappend found [list [$layer getName] {*}$cut]
+      }
+    }
+  }
+  return $found
+}
+
+proc rect_line {rect dbu} {
+  return "      RECT [join [lmap value $rect {format %.3f [expr {double($value) / $dbu}]}]] ;\n"
+}
+
+# The abstract's OBS section written again: the OVERLAP footprint, each
+# layer's obstructions cut to the footprint, and the block shapes found over
+# the keep-out on their layers
+proc footprint_obstructions {text footprint found dbu} {
+  if {![regexp -indices {\n  OBS\n(.*?)\n  END\n} $text whole body]} {
+    utl::error FLW 962 "abstract has no obstruction section"
+  }
+  set obstructions [dict create]
+  set layer ""
+  foreach line [split [string range $text {*}$body] "\n"] {
+    set words [regexp -all -inline {\S+} $line]
+    if {$words eq ""} {
+      continue
+    }
+    if {[llength $words] == 3 && [lindex $words 0] eq "LAYER" && [lindex $words 2] eq ";"} {
+      set layer [lindex $words 1]
+      dict set obstructions $layer {}
+      continue
+    }
+    set values [lrange $words 1 4]
+    if {$layer eq "" || [llength $words] != 6 || [lindex $words 0] ne "RECT" || [lindex $words 5] ne ";"
+        || [llength [lsearch -all -not -regexp $values {^-?[0-9]+(\.[0-9]+)?$}]] > 0} {
+      utl::error FLW 976 "unparsed obstruction line of the abstract: $line"
+    }
+    set rect [lmap value $values {expr {round($value * $dbu)}}]
+    foreach part $footprint {
+      set cut [clip_rect $rect $part]
+      if {$cut ne ""} {
+        dict lappend obstructions $layer $cut
+      }
+    }
+  }
+  foreach shape $found {
+    dict lappend obstructions [lindex $shape 0] [lrange $shape 1 4]
+  }
+
+  set section "\n  OBS\n    LAYER OVERLAP ;\n"
+  foreach rect $footprint {
+    append section [rect_line $rect $dbu]
+  }
+  dict for {layer rects} $obstructions {
+    if {$rects eq ""} {
+      continue
+    }
+    append section "    LAYER $layer ;\n"
+    foreach rect $rects {
+      append section [rect_line $rect $dbu]
+    }
+  }
+  append section "  END\n"
+  return [string replace $text [lindex $whole 0] [lindex $whole 1] $section]
+}
+
 proc read_and_delete {path} {
   set stream [open $path]
   set text [read $stream]
@@ -107,18 +273,16 @@ switch $view {
       [list [$die xMin] [$die yMin] [$die xMax] $keepout_y0] \
       [list $keepout_x1 $keepout_y0 [$die xMax] [$die yMax]]]
 
-    # The OVERLAP shapes give the block an L-shaped footprint, so that the
-    # loop filter can be placed in the keep-out. The routing obstructions
-    # still cover the whole outline, keep-out included, so that the chip's
-    # router leaves the loop filter alone.
-    set overlap "    LAYER OVERLAP ;\n"
-    foreach rect $footprint {
-      append overlap "      RECT [join [lmap value $rect {format %.3f [expr {double($value) / $dbu}]}]] ;\n"
+    # The OVERLAP shapes and the obstructions on every layer give the block
+    # an L-shaped footprint, so that the chip can place the loop filter in
+    # the keep-out and route to it. A block shape found over the keep-out is
+    # kept in the abstract, never hidden, and fails the abstract check.
+    set found [keepout_shapes $block [list [$die xMin] $keepout_y0 $keepout_x1 [$die yMax]]]
+    if {$found ne ""} {
+      utl::warn FLW 977 "[llength $found] block shapes over the keep-out, obstructed on\
+        [join [lsort -unique [lmap shape $found {lindex $shape 0}]] {, }]"
     }
-    set text [read_and_delete $out.abstract]
-    if {[regsub {\n  OBS\n} $text "\n  OBS\n$overlap" text] != 1} {
-      utl::error FLW 962 "abstract has no obstruction section"
-    }
+    set text [footprint_obstructions [read_and_delete $out.abstract] $footprint $found $dbu]
 
     # Antenna areas at each signal pin, so that the chip's router can check
     # the wires that it joins to the block: the gate area of the inputs and
