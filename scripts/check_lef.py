@@ -354,24 +354,11 @@ def main():
                  "VDD and VSS on " + " and ".join(SUPPLY_LAYERS)
                  + (f"; {'; '.join(supply_problems)}" if supply_problems else ""))
 
-    # Obstructions on every layer that the layout occupies
+    # Keep-out: the OVERLAP footprint leaves a rectangle open at the
+    # north-west corner, at least the specification's share of the outline.
     obstructions = {}
     for layer, rect in macro["obstructions"]:
         obstructions.setdefault(layer, []).append(rect)
-    occupied = []
-    for name, (number, datatype) in ROUTING_LAYERS.items():
-        index = layout.find_layer(number, datatype)
-        if index is not None and not top.dbbox_per_layer(index).empty():
-            occupied.append(name)
-    if not occupied:
-        sys.exit(f"check_lef: FAIL no routing layer has shapes in {args.gds}")
-    open_layers = [layer for layer in occupied if not covers(obstructions.get(layer, []), outline)]
-    report.check(not open_layers, "obstructions",
-                 f"{len(occupied)} layers occupied in the GDS ({', '.join(occupied)}), each obstructed "
-                 "over the whole outline" + (f"; open: {', '.join(open_layers)}" if open_layers else ""))
-
-    # Keep-out: the OVERLAP footprint leaves a rectangle open at the
-    # north-west corner, at least the specification's share of the outline.
     footprint = obstructions.get("OVERLAP", [])
     outside = [rect for rect in footprint if not (outline[0] <= rect[0] and rect[2] <= outline[2]
                                                   and outline[1] <= rect[1] and rect[3] <= outline[3])]
@@ -393,16 +380,36 @@ def main():
                  + (f"; outside the outline: {describe(map(fmt, outside))}" if outside else ""))
     if not shape_ok or notch is None:
         notch = keepout
+    arms = [(outline[0], outline[1], outline[2], notch[1]), (notch[2], notch[1], outline[2], outline[3])]
+
+    # Obstructions over the footprint on every layer that the layout occupies
+    occupied = []
+    for name, (number, datatype) in ROUTING_LAYERS.items():
+        index = layout.find_layer(number, datatype)
+        if index is not None and not top.dbbox_per_layer(index).empty():
+            occupied.append(name)
+    if not occupied:
+        sys.exit(f"check_lef: FAIL no routing layer has shapes in {args.gds}")
+    open_layers = [layer for layer in occupied
+                   if not all(covers(obstructions.get(layer, []), part) for part in arms)]
+    report.check(not open_layers, "obstructions",
+                 f"{len(occupied)} layers occupied in the GDS ({', '.join(occupied)}), each obstructed "
+                 "over the footprint" + (f"; open: {', '.join(open_layers)}" if open_layers else ""))
 
     in_keepout = [name for name, pin in pins.items()
                   if any(overlaps(rect, notch) for _layer, rect in pin["shapes"])]
     report.check(not in_keepout, "keep-out pins",
                  f"{len(in_keepout)} pins in the keep-out" + (f": {describe(in_keepout)}" if in_keepout else ""))
 
-    unblocked = [layer for layer in ROUTING_LAYERS if not covers(obstructions.get(layer, []), notch)]
-    report.check(not unblocked, "keep-out routing",
-                 f"keep-out obstructed on {len(ROUTING_LAYERS) - len(unblocked)} of {len(ROUTING_LAYERS)} "
-                 "routing layers" + (f"; open: {', '.join(unblocked)}" if unblocked else ""))
+    # The chip routes to the loop filter over the keep-out, so no obstruction
+    # of any layer may enter it.
+    entering = [f"{layer} {fmt(rect)}" for layer, rects in obstructions.items() if layer != "OVERLAP"
+                for rect in rects if overlaps(rect, notch)]
+    layers = [layer for layer in obstructions if layer != "OVERLAP"]
+    total = sum(len(obstructions[layer]) for layer in layers)
+    report.check(not entering, "keep-out obstructions",
+                 f"{len(entering)} of {total} obstructions on {len(layers)} layers enter the keep-out"
+                 + (f": {describe(entering, 3)}" if entering else ""))
 
     # The layout must be empty where the footprint is open.
     dbu = layout.dbu

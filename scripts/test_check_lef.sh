@@ -61,7 +61,9 @@ size_wrong           outline                  SIZE 1611.44 x
 no_overlap           keep-out footprint       0 OVERLAP shapes
 overlap_full         keep-out footprint       none open
 obstruction_gap      obstructions             open: Metal4
-obstruction_gap      keep-out routing         open: Metal4
+obstruction_short    obstructions             open: Metal2
+obstruction_whole    keep-out obstructions    enter the keep-out: Metal3 \(0, 0,
+obstruction_into_keepout  keep-out obstructions  enter the keep-out: TopMetal2 \(
 antenna_gate_missing  pin antennas            no gate area: host_req
 antenna_diff_missing  pin antennas            no diffusion area: res_valid
 CASES

@@ -48,11 +48,28 @@ def without_layer(text, layer):
     return re.sub(rf"\n    LAYER {layer} ;\n( +RECT [^\n]*\n)+", "\n", text, count=1)
 
 
+def notch_of(text):
+    match = re.search(r"\n    LAYER OVERLAP ;\n +RECT [^\n]*\n +RECT (\S+) (\S+) ", text)
+    if match is None:
+        sys.exit("make_cases: no second OVERLAP rectangle in the base")
+    return float(match.group(1)), float(match.group(2))
+
+
+def with_rects(text, layer, rects):
+    lines = "".join(f"      RECT {' '.join(f'{value:g}' for value in rect)} ;\n" for rect in rects)
+    changed, count = re.subn(rf"(\n    LAYER {layer} ;\n)( +RECT [^\n]*\n)+", lambda m: m.group(1) + lines,
+                             text, count=1)
+    if count != 1:
+        sys.exit(f"make_cases: no obstruction on {layer} in the base")
+    return changed
+
+
 def main():
     base_path, out = sys.argv[1:3]
     with open(base_path) as stream:
         base = stream.read()
     width, height = size_of(base)
+    notch_x, notch_y = notch_of(base)
     obstruction = "\n  OBS\n"
 
     cases = {
@@ -65,6 +82,11 @@ def main():
         "no_overlap":       lambda t: without_layer(t, "OVERLAP"),
         "overlap_full":     lambda t: re.sub(r"(LAYER OVERLAP ;\n)", f"\\1      RECT 0 0 {width:g} {height:g} ;\n", t),
         "obstruction_gap":  lambda t: without_layer(t, "Metal4"),
+        "obstruction_short": lambda t: with_rects(t, "Metal2", [(0, 0, width, notch_y)]),
+        "obstruction_whole": lambda t: with_rects(t, "Metal3", [(0, 0, width, height)]),
+        "obstruction_into_keepout": lambda t: with_rects(t, "TopMetal2", [
+            (0, 0, width, notch_y), (notch_x, notch_y, width, height),
+            (notch_x - 0.2, 1400, notch_x + 10, 1401)]),
         "antenna_gate_missing": lambda t: edit_pin(t, "host_req", lambda b: re.sub(r"    ANTENNAGATEAREA [^\n]*\n", "", b)),
         "antenna_diff_missing": lambda t: edit_pin(t, "res_valid", lambda b: re.sub(r"    ANTENNADIFFAREA [^\n]*\n", "", b)),
         "unparsed":         lambda t: replace_once(t, obstruction, "\n  PROPERTY keepout 1 ;" + obstruction),
