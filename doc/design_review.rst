@@ -212,5 +212,11 @@ R2-4 passes.
           cloned buffers in the order of their
           handles (addresses), so a fresh clone's
           views cannot equal the committed ones
+   CL-18  the abstract's obstructions on Metal1 to    each layer's obstructions cut to the L-shaped   scripts/check_lef.py in the release run's     open, to be
+          TopMetal2 cover the whole outline, the      footprint (flow/views.tcl), and a block shape   own checks, which fails an obstruction that   closed by the
+          keep-out included, while its OVERLAP        found over the keep-out written back on its     enters the keep-out, seen to fail on cases    release run's
+          footprint is L-shaped, so a chip router     layer rather than hidden (none found in the     obstruction_whole and                         abstract
+          cannot reach the loop filter's pins in the  final database or GDS)                          obstruction_into_keepout                      check
+          corner
    =====  ==========================================  ==============================================  ============================================  =============
 

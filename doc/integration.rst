@@ -116,17 +116,29 @@ run 26b are given below, in block coordinates.
 
 The abstract LEF gives the block an L-shaped footprint. Two OVERLAP
 rectangles cover the outline except the keep-out, so a placer that reads
-OVERLAP shapes accepts the loop filter there without an overlap fault. The
-routing obstructions on Metal1 to TopMetal2 still cover the whole outline,
-keep-out included, so the chip's router draws no wire over the loop filter,
-and a placer that reads only the block's size keeps standard cells out of
-the corner as well. A placer that does read the footprint may put cells
-there, so the chip must hold the corner with the loop filter or a
-placement blockage before it places standard cells. The loop filter's
-connections are made by abutment at the block's north or west edge, or
-drawn by hand, because the block's obstructions cover the corner too.
+OVERLAP shapes accepts the loop filter there without an overlap fault.
+The routing obstructions on Metal1 to TopMetal2 follow the same footprint.
+Each layer is obstructed by the same two rectangles, and no obstruction
+enters the keep-out, so the chip's router can reach the loop filter's
+pins over the corner. A block shape found over the keep-out in the final
+database would be written into the abstract as an obstruction on its
+layer, and would fail the abstract check. The abstract in ``views/`` was
+written before the obstructions were cut and still covers the corner on
+every layer. The abstract of the next release follows the footprint.
+
+The block gives no blockage over the keep-out. The chip must hold the
+corner with the loop filter and with its own routing blockage over the
+filter, on the layers that its router must keep clear there. A placer
+that reads only the block's size keeps standard cells out of the corner,
+but one that reads the footprint may put cells there, so the loop filter
+or a placement blockage must be in place before the chip places standard
+cells. Along the keep-out's south and east edges the chip's wires keep
+each layer's minimum spacing to the block's obstructions.
+
 ``scripts/check_lef.py`` reads the abstract back and checks its pins,
-outline, obstructions and footprint against the pin plan and the GDS.
+outline, obstructions and footprint against the pin plan and the GDS. It
+fails a layer whose obstructions leave part of the footprint open, and
+any obstruction, on any layer, that enters the keep-out.
 
 3.3 Pins
 --------
