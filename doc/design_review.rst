@@ -218,5 +218,20 @@ R2-4 passes.
           footprint is L-shaped, so a chip router     layer rather than hidden (none found in the     obstruction_whole and                         abstract
           cannot reach the loop filter's pins in the  final database or GDS)                          obstruction_into_keepout                      check
           corner
+   CL-19  shift mode held scan_en at 1 by case        shift mode holds only test_mode; scan_en is     sign-off setup and hold in shift mode at      run 30b passes
+          analysis, so neither the enable's net (5,   timed as an input at 20% of the scan period,    every corner                                  (5,837 more
+          827 scan-enable pins and the clock gates'   so capture paths, the paths between domains                                                   endpoints
+          test enables) nor any capture path (test    included, are timed at scan_clk; the flow                                                     timed; worst
+          mode 1, scan_en 0) was timed at sign-off    already timed both modes with scan_en free                                                    capture hold
+                                                                                                                                                    +0.110 ns,
+                                                                                                                                                    scan_en
+                                                                                                                                                    +0.442 ns,
+                                                                                                                                                    fast)
+   CL-20  the schedule derived the typical and fast   targets derived from the branch buf_16's delay  clock script and offset table at every        run 30b passes
+          targets as 0.70 and 0.53 of the slow one,   (0.70 and 0.50), each branch's scaling given    corner; fast SRAM input hold at sign-off      (CIR 0.207 ns
+          which gives 0.318 ns at the fast corner,    in the plan, section 8, and the fast SRAM                                                     fast, within
+          not 0.30; the CIR branches fall 0.067 to    input-hold budget taken again with the CIR                                                    0.15 ns; CIR
+          0.093 ns short at typical and fast          branches' achieved 0.207 ns                                                                   input hold
+                                                                                                                                                    +0.118 ns)
    =====  ==========================================  ==============================================  ============================================  =============
 

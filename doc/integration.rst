@@ -268,8 +268,10 @@ each interface ahead of the semicolon and its outputs after it.
 
 The resets are asynchronous. Each is referred to its own domain's clock
 only so that its path to the reset synchronizers is bounded by 7.512 ns,
-and it has no hold check. ``test_mode`` and ``scan_en`` are constant in
-each mode.
+and it has no hold check. ``test_mode`` is constant in each mode.
+``scan_en`` is 0 in functional mode. In shift mode it is an input like the
+others, at 8 ns against scan_clk, so that mode covers both the shift cycles
+and the capture cycles of a scan test.
 
 In run 26b every path met setup and hold in both modes at every corner,
 port paths included (+0.272 ns of setup and +0.074 ns of hold worst over
@@ -323,8 +325,15 @@ shifted by scan_clk (25 MHz) with ``test_mode`` and ``scan_en`` at 1. Every
 flop except the synchronizers' first stages is on a chain. Each chain lies
 in one functional clock domain, and in shift mode every domain runs on
 scan_clk through its own root multiplexer, so the chains have no lockup
-latches. Run 26b met hold in shift mode at every corner (+0.110 ns worst,
-fast corner). The chains of run 26b are listed below.
+latches. In a capture cycle (``test_mode`` 1, ``scan_en`` 0) every domain
+captures its functional paths on the same scan_clk edge, the paths between
+domains included, each domain through its own tree. The shift-mode
+constraints time these paths and the scan enable's net to every scan flop
+and clock gate, with setup and hold at every corner. In run 30b (the
+layout of runs 30 and 31) the worst capture hold was +0.110 ns at the
+fast corner (u_result's record register from u_timestamp), the worst
+hold from ``scan_en`` +0.442 ns, and the worst shift hold +0.111 ns. The
+chains of run 26b are listed below.
 
 .. table:: Scan chains in run 26b
 

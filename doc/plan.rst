@@ -281,7 +281,11 @@ bypassed to its pin.
 ---------
 
 The modes are ``func`` (test_mode = 0, scan_en = 0) and ``shift``
-(test_mode = 1, scan_en = 1). Every flop except the synchronizers' first
+(test_mode = 1, scan_en = 1). Sign-off's shift mode holds only test_mode
+constant and times scan_en as an input at 20% of the scan period, so it
+covers the capture cycles (scan_en = 0, every domain on scan_clk) and the
+enable's net as well as the shift. The flow times both modes at once, with
+test_mode and scan_en free, so it repairs hold on both. Every flop except the synchronizers' first
 stages is a scan flop. There are 8 chains, none longer than 1,000 flops and
 none crossing a clock domain. Clock gates enable on FIFO entries, the
 sample line, each group of 8 taps, the record FIFO and register banks,
@@ -319,10 +323,12 @@ slow corner's offset plus 0.08 ns, since routed branches arrived up to
 detailed routing changes no clock net.
 
 The offset is made of tree buffer delay, so its target at the typical and
-fast corners scales with the tree's delay there (0.70 and 0.53 of the slow
-corner's mean register arrival). The targets are listed below. The clock
-tree script reports each pin's achieved offset against them at every
-corner, within 0.15 ns, and no offset beyond 0.8 ns.
+fast corners is the slow target scaled by the delay of the branch's
+buf_16 at 0.1 ns of input slew into 0.37 pF (0.242 ns slow, 0.169 ns
+typical and 0.121 ns fast in the kit's models, 0.70 and 0.50 of the slow
+delay). The targets are listed below. The clock tree script reports each
+pin's achieved offset against them at every corner, within 0.15 ns, and
+no offset beyond 0.8 ns.
 
 .. table:: Scheduled offset targets
 
@@ -333,6 +339,43 @@ corner, within 0.15 ns, and no offset beyond 0.8 ns.
    typical  0.42              0.15
    fast     0.30              0.15
    =======  ================  =========
+
+An achieved offset is the register mean less the pin's latency, and each
+scales with its own mix of cell and wire delay. Wire capacitance scales by
+0.89 and 0.79 from the slow corner to the typical and fast ones, while cell
+delay scales by about 0.70 and 0.50. The register mean scales by 0.651 and
+0.451 (run 30b). The branches scale as follows in run 30b.
+
+.. table:: Offsets by branch, run 30b
+
+   ============  ===================  ===================  ===================  ===================
+   Branch        Slow offset (ns)     Typical (ns), ratio  Fast (ns), ratio     Latency ratio,
+                                                                                typical and fast
+   ============  ===================  ===================  ===================  ===================
+   u_ks0, u_ks1  0.643 to 0.648       0.407 to 0.411,      0.275 to 0.278,      0.66, 0.46
+                                      0.63                 0.43
+   u_ctx         0.643                0.423, 0.66          0.296, 0.46          0.65, 0.45
+   u_cir0 to     0.550 to 0.570       0.327 to 0.353,      0.207 to 0.233,      0.66 to 0.67,
+   u_cir3                             0.59 to 0.62         0.38 to 0.41         0.47 to 0.48
+   ============  ===================  ===================  ===================  ===================
+
+The keystream and context branches are short, and their latency scales
+with the register mean, so their offsets scale by about 0.65 and 0.45.
+They start 0.043 to 0.048 ns above the slow target and land within
+0.025 ns of the scaled ones. The CIR branches run beside the channel
+repeaters along the CIR column, so a larger part of their latency is wire
+delay, which shrinks less at the faster corners. Their offsets start
+0.030 to 0.050 ns below the slow target and fall 0.067 to 0.093 ns short
+at the typical and fast corners, within the tolerance.
+
+The fast-corner SRAM input hold was budgeted with the 0.30 ns offset. The
+SRAMs require 0.33 to 0.43 ns of input hold at the fast corner, so with
+0.30 ns the launching register and its wire must add 0.03 to 0.13 ns. With
+the CIR branches' achieved 0.207 ns (u_cir1) they must add 0.12 to
+0.22 ns, which the clock-to-output of the CIR write registers covers. In
+run 30b the worst fast-corner hold at a CIR input is +0.118 ns
+(u_cir0.u_mem/A_DIN[25]) and at any SRAM input +0.068 ns
+(u_ks1.u_mem/A_DIN[55]).
 
 9 Floorplan
 ===========
