@@ -369,7 +369,7 @@ class Mra:
         elif len(self.queue) < RECORD_FIFO:
             self.queue.append((record, mask))
         else:
-            self.drops = min(self.drops + 1, MASK16)
+            self.drops = (self.drops + 1) & MASK16
 
     def hold_results(self, held):
         self.held = held

@@ -8,7 +8,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from mra_model import (  # noqa: E402
-    CTRL, CTX_WRITE_ERR, MASK40, PULSE_COUNT, RECORD_DROPS, ROUND_LEN, SLOT_ABORT, STATUS,
+    CTRL, CTX_WRITE_ERR, MASK40, MASK64, PULSE_COUNT, RECORD_DROPS, ROUND_LEN, SLOT_ABORT, STATUS,
     STROBE_ERR, SWAP_MAX, TAPS, Mra, advance_offset, arrival_time, beats_needed, cir_address,
     context_address, correlate, first_crossing, ingress, pack_record, pulse_beat, unpack_record,
 )
@@ -227,6 +227,18 @@ def test_record_fifo_drops():
     block.hold_results(False)
     assert [unpack_record(record)["context"] for record, _ in block.delivered] == [0, 1, 2, 3]
     block.host_write(RECORD_DROPS, 5)
+    assert block.host_read(RECORD_DROPS)[0] == 0
+
+
+def test_record_drops_wrap():
+    block = Mra()
+    block.hold_results(True)
+    for _ in range(4):
+        block.push(0, MASK64)
+    block.drops = 0xFFFE
+    block.push(0, MASK64)
+    assert block.host_read(RECORD_DROPS)[0] == 0xFFFF
+    block.push(0, MASK64)
     assert block.host_read(RECORD_DROPS)[0] == 0
 
 
