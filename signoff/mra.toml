@@ -114,6 +114,20 @@ modes  = ["func"]
 reason = "the stitching ends every chain of smp_clk on a FIFO word register and the chain of host_clk on a held write-data register (flow/scan_stitch.tcl); scan_out carries data only in shift mode, where every chain is clocked by scan_clk, and is referred to core_clk in functional mode with no budget of its own"
 
 # ----------------------------------------------------------------------------
+# Unit bench
+# ----------------------------------------------------------------------------
+# The event counters of mra_regs, past bits that no run of the top's bench
+# reaches: STALL_COUNT never counts in the top, and bit 13 of RECORD_DROPS
+# needs 8,192 dropped records. Sign-off mutates the flattened top, which this
+# bench does not instantiate, so it adds to coverage and not to the mutants
+# caught (implementation plan, section 11.1).
+
+[[extra_bench]]
+top      = "mra_regs_tb"
+files    = ["tb/mra_regs_tb.sv"]
+plusargs = ["+seed=1"]
+
+# ----------------------------------------------------------------------------
 # Constant outputs
 # ----------------------------------------------------------------------------
 
@@ -131,6 +145,12 @@ name    = "xcheck_valid_no_reset"
 patch   = "tests/faults/xcheck_valid_no_reset.patch"
 command = "tests/xcheck/run.sh"
 says    = "unknown after reset"
+
+[[fault]]
+name    = "record_drops_bit13"
+patch   = "tests/faults/record_drops_bit13.patch"
+command = "tests/regs/run.sh"
+says    = "BENCH FAIL"
 
 [[fault]]
 name    = "scan_shift_enable_low"
