@@ -84,7 +84,8 @@ every corner in runs 8 to 10 (DR-07).
 
 Reading the records of runs 6 to 11 gave five further findings on the
 implementation, runs 14 to 17 five more, runs 18 to 24 four more and run
-26 two more; each is listed below with the run that covers it. Runs 14,
+26 two more; each is listed below with the run that covers it. CL-17
+comes from runs 28 to 30, and CL-18 from sign-off's mutants check. Runs 14,
 15, 18, 21, 22 and 26 are ``make signoff`` from a fresh clone, at
 e81d3a1, b594972, 63b978c (its flow stages to the detailed route at
 a1a234d), 7c5e084, bce5228 and fd4dcd6 (its ECO at a3ba520); run 26b
@@ -212,5 +213,14 @@ R2-4 passes.
           cloned buffers in the order of their
           handles (addresses), so a fresh clone's
           views cannot equal the committed ones
+   CL-18  surviving mutants without tests: eight      each examined and none caught by a test that    signoff --only design,bench,mutants,coverage  mutants pass
+          mutants of sign-off's draw (5, 7, 15, 19,   keeps to the datasheet; seven change no         in build/signoff/mut; fault                   (86.7% and
+          97, 102, 104, 110) survived every run of    output under its inputs and one needs 8,196     record_drops_bit13 run by hand (the faults    80%) with
+          the bench, with no test or written reason   slots, listed with reasons in the plan          check not run)                                the eight
+                                                      (section 11.1); a unit bench of mra_regs's                                                    surviving;
+                                                      counters as an extra bench, which sign-off's                                                  unit bench
+                                                      mutants of the flattened top cannot reach;                                                    passes,
+                                                      the datasheet states that the clocks run                                                      coverage
+                                                      during a reset                                                                                100%
    =====  ==========================================  ==============================================  ============================================  =============
 

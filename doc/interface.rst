@@ -377,7 +377,9 @@ release, so that logic outside the reset domain keeps a consistent state.
 The minimum length of each reset is 4 host_clk cycles (64.1 ns). This is
 the slowest synchronizer's three cycles plus one for an unknown phase. With
 ``test_mode`` at 1 every domain runs on scan_clk, and the minimum length is
-4 scan_clk cycles (160 ns).
+4 scan_clk cycles (160 ns). Every clock must run while a reset is
+asserted, because the other domains see the reset only through their
+synchronizers.
 After a reset ends, each port accepts a transfer in the first cycle in
 which its ready or acknowledge is 1.
 

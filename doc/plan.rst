@@ -584,3 +584,65 @@ utilization, keep-out, pin sides, macro orientation, insertion delay (at
 most 2.7 ns), skew (0.6 ns, scheduled offsets within 0.15 ns), clock-tree
 slew against the SDC cap, hold-buffer area, TopMetal2 spacing, scan chains
 by shift simulation, and unknown control outputs after reset.
+
+11.1 Surviving mutants
+----------------------
+
+Sign-off's mutants check draws 30 mutants over all modules and 20 more in
+control logic. Eight of them survive every run of the bench, and none can
+be caught by a test that keeps to the datasheet. Seven change no output
+under any input sequence that the datasheet allows, and one needs more
+slots than a bench run can hold. The reasons below were argued from the
+RTL and are not proved, since the check's own proof gave no verdict on
+these mutants in its time. The numbers are the check's own.
+
+.. table:: Surviving mutants
+
+   ====  ==================================  ==========================================================
+   No.   Mutant                              Reason that no test catches it
+   ====  ==================================  ==========================================================
+   5     ``coarse == 3'd0`` stuck at 1 in    With w of 8 or more the strobe beat is also shifted into
+         ``u_window.insert``                 the sample line. The window is full only after 7 more
+                                             beats, which shift it out again, and the line is read
+                                             only by pulses.
+   7     ``u_host.u_req_sync.stage2_q``      The second stage takes the first stage's reset value at
+         never reset                         the first core_clk edge of a reset. A reset of the
+                                             datasheet's length has such an edge, since the clocks run
+                                             during it, and in functional mode the synchronized
+                                             release alone gives two.
+   15    ``u_ks1`` read enable held at 1     The bank's output also shows each word written to it.
+                                             Writes are taken only while no round is busy, and the
+                                             keystream unit takes a read word only after its own read
+                                             in a round.
+   19    ``~restart & (state_q == KS_RUN)``  The late load also acts during a slot abort, where it
+         stuck at 1 in                       loads a sign that the slot's first keystream word replaces
+         ``u_keystream.late_load``           before any pulse. Outside the run state its pending flag
+                                             is set only after a round's last pulse, and the next
+                                             capture comes with the first load of the next round, which
+                                             does the same.
+   97    bit 1 of ``u_regs.stall_count_q``   STALL_COUNT never counts in the block. Each keystream word
+         stuck at 0 after its clear          is captured a few cycles after the boundary before it, 64
+                                             pulses ahead of need, and the next slot's first word about
+                                             ten cycles after the context prefetch, which starts 64
+                                             pulses before the slot ends. The unit bench of mra_regs
+                                             catches it in that unit alone.
+   102   bit 10 of ``u_regs.stall_count_q``  As for mutant 97.
+         stuck at 0
+   104   ``u_timestamp.mag_valid_q`` stuck   crossing_tap_q also takes a hit index while no magnitude is
+         at 1 for ``crossing_tap_q``         valid, but only while found is 0. The record shows the tap
+                                             and the time only when found is 1, and found is set in the
+                                             same cycle as the correct tap.
+   110   bit 13 of ``record_drops_q + 1``    The bit is set only after 8,192 dropped records, one for
+         stuck at 0                          each slot, so at least 8,196 slots of 2,048 pulses (about
+                                             17 million core cycles, some 3 minutes of simulation at
+                                             the workload run's speed). The unit bench of mra_regs
+                                             catches it in that unit alone.
+   ====  ==================================  ==========================================================
+
+The unit bench (``tb/mra_regs_tb.sv``) counts stall, pulse and drop events
+past the wrap of RECORD_DROPS and checks every read, with clears in cycles
+that count. Sign-off runs it as an extra bench, which adds to coverage
+(lines 140 and 141 of ``mra_regs.sv``, which no run of the top's bench
+reaches) but not to the mutants caught, because the check builds its
+mutants into the flattened top, which this bench does not instantiate. It
+is seen to fail on the planted fault ``record_drops_bit13``.
