@@ -84,7 +84,9 @@ every corner in runs 8 to 10 (DR-07).
 
 Reading the records of runs 6 to 11 gave five further findings on the
 implementation, runs 14 to 17 five more, runs 18 to 24 four more and run
-26 two more; each is listed below with the run that covers it. Runs 14,
+26 two more; each is listed below with the run that covers it. CL-17
+comes from runs 28 to 30, CL-18 to CL-20 from a reading of the hand-off
+views and constraints, and CL-21 from sign-off's mutants check. Runs 14,
 15, 18, 21, 22 and 26 are ``make signoff`` from a fresh clone, at
 e81d3a1, b594972, 63b978c (its flow stages to the detailed route at
 a1a234d), 7c5e084, bce5228 and fd4dcd6 (its ECO at a3ba520); run 26b
@@ -233,5 +235,14 @@ R2-4 passes.
           not 0.30; the CIR branches fall 0.067 to    input-hold budget taken again with the CIR                                                    0.15 ns; CIR
           0.093 ns short at typical and fast          branches' achieved 0.207 ns                                                                   input hold
                                                                                                                                                     +0.118 ns)
+   CL-21  surviving mutants without tests: eight      each examined and none caught by a test that    sign-off's mutants and faults checks          mutants pass
+          mutants of sign-off's draw (5, 7, 15, 19,   keeps to the datasheet; seven change no         (fault record_drops_bit13 on the unit         (86.7% and
+          97, 102, 104, 110) survived every run of    output under its inputs and one needs 8,196     bench)                                        80%) with
+          the bench, with no test or written reason   slots, listed with reasons in the plan                                                        the eight
+                                                      (section 11.1); a unit bench of mra_regs's                                                    surviving;
+                                                      counters as an extra bench, which sign-off's                                                  unit bench
+                                                      mutants of the flattened top cannot reach;                                                    passes,
+                                                      the datasheet states that the clocks run                                                      coverage
+                                                      during a reset                                                                                100%
    =====  ==========================================  ==============================================  ============================================  =============
 
