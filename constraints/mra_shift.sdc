@@ -37,9 +37,9 @@ set_load 0.010 [all_outputs]
 # ----------------------------------------------------------------------------
 
 # The functional clock ports reach only the unselected inputs of the root
-# muxes in this mode and carry no data, and the mode ports are constant.
+# muxes in this mode and carry no data, and test_mode is constant.
 set data_inputs [get_ports {
-    core_rst_n smp_rst_n host_rst_n scan_in[*]
+    core_rst_n smp_rst_n host_rst_n scan_in[*] scan_en
     smp_data[*] smp_slot smp_time[*]
     ks_valid ks_addr[*] ks_data[*]
     host_req host_we host_addr[*] host_wdata[*]

@@ -256,8 +256,10 @@ each interface ahead of the semicolon and its outputs after it.
 
 The resets are asynchronous. Each is referred to its own domain's clock
 only so that its path to the reset synchronizers is bounded by 7.512 ns,
-and it has no hold check. ``test_mode`` and ``scan_en`` are constant in
-each mode.
+and it has no hold check. ``test_mode`` is constant in each mode, and
+``scan_en`` is 0 in the functional mode. In shift mode ``scan_en`` is timed
+like the other data inputs, so that its net to every scan flop and clock
+gate is checked for the shift and capture cycles both.
 
 In run 26b every path met setup and hold in both modes at every corner,
 port paths included (+0.272 ns of setup and +0.074 ns of hold worst over
