@@ -216,13 +216,17 @@ FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
 VIEW       = MRA_ODB=$(FINAL_ODB) FLOW_HOME=$(FLOW_HOME) \
              openroad -no_init -threads 4 -exit flow/views.tcl
 
-# $(1) corner: the pin slews that the SDC's port driver gives, then the model
+# $(1) corner: the pin slews that the SDC's port driver gives, then the
+# functional model and the shift model, each with early and late arcs
 define model
 	MRA_VIEW=slews MRA_CORNER=$(1) MRA_SPEF=$(VIEWS)/parasitics/$(SPEF_$(1)) \
 	  MRA_OUT=$(VIEWS)/slews_$(1).tcl $(VIEW) > $(VIEWS)/slews_$(1).log 2>&1
-	MRA_VIEW=lib MRA_CORNER=$(1) MRA_SPEF=$(VIEWS)/parasitics/$(SPEF_$(1)) \
+	MRA_VIEW=lib MRA_MODE=func MRA_CORNER=$(1) MRA_SPEF=$(VIEWS)/parasitics/$(SPEF_$(1)) \
 	  MRA_SLEWS=$(VIEWS)/slews_$(1).tcl MRA_OUT=$(VIEWS)/mra_$(1).lib $(VIEW) > $(VIEWS)/lib_$(1).log 2>&1
 	test -s $(VIEWS)/mra_$(1).lib
+	MRA_VIEW=lib MRA_MODE=shift MRA_CORNER=$(1) MRA_SPEF=$(VIEWS)/parasitics/$(SPEF_$(1)) \
+	  MRA_SLEWS=$(VIEWS)/slews_$(1).tcl MRA_OUT=$(VIEWS)/mra_shift_$(1).lib $(VIEW) > $(VIEWS)/lib_shift_$(1).log 2>&1
+	test -s $(VIEWS)/mra_shift_$(1).lib
 endef
 
 .PHONY: views release-views
@@ -254,6 +258,7 @@ release-views: views
 	mkdir -p $(RELEASE)
 	cp $(VIEWS)/mra.lef $(VIEWS)/mra_slow.lib $(VIEWS)/mra_typ.lib $(VIEWS)/mra_fast.lib \
 	  $(VIEWS)/mra_func.sdc $(VIEWS)/mra_shift.sdc $(RELEASE)/
+	cp $(VIEWS)/mra_shift_slow.lib $(VIEWS)/mra_shift_typ.lib $(VIEWS)/mra_shift_fast.lib $(RELEASE)/
 
 # ----------------------------------------------------------------------------
 # Scheduled offset table

@@ -185,10 +185,11 @@ switch $view {
     # The SDC's port buffer would be counted into every arc, and once more by
     # the chip, so set_driving_cell is dropped while the SDC is read. The
     # slews that the buffer gives at the pins (MRA_SLEWS, from the session
-    # above) are kept, because the model's arcs are scalar in slew.
+    # above) are kept, because the model's arcs are scalar in slew. MRA_MODE
+    # names the SDC, func by default.
     rename set_driving_cell sdc_set_driving_cell
     proc set_driving_cell {args} {}
-    set mode func
+    set mode [expr {[info exists ::env(MRA_MODE)] ? $::env(MRA_MODE) : "func"}]
     set ::clock_tree_built 1
     read_sdc constraints/mra_$mode.sdc
     rename set_driving_cell {}
@@ -197,8 +198,127 @@ switch $view {
     read_spef $::env(MRA_SPEF)
     set_clock_latency -source 0 [all_clocks]
     source $::env(MRA_SLEWS)
-    write_timing_model -library_name mra_$corner $out.model
-    write_view $out [read_and_delete $out.model] \
+
+    # write_timing_model writes the same arcs with the SDC's derates as
+    # without them. They are removed all the same, for the early arcs below,
+    # so the model carries no derate and the chip applies its own.
+    unset_timing_derate
+    set library [expr {$mode eq "func" ? "mra_$corner" : "mra_${mode}_$corner"}]
+    write_timing_model -library_name $library $out.model
+    set model [read_and_delete $out.model]
+
+    # Arrival and slew at each output, earliest and latest
+    set clock_at [dict create]
+    foreach clock [all_clocks] {
+      foreach source [get_property $clock sources] {
+        dict set clock_at [get_full_name $source] [get_name $clock]
+      }
+    }
+    set arrivals [dict create]
+    set slews    [dict create]
+    foreach port [all_outputs] {
+      set name [get_full_name $port]
+      sta::redirect_string_begin
+      report_arrival -digits 5 $port
+      set report [sta::redirect_string_end]
+      foreach line [split [string trim $report] \n] {
+        if {![regexp {^\((\S+) (\^|v)\) r (\S+):(\S+) f (\S+):(\S+)$} $line -> clock edge \
+                rise_min rise_max fall_min fall_max]} {
+          utl::error FLW 967 "unparsed arrival at $name: $line"
+        }
+        dict set arrivals $name,$clock,$edge [list $rise_min $rise_max $fall_min $fall_max]
+      }
+      foreach edge {rise fall} {
+        dict set slews $name,$edge [expr {[get_property $port slew_min_$edge] - [get_property $port slew_max_$edge]}]
+      }
+    }
+
+    # Early arcs
+    # write_timing_model gives each output one clock-to-output arc, from its
+    # latest path. Every path to an output passes the output's one driver,
+    # so the early arc is the late one less the gap between the latest and
+    # the earliest arrival at the pin, and its transitions less the gap
+    # between the slews there, both at the SDC's load. OpenSTA merges two
+    # timing groups of one pin pair and timing type into the first unless
+    # their conditions differ, so the early group carries an sdf_cond of its
+    # own. With both groups read, min paths take the early arc and max paths
+    # the late one.
+    set outputs [lmap port [all_outputs] {get_full_name $port}]
+    set text {}
+    set pin ""
+    set group {}
+    set depth 0
+    set early_count 0
+    set widest {0.0 ""}
+    foreach line [split $model \n] {
+      if {$group eq ""} {
+        regexp {^\s*pin\("([^"]+)"\) \{$} $line -> pin
+        if {![regexp {^\s*timing\(\) \{$} $line]} {
+          lappend text $line
+          continue
+        }
+      }
+      lappend group $line
+      incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+      if {$depth > 0} {
+        continue
+      }
+      lappend text {*}$group
+      if {$pin ni $outputs} {
+        set group {}
+        continue
+      }
+      if {![regexp {related_pin : "([^"]+)";} [join $group \n] -> related]
+          || ![regexp {timing_type : (\w+);} [join $group \n] -> type]} {
+        utl::error FLW 968 "timing group of output $pin without related pin or timing type"
+      }
+      if {$type ni {rising_edge falling_edge}} {
+        utl::error FLW 969 "output $pin has a $type arc, which gets no early arc"
+      }
+      set edge [expr {$type eq "rising_edge" ? "^" : "v"}]
+      if {![dict exists $clock_at $related]
+          || ![dict exists $arrivals $pin,[dict get $clock_at $related],$edge]} {
+        utl::error FLW 970 "no arrival at $pin from $related ($edge)"
+      }
+      lassign [dict get $arrivals $pin,[dict get $clock_at $related],$edge] rise_min rise_max fall_min fall_max
+      foreach value [list $rise_min $rise_max $fall_min $fall_max] {
+        if {![string is double -strict $value]} {
+          utl::error FLW 971 "no rise and fall arrival at $pin from $related"
+        }
+      }
+      set shift [dict create \
+        cell_rise       [expr {$rise_min - $rise_max}] \
+        cell_fall       [expr {$fall_min - $fall_max}] \
+        rise_transition [dict get $slews $pin,rise] \
+        fall_transition [dict get $slews $pin,fall]]
+      foreach table {cell_rise cell_fall} {
+        if {-[dict get $shift $table] > [lindex $widest 0]} {
+          set widest [list [expr {-[dict get $shift $table]}] $pin]
+        }
+      }
+      set table ""
+      foreach line $group {
+        if {[regexp {^(\s*)(\w+)\(\w+\) \{$} $line -> indent table]} {
+          if {![dict exists $shift $table]} {
+            utl::error FLW 972 "output $pin: table $table gets no early values"
+          }
+        } elseif {[regexp {^(\s*values\(")([^"]+)("\);)$} $line -> head numbers tail]} {
+          set delta [dict get $shift $table]
+          set line $head[join [lmap value [split $numbers ,] {format %.5f [expr {$value + $delta}]}] ,]$tail
+        }
+        lappend text $line
+        if {[regexp {^(\s*)timing_type :} $line -> indent]} {
+          lappend text "${indent}sdf_cond : \"early\";"
+        }
+      }
+      incr early_count
+      set group {}
+    }
+    if {$early_count == 0} {
+      utl::error FLW 973 "no clock-to-output arc in the model"
+    }
+    puts "views: $early_count early arcs, widest gap [format %.3f [lindex $widest 0]] ns at [lindex $widest 1]"
+    write_view $out [join $text \n] \
       "/* [file tail $out]: generated by make views (flow/views.tcl) from the final database */"
   }
   sdc {

@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------------
-# check_liberty.sh: Liberty models of every corner against the flat block
+# check_liberty.sh: Liberty models of both modes against the flat block
 # ----------------------------------------------------------------------------
 # Usage: scripts/check_liberty.sh [SPEF_DIR] [MODEL_DIR]
-# Times the routed database at each corner with that corner's parasitics,
-# then each model in the same setting, and compares them by port group.
+# Times the routed database in each mode at each corner with that corner's
+# parasitics, then the mode's model of the corner in the same setting, and
+# compares them by port group. Every section must pass.
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
@@ -22,25 +23,40 @@ declare -A spef=(
   [fast]=fast_1p32V_m40C.spef
 )
 
+declare -A model=(
+  [func]=mra
+  [shift]=mra_shift
+)
+
 status=0
-for corner in slow typ fast; do
-  table=$out/${corner}_flat.txt
-  rm -f "$table"
-  if ! MRA_SIDE=flat MRA_CORNER=$corner MRA_TABLE=$table MRA_ODB=$odb MRA_SPEF=$spef_dir/${spef[$corner]} \
-       openroad -no_init -no_splash -threads 4 -exit scripts/check_liberty.tcl >"$out/${corner}_flat.log" 2>&1 \
-     || [ ! -s "$table" ]; then
-    echo "check_liberty: FAIL $corner: flat timing did not finish (see $out/${corner}_flat.log)"
-    status=1
-    continue
-  fi
-  MRA_SIDE=model MRA_CORNER=$corner MRA_TABLE=$table MRA_LIB=$model_dir/mra_$corner.lib \
-    sta -no_init -no_splash -threads 4 -exit scripts/check_liberty.tcl >"$out/${corner}_model.log" 2>&1
-  result=$?
-  grep -Ev '^\[WARNING' "$out/${corner}_model.log"
-  if [ $result -ne 0 ] || ! grep -q "^check_liberty: PASS $corner:" "$out/${corner}_model.log"; then
-    status=1
-  fi
+passed=0
+for mode in func shift; do
+  for corner in slow typ fast; do
+    section="$mode $corner"
+    table=$out/${mode}_${corner}_flat.txt
+    log=$out/${mode}_${corner}
+    rm -f "$table"
+    if ! MRA_SIDE=flat MRA_MODE=$mode MRA_CORNER=$corner MRA_TABLE=$table MRA_ODB=$odb \
+         MRA_SPEF=$spef_dir/${spef[$corner]} \
+         openroad -no_init -no_splash -threads 4 -exit scripts/check_liberty.tcl >"${log}_flat.log" 2>&1 \
+       || [ ! -s "$table" ]; then
+      echo "check_liberty: FAIL $section: flat timing did not finish (see ${log}_flat.log)"
+      status=1
+      continue
+    fi
+    MRA_SIDE=model MRA_MODE=$mode MRA_CORNER=$corner MRA_TABLE=$table \
+      MRA_LIB=$model_dir/${model[$mode]}_$corner.lib \
+      sta -no_init -no_splash -threads 4 -exit scripts/check_liberty.tcl >"${log}_model.log" 2>&1
+    result=$?
+    grep -Ev '^\[WARNING' "${log}_model.log"
+    if [ $result -eq 0 ] && grep -q "^check_liberty: PASS $section:" "${log}_model.log"; then
+      passed=$((passed + 1))
+    else
+      status=1
+    fi
+  done
 done
 
-echo "check_liberty: $([ $status -eq 0 ] && echo PASS || echo FAIL)"
-exit $status
+echo "check_liberty: $([ $status -eq 0 ] && [ $passed -eq 6 ] && echo PASS || echo FAIL):" \
+     "$passed of 6 mode and corner sections pass"
+[ $status -eq 0 ] && [ $passed -eq 6 ]

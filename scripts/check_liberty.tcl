@@ -4,14 +4,16 @@
 # MRA_SIDE=flat times the routed database with one corner's parasitics and
 # writes the port figures to MRA_TABLE. MRA_SIDE=model times the Liberty
 # model MRA_LIB in a one-instance netlist, compares its figures with the
-# table and prints one line a port group. Both sides use the functional
-# mode, the SDC's port driver and load, and zero input and output delays
-# against each clock at its port, so that a figure is the arc itself:
+# table and prints one line a port group. Both sides use the mode MRA_MODE
+# (func or shift), the SDC's port driver and load, and zero input and
+# output delays against each clock at its port, so that a figure is the arc
+# itself:
 #
 #   setup, hold   constraint at the input pin, against the clock pin edge
 #   max, min      clock pin to output pin, with the 10 fF load
 
 set side      $::env(MRA_SIDE)
+set mode      $::env(MRA_MODE)
 set corner    $::env(MRA_CORNER)
 set table     $::env(MRA_TABLE)
 set platform  $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -29,16 +31,35 @@ array set sram_lib {
   typ  typ_1p20V_25C
   fast fast_1p32V_m55C
 }
-array set period {
-  core_clk 7.512
-  smp_clk  8.0128
-  host_clk 16.0256
-}
-
 proc fail {message} {
   puts "check_liberty: FAIL $message"
   exit 1
 }
+
+# Clocks and constant ports of each mode. The functional clock ports reach
+# only the unselected inputs of the root muxes in shift mode.
+array set period {}
+if {$mode eq "func"} {
+  array set period {
+    core_clk 7.512
+    smp_clk  8.0128
+    host_clk 16.0256
+  }
+  array set constant {
+    test_mode 0
+    scan_en   0
+  }
+} elseif {$mode eq "shift"} {
+  array set period {
+    scan_clk 40.0
+  }
+  array set constant {
+    test_mode 1
+  }
+} else {
+  fail "MRA_MODE is $mode, not func or shift"
+}
+set clock_ports {core_clk smp_clk host_clk scan_clk}
 
 # ----------------------------------------------------------------------------
 # Design
@@ -94,14 +115,20 @@ foreach clock [array names period] {
 }
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
-set_case_analysis 0 [get_ports {test_mode scan_en}]
+foreach port [array names constant] {
+  set_case_analysis $constant($port) [get_ports $port]
+}
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
-# The model has no hold arc on the resets, which the SDC leaves without a
-# hold check. Their set_max_delay bound ignores the clock latency, which a
-# model arc can't, so it is left out on both sides.
-set_false_path -hold -from [get_ports {core_rst_n smp_rst_n host_rst_n}]
+# In the functional mode the model has no hold arc on the resets, which the
+# SDC leaves without a hold check. Their set_max_delay bound ignores the
+# clock latency, which a model arc can't, so it is left out on both sides.
+# In shift mode the resets reach the flops directly and keep their removal
+# check, as in the shift SDC.
+if {$mode eq "func"} {
+  set_false_path -hold -from [get_ports {core_rst_n smp_rst_n host_rst_n}]
+}
 
 # write_timing_model leaves the SDC's derates out, so neither side has them.
 if {$side eq "flat"} {
@@ -111,7 +138,7 @@ if {$side eq "flat"} {
 set data_inputs {}
 foreach port [all_inputs] {
   set name [get_full_name $port]
-  if {[lsearch -exact [array names period] $name] < 0 && $name ni {test_mode scan_en scan_clk}} {
+  if {$name ni $clock_ports && ![info exists constant($name)]} {
     lappend data_inputs $port
   }
 }
@@ -120,15 +147,18 @@ set outputs [all_outputs]
 # ----------------------------------------------------------------------------
 # Port figures
 # ----------------------------------------------------------------------------
-# figures(PORT,CLOCK,KIND) in ns
+# One path comes back for each path group, and an input with both a data
+# and a reset check (removal or recovery) reaches two groups, so the least
+# slack of all is taken.
 proc worst_slack {args} {
   set ends [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1 -unique_paths_to_endpoint]
   if {[llength $ends] == 0} {
     return ""
   }
-  return [get_property [lindex $ends 0] slack]
+  return [tcl::mathfunc::min {*}[lmap end $ends {get_property $end slack}]]
 }
 
+# figures(PORT,CLOCK,KIND) in ns
 array set figures {}
 foreach clock [array names period] {
   set_input_delay  0.0 -clock $clock $data_inputs
@@ -168,7 +198,7 @@ if {$side eq "flat"} {
     puts $stream "[join [split $key ,]] [format %.4f $figures($key)]"
   }
   close $stream
-  puts "check_liberty: [array size figures] flat figures at the $corner corner written to $table"
+  puts "check_liberty: [array size figures] flat figures in $mode mode at the $corner corner written to $table"
   exit 0
 }
 
@@ -189,19 +219,56 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 
-set keys [lsort -unique [concat [array names flat] [array names figures]]]
-array set worst {}
 set missing {}
-foreach key $keys {
+foreach key [lsort -unique [concat [array names flat] [array names figures]]] {
   lassign [split $key ,] name clock kind
-  set group "[regsub {\[\d+\]$} $name {}] $clock $kind"
   if {![info exists flat($key)] || ![info exists figures($key)]} {
     lappend missing "$name $clock $kind ([expr {[info exists flat($key)] ? {not in the model} : {not in the flat block}}])"
+  }
+}
+
+# Each clock-to-output group of the model needs an early group from the
+# same clock, marked with sdf_cond "early", which OpenSTA reads as an arc of
+# its own. Without it the earliest clock-to-output is the latest path's.
+set stream [open $::env(MRA_LIB)]
+set pin ""
+set group ""
+set depth 0
+array set late {}
+array set early {}
+while {[gets $stream line] >= 0} {
+  if {$group eq ""} {
+    regexp {^\s*pin\("([^"]+)"\) \{$} $line -> pin
+    if {![regexp {^\s*timing\(\) \{$} $line]} {
+      continue
+    }
+  }
+  append group $line\n
+  incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+  if {$depth > 0} {
     continue
   }
-  set difference [expr {$figures($key) - $flat($key)}]
-  if {![info exists worst($group)] || abs($difference) > abs([lindex $worst($group) 0])} {
-    set worst($group) [list $difference $name $flat($key) $figures($key)]
+  if {[regexp {timing_type : (rising|falling)_edge;} $group]} {
+    if {![regexp {related_pin : "([^"]+)";} $group -> related]} {
+      close $stream
+      fail "clock-to-output group of $pin without a related pin in $::env(MRA_LIB)"
+    }
+    if {[regexp {sdf_cond : "early";} $group]} {
+      incr early($pin,$related)
+    } else {
+      incr late($pin,$related)
+    }
+  }
+  set group ""
+}
+close $stream
+set unpaired {}
+foreach key [lsort -unique [concat [array names late] [array names early]]] {
+  set late_count  [expr {[info exists late($key)] ? $late($key) : 0}]
+  set early_count [expr {[info exists early($key)] ? $early($key) : 0}]
+  if {$late_count != 1 || $early_count != 1} {
+    lassign [split $key ,] name related
+    lappend unpaired "$name from $related: $late_count late and $early_count early groups"
   }
 }
 
@@ -210,26 +277,31 @@ foreach key $keys {
 # reset pins carry 0.15 to 0.20 pF, and the port driver's delay into that
 # pin capacitance is up to 38 ps longer than into the block's RC net.
 # Pessimistic means a larger setup, hold or latest clock-to-output, or a
-# smaller earliest clock-to-output.
-#
-# write_timing_model writes one clock-to-output arc an output, from its
-# latest path, so the model's earliest clock-to-output is that arc too. An
-# output whose earliest path is shorter gets an optimistic minimum, which is
-# printed as waived with the flat figure.
+# smaller earliest clock-to-output. Each port is held to the limits, and a
+# group's line shows the port nearest to them or furthest past them.
 set optimistic_limit  0.020
 set pessimistic_limit 0.040
+array set worst {}
+foreach key [array names flat] {
+  if {![info exists figures($key)]} {
+    continue
+  }
+  lassign [split $key ,] name clock kind
+  set group "[regsub {\[\d+\]$} $name {}] $clock $kind"
+  set difference [expr {$figures($key) - $flat($key)}]
+  set pessimism [expr {$kind eq "min" ? -$difference : $difference}]
+  set score [expr {max(-$pessimism / $optimistic_limit, $pessimism / $pessimistic_limit)}]
+  if {![info exists worst($group)] || $score > [lindex $worst($group) 0]} {
+    set worst($group) [list $score $difference $name $flat($key) $figures($key)]
+  }
+}
 set failed 0
-set waivers {}
 puts [format "%-14s %-9s %-6s %-6s %9s %9s %9s  %s" group clock kind "" flat model diff worst]
 foreach group [lsort [array names worst]] {
   lassign $group bus clock kind
-  lassign $worst($group) difference name flat_value model_value
-  set pessimism [expr {$kind eq "min" ? -$difference : $difference}]
-  if {$pessimism >= -$optimistic_limit && $pessimism <= $pessimistic_limit} {
+  lassign $worst($group) score difference name flat_value model_value
+  if {$score <= 1.0} {
     set verdict PASS
-  } elseif {$kind eq "min" && $pessimism < 0} {
-    set verdict WAIVED
-    lappend waivers "$bus $clock: flat [format %.3f $flat_value] ns, model [format %.3f $model_value] ns at $name"
   } else {
     set verdict FAIL
     incr failed
@@ -239,11 +311,11 @@ foreach group [lsort [array names worst]] {
 foreach item $missing {
   puts "FAIL missing arc: $item"
 }
-foreach item $waivers {
-  puts "check_liberty: waived earliest clock-to-output $item"
+foreach item $unpaired {
+  puts "FAIL early arc: $item"
 }
-set verdict [expr {$failed == 0 && [llength $missing] == 0 ? "PASS" : "FAIL"}]
-puts "check_liberty: $verdict $corner: [array size worst] groups, $failed outside\
+set verdict [expr {$failed == 0 && [llength $missing] == 0 && [llength $unpaired] == 0 ? "PASS" : "FAIL"}]
+puts "check_liberty: $verdict $mode $corner: [array size worst] groups, $failed outside\
       -[expr {round(1000 * $optimistic_limit)}]/+[expr {round(1000 * $pessimistic_limit)}] ps,\
-      [llength $waivers] earliest clock-to-output waived, [llength $missing] arcs missing"
+      [llength $missing] arcs missing, [llength $unpaired] outputs without one late and one early arc"
 exit [expr {$verdict eq "PASS" ? 0 : 1}]

@@ -1,25 +1,29 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------------
-# test_check_liberty.sh: good and shifted models for check_liberty.tcl
+# test_check_liberty.sh: good and broken models for check_liberty.tcl
 # ----------------------------------------------------------------------------
 # Usage: scripts/test_check_liberty.sh [CORNER]
-# The corner's model from make views must pass. Copies with one kind of arc
-# shifted past the limits (20 ps optimistic, 40 ps pessimistic) must fail on
-# that kind. The flat table of scripts/check_liberty.sh is reused if present.
+# The corner's models of both modes from make views must pass. Copies with
+# one kind of arc shifted past the limits (20 ps optimistic, 40 ps
+# pessimistic) or with broken early arcs must fail on that kind. The flat
+# tables of scripts/check_liberty.sh are reused if present.
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
 
 corner=${1:-typ}
-model=build/views/mra_$corner.lib
 out=build/checks/liberty_cases
-flat=build/checks/liberty/${corner}_flat.txt
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 declare -A spef=(
   [slow]=slow_1p08V_125C.spef
   [typ]=typ_1p20V_25C.spef
   [fast]=fast_1p32V_m40C.spef
 )
+declare -A models=(
+  [func]=build/views/mra_$corner.lib
+  [shift]=build/views/mra_shift_$corner.lib
+)
+model=${models[func]}
 
 passed=0
 failed=0
@@ -36,20 +40,33 @@ result() {
 }
 
 compare() {
-  local log=$1 lib=$2 table=$3
-  MRA_SIDE=model MRA_CORNER=$corner MRA_TABLE=$table MRA_LIB=$lib \
+  local log=$1 lib=$2 table=$3 mode=${4:-func}
+  MRA_SIDE=model MRA_MODE=$mode MRA_CORNER=$corner MRA_TABLE=$table MRA_LIB=$lib \
     sta -no_init -no_splash -threads 4 -exit scripts/check_liberty.tcl >"$log" 2>&1
 }
 
+# $1 case, $2 log, $3 exit status, $4 kind that must fail, $5 mode
+fails_on() {
+  local name=$1 log=$2 status=$3 kind=$4 mode=$5
+  if [ "$status" -ne 0 ] && grep -Eq "^\S+ +\S+ +$kind +FAIL " "$log" \
+     && grep -q "^check_liberty: FAIL $mode $corner:" "$log"; then
+    result ok "$name fails on $kind"
+  else
+    result bad "$name fails on $kind (exit $status, see $log)"
+  fi
+}
+
 # Adds an offset in ns to the values of the named tables in arcs of one
-# timing type, leaving every other table as it is.
+# timing type, at every pin or at the one named, leaving every other table
+# as it is.
 shift_arcs() {
-  local type=$1 tables=$2 offset=$3
-  awk -v type="$type" -v tables="$tables" -v offset="$offset" '
+  local type=$1 tables=$2 offset=$3 lib=$4 pin=${5:-}
+  awk -v type="$type" -v tables="$tables" -v offset="$offset" -v pin="$pin" '
+    /^ *pin\("/ { current_pin = $0; sub(/^ *pin\("/, "", current_pin); sub(/".*/, "", current_pin) }
     /timing_type :/ { current = $3; sub(/;$/, "", current) }
     /^ *[a-z_]+\(.*\) *\{ *$/ { table = $0; sub(/^ */, "", table); sub(/\(.*/, "", table) }
     /^ *timing\(\)/ { current = ""; table = "" }
-    /values\("/ && current == type && index(" " tables " ", " " table " ") {
+    /values\("/ && current == type && index(" " tables " ", " " table " ") && (pin == "" || pin == current_pin) {
       match($0, /"[^"]*"/)
       count = split(substr($0, RSTART + 1, RLENGTH - 2), numbers, ",")
       line = ""
@@ -61,27 +78,76 @@ shift_arcs() {
     }
     { print }
     END { if (shifted == 0) exit 1 }
-  ' "$model"
+  ' "$lib"
 }
 
 # ----------------------------------------------------------------------------
-# Flat table and good model
+# Early and late arcs in OpenSTA
 # ----------------------------------------------------------------------------
-if [ ! -s "$flat" ]; then
-  flat=$out/${corner}_flat.txt
-  MRA_SIDE=flat MRA_CORNER=$corner MRA_TABLE=$flat \
-    MRA_ODB=build/flow/results/ihp-sg13g2/mra/base/6_final.odb \
-    MRA_SPEF=build/views/parasitics/${spef[$corner]} \
-    openroad -no_init -no_splash -threads 4 -exit scripts/check_liberty.tcl >"$out/flat.log" 2>&1
+# The models rely on OpenSTA reading two clock-to-output groups of one pin,
+# the early one with its own sdf_cond, as two arcs: max paths take the
+# late arc (2.1 ns at the fall) and min paths the early one (1.0 ns at the
+# rise). Without the sdf_cond the second group is merged into the first.
+cat >"$out/early_late_arcs.v" <<'VERILOG'
+module top (clk, q);
+  input clk;
+  output q;
+  block u_block (.clk(clk), .q(q));
+endmodule
+VERILOG
+cat >"$out/early_late_arcs.tcl" <<'TCL'
+read_liberty $::env(MRA_LIB)
+read_verilog $::env(MRA_NETLIST)
+link_design top
+create_clock -name clk -period 10 [get_ports clk]
+set_output_delay 0 -clock clk [get_ports q]
+foreach delay {max min} {
+  set end [lindex [find_timing_paths -path_delay $delay -to [get_ports q]] 0]
+  puts "arc $delay [format %.3f [get_property [lindex [get_property $end points] end] arrival]]"
+}
+TCL
+grep -v 'sdf_cond' tests/cases/liberty/early_late_arcs.lib >"$out/early_late_merged.lib"
+for lib in tests/cases/liberty/early_late_arcs.lib "$out/early_late_merged.lib"; do
+  MRA_LIB=$lib MRA_NETLIST=$out/early_late_arcs.v \
+    sta -no_init -no_splash -exit "$out/early_late_arcs.tcl" >"$out/$(basename "$lib" .lib).log" 2>&1
+done
+arcs=$(grep '^arc ' "$out/early_late_arcs.log" | tr '\n' ' ')
+if [ "$arcs" = "arc max 2.100 arc min 1.000 " ]; then
+  result ok "OpenSTA takes the late arc for max paths and the early arc for min paths"
+else
+  result bad "OpenSTA takes the late arc for max paths and the early arc for min paths ($arcs)"
+fi
+arcs=$(grep '^arc ' "$out/early_late_merged.log" | tr '\n' ' ')
+if [ "$arcs" = "arc max 2.100 arc min 2.000 " ]; then
+  result ok "OpenSTA merges an early group without its sdf_cond into the late one"
+else
+  result bad "OpenSTA merges an early group without its sdf_cond into the late one ($arcs)"
 fi
 
-compare "$out/good.log" "$model" "$flat"
-status=$?
-if [ $status -eq 0 ] && grep -q "^check_liberty: PASS $corner:" "$out/good.log"; then
-  result ok "model of make views passes: $model"
-else
-  result bad "model of make views passes: $model (exit $status, see $out/good.log)"
-fi
+# ----------------------------------------------------------------------------
+# Flat tables and good models
+# ----------------------------------------------------------------------------
+declare -A flats
+for mode in func shift; do
+  flat=build/checks/liberty/${mode}_${corner}_flat.txt
+  if [ ! -s "$flat" ]; then
+    flat=$out/${mode}_${corner}_flat.txt
+    MRA_SIDE=flat MRA_MODE=$mode MRA_CORNER=$corner MRA_TABLE=$flat \
+      MRA_ODB=build/flow/results/ihp-sg13g2/mra/base/6_final.odb \
+      MRA_SPEF=build/views/parasitics/${spef[$corner]} \
+      openroad -no_init -no_splash -threads 4 -exit scripts/check_liberty.tcl >"$out/${mode}_flat.log" 2>&1
+  fi
+  flats[$mode]=$flat
+
+  compare "$out/${mode}_good.log" "${models[$mode]}" "$flat" "$mode"
+  status=$?
+  if [ $status -eq 0 ] && grep -q "^check_liberty: PASS $mode $corner:" "$out/${mode}_good.log"; then
+    result ok "$mode model of make views passes: ${models[$mode]}"
+  else
+    result bad "$mode model of make views passes: ${models[$mode]} (exit $status, see $out/${mode}_good.log)"
+  fi
+done
+flat=${flats[func]}
 
 # ----------------------------------------------------------------------------
 # Shifted models
@@ -96,19 +162,46 @@ CASES
 
 while read -r name type first second offset kind; do
   lib=$out/$name.lib
-  if ! shift_arcs "$type" "$first $second" "$offset" >"$lib"; then
+  if ! shift_arcs "$type" "$first $second" "$offset" "$model" >"$lib"; then
     result bad "$name (no $type arc in $model)"
     continue
   fi
   compare "$out/$name.log" "$lib" "$flat"
-  status=$?
-  if [ $status -ne 0 ] && grep -Eq "^\S+ +\S+ +$kind +FAIL " "$out/$name.log" \
-     && grep -q "^check_liberty: FAIL $corner:" "$out/$name.log"; then
-    result ok "$name ($type ${offset} ns) fails on $kind"
-  else
-    result bad "$name ($type ${offset} ns) fails on $kind (exit $status, see $out/$name.log)"
-  fi
+  fails_on "$name ($type ${offset} ns)" "$out/$name.log" $? "$kind" func
 done <<<"$cases"
+
+# One port of a group 25 ps optimistic beside another 35 ps pessimistic
+if shift_arcs hold_rising "rise_constraint fall_constraint" 0.035 "$model" "ks_data[0]" >"$out/mixed_step.lib" \
+   && shift_arcs hold_rising "rise_constraint fall_constraint" -0.025 "$out/mixed_step.lib" "ks_data[1]" >"$out/mixed.lib"; then
+  compare "$out/mixed.log" "$out/mixed.lib" "$flat"
+  fails_on "mixed (ks_data[0] hold +0.035 ns, ks_data[1] -0.025 ns)" "$out/mixed.log" $? hold func
+else
+  result bad "mixed (no hold arc at ks_data[0] and ks_data[1] in $model)"
+fi
+
+# ----------------------------------------------------------------------------
+# Broken early arcs
+# ----------------------------------------------------------------------------
+# early_late: early arcs 30 ps later than the flat block's earliest paths.
+# early_missing: no early arcs, the models' defect before they had them.
+# early_merged: early groups without their sdf_cond, merged by OpenSTA.
+for mode in func shift; do
+  if ! python3 tests/cases/liberty/early_arcs.py "${models[$mode]}" "$out/$mode" >"$out/${mode}_cases.log" 2>&1; then
+    result bad "early arc cases of the $mode model (see $out/${mode}_cases.log)"
+    continue
+  fi
+  for name in early_late early_missing early_merged; do
+    compare "$out/${mode}_$name.log" "$out/$mode/$name.lib" "${flats[$mode]}" "$mode"
+    fails_on "$mode $name" "$out/${mode}_$name.log" $? min "$mode"
+  done
+  for name in early_missing early_merged; do
+    if grep -q "^FAIL early arc: " "$out/${mode}_$name.log"; then
+      result ok "$mode $name names the outputs without an early arc"
+    else
+      result bad "$mode $name names the outputs without an early arc (see $out/${mode}_$name.log)"
+    fi
+  done
+done
 
 # ----------------------------------------------------------------------------
 # Missing and unparsed inputs
@@ -119,6 +212,14 @@ if [ $status -ne 0 ] && grep -q "^check_liberty: FAIL model .* not found" "$out/
   result ok "a missing model fails"
 else
   result bad "a missing model fails (exit $status)"
+fi
+
+compare "$out/no_mode.log" "$model" "$flat" scan
+status=$?
+if [ $status -ne 0 ] && grep -q "^check_liberty: FAIL MRA_MODE is scan" "$out/no_mode.log"; then
+  result ok "an unknown mode fails"
+else
+  result bad "an unknown mode fails (exit $status)"
 fi
 
 { head -n 5 "$flat"; echo "ks_valid core_clk setup n/a"; } >"$out/unparsed_flat.txt"
