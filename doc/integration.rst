@@ -66,25 +66,151 @@ slow corner's clock-to-output and hides hold misses at the chip level.
    mra_slow.lib        timing model, 1.08 V, 125 C
    mra_typ.lib         timing model, 1.20 V, 25 C
    mra_fast.lib        timing model, 1.32 V, -40 C
+   mra_shift_slow.lib  timing model of shift mode, 1.08 V, 125 C
+   mra_shift_typ.lib   timing model of shift mode, 1.20 V, 25 C
+   mra_shift_fast.lib  timing model of shift mode, 1.32 V, -40 C
    mra.v               netlist
    mra.spef            parasitics of the flow's extraction
    mra_func.sdc        functional mode, port budgets resolved on the tree
    mra_shift.sdc       scan shift mode, resolved likewise
    ==================  ================================================
 
+2.1 Liberty models
+------------------
+
+The models are written by OpenSTA's ``write_timing_model`` on the final
+database with the corner's parasitics (``flow/views.tcl``), the functional
+ones from ``constraints/mra_func.sdc`` and the shift ones from
+``constraints/mra_shift.sdc``. Each holds one cell, ``mra``, with every
+port of the block, so the chip reads the set of the mode that it times.
 The models carry no source latency and no drive from the SDC's port
 buffer, which the chip supplies. The scheduled SRAM clock offset is inside
-the block and shows only in the models' arcs.
+the block and shows only in the models' arcs. The arcs of each set are
+listed below.
 
-Each model holds one clock-to-output arc an output, from its latest
-path, so its earliest clock-to-output is that arc too. At ``res_data``
-the block's earliest path is shorter: in run 26b the flat block's earliest
-clock-to-output is 3.022 ns at the slow corner (1.928 ns typical, 1.309
-ns fast, each at ``res_data[23]``), against 4.709, 2.964 and 1.990 ns in
-the models. ``scripts/check_liberty.sh`` reports this group as waived, not
-passed. A chip that times hold on ``res_data`` from the models must use
-the flat block's figures, or the block's SDC budget (output minimum 0
-ns), which sign-off meets.
+.. table:: Arcs of the Liberty models
+
+   =====================  ===============================  ===============================
+   Pins                   Functional models                Shift models
+   =====================  ===============================  ===============================
+   core_clk, smp_clk,     earliest and latest insertion    none
+   host_clk
+   scan_clk               none                             earliest and latest insertion
+   data inputs, scan_in   setup and hold against the       setup and hold against scan_clk
+                          capturing clock
+   resets                 recovery against the clock of    recovery and removal against
+                          each domain that they reset      scan_clk
+   scan_en                none (held at 0)                 setup and hold against scan_clk
+   test_mode              none (held at 0)                 none (held at 1)
+   outputs, scan_out      late and early clock-to-output   late and early clock-to-output
+                          from the launching clock         from scan_clk
+   =====================  ===============================  ===============================
+
+The shift models hold every port that the shift SDC times, not only the
+scan ports. In that mode ``scan_en`` is timed as an input, so the mode
+covers the capture cycles (``scan_en`` at 0) as well as the shift cycles,
+and in a capture cycle the functional inputs and outputs carry data on
+scan_clk. A chip that shifts the chains needs the arcs at ``scan_in``,
+``scan_out`` and ``scan_en`` and scan_clk's insertion. A chip that also
+captures across the block's boundary needs the arcs at the functional
+ports as well, and without them its test-mode analysis would leave those
+paths unconstrained. A chip that only shifts can declare the functional
+ports' paths false in its own test-mode constraints. The shift models hold
+only with ``test_mode`` at 1.
+
+``scripts/check_liberty.sh``, one of the project's own checks, times the
+flat block and each model in both modes at every corner, with the SDC's
+port driver and load and zero port delays, and holds every port's setup,
+hold, latest and earliest clock-to-output figure to within 20 ps
+optimistic and 40 ps pessimistic of the flat block. No group is waived.
+On run 26b's layout every group passes in both modes at every corner,
+within 5 ps. The models in ``views/`` are those of run 26b's final
+database, rebuilt with the early arcs and the shift models.
+
+2.2 Early and late arcs
+-----------------------
+
+``write_timing_model`` writes one clock-to-output arc for each output, from
+its latest path. ``res_data`` comes out of the record FIFO's read
+multiplexer, so its earliest path is much shorter, and a model with that
+arc alone was 1.687 ns optimistic for hold at the slow corner in run 26b.
+Each output therefore carries a second timing group from the same clock,
+its early arc, with the delay and transition of its earliest path. Every
+path to an output passes the output's one driver, so ``flow/views.tcl``
+takes the early tables from the late ones less the gap between the latest
+and earliest arrival at the pin, and between its slews, measured on the
+flat block at the SDC's load. At 100 fF, ten times that load, both arcs of
+the functional model stay within 6 ps of the flat block at the slow
+corner.
+
+The early group is marked ``sdf_cond : "early"``. OpenSTA reads two groups
+of one pin pair and timing type as two arcs only when their conditions
+differ, and otherwise keeps the first one's tables for both. With the mark,
+a min path takes the early arc and a max path the late one, which
+``scripts/test_check_liberty.sh`` checks on a one-cell library. The string
+names no pin, and no SDF should be written from the model. A reader that
+keeps only the first group of a pin pair gets the late arc for min paths
+too, that is the optimistic figures of the earlier models.
+
+Inputs need no early arc, since ``write_timing_model`` builds each setup
+arc from the latest data path against the earliest clock path and each
+hold arc from the earliest data path against the latest clock path, and
+each check is used by one analysis only. The clock pins carry their
+earliest and latest insertion as ``min_clock_tree_path`` and
+``max_clock_tree_path``. The figures at ``res_data[23]``, where the
+earlier models' earliest clock-to-output was furthest from the flat block,
+are given below.
+
+.. table:: Clock-to-output at res_data[23] in run 26b (ns)
+
+   ======  =======  ===========  ============  ===========  ============
+   Mode    Corner   Latest,      Latest,       Earliest,    Earliest,
+                    flat block   model         flat block   model
+   ======  =======  ===========  ============  ===========  ============
+   func    slow     4.8758       4.8779        3.0218       3.0243
+   func    typ      3.0844       3.0862        1.9281       1.9302
+   func    fast     2.0541       2.0555        1.3088       1.3104
+   shift   slow     5.0644       5.0660        3.2105       3.2124
+   shift   typ      3.2026       3.2040        2.0463       2.0479
+   shift   fast     2.1366       2.1376        1.3913       1.3925
+   ======  =======  ===========  ============  ===========  ============
+
+Before the early arcs the models' earliest figures at this port were
+4.709, 2.964 and 1.990 ns in the functional mode.
+
+2.3 Derate
+----------
+
+The models carry no OCV derate. ``write_timing_model`` writes the same
+arcs with the SDCs' ``set_timing_derate -early 0.95 -late 1.05`` as
+without it (on run 26b's layout and on a small netlist), and
+``flow/views.tcl`` removes the derate before it writes the model and
+measures the early arcs. The chip applies its own derate to the block's
+instance as to its own cells, with ``set_timing_derate -early 0.95 -late
+1.05``. The clock-to-output arcs, late and early, then scale as the
+block's own paths do: against the flat block with the 5% derate they are
+within 3 ps in both modes at every corner.
+
+Setup, hold, recovery and removal arcs are timing checks, which a delay
+derate does not scale, so they do not carry the block's own 5% on the clock
+and data paths inside it. Against the derated flat block they are
+optimistic by up to the figures below, which the chip must keep as margin
+at the block's inputs. The port budgets of section 5 hold this margin,
+because sign-off meets them with the derate, so a chip that times the
+block's inputs against those budgets needs no further margin.
+
+.. table:: Check arcs against the derated flat block in run 26b (ns, optimistic)
+
+   ======  ==================  ==================  ==================
+   Mode    Slow                Typical             Fast
+           setup, hold         setup, hold         setup, hold
+   ======  ==================  ==================  ==================
+   func    0.231, 0.183        0.147, 0.116        0.100, 0.079
+   shift   0.405, 0.205        0.246, 0.129        0.155, 0.088
+   ======  ==================  ==================  ==================
+
+The largest figures are at ``res_ready`` in the functional mode, and at
+``scan_en`` (setup) and ``smp_data`` (hold) in shift mode.
 
 3 Outline, keep-out and pins
 ============================
