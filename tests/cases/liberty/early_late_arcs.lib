@@ -1,4 +1,6 @@
-/* early_late_arcs.lib: one output with a late and an early arc */
+/* ----------------------------------------------------------------------------
+ * early_late_arcs.lib: one output with a late and an early arc
+ * ------------------------------------------------------------------------- */
 library (early_late_arcs) {
   delay_model                    : table_lookup;
   time_unit                      : "1ns";
