@@ -224,7 +224,7 @@ switch $view {
       foreach line [split [string trim $report] \n] {
         if {![regexp {^\((\S+) (\^|v)\) r (\S+):(\S+) f (\S+):(\S+)$} $line -> clock edge \
                 rise_min rise_max fall_min fall_max]} {
-          utl::error FLW 967 "unparsed arrival at $name: $line"
+          utl::error FLW 981 "unparsed arrival at $name: $line"
         }
         dict set arrivals $name,$clock,$edge [list $rise_min $rise_max $fall_min $fall_max]
       }
@@ -270,20 +270,20 @@ switch $view {
       }
       if {![regexp {related_pin : "([^"]+)";} [join $group \n] -> related]
           || ![regexp {timing_type : (\w+);} [join $group \n] -> type]} {
-        utl::error FLW 968 "timing group of output $pin without related pin or timing type"
+        utl::error FLW 982 "timing group of output $pin without related pin or timing type"
       }
       if {$type ni {rising_edge falling_edge}} {
-        utl::error FLW 969 "output $pin has a $type arc, which gets no early arc"
+        utl::error FLW 983 "output $pin has a $type arc, which gets no early arc"
       }
       set edge [expr {$type eq "rising_edge" ? "^" : "v"}]
       if {![dict exists $clock_at $related]
           || ![dict exists $arrivals $pin,[dict get $clock_at $related],$edge]} {
-        utl::error FLW 970 "no arrival at $pin from $related ($edge)"
+        utl::error FLW 984 "no arrival at $pin from $related ($edge)"
       }
       lassign [dict get $arrivals $pin,[dict get $clock_at $related],$edge] rise_min rise_max fall_min fall_max
       foreach value [list $rise_min $rise_max $fall_min $fall_max] {
         if {![string is double -strict $value]} {
-          utl::error FLW 971 "no rise and fall arrival at $pin from $related"
+          utl::error FLW 985 "no rise and fall arrival at $pin from $related"
         }
       }
       set shift [dict create \
@@ -300,7 +300,7 @@ switch $view {
       foreach line $group {
         if {[regexp {^(\s*)(\w+)\(\w+\) \{$} $line -> indent table]} {
           if {![dict exists $shift $table]} {
-            utl::error FLW 972 "output $pin: table $table gets no early values"
+            utl::error FLW 986 "output $pin: table $table gets no early values"
           }
         } elseif {[regexp {^(\s*values\(")([^"]+)("\);)$} $line -> head numbers tail]} {
           set delta [dict get $shift $table]
@@ -315,7 +315,7 @@ switch $view {
       set group {}
     }
     if {$early_count == 0} {
-      utl::error FLW 973 "no clock-to-output arc in the model"
+      utl::error FLW 987 "no clock-to-output arc in the model"
     }
     puts "views: $early_count early arcs, widest gap [format %.3f [lindex $widest 0]] ns at [lindex $widest 1]"
     write_view $out [join $text \n] \
