@@ -212,7 +212,7 @@ R2-4 passes.
           cloned buffers in the order of their
           handles (addresses), so a fresh clone's
           views cannot equal the committed ones
-   CL-18  the Liberty models carried one              an early arc at every output beside the late    scripts/check_liberty.sh, early and late      run 26b's
+   CL-19  the Liberty models carried one              an early arc at every output beside the late    scripts/check_liberty.sh, early and late      run 26b's
           clock-to-output arc for each output, from   one, from the earliest path, in a group of its  figures of every port within -20/+40 ps at    layout passes
           its latest path; at res_data, read through  own (sdf_cond "early") that OpenSTA reads as a  every corner in both modes;                   (within 3 ps
           the record FIFO's multiplexer, the          second arc (flow/views.tcl); no waiver in the   scripts/test_check_liberty.sh fails models    at res_data);
@@ -221,7 +221,7 @@ R2-4 passes.
           optimistic at the slow corner (run 26b:                                                                                                   check in the
           3.022 ns in the flat block, 4.709 ns in                                                                                                   release run
           the model), and the model check waived it
-   CL-19  shift mode times scan_en as an input, but   shift models at each corner from                scripts/check_liberty.sh in shift mode at     run 26b's
+   CL-20  shift mode times scan_en as an input, but   shift models at each corner from                scripts/check_liberty.sh in shift mode at     run 26b's
           no model covered the mode: a chip timing    mra_shift.sdc, with every port that it times    every corner; the same broken early-arc       layout passes
           scan shift had no arcs at scan_in,          and scan_clk's insertion, early arcs included   cases on the shift model; sign-off            (within 5
           scan_out and scan_en against scan_clk, and  (views/mra_shift_*.lib); scan_en among the      constrained and timing checks in shift mode   ps); closed
