@@ -85,8 +85,9 @@ every corner in runs 8 to 10 (DR-07).
 Reading the records of runs 6 to 11 gave five further findings on the
 implementation, runs 14 to 17 five more, runs 18 to 24 four more and run
 26 two more; each is listed below with the run that covers it. CL-17
-comes from runs 28 to 30, CL-18 to CL-20 from a reading of the hand-off
-views and constraints, and CL-21 from sign-off's mutants check. Runs 14,
+comes from runs 28 to 30, CL-18 to CL-20, CL-22 and CL-23 from a reading
+of the hand-off views and constraints, and CL-21 from sign-off's mutants
+check. Runs 14,
 15, 18, 21, 22 and 26 are ``make signoff`` from a fresh clone, at
 e81d3a1, b594972, 63b978c (its flow stages to the detailed route at
 a1a234d), 7c5e084, bce5228 and fd4dcd6 (its ECO at a3ba520); run 26b
@@ -244,5 +245,22 @@ R2-4 passes.
                                                       mutants of the flattened top cannot reach;                                                    passes,
                                                       the datasheet states that the clocks run                                                      coverage
                                                       during a reset                                                                                100%
+   CL-22  the Liberty models carried one              an early arc at every output beside the late    scripts/check_liberty.sh, early and late      run 26b's
+          clock-to-output arc for each output, from   one, from the earliest path, in a group of its  figures of every port within -20/+40 ps at    layout passes
+          its latest path; at res_data, read through  own (sdf_cond "early") that OpenSTA reads as a  every corner in both modes;                   (within 3 ps
+          the record FIFO's multiplexer, the          second arc (flow/views.tcl); no waiver in the   scripts/test_check_liberty.sh fails models    at res_data);
+          earliest path is much shorter, so a chip    check, and every port held to its limits        with early arcs 30 ps late, missing or        closed by the
+          timing hold from the models was 1.687 ns                                                    merged                                        own Liberty
+          optimistic at the slow corner (run 26b:                                                                                                   check in the
+          3.022 ns in the flat block, 4.709 ns in                                                                                                   release run
+          the model), and the model check waived it
+   CL-23  shift mode times scan_en as an input, but   shift models at each corner from                scripts/check_liberty.sh in shift mode at     run 26b's
+          no model covered the mode: a chip timing    mra_shift.sdc, with every port that it times    every corner; the same broken early-arc       layout passes
+          scan shift had no arcs at scan_in,          and scan_clk's insertion, early arcs included   cases on the shift model; sign-off            (within 5
+          scan_out and scan_en against scan_clk, and  (views/mra_shift_*.lib); scan_en among the      constrained and timing checks in shift mode   ps); closed
+          the shift SDC gave scan_en no input delay   shift SDC's timed inputs                                                                      by the own
+          (5,837 scan enable pins unconstrained)                                                                                                    Liberty check
+                                                                                                                                                    in the
+                                                                                                                                                    release run
    =====  ==========================================  ==============================================  ============================================  =============
 
