@@ -19,11 +19,14 @@ notes are [doc/integration.rst](doc/integration.rst).
 No release is signed off yet. Releases 1.0 (c0427f1) and 1.1 (dab6917)
 passed sign-off only in an incremental checkout, and run 29, a fresh
 clone of dab6917, ended in SIGNOFF FAIL on `rebuilt` and `record`
-([runs/r28](runs/r28_fresh_clones.rst)). Both stand in
-[signoff/pending](signoff/pending). Release 1.2 is being built from a
-clean checkout. RTL freeze is at 36a6a73, and a later RTL change needs a
-reason from a report, a review or a failing test. The run history is in
-[runs/](runs/README.rst).
+([runs/r28](runs/r28_fresh_clones.rst)), because the flow did not repeat
+itself until 4539a3c. The views and the record in this checkout are
+those of the layout that runs 30, 30b and 31 built bit for bit (views and
+record of run 30b), and `signoff/pending` is empty. Release 1.2 is the
+commit that holds them once `make signoff SIGNOFF_FLAGS=--release` from a
+fresh clone of it ends in SIGNOFF PASS. RTL freeze is at 36a6a73, and a
+later RTL change needs a reason from a report, a review or a failing
+test. The run history is in [runs/](runs/README.rst).
 
 ## Results
 
