@@ -17,34 +17,43 @@ which is release 1.0 (commit c0427f1, SIGNOFF PASS in run 26c) with
 antenna areas at the abstract's signal pins; the README states the
 release and what it holds.
 
-The figures in these notes are from run 26b (``make signoff`` at
-c35dfea, on the build of run 26 from a fresh clone), whose views are the
-ones in ``views/`` with its offset table; the abstract was built from
-its final database at dab6917. Its layout passes every
-sign-off check, and its clock trees meet the project's own insertion,
-skew, clock slew and SRAM offset limits. Its outline, keep-out, pins and
-supply pins are those of run 10 (the abstract is the same file). The
-figures are taken from its run record, its sign-off report, its hand-off
-views and the clock tree reports of ``scripts/clock_tree.sh`` on its
-final database with sign-off's extracted parasitics. Budgets, limits and
-lengths that come from the specification
-name no run. The sources are the following.
+The figures in these notes are from run 30b (``make signoff`` at
+887581a, the layout of runs 30 and 31), whose views are the ones in
+``views/`` with its offset table. Every sign-off check of its layout
+passes, and its clock trees meet the project's own insertion, skew, clock
+slew and SRAM offset limits. The run itself ended in SIGNOFF FAIL, because
+the pending row of ``record`` no longer matched a failure and must be
+removed, and ``rebuilt`` stayed open, because the views committed at
+887581a were still those of run 26b. Its outline, keep-out, pins, supply
+pins and antenna areas are those of run 26b, which kept run 10's. Its
+abstract differs from run 26b's only in the obstructions, which now follow
+the footprint (section 3.2). The figures are taken from its sign-off
+report, its hand-off views, its own checks and the clock tree reports of
+``scripts/clock_tree.sh`` on its final database with sign-off's extracted
+parasitics. A figure that was not measured again on run 30b keeps the
+label of run 26b. Budgets, limits and lengths that come from the
+specification name no run. The sources are the following.
 
 .. table:: Sources of the figures
 
    ===============================  ==========================================
    Figures                          Source
    ===============================  ==========================================
-   outline, pins, power pins        run 26b, ``build/views/mra.lef``
-   keep-out coordinates             run 26b, ``build/flow/floorplan.mk``
-   insertion delay, skew            run 26b, ``scripts/clock_tree.sh``, 4
+   outline, pins, power pins,       run 30b, ``build/views/mra.lef``
+   antenna areas
+   keep-out coordinates             run 30b, ``build/flow/floorplan.mk``
+   insertion delay, skew            run 30b, ``scripts/clock_tree.sh``, 4
                                     threads, sign-off's parasitics
-   SRAM clock offsets               run 26b, its offset table
-   port slack, port register skew,  run 26b, sign-off report
+   SRAM clock offsets               run 30b, its offset table
+   port slack, port register skew,  run 30b, sign-off report
    power, IR drop
-   scan chain lengths and order     run 26b, ``scan_chains.txt`` of the
+   scan chain lengths and order     run 30b, ``scan_chains.txt`` of the
                                     placement stage, and the scan shift
                                     simulation of its own checks
+   Liberty models against the       run 30b, ``scripts/check_liberty.sh``
+   flat block                       with sign-off's parasitics
+   check arcs against the derated   run 26b, a separate measurement on its
+   flat block                       models
    ===============================  ==========================================
 
 2 Hand-off views
@@ -123,9 +132,14 @@ flat block and each model in both modes at every corner, with the SDC's
 port driver and load and zero port delays, and holds every port's setup,
 hold, latest and earliest clock-to-output figure to within 20 ps
 optimistic and 40 ps pessimistic of the flat block. No group is waived.
-On run 26b's layout every group passes in both modes at every corner,
-within 5 ps. The models in ``views/`` are those of run 26b's final
-database, rebuilt with the early arcs and the shift models.
+On run 30b's layout every group passes in both modes at every corner,
+within 5 ps. In run 30b's own checks the script finished the functional
+sections and the shift section at the slow corner, and stopped in the
+shift section at the typical corner before it wrote a result. The script
+was then run alone on the same database, models and sign-off parasitics,
+and passed all six sections. The four sections that both runs finished
+gave the same figures. The models in ``views/`` are those of run 30b's
+final database, with the early arcs and the shift models.
 
 2.2 Early and late arcs
 -----------------------
@@ -140,7 +154,7 @@ path to an output passes the output's one driver, so ``flow/views.tcl``
 takes the early tables from the late ones less the gap between the latest
 and earliest arrival at the pin, and between its slews, measured on the
 flat block at the SDC's load. At 100 fF, ten times that load, both arcs of
-the functional model stay within 6 ps of the flat block at the slow
+run 26b's functional model stay within 6 ps of the flat block at the slow
 corner.
 
 The early group is marked ``sdf_cond : "early"``. OpenSTA reads two groups
@@ -161,22 +175,22 @@ earliest and latest insertion as ``min_clock_tree_path`` and
 earlier models' earliest clock-to-output was furthest from the flat block,
 are given below.
 
-.. table:: Clock-to-output at res_data[23] in run 26b (ns)
+.. table:: Clock-to-output at res_data[23] in run 30b (ns)
 
    ======  =======  ===========  ============  ===========  ============
    Mode    Corner   Latest,      Latest,       Earliest,    Earliest,
                     flat block   model         flat block   model
    ======  =======  ===========  ============  ===========  ============
-   func    slow     4.8758       4.8779        3.0218       3.0243
-   func    typ      3.0844       3.0862        1.9281       1.9302
-   func    fast     2.0541       2.0555        1.3088       1.3104
-   shift   slow     5.0644       5.0660        3.2105       3.2124
-   shift   typ      3.2026       3.2040        2.0463       2.0479
-   shift   fast     2.1366       2.1376        1.3913       1.3925
+   func    slow     4.8440       4.8458        3.0121       3.0143
+   func    typ      3.0677       3.0693        1.9240       1.9259
+   func    fast     2.0463       2.0477        1.3079       1.3095
+   shift   slow     5.0151       5.0164        3.1833       3.1850
+   shift   typ      3.1723       3.1735        2.0285       2.0300
+   shift   fast     2.1179       2.1189        1.3795       1.3807
    ======  =======  ===========  ============  ===========  ============
 
 Before the early arcs the models' earliest figures at this port were
-4.709, 2.964 and 1.990 ns in the functional mode.
+4.709, 2.964 and 1.990 ns in the functional mode, on run 26b's layout.
 
 2.3 Derate
 ----------
@@ -188,8 +202,8 @@ without it (on run 26b's layout and on a small netlist), and
 measures the early arcs. The chip applies its own derate to the block's
 instance as to its own cells, with ``set_timing_derate -early 0.95 -late
 1.05``. The clock-to-output arcs, late and early, then scale as the
-block's own paths do: against the flat block with the 5% derate they are
-within 3 ps in both modes at every corner.
+block's own paths do: against the flat block with the 5% derate they were
+within 3 ps in both modes at every corner in run 26b.
 
 Setup, hold, recovery and removal arcs are timing checks, which a delay
 derate does not scale, so they do not carry the block's own 5% on the clock
@@ -197,7 +211,9 @@ and data paths inside it. Against the derated flat block they are
 optimistic by up to the figures below, which the chip must keep as margin
 at the block's inputs. The port budgets of section 5 hold this margin,
 because sign-off meets them with the derate, so a chip that times the
-block's inputs against those budgets needs no further margin.
+block's inputs against those budgets needs no further margin. The figures
+were measured on run 26b's models and have not been measured again on
+run 30b's.
 
 .. table:: Check arcs against the derated flat block in run 26b (ns, optimistic)
 
@@ -218,7 +234,7 @@ The largest figures are at ``res_ready`` in the functional mode, and at
 3.1 Outline
 -----------
 
-The block is a rectangle of 1,621.44 x 1,621.62 um (2.629 mm2) in run 26b,
+The block is a rectangle of 1,621.44 x 1,621.62 um (2.629 mm2) in run 30b,
 with its origin at the south-west corner. The core lies 30.24 um inside
 the outline on every side, and the supply ring lies between the two.
 
@@ -227,9 +243,10 @@ the outline on every side, and the supply ring lies between the two.
 
 The keep-out at the north-west corner holds the baseband PLL's loop
 filter. The block has no placement, routing or supply shape there, and no
-pin. In run 26b's final database ``scripts/check_floorplan.py`` found no
-instance, row, wire, supply shape, fill or pin in it. Its coordinates in
-run 26b are given below, in block coordinates.
+pin. In run 30b's placed database ``scripts/check_floorplan.py`` found no
+instance, row, supply shape, fill or pin in it, and found it covered by
+hard placement blockages and by obstructions on every layer. Its
+coordinates in run 30b are given below, in block coordinates.
 
 .. table:: Keep-out
 
@@ -248,9 +265,8 @@ Each layer is obstructed by the same two rectangles, and no obstruction
 enters the keep-out, so the chip's router can reach the loop filter's
 pins over the corner. A block shape found over the keep-out in the final
 database would be written into the abstract as an obstruction on its
-layer, and would fail the abstract check. The abstract in ``views/`` was
-written before the obstructions were cut and still covers the corner on
-every layer. The abstract of the next release follows the footprint.
+layer, and would fail the abstract check. The abstract of run 30b follows
+the footprint on every layer, where run 26b's still covered the corner.
 
 The block gives no blockage over the keep-out. The chip must hold the
 corner with the loop filter and with its own routing blockage over the
@@ -271,8 +287,8 @@ any obstruction, on any layer, that enters the keep-out.
 
 Signal pins are 0.2 um wide and 0.8 um deep, on Metal2 at the north and
 south edges and on Metal3 at the west and east edges. Their places in
-run 26b are listed below, measured along the edge from the south-west
-corner.
+run 30b, unchanged from run 26b, are listed below, measured along the edge
+from the south-west corner.
 
 .. table:: Pin plan
 
@@ -302,7 +318,8 @@ areas are summed from the standard cells' LEF over the pin's net in the
 final database (``flow/views.tcl``); where a cell gives a pin's area on
 several layers the least is written. ``scripts/check_lef.py`` fails an
 input without a gate area and an output without a diffusion area. In the
-abstract built from run 26b's layout the areas are these:
+abstract built from run 30b's layout the areas are the following, the same
+as in run 26b's.
 
 .. table:: Antenna areas at the signal pins
 
@@ -334,26 +351,26 @@ its own gates.
 The four clocks enter on the south edge and are asynchronous to each
 other. scan_clk clocks every flop when ``test_mode`` is 1. The insertion
 delay of each clock is measured from its port to the register clock pins,
-without derate, on run 26b's extracted parasitics, with the port driven as
+without derate, on run 30b's extracted parasitics, with the port driven as
 the constraints assume (section 5). It is listed below.
 
-.. table:: Insertion delay in run 26b (ns)
+.. table:: Insertion delay in run 30b (ns)
 
    ========  ======  =====  ========  =====  ======  =====
    Clock     Corner  Sinks  Earliest  Mean   Latest  Skew
    ========  ======  =====  ========  =====  ======  =====
-   core_clk  slow    4,254  1.895     2.114  2.380   0.485
-   core_clk  typ     4,254  1.230     1.377  1.560   0.331
-   core_clk  fast    4,254  0.854     0.953  1.094   0.240
-   smp_clk   slow    1,483  1.741     1.798  1.845   0.104
-   smp_clk   typ     1,483  1.096     1.143  1.179   0.083
-   smp_clk   fast    1,483  0.742     0.772  0.803   0.061
-   host_clk  slow    90     0.976     0.987  0.996   0.019
-   host_clk  typ     90     0.629     0.639  0.646   0.017
-   host_clk  fast    90     0.429     0.439  0.444   0.015
-   scan_clk  slow    5,827  2.083     2.285  2.569   0.485
-   scan_clk  typ     5,827  1.348     1.480  1.679   0.331
-   scan_clk  fast    5,827  0.937     1.022  1.176   0.240
+   core_clk  slow    4,254  1.897     2.115  2.384   0.487
+   core_clk  typ     4,254  1.232     1.377  1.564   0.332
+   core_clk  fast    4,254  0.857     0.954  1.097   0.240
+   smp_clk   slow    1,483  1.745     1.802  1.854   0.109
+   smp_clk   typ     1,483  1.098     1.146  1.184   0.085
+   smp_clk   fast    1,483  0.743     0.773  0.803   0.060
+   host_clk  slow    90     0.978     0.988  0.997   0.019
+   host_clk  typ     90     0.630     0.640  0.646   0.016
+   host_clk  fast    90     0.429     0.439  0.445   0.015
+   scan_clk  slow    5,827  2.068     2.271  2.555   0.487
+   scan_clk  typ     5,827  1.337     1.469  1.669   0.332
+   scan_clk  fast    5,827  0.929     1.014  1.169   0.240
    ========  ======  =====  ========  =====  ======  =====
 
 For balancing at the chip, the mean is the block's insertion delay, since
@@ -361,7 +378,7 @@ the port budgets of section 5 count from it. The scheduled SRAM clock
 pins (section 9) are not sinks in this table. scan_clk is measured in
 shift mode. Every clock is within the specification's 2.7 ns of
 insertion and 0.6 ns of skew at every corner, and every clock tree pin
-is within the constraints' clock slew cap of 0.30 ns (0.267 ns worst, at
+is within the constraints' clock slew cap of 0.30 ns (0.268 ns worst, at
 the slow corner).
 
 5 Port budgets
@@ -399,11 +416,12 @@ and it has no hold check. ``test_mode`` is constant in each mode.
 others, at 8 ns against scan_clk, so that mode covers both the shift cycles
 and the capture cycles of a scan test.
 
-In run 26b every path met setup and hold in both modes at every corner,
-port paths included (+0.272 ns of setup and +0.074 ns of hold worst over
-the whole block). The core_clk port registers lay within 0.237 ns of the
+In run 30b every path met setup and hold in both modes at every corner,
+port paths included (+0.150 ns of setup and +0.068 ns of hold worst over
+the whole block). The core_clk port registers lay within 0.240 ns of the
 clock's mean at the slow corner, the smp_clk ones within 0.057 ns and the
-host_clk ones within 0.011 ns; scan_clk's within 0.255 ns in shift mode.
+host_clk ones within 0.011 ns, and the scan_clk ones within 0.285 ns in
+shift mode.
 
 6 Reset
 =======
@@ -439,9 +457,9 @@ their synchronizers, so they must be held high while shifting.
 
 Each reset port drives one input buffer placed at its pin, so the port
 net inside the block is a few microns long and the Liberty models'
-recovery arcs at the reset ports match the flat block within 2.5 ps
-(run 18; in run 26b every arc is within the check's -20/+40 ps). The long
-net to the synchronizers is the buffer's.
+recovery arcs at the reset ports match the flat block within 2.3 ps in
+run 30b, in both modes at every corner. The long net to the synchronizers
+is the buffer's.
 
 7 Scan
 ======
@@ -455,13 +473,13 @@ latches. In a capture cycle (``test_mode`` 1, ``scan_en`` 0) every domain
 captures its functional paths on the same scan_clk edge, the paths between
 domains included, each domain through its own tree. The shift-mode
 constraints time these paths and the scan enable's net to every scan flop
-and clock gate, with setup and hold at every corner. In run 30b (the
-layout of runs 30 and 31) the worst capture hold was +0.110 ns at the
-fast corner (u_result's record register from u_timestamp), the worst
-hold from ``scan_en`` +0.442 ns, and the worst shift hold +0.111 ns. The
-chains of run 26b are listed below.
+and clock gate, with setup and hold at every corner. In run 30b the worst
+capture hold was +0.110 ns at the fast corner (u_result's record register
+from u_timestamp), the worst hold from ``scan_en`` +0.442 ns, and the
+worst shift hold +0.111 ns. The chains of run 30b, the same as those of
+run 26b, are listed below.
 
-.. table:: Scan chains in run 26b
+.. table:: Scan chains in run 30b
 
    =====  ========================  ==========  =======
    Chain  Ports                     Domain      Flops
@@ -477,7 +495,7 @@ chains of run 26b are listed below.
    =====  ========================  ==========  =======
 
 A bit reaches ``scan_out[i]`` as many scan_clk cycles after it enters
-``scan_in[i]`` as chain i has flops. The shift simulation of run 26b passed
+``scan_in[i]`` as chain i has flops. The shift simulation of run 30b passed
 through every chain without error. The placement stage writes the order
 file, ``build/flow/reports/ihp-sg13g2/mra/base/scan_chains.txt``, which
 gives each chain's domain and length and then its flops from scan_in to
@@ -499,7 +517,7 @@ legs, vertical on TopMetal1 and horizontal on TopMetal2, surrounds the core
 with a notch around the keep-out. The supply pins are the TopMetal2 shapes
 listed below. TopMetal1 carries no pin.
 
-.. table:: Supply pins in run 26b
+.. table:: Supply pins in run 30b
 
    ====  =========  ======  ==============================================
    Net   Layer      Shapes  Tracks (lower edge, um)
@@ -512,11 +530,10 @@ listed below. TopMetal1 carries no pin.
 
 The straps run from x = 14.14 to 1,607.30 um south of the keep-out, and
 from the notch (x = 245.36 um or more) to 1,607.30 um beside it. Because
-the abstract obstructs TopMetal1 and TopMetal2 over the whole outline, the
-chip connects by TopMetal2 wires laid along these shapes, on the same
-tracks. The IR-drop
-figure of section 8.2 holds only if every shape is held at its supply
-along its length.
+the abstract obstructs TopMetal1 and TopMetal2 over the whole footprint,
+the chip connects by TopMetal2 wires laid along these shapes, on the same
+tracks. The IR-drop figure of section 8.2 holds only if every shape is
+held at its supply along its length.
 
 8.2 Current and IR drop
 -----------------------
@@ -524,9 +541,9 @@ along its length.
 Sign-off analysed static IR drop with ideal supplies on the 23 VDD and 24
 VSS pin shapes and with each instance's power from the workload
 simulation at the typical corner. The total was 63.07 mW, that is 52.6 mA
-at 1.2 V. The results of run 26b are given below.
+at 1.2 V, as in run 26b. The results of run 30b are given below.
 
-.. table:: Static IR drop in run 26b
+.. table:: Static IR drop in run 30b
 
    ====  ======  =====  ====================================================
    Rail  Drop    mV     Worst instance (block coordinates, um)
@@ -548,17 +565,17 @@ register arrival. The schedule is inside the block, and the chip does
 nothing for it. The offset table *KANJIROBA-MRA ranging accumulator:
 scheduled clock offsets* (``views/mra_offsets.rst``, written by
 ``scripts/offset_table.py``) gives each pin's target, latency and error at
-each corner, with the constraint that justifies it. Its figures for run 26b
+each corner, with the constraint that justifies it. Its figures for run 30b
 are summarized below.
 
-.. table:: SRAM clock offsets in run 26b
+.. table:: SRAM clock offsets in run 30b
 
    =======  ===========  ==============  ================
    Corner   Target (ns)  Offsets (ns)    Worst error (ns)
    =======  ===========  ==============  ================
-   slow     0.60         0.559 to 0.651  +0.051
-   typical  0.42         0.333 to 0.426  -0.087
-   fast     0.30         0.212 to 0.298  -0.088
+   slow     0.60         0.550 to 0.648  -0.050
+   typical  0.42         0.327 to 0.423  -0.093
+   fast     0.30         0.207 to 0.296  -0.093
    =======  ===========  ==============  ================
 
 Every offset is within +-0.8 ns and within the specification's 0.15 ns
