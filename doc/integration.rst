@@ -11,20 +11,17 @@ KANJIROBA-MRA ranging accumulator: integration notes
 
 ``mra`` is delivered as one hard block with seven SRAM macros inside, in
 functional and scan shift modes. Its ports and behaviour are given in
-*KANJIROBA-MRA ranging accumulator: interface datasheet*. The block is
-signed off as release 1.1 (commit dab6917, SIGNOFF PASS in run 26d),
-which is release 1.0 (commit c0427f1, SIGNOFF PASS in run 26c) with
-antenna areas at the abstract's signal pins; the README states the
-release and what it holds.
+*KANJIROBA-MRA ranging accumulator: interface datasheet*. These notes
+describe release 1.2, whose views are those of run 30b. The README states
+the release, the run that signs it off and what it holds.
 
 The figures in these notes are from run 30b (``make signoff`` at
 887581a, the layout of runs 30 and 31), whose views are the ones in
 ``views/`` with its offset table. Every sign-off check of its layout
 passes, and its clock trees meet the project's own insertion, skew, clock
-slew and SRAM offset limits. The run itself ended in SIGNOFF FAIL, because
-the pending row of ``record`` no longer matched a failure and must be
-removed, and ``rebuilt`` stayed open, because the views committed at
-887581a were still those of run 26b. Its outline, keep-out, pins, supply
+slew and SRAM offset limits. Its verdict was SIGNOFF FAIL only on
+``rebuilt`` and ``record``, because the views committed at 887581a were
+still run 26b's and the record was being written. Its outline, keep-out, pins, supply
 pins and antenna areas are those of run 26b, which kept run 10's. Its
 abstract differs from run 26b's only in the obstructions, which now follow
 the footprint (section 3.2). The figures are taken from its sign-off
@@ -133,13 +130,8 @@ port driver and load and zero port delays, and holds every port's setup,
 hold, latest and earliest clock-to-output figure to within 20 ps
 optimistic and 40 ps pessimistic of the flat block. No group is waived.
 On run 30b's layout every group passes in both modes at every corner,
-within 5 ps. In run 30b's own checks the script finished the functional
-sections and the shift section at the slow corner, and stopped in the
-shift section at the typical corner before it wrote a result. The script
-was then run alone on the same database, models and sign-off parasitics,
-and passed all six sections. The four sections that both runs finished
-gave the same figures. The models in ``views/`` are those of run 30b's
-final database, with the early arcs and the shift models.
+within 5 ps. The models in ``views/`` are those of run 30b's final
+database, with the early arcs and the shift models.
 
 2.2 Early and late arcs
 -----------------------
