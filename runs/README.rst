@@ -14,8 +14,8 @@ area in um2. Runs 1 to 5 give the flow's own figures with estimated
 parasitics, and runs 6 to 10 give sign-off's on the extracted layout
 (hold at the fast corner, DRC from the kit's deck; run 7's 38,940 are
 minimum-area faults of the router's lost patches, all but five).
-``signoff.csv`` holds the main figures of run 26b, written by ``signoff
-run --record``; later runs are compared with it. Run 10 is the first
+``signoff.csv`` holds the main figures of run 30b, written by ``signoff
+run --record`` and released at 7163f16; later runs are compared with it. Run 10 is the first
 ``make signoff`` from a fresh clone at one commit, every stage included.
 Run 11 was stopped once sign-off had judged timing and clocks, and its
 changes were reverted. Run 12 gives the ECO's own figures on run 10's
@@ -41,7 +41,7 @@ clock gate step on run 23's placement, judged on the global route. Run
 at fd4dcd6, the ECO at a3ba520), stopped in sign-off once routing and
 LVS had failed; run 26b is ``make signoff`` at c35dfea in the same
 checkout, with the fix stage after the ECO, and the source of
-``signoff.csv``; run 26c is ``make signoff SIGNOFF_FLAGS=--release`` at
+``signoff.csv`` until 7163f16; run 26c is ``make signoff SIGNOFF_FLAGS=--release`` at
 c0427f1 in that checkout, SIGNOFF PASS, release 1.0, and run 26d the
 same at dab6917, SIGNOFF PASS, release 1.1. Run 27 is the held-trunk ECO
 on run 23's detailed route. Runs 28 and 29 are ``make signoff
@@ -50,7 +50,12 @@ run 28 was stopped in the ECO, and its figures are those before the
 ECO; run 29 passed every check of the layout and failed ``rebuilt`` and
 ``record``, since its Liberty models come from another layout than the
 committed ones. Run 30 is the clock tree stage at 4539a3c, twice from run 28's
-placement, which wrote identical databases.
+placement, which wrote identical databases. Run 30b takes run 30's first
+copy through the fix and final stages and the views and sign-off of
+release 1.2 (``--record``); run 31 is ``make final`` from a fresh clone
+of 4c22014 and ``make signoff SIGNOFF_FLAGS=--record`` at 7163f16 in the
+same checkout; run 32 is ``make signoff SIGNOFF_FLAGS=--release`` from a
+fresh clone of 7163f16, the release run of release 1.2 (r31).
 
 .. table:: Runs
 
@@ -94,6 +99,9 @@ placement, which wrote identical databases.
    28    70d4633  route       +0.119  ..      -0.043  0         ..     ..         r28
    29    dab6917  sign-off    +0.209  0.00    +0.068  0         0      784,978    r28
    30    4539a3c  clock tree  -0.004  ..      +0.039  ..        ..     ..         r28
+   30b   887581a  sign-off    +0.150  0.00    +0.068  0         0      785,053    r31
+   31    7163f16  sign-off    RUN31S  RUN31T  RUN31H  0         RUN31D RUN31A     r31
+   32    7163f16  release     RUN32S  RUN32T  RUN32H  0         RUN32D RUN32A     r31
    ====  =======  ==========  ======  ======  ======  ========  =====  =========  ===============
 
 Closure history
