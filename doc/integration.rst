@@ -49,8 +49,10 @@ specification name no run. The sources are the following.
                                     simulation of its own checks
    Liberty models against the       run 30b, ``scripts/check_liberty.sh``
    flat block                       with sign-off's parasitics
-   check arcs against the derated   run 26b, a separate measurement on its
-   flat block                       models
+   check arcs against the derated   run 30b, a copy of
+   flat block                       ``scripts/check_liberty.tcl`` with the
+                                    derate on both sides, run outside
+                                    ``make``, sign-off's parasitics
    ===============================  ==========================================
 
 2 Hand-off views
@@ -194,8 +196,13 @@ without it (on run 26b's layout and on a small netlist), and
 measures the early arcs. The chip applies its own derate to the block's
 instance as to its own cells, with ``set_timing_derate -early 0.95 -late
 1.05``. The clock-to-output arcs, late and early, then scale as the
-block's own paths do: against the flat block with the 5% derate they were
-within 3 ps in both modes at every corner in run 26b.
+block's own paths do. Against the flat block with the 5% derate they are
+within 3 ps in both modes at every corner in run 30b, as they were in run
+26b. The largest difference is 2.7 ps at ``res_data[29]`` in the
+functional mode at the slow corner, where the model's earliest
+clock-to-output is later than the flat block's. The differences are
+within 1 ps of those without the derate, so they come from the model and
+not from the derate.
 
 Setup, hold, recovery and removal arcs are timing checks, which a delay
 derate does not scale, so they do not carry the block's own 5% on the clock
@@ -203,22 +210,34 @@ and data paths inside it. Against the derated flat block they are
 optimistic by up to the figures below, which the chip must keep as margin
 at the block's inputs. The port budgets of section 5 hold this margin,
 because sign-off meets them with the derate, so a chip that times the
-block's inputs against those budgets needs no further margin. The figures
-were measured on run 26b's models and have not been measured again on
-run 30b's.
+block's inputs against those budgets needs no further margin.
 
-.. table:: Check arcs against the derated flat block in run 26b (ns, optimistic)
+The figures were measured on run 30b's final database with sign-off's
+parasitics and the models in ``views/``, one corner to a session. A copy
+of ``scripts/check_liberty.tcl`` timed the flat block with the SDCs'
+derate and the model with the same derate on its instance, with the
+check's port driver, load and zero port delays. Without the derate the
+same copy found every model arc within 5 ps of the flat block, as the
+check does. Recovery arcs are counted with setup and removal arcs with
+hold.
+
+.. table:: Check arcs against the derated flat block in run 30b (ns, optimistic)
 
    ======  ==================  ==================  ==================
    Mode    Slow                Typical             Fast
            setup, hold         setup, hold         setup, hold
    ======  ==================  ==================  ==================
-   func    0.231, 0.183        0.147, 0.116        0.100, 0.079
-   shift   0.405, 0.205        0.246, 0.129        0.155, 0.088
+   func    0.230, 0.183        0.147, 0.116        0.100, 0.079
+   shift   0.397, 0.204        0.242, 0.128        0.153, 0.088
    ======  ==================  ==================  ==================
 
-The largest figures are at ``res_ready`` in the functional mode, and at
-``scan_en`` (setup) and ``smp_data`` (hold) in shift mode.
+The largest figures in the functional mode are at ``res_ready``, except
+hold at the slow corner, where ``smp_data[65]`` exceeds ``res_ready`` by
+less than 1 ps. In shift mode the largest setup figure is the recovery arc
+of ``core_rst_n``, and the largest hold figure is at ``smp_data``. The
+setup arc of ``scan_en`` comes next, at 0.375, 0.219 and 0.122 ns. Run
+26b's figures were within 8 ps of these, but named ``scan_en`` as the
+largest setup figure in shift mode.
 
 3 Outline, keep-out and pins
 ============================
