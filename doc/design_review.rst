@@ -87,7 +87,9 @@ implementation, runs 14 to 17 five more, runs 18 to 24 four more and run
 26 two more; each is listed below with the run that covers it. CL-17
 comes from runs 28 to 30, CL-18 to CL-20, CL-22 and CL-23 from a reading
 of the hand-off views and constraints, and CL-21 from sign-off's mutants
-check. Runs 14,
+check. Runs 30b, 31 and 32 (release 1.2) built one layout bit for bit,
+and run 32, ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone
+of 7163f16, passed every check that covers CL-17 to CL-23. Runs 14,
 15, 18, 21, 22 and 26 are ``make signoff`` from a fresh clone, at
 e81d3a1, b594972, 63b978c (its flow stages to the detailed route at
 a1a234d), 7c5e084, bce5228 and fd4dcd6 (its ECO at a3ba520); run 26b
@@ -207,19 +209,19 @@ R2-4 passes.
           across or beside them: in run 26 a Metal3                                                                                                 faults)
           short and two Metal2 spacing faults at
           sign-off, none in the router's report
-   CL-17  the flow does not repeat itself: fresh      the tree's nets and the stretched clock         the tree stage twice from one placement,      run 30: tree
-          clones at 70d4633 and dab6917 (runs 28      inputs taken in the order of their names        MD5 of its databases; a fresh clone of the    stage repeats
-          and 29) built run 26's netlist, placement   (4539a3c)                                       whole flow twice                              (8715e35e);
-          and first tree bit for bit, then three                                                                                                    later stages
-          different trees, because the tree stage                                                                                                   not yet run
+   CL-17  the flow does not repeat itself: fresh      the tree's nets and the stretched clock         the tree stage twice from one placement,      runs 30 to 32
+          clones at 70d4633 and dab6917 (runs 28      inputs taken in the order of their names        MD5 of its databases; a fresh clone of the    pass (every
+          and 29) built run 26's netlist, placement   (4539a3c)                                       whole flow twice                              stage
+          and first tree bit for bit, then three                                                                                                    database
+          different trees, because the tree stage                                                                                                   equal)
           cloned buffers in the order of their
           handles (addresses), so a fresh clone's
           views cannot equal the committed ones
-   CL-18  the abstract's obstructions on Metal1 to    each layer's obstructions cut to the L-shaped   scripts/check_lef.py in the release run's     open, to be
-          TopMetal2 cover the whole outline, the      footprint (flow/views.tcl), and a block shape   own checks, which fails an obstruction that   closed by the
-          keep-out included, while its OVERLAP        found over the keep-out written back on its     enters the keep-out, seen to fail on cases    release run's
-          footprint is L-shaped, so a chip router     layer rather than hidden (none found in the     obstruction_whole and                         abstract
-          cannot reach the loop filter's pins in the  final database or GDS)                          obstruction_into_keepout                      check
+   CL-18  the abstract's obstructions on Metal1 to    each layer's obstructions cut to the L-shaped   scripts/check_lef.py in the release run's     run 32 passes
+          TopMetal2 cover the whole outline, the      footprint (flow/views.tcl), and a block shape   own checks, which fails an obstruction that   (no
+          keep-out included, while its OVERLAP        found over the keep-out written back on its     enters the keep-out, seen to fail on cases    obstruction in
+          footprint is L-shaped, so a chip router     layer rather than hidden (none found in the     obstruction_whole and                         the keep-out)
+          cannot reach the loop filter's pins in the  final database or GDS)                          obstruction_into_keepout
           corner
    CL-19  shift mode held scan_en at 1 by case        shift mode holds only test_mode; scan_en is     sign-off setup and hold in shift mode at      run 30b passes
           analysis, so neither the enable's net (5,   timed as an input at 20% of the scan period,    every corner                                  (5,837 more
@@ -245,22 +247,20 @@ R2-4 passes.
                                                       mutants of the flattened top cannot reach;                                                    passes,
                                                       the datasheet states that the clocks run                                                      coverage
                                                       during a reset                                                                                100%
-   CL-22  the Liberty models carried one              an early arc at every output beside the late    scripts/check_liberty.sh, early and late      run 26b's
-          clock-to-output arc for each output, from   one, from the earliest path, in a group of its  figures of every port within -20/+40 ps at    layout passes
-          its latest path; at res_data, read through  own (sdf_cond "early") that OpenSTA reads as a  every corner in both modes;                   (within 3 ps
-          the record FIFO's multiplexer, the          second arc (flow/views.tcl); no waiver in the   scripts/test_check_liberty.sh fails models    at res_data);
-          earliest path is much shorter, so a chip    check, and every port held to its limits        with early arcs 30 ps late, missing or        closed by the
-          timing hold from the models was 1.687 ns                                                    merged                                        own Liberty
-          optimistic at the slow corner (run 26b:                                                                                                   check in the
-          3.022 ns in the flat block, 4.709 ns in                                                                                                   release run
+   CL-22  the Liberty models carried one              an early arc at every output beside the late    scripts/check_liberty.sh, early and late      run 32 passes
+          clock-to-output arc for each output, from   one, from the earliest path, in a group of its  figures of every port within -20/+40 ps at    (within 3 ps
+          its latest path; at res_data, read through  own (sdf_cond "early") that OpenSTA reads as a  every corner in both modes;                   at res_data)
+          the record FIFO's multiplexer, the          second arc (flow/views.tcl); no waiver in the   scripts/test_check_liberty.sh fails models
+          earliest path is much shorter, so a chip    check, and every port held to its limits        with early arcs 30 ps late, missing or
+          timing hold from the models was 1.687 ns                                                    merged
+          optimistic at the slow corner (run 26b:
+          3.022 ns in the flat block, 4.709 ns in
           the model), and the model check waived it
-   CL-23  shift mode times scan_en as an input, but   shift models at each corner from                scripts/check_liberty.sh in shift mode at     run 26b's
-          no model covered the mode: a chip timing    mra_shift.sdc, with every port that it times    every corner; the same broken early-arc       layout passes
-          scan shift had no arcs at scan_in,          and scan_clk's insertion, early arcs included   cases on the shift model; sign-off            (within 5
-          scan_out and scan_en against scan_clk, and  (views/mra_shift_*.lib); scan_en among the      constrained and timing checks in shift mode   ps); closed
-          the shift SDC gave scan_en no input delay   shift SDC's timed inputs                                                                      by the own
-          (5,837 scan enable pins unconstrained)                                                                                                    Liberty check
-                                                                                                                                                    in the
-                                                                                                                                                    release run
+   CL-23  shift mode times scan_en as an input, but   shift models at each corner from                scripts/check_liberty.sh in shift mode at     run 32 passes
+          no model covered the mode: a chip timing    mra_shift.sdc, with every port that it times    every corner; the same broken early-arc       (within 5 ps)
+          scan shift had no arcs at scan_in,          and scan_clk's insertion, early arcs included   cases on the shift model; sign-off
+          scan_out and scan_en against scan_clk, and  (views/mra_shift_*.lib); scan_en among the      constrained and timing checks in shift mode
+          the shift SDC gave scan_en no input delay   shift SDC's timed inputs
+          (5,837 scan enable pins unconstrained)
    =====  ==========================================  ==============================================  ============================================  =============
 

@@ -12,8 +12,10 @@ KANJIROBA-MRA ranging accumulator: integration notes
 ``mra`` is delivered as one hard block with seven SRAM macros inside, in
 functional and scan shift modes. Its ports and behaviour are given in
 *KANJIROBA-MRA ranging accumulator: interface datasheet*. These notes
-describe release 1.2, whose views are those of run 30b. The README states
-the release, the run that signs it off and what it holds.
+describe release 1.2 (commit 7163f16), whose views are those of run 30b.
+Run 32, ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of
+7163f16, built the same layout and views and signed it off. The README
+states the release and what it holds.
 
 The figures in these notes are from run 30b (``make signoff`` at
 887581a, the layout of runs 30 and 31), whose views are the ones in

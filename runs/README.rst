@@ -100,8 +100,8 @@ fresh clone of 7163f16, the release run of release 1.2 (r31).
    29    dab6917  sign-off    +0.209  0.00    +0.068  0         0      784,978    r28
    30    4539a3c  clock tree  -0.004  ..      +0.039  ..        ..     ..         r28
    30b   887581a  sign-off    +0.150  0.00    +0.068  0         0      785,053    r31
-   31    7163f16  sign-off    RUN31S  RUN31T  RUN31H  0         RUN31D RUN31A     r31
-   32    7163f16  release     RUN32S  RUN32T  RUN32H  0         RUN32D RUN32A     r31
+   31    7163f16  sign-off    +0.150  0.00    +0.068  0         0      785,053    r31
+   32    7163f16  release     +0.150  0.00    +0.068  0         0      785,053    r31
    ====  =======  ==========  ======  ======  ======  ========  =====  =========  ===============
 
 Closure history

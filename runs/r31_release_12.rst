@@ -37,14 +37,14 @@ of 57aacbd on a second machine, whose figures are known from its report.
    =====================  ========  ===============  ========  ========
    Result                 Run 30    Second machine   Run 31    Run 32
    =====================  ========  ===============  ========  ========
-   1_2_yosys.v            d20dbcc8  d20dbcc8         d20dbcc8  RUN32_1
-   2_floorplan.odb        be5fcedf  be5fcedf         be5fcedf  RUN32_2
-   3_place.odb            a7adf96a  a7adf96a         a7adf96a  RUN32_3
-   4_1_cts_tree.odb       105c0bfa  105c0bfa         105c0bfa  RUN32_4
-   4_cts.odb              8715e35e  8715e35e         8715e35e  RUN32_5
-   5_2_route_dr.odb       b72928c5  b72928c5         b72928c5  RUN32_6
-   5_2_route_3.odb        f6068d64  f6068d64         f6068d64  RUN32_7
-   6_final.odb            11c12cf7  11c12cf7         RUN31_8   RUN32_8
+   1_2_yosys.v            d20dbcc8  d20dbcc8         d20dbcc8  d20dbcc8
+   2_floorplan.odb        be5fcedf  be5fcedf         be5fcedf  be5fcedf
+   3_place.odb            a7adf96a  a7adf96a         a7adf96a  a7adf96a
+   4_1_cts_tree.odb       105c0bfa  105c0bfa         105c0bfa  105c0bfa
+   4_cts.odb              8715e35e  8715e35e         8715e35e  8715e35e
+   5_2_route_dr.odb       b72928c5  b72928c5         b72928c5  b72928c5
+   5_2_route_3.odb        f6068d64  f6068d64         f6068d64  f6068d64
+   6_final.odb            11c12cf7  11c12cf7         11c12cf7  11c12cf7
    =====================  ========  ===============  ========  ========
 
 Run 30's final database is run 30b's. The global route's database
@@ -52,6 +52,15 @@ differs from run to run in its MD5 while its DEF and route guides are
 identical (run 30), and the GDS holds the time at which it was written, so
 neither is listed. The GDS of every run has the same size (53,392,696
 bytes).
+
+The run of 57aacbd on a second machine (1 hour 57 minutes with 8
+threads) reported the same stage databases through the final one, the
+same netlist (``mra.v`` SHA-256 5b25b652a9e7f89a) and a GDS of the same
+size, and the same figures: setup +0.150 ns, hold +0.068 ns, IR drop
+0.154%, power 63.07 mW, core_clk skew 0.487 ns, tree slew 0.268 ns, worst
+offset error -0.093 ns, hold buffers 2.54%, 43,399 cells. Its Liberty
+models and abstract differ from release 1.2's, since 57aacbd had neither
+the early arcs nor the cut obstructions.
 
 Shift mode and the capture cycles
 =================================
@@ -121,4 +130,45 @@ it wrote is the same file as the released ``runs/signoff.csv``. Its
 figures are run 30b's to the last digit (setup +0.150 ns, hold +0.068 ns,
 43,399 cells, IR drop 0.154%), and every own check passed.
 
-RUN32_SECTION
+Run 32: release 1.2
+===================
+
+The fresh clone of 7163f16 ran every stage and sign-off at that one
+commit, from 18:28 to 21:13 (2 hours 45 minutes, beside run 31 until
+19:41). Every stage database equals run 30's and run 31's (table above),
+and its ECO ran as theirs did (setup +0.029 ns before it, the same four
+trunks released, round 3 kept).
+
+- Sign-off: **SIGNOFF PASS mra: 32 passed; not applicable: frozen,
+  levels**. ``lock`` passed 2 of 2, ``rebuilt`` 9 of 9 (every text view
+  equal to the committed one, the shift models among them), ``record``
+  17 of 17 against run 30b's record, ``faults`` 6 of 6.
+- Setup +0.150 ns at the slow corner, hold +0.068 ns (fast, func), shift
+  mode setup +24.95 ns and hold +0.110 ns, 30,931 endpoints timed, IR
+  drop 0.154%, power 63.07 mW, 0 routing violations, 0 DRC markers.
+- Mutants 86.7% (26 of 30) and 80% (16 of 20), the eight survivors of
+  the plan, section 11.1. Coverage 99.70% of lines and branches, the top
+  bench alone, since an extra bench does not count at a release.
+- Own checks: every one passes. core_clk skew 0.487 ns and insertion
+  2.384 ns, scan_clk insertion 2.555 ns in shift mode, worst tree pin
+  0.268 ns (slow corner), every SRAM offset within 0.15 ns of its target
+  (worst error -0.093 ns at u_cir1), hold buffers 2.54% (1,221 cells),
+  43,399 standard cells, scan shift through the 8 chains, four-state
+  reset, TopMetal2 spacing, floorplan, the abstract (no obstruction in
+  the keep-out) and the Liberty models in both modes at every corner
+  (51 and 44 groups, no waiver).
+
+Its netlist has run 31's SHA-256, and its GDS and SPEF files the same
+sizes (their headers hold the time of writing). Release 1.2 is 7163f16.
+
+Pictures of the final layout, core_clk's tree nets and the global
+route's congestion map are in ``pictures/r31_final.png``,
+``r31_clock.png`` and ``r31_congestion.png``, drawn from run 31's final
+database, which is run 32's.
+
+Not run
+=======
+
+The strict antenna probe of r28 was not repeated on this layout. The
+derate figures of the integration notes, section 2.3, come from a copy of
+the Liberty check outside ``make``.

@@ -16,9 +16,10 @@ notes are [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Release 1.2 is commit 7163f16 (tag `mra-1.2`), signed off by RUNX:**
+**Release 1.2 is commit 7163f16 (tag `mra-1.2`), signed off by run 32:**
 `make signoff SIGNOFF_FLAGS=--release` from a fresh clone with an empty
-`build/` ended in **RUNX_VERDICT**, and every own check passed.
+`build/` ended in **SIGNOFF PASS mra: 32 passed; not applicable: frozen,
+levels**, and every own check passed.
 Nothing is open in [signoff/pending](signoff/pending). Releases 1.0 and
 1.1 passed only in an incremental checkout and are not signed off. RTL
 freeze is at 36a6a73, and a later RTL change needs a reason from a
@@ -28,7 +29,8 @@ report, a review or a failing test. The run history is in
 
 ## Results
 
-The figures come from RUNX. Clock figures are read without derate from
+The figures come from run 32, `make signoff SIGNOFF_FLAGS=--release`
+from a fresh clone of 7163f16. Clock figures are read without derate from
 sign-off's extracted parasitics. The statement of work planned about
 32,000 placed cells. The routed block holds about 44,000, because every
 flop of the kit has a reset pin and its fanout limit of 8 buffers the wide
@@ -63,14 +65,15 @@ control nets (plan, section 10.1).
 | Abstract against pin plan, GDS and keep-out | pass | pass, no obstruction in the keep-out | own script |
 | Liberty models against the flat block, both modes | -20 / +40 ps, late and early arcs | pass at every corner, 51 groups (func) and 44 (shift) each, no waiver | own script |
 | Mutants | 85% of 30, 70% of 20 | 86.7% (26 of 30), 80% (16 of 20); the eight survivors listed in the plan, section 11.1 | sign-off |
-| Coverage, lines and branches | 90% | RUNX_COV | sign-off |
+| Coverage, lines and branches | 90% | 99.70%, 99.70% (the top bench; an extra bench does not count at a release) | sign-off |
 
 ## Release
 
 Release 1.2 is commit 7163f16. Its views are written by `make views` into
 `build/views/` from the final database, and the text views are committed
 in `views/` by `make release-views`, where sign-off's `rebuilt` check
-holds them equal to the built ones. RUNX built the same text views.
+holds them equal to the built ones. Run 32 built the same text views
+(`rebuilt`, 9 of 9 items).
 
 | View | Committed | Built by `make views` | Check |
 |---|---|---|---|
@@ -81,12 +84,29 @@ holds them equal to the built ones. RUNX built the same text views.
 | Scheduled SRAM offsets | `views/mra_offsets.rst` | written by the own checks | `scripts/offset_table.py` |
 | GDS, netlist, SPEF (and one per corner) | not committed | `build/views/mra.gds`, `mra.v`, `mra.spef`, `parasitics/` | sign-off |
 
-The build products of RUNX are the following (size in bytes, first 16
-hex digits of the SHA-256). The GDS holds the time at which it was
-written, so its checksum differs from build to build while its size
-stays.
+The build products of run 32 are the following (size in bytes, first 16
+hex digits of the SHA-256). The GDS and the SPEF files hold the time at
+which they were written, so their checksums differ from build to build
+while their sizes stay. The netlist repeats (runs 31 and 32 and the run
+of 57aacbd on a second machine built the same file), and the text views
+are the committed ones.
 
-RUNX_PRODUCTS
+| Product | Bytes | SHA-256 |
+|---|---|---|
+| `build/views/mra.gds` | 53,392,696 | 26dbc240f74a3526 |
+| `build/views/mra.v` | 5,478,585 | 5b25b652a9e7f89a |
+| `build/views/mra.spef` (typical) | 45,460,032 | dffbc5d1b1ea4e75 |
+| `build/views/parasitics/slow_1p08V_125C.spef` | 45,460,035 | bc7f03792c703bea |
+| `build/views/parasitics/fast_1p32V_m40C.spef` | 45,460,035 | ab578a8c0184f7f8 |
+| `build/views/mra.lef` | 80,654 | b2902851ae39079e |
+| `build/views/mra_slow.lib` | 349,482 | f4820b525726e7c1 |
+| `build/views/mra_typ.lib` | 349,479 | 71ab8d311ba16e2b |
+| `build/views/mra_fast.lib` | 349,459 | 2dcc9d12961eb7bb |
+| `build/views/mra_shift_slow.lib` | 349,136 | d448e4d2d6dec3ff |
+| `build/views/mra_shift_typ.lib` | 349,149 | 6586732f057d66ab |
+| `build/views/mra_shift_fast.lib` | 349,192 | 111da165576f70a2 |
+| `build/views/mra_func.sdc` | 144,804 | b56016f2fb44990f |
+| `build/views/mra_shift.sdc` | 159,029 | 78ba165a1b1ecfb7 |
 
 The chip-level notes are in the integration notes: the models' arcs and
 derate (section 2), the keep-out, which the chip holds with its own
