@@ -257,17 +257,43 @@ module mra_regs (
 
   logic        response_done_q;
   logic [31:0] response_rdata_q;
+  logic        response_load;
+  logic [31:0] response_word;
   logic [31:0] ctx_half;
 
   assign ctx_half = request_addr[0] ? ctx_capture_q[63:32] : ctx_capture_q[31:0];
+
+  // response of each access
+  always_comb begin
+    response_load = 1'b0;
+    response_word = (reg_space & ~request_write) ? reg_rdata : 32'd0;
+    case (access_state_q)
+      A_IDLE: begin
+        response_load = new_request & ~(cir_space & ~request_write) & ~(ctx_space & ~(request_write & busy_q));
+      end
+      A_CTX: begin
+        response_load = host_grant & request_write;
+      end
+      A_CTX_DATA: begin
+        response_load = 1'b1;
+        response_word = ctx_half;
+      end
+      A_CIR_DATA: begin
+        response_load = 1'b1;
+        response_word = cir_capture_q[cir_bank_q];
+      end
+      default: begin
+        response_load = 1'b0;
+      end
+    endcase
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access_state_q <= A_IDLE;
       response_done_q <= 1'b0;
-      response_rdata_q <= 32'd0;
     end else begin
-      response_done_q <= 1'b0;
+      response_done_q <= response_load;
       case (access_state_q)
         A_IDLE: begin
           if (new_request & cir_space & ~request_write) begin
@@ -276,15 +302,11 @@ module mra_regs (
             access_state_q <= A_CTX;
           end else if (new_request) begin
             access_state_q <= A_DROP;
-            response_done_q <= 1'b1;
-            response_rdata_q <= (reg_space & ~request_write) ? reg_rdata : 32'd0;
           end
         end
         A_CTX: begin
           if (host_grant & request_write) begin
             access_state_q <= A_DROP;
-            response_done_q <= 1'b1;
-            response_rdata_q <= 32'd0;
           end else if (host_grant) begin
             access_state_q <= A_CTX_ACCESS;
           end
@@ -297,8 +319,6 @@ module mra_regs (
         end
         A_CTX_DATA: begin
           access_state_q <= A_DROP;
-          response_done_q <= 1'b1;
-          response_rdata_q <= ctx_half;
         end
         A_CIR_ACCESS: begin
           if (~collide) begin
@@ -310,8 +330,6 @@ module mra_regs (
         end
         A_CIR_DATA: begin
           access_state_q <= A_DROP;
-          response_done_q <= 1'b1;
-          response_rdata_q <= cir_capture_q[cir_bank_q];
         end
         default: begin
           if (~request_valid) begin
@@ -319,6 +337,14 @@ module mra_regs (
           end
         end
       endcase
+    end
+  end
+
+  // Read data has no reset. It crosses to host_clk behind the acknowledge
+  // level and must hold while a core reset clears that level.
+  always_ff @(posedge clk) begin
+    if (response_load) begin
+      response_rdata_q <= response_word;
     end
   end
 

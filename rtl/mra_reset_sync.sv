@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// mra_reset_sync.sv: reset with asynchronous assert, synchronous release
+// mra_reset_sync.sv: reset synchronizer, assertion and release on edges
 // ----------------------------------------------------------------------------
 module mra_reset_sync (
   input  logic clk,
@@ -11,14 +11,12 @@ module mra_reset_sync (
   logic stage1_q;
   logic stage2_q;
 
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      stage1_q <= 1'b0;
-      stage2_q <= 1'b0;
-    end else begin
-      stage1_q <= 1'b1;
-      stage2_q <= stage1_q;
-    end
+  // The pin is sampled for both edges, so the domain's clears change only
+  // on a clock edge and never tear a flop, an SRAM control or a crossing
+  // that samples them in the middle of a cycle.
+  always_ff @(posedge clk) begin
+    stage1_q <= rst_in_n;
+    stage2_q <= stage1_q;
   end
 
   // shift mode takes the pin so that the chains control every reset

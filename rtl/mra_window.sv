@@ -66,7 +66,9 @@ module mra_window #(
   assign coarse = window_offset[5:3];
   assign fine = window_offset[2:0];
   assign slot_active = mode_q == FILL;
-  assign pulse = slot_active & full_q & ~swap_busy & sign_valid;
+  // An abort outranks the pulse of its cycle in every unit, so a last pulse
+  // that meets an abort starts no swap and writes no record.
+  assign pulse = slot_active & full_q & ~swap_busy & sign_valid & ~abort;
   assign last_pulse = pulse & (pulse_index_q == FINAL_PULSE);
   assign accept = (mode_q == WAIT) & beat_valid & strobe & ready;
   assign skipping = skip_q != 3'd0;
