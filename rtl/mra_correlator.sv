@@ -113,11 +113,15 @@ module mra_correlator #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flush_valid_q <= 1'b0;
-      bank_enable_q <= 1'b0;
     end else begin
       flush_valid_q <= flush_enable;
-      bank_enable_q <= flush_valid_q;
     end
+  end
+
+  // The bank enable takes no reset, so a flush write issued at the edge at
+  // which a core reset takes effect is still performed.
+  always_ff @(posedge clk) begin
+    bank_enable_q <= flush_valid_q;
   end
 
   assign flush_valid = flush_valid_q;

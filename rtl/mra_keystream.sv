@@ -66,11 +66,11 @@ module mra_keystream #(
   end
 
   // bank = responder % 2, row = responder / 2 * 32 + word
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      mem_enable_q <= 2'b00;
-      mem_write_q <= 1'b0;
-    end else if (accept) begin
+  // The SRAM controls take no reset, so a word accepted at the edge at which
+  // a core reset takes effect is still written. Their inputs are idle from
+  // that edge on.
+  always_ff @(posedge clk) begin
+    if (accept) begin
       mem_enable_q <= {ks_addr[5], ~ks_addr[5]};
       mem_write_q <= 1'b1;
     end else if (issue) begin

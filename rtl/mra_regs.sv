@@ -182,14 +182,11 @@ module mra_regs (
   // prefetch first, then write-back, then the host
   assign wb_grant = wb_req & ~prefetch_req;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ctx_enable_q <= 1'b0;
-      ctx_write_q <= 1'b0;
-    end else begin
-      ctx_enable_q <= prefetch_req | wb_req | host_grant;
-      ctx_write_q <= ~prefetch_req & (wb_req | (host_grant & request_write));
-    end
+  // The SRAM controls take no reset, so an access issued at the edge at
+  // which a core reset takes effect is still performed.
+  always_ff @(posedge clk) begin
+    ctx_enable_q <= prefetch_req | wb_req | host_grant;
+    ctx_write_q <= ~prefetch_req & (wb_req | (host_grant & request_write));
   end
 
   always_ff @(posedge clk) begin
