@@ -468,6 +468,12 @@ domain runs on scan_clk and the minimum length is 4 scan_clk cycles
 (160 ns). In shift mode the resets reach the flops directly, bypassing
 their synchronizers, so they must be held high while shifting.
 
+The block runs a slot that an smp reset aborts again on the next accepted
+strobe, so a radio that keeps to its own schedule would move every later
+slot of the round into the next responder's air time. After an smp reset
+that aborts a slot, the radio sends that slot's strobe again, or the host
+ends the round with a core reset and discards its records.
+
 Each reset port drives one input buffer placed at its pin, so the port
 net inside the block is a few microns long and the Liberty models'
 recovery arcs at the reset ports match the flat block within 2.3 ps in

@@ -137,6 +137,7 @@ round uses context n. The fields are the following.
    1     63:32    ..         not used
    2     15:0     threshold  magnitude threshold, unsigned
    2     21:16    window     window offset w, 0 to 63 samples
+   2     23:22    ..         not used
    2     27:24    responder  keystream used by the slot
    2     63:28    ..         not used
    3     63:0     ..         not used, storage only
@@ -240,11 +241,15 @@ only end by completing or by a core reset.
 
 After the round starts, and after the last pulse of each slot but the last,
 the block waits for a strobe. The first strobe that arrives while it waits
-is accepted and starts the next slot. A strobe that arrives while a slot's
-window is filling or running, up to the last beat that the slot's last
-pulse needs, is not accepted: the beat is used as ordinary
-samples and ``STATUS.STROBE_ERR`` is set. Strobes while no round is busy
-are ignored without a flag.
+is accepted and starts the next slot. A strobe is accepted when it leaves
+the head of the FIFO (section 3.3). One still waiting there when an smp
+reset empties the FIFO is dropped without ``STATUS.SLOT_ABORT``.
+
+A strobe that arrives while a slot's window is filling or running, up to
+and including the last beat that the slot's last pulse needs, is not
+accepted: the beat is used as ordinary samples and ``STATUS.STROBE_ERR`` is
+set. Strobes while no round is busy, or after the last needed beat of the
+round's last slot, are ignored without a flag.
 
 A strobe that comes early, before the last pulse of the previous slot, is
 therefore lost, and the slot waits for the next strobe. A strobe that
@@ -257,6 +262,15 @@ undefined slot time for the earlier one.
 The block takes one pulse for every beat. Pulse p can be taken once beat
 ``p + floor(w/8) + 6`` has been read from the FIFO, and is taken in the
 first such cycle that is not part of a swap.
+
+A beat sampled at the pins on an smp_clk edge is written into the FIFO on
+the next smp_clk edge. Its write pointer passes the two-stage synchronizer
+on the first two core_clk edges after that, and the FIFO's read register
+takes the beat on the third, or on the fourth when the pointer change meets
+the first edge. The beat can be read from the head of the FIFO in the core
+cycle that begins at that edge, once the beats ahead of it have been read.
+From the sampling edge this is one smp_clk cycle and two to three core_clk
+cycles, 23.0 to 30.5 ns between the clock edges at the registers.
 
 The swap begins in the cycle after the last pulse of a slot. A pulse of the
 next slot can be taken from the 18th cycle after the last pulse, so the
@@ -302,7 +316,8 @@ Addresses are 12-bit word addresses with 32-bit data.
    Address        Space             Access
    =============  ================  ===============================================
    0x000 - 0x007  registers         section 9.3
-   0x100 - 0x17F  context memory    word (addr - 0x100) / 2, bits 31:0 at even
+   0x100 - 0x17F  context memory    context (addr - 0x100) / 8, word
+                                    (addr - 0x100) / 2 mod 4, bits 31:0 at even
                                     addresses, 63:32 at odd ones
    0x400 - 0x7FF  CIR store         read only, context (addr - 0x400) / 64,
                                     tap (addr - 0x400) mod 64
@@ -325,16 +340,20 @@ A write to the CIR store is acknowledged and has no effect.
    0x002    STATUS        R/W1C   0      0: FIFO_OVERFLOW, 1: CTX_WRITE_ERR,
                                          2: SLOT_ABORT, 3: STROBE_ERR. Sticky.
    0x003    SLOT          RO      0      3:0: slot of the round in progress, 0 from ARM,
-                                         n + 1 from the first swap cycle of slot n
-   0x004    SWAP_MAX      RO/WC   0      7:0: longest swap in core cycles since cleared
+                                         becomes n + 1 in the first swap cycle of slot n.
+                                         After the last slot it keeps LAST until the
+                                         next ARM or core reset.
+   0x004    SWAP_MAX      RO/WC   0      7:0: longest swap in core cycles since cleared.
+                                         A swap is entered in its last cycle.
    0x005    STALL_COUNT   RO/WC   0      31:0: stall cycles since cleared
-   0x006    PULSE_COUNT   RO/WC   0      31:0: pulses taken since cleared
+   0x006    PULSE_COUNT   RO/WC   0      31:0: pulses taken since cleared, aborted
+                                         slots included
    0x007    RECORD_DROPS  RO/WC   0      15:0: records dropped since cleared
    =======  ============  ======  =====  ====================================================
 
-Unlisted bits read 0. WC means that a write of any value clears the
-register. W1C means that each bit written as 1 is cleared. The counters
-wrap.
+Unlisted bits read 0 and are ignored on write. WC means that a write of
+any value clears the register. W1C means that each bit written as 1 is
+cleared. The counters wrap.
 
 9.4 Access conflicts
 --------------------
@@ -394,7 +413,9 @@ which its ready or acknowledge is 1.
    core_rst_n    Core registers, counters, status and the record FIFO return to
                  reset. A busy round ends without further records. ``ks_ready``
                  and ``res_valid`` are 0 during reset and in the first cycle
-                 after it. The sample FIFO, whose pointers on both sides are
+                 after it. ``ks_ready`` rises at the third core_clk edge after
+                 ``core_rst_n`` rises, or the fourth when the rise meets the
+                 first edge. The sample FIFO, whose pointers on both sides are
                  cleared by this reset, is emptied and beats are dropped, without
                  a flag, until the core is out of reset. ``host_ack`` falls
                  within 3 host_clk cycles and stays 0, and a request waits until
