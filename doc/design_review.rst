@@ -38,9 +38,14 @@ every corner in runs 8 to 10 (DR-07).
    DR-02  crossing at tap 61 is timestamped after     serious   slot operands copied into u_timestamp in the    bench: crossings at tap 0, 63 and in the      bench passes
           the next slot replaced its operands                   first swap cycle, division runs while the       last three groups, back to back
                                                                 next slot accumulates
-   DR-03  a reset of one domain reaches the other     serious   foreign resets synchronized and applied as a    bench: each reset alone and all together,     bench passes
-          side of a crossing late (replayed or                  synchronous clear, storage and held host data   swept over a FIFO transfer and a host
-          phantom FIFO entries, write of 0 to 0x000)            without reset                                   handshake
+   DR-03  a reset of one domain reaches the other     serious   foreign resets synchronized and applied as a    bench: each reset alone and all together,     not yet run
+          side of a crossing late (replayed or                  synchronous clear, FIFO storage, held host      swept over a FIFO transfer and a host
+          phantom FIFO entries, write of 0 to                   data and the core's read data register without  handshake, and run reset_edge, case 2 (a
+          0x000), and a core reset clears the core's            reset, so a read that the core performed        host read swept across a core reset)
+          read data while the acknowledge level that            before a core reset is acknowledged with its
+          qualifies it crosses to host_clk (a host              word or performed again after it
+          read acknowledged just after a core reset
+          returns 0)
    DR-04  FIFO storage words timed at 0.5 ns into     serious   storage paths bounded by set_max_delay          sign-off crossings and constrained checks     early passes
           core_clk                                              -ignore_clock_latency and set_false_path
                                                                 -hold, no clock groups
@@ -67,9 +72,16 @@ every corner in runs 8 to 10 (DR-07).
    =====  ==========================================  ========  ==============================================  ============================================  =============
    Id     Failing case                                Severity  Fix                                             Cover                                         Status
    =====  ==========================================  ========  ==============================================  ============================================  =============
-   R2-1   a foreign reset clears running logic        serious   foreign reset synchronized for assertion and    bench: each reset alone in mid-traffic,       bench passes
-          asynchronously (FIFO read side, host                  release, applied as a synchronous clear,        swept over each cycle of a transfer
-          request, host_ack)                                    included in the minimum reset length
+   R2-1   a reset clears running logic in the middle  serious   each domain's reset synchronizer samples its    bench: each reset alone in mid-traffic,       not yet run
+          of a cycle, another domain's (FIFO read               pin for assertion as for release, so every      swept over each cycle of a transfer, run
+          side, host request, host_ack) and its own             clear changes just after an edge of its clock,  reset_edge, case 1 (a core reset 0.5 to 7 ns
+          alike: a core reset just after a keystream            foreign resets synchronized and applied as a    after a keystream transfer), and
+          word is accepted removes the SRAM enable              synchronous clear, and the two or three cycles  tests/resets/run.sh (no SRAM input, crossing
+          before the edge that performs the write,              until a reset takes effect stated in the        source or flop outside the asserting reset
+          so the word is never written (context and             datasheet and within the minimum reset length   changes between two edges of its clock when
+          CIR writes alike), and in silicon the                                                                 a reset falls in mid-cycle)
+          enable can change inside the SRAM's setup
+          and hold window and tear the word
    R2-2   the next strobe overwrites the held slot    serious   slot time captured in core_clk when its strobe  bench: w = 63 followed by a strobe after      bench passes
           time before u_timestamp copies it                     leaves the FIFO, copied into u_timestamp in     the gap, records checked
                                                                 the first swap cycle
@@ -87,10 +99,11 @@ implementation, runs 14 to 17 five more, runs 18 to 24 four more and run
 26 two more; each is listed below with the run that covers it. CL-17
 comes from runs 28 to 30, CL-18 to CL-20, CL-22 and CL-23 from a reading
 of the hand-off views and constraints, and CL-21 from sign-off's mutants
-check. Runs 30b, 31 and 32 (release 1.2) built one layout bit for bit,
-and run 32, ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone
-of 7163f16, passed every check that covers CL-17 to CL-23. Runs 14,
-15, 18, 21, 22 and 26 are ``make signoff`` from a fresh clone, at
+check. CL-24 and CL-25 come from RTL simulation at the ports and a
+reading of the reset paths. Runs 30b, 31 and 32 (release 1.2) built one
+layout bit for bit, and run 32, ``make signoff SIGNOFF_FLAGS=--release``
+from a fresh clone of 7163f16, passed every check that covers CL-17 to
+CL-23. Runs 14, 15, 18, 21, 22 and 26 are ``make signoff`` from a fresh clone, at
 e81d3a1, b594972, 63b978c (its flow stages to the detailed route at
 a1a234d), 7c5e084, bce5228 and fd4dcd6 (its ECO at a3ba520); run 26b
 continues run 26 at c35dfea with the fix stage after the ECO, and its
@@ -262,5 +275,22 @@ R2-4 passes.
           scan_out and scan_en against scan_clk, and  (views/mra_shift_*.lib); scan_en among the      constrained and timing checks in shift mode
           the shift SDC gave scan_en no input delay   shift SDC's timed inputs
           (5,837 scan enable pins unconstrained)
+   CL-24  an smp reset that reaches the core in the   the abort gates the pulse in mra_window, so     bench run reset_edge, case 3 (smp_rst_n       not yet run
+          cycle of a slot's last pulse both           that cycle aborts the slot in every unit and    swept across the slot's last needed beat,
+          completes the slot (record, offset          starts no swap, record, write-back or count     then a new strobe and the next round)
+          write-back, PULSE_COUNT) and aborts it
+          (SLOT_ABORT, window back to waiting with
+          no round busy), the next strobe stays at
+          the FIFO head until the FIFO overflows,
+          and the next round runs its first slot on
+          that stale strobe
+   CL-25  an smp reset that falls inside the setup    the smp reset asserts on an smp_clk edge        tests/resets/run.sh, with smp_rst_n falling   not yet run
+          and hold window of an smp_clk edge clears   (R2-1), and the read side's flush, which can    in mid-cycle while beats are written
+          the ingress valid flag, which feeds the     move the read pointer by several entries at
+          sample FIFO's write pointer and entry       once, is never used by a write (plan, section
+          clock gates, so the pointer's binary and    7.3)
+          Gray bits settle apart and beats are lost,
+          repeated or kept from before the reset,
+          mostly without a flag
    =====  ==========================================  ==============================================  ============================================  =============
 

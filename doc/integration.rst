@@ -15,7 +15,11 @@ functional and scan shift modes. Its ports and behaviour are given in
 describe release 1.2 (commit 7163f16), whose views are those of run 30b.
 Run 32, ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of
 7163f16, built the same layout and views and signed it off. The README
-states the release and what it holds.
+states the release and what it holds. Section 6 and the interface
+datasheet describe the RTL at this commit, which applies each reset at an
+edge of its domain's clock, while release 1.2 applies it at the pin,
+asynchronously. That RTL has not been laid out, so the views and the run
+figures in these notes are those of release 1.2.
 
 The figures in these notes are from run 30b (``make signoff`` at
 887581a, the layout of runs 30 and 31), whose views are the ones in
@@ -440,12 +444,14 @@ shift mode.
 =======
 
 The three resets (``core_rst_n``, ``smp_rst_n``, ``host_rst_n``) are
-asynchronous and active low. Each may be asserted alone or with the
-others, in any order. Assertion takes effect at once, and release reaches
-each domain through its own synchronizer. A reset of one domain reaches the
-crossing logic of the others through two-stage synchronizers as a
-synchronous clear, so the clocks of all three domains must run while a
-reset is asserted. The sequence at power-up is the following.
+asynchronous inputs, active low. Each may be asserted at any time, alone or
+with the others, in any order. Each domain samples its own reset through a
+two-stage synchronizer, so a reset takes effect two or three cycles of the
+domain's clock after the pin falls, and ends as long after it rises. A
+reset of one domain reaches the crossing logic of the others through
+two-stage synchronizers as a synchronous clear. The clocks of all three
+domains must therefore run while a reset is asserted. The sequence at
+power-up is the following.
 
 .. table:: Reset sequence
 
@@ -462,11 +468,13 @@ reset is asserted. The sequence at power-up is the following.
    ====  ===================================================================
 
 Each port accepts a transfer in the first cycle in which its ready or
-acknowledge is 1, and ``ks_ready``, ``res_valid`` and ``host_ack`` stay 0
-while the logic behind them is in reset. With ``test_mode`` at 1 every
-domain runs on scan_clk and the minimum length is 4 scan_clk cycles
-(160 ns). In shift mode the resets reach the flops directly, bypassing
-their synchronizers, so they must be held high while shifting.
+acknowledge is 1. The edges at which ``ks_ready``, ``res_valid`` and
+``host_ack`` fall and rise around a reset are given in *KANJIROBA-MRA
+ranging accumulator: interface datasheet*, section 10.2. With
+``test_mode`` at 1 every domain runs on scan_clk and the minimum length is
+4 scan_clk cycles (160 ns). In shift mode the resets reach the flops
+directly, bypassing their synchronizers, so they must be held high while
+shifting.
 
 The block runs a slot that an smp reset aborts again on the next accepted
 strobe, so a radio that keeps to its own schedule would move every later

@@ -387,23 +387,32 @@ The following cases are defined.
 10.1 Reset scheme
 -----------------
 
-The three resets are asynchronous and active low. Each domain applies its
-own reset asynchronously and releases it synchronously. A reset of another
+The three resets are asynchronous inputs, active low, and may be asserted
+at any time. Each domain samples its own reset pin with a two-stage
+synchronizer on its clock, for assertion as for release. A reset therefore
+takes effect at the second rising edge of the domain's clock after the pin
+falls and ends at the second edge after the pin rises, and the domain's
+flops are cleared just after an edge of its clock. A reset of another
 domain reaches a domain's crossing logic through a two-stage synchronizer
-and is applied there as a synchronous clear, for both assertion and
-release, so that logic outside the reset domain keeps a consistent state.
+of the pin, whose output changes at the second edge of that domain's clock
+after the pin changes, and is applied there as a synchronous clear, so that
+logic outside the reset domain keeps a consistent state. Every edge in this
+section is counted from the pin's change, and is one edge later when the
+change meets the first edge inside its setup and hold window.
 
 The minimum length of each reset is 4 host_clk cycles (64.1 ns). This is
-the slowest synchronizer's three cycles plus one for an unknown phase. With
-``test_mode`` at 1 every domain runs on scan_clk, and the minimum length is
-4 scan_clk cycles (160 ns). Every clock must run while a reset is
-asserted, because the other domains see the reset only through their
-synchronizers.
-After a reset ends, each port accepts a transfer in the first cycle in
-which its ready or acknowledge is 1.
+the slowest synchronizer's three cycles plus one for an unknown phase.
+Every clock must run while a reset is asserted, because each domain sees
+every reset, its own included, only through synchronizers. With
+``test_mode`` at 1 every domain runs on scan_clk, each domain's own reset
+acts at its pin because its synchronizer is bypassed, and the minimum
+length is 4 scan_clk cycles (160 ns). After a reset ends, each port accepts
+a transfer in the first cycle in which its ready or acknowledge is 1.
 
 10.2 Effects
 ------------
+
+The effect of each reset alone is given below.
 
 .. table:: Effect of each reset alone
 
@@ -411,34 +420,50 @@ which its ready or acknowledge is 1.
    Reset         Effect
    ============  ===================================================================
    core_rst_n    Core registers, counters, status and the record FIFO return to
-                 reset. A busy round ends without further records. ``ks_ready``
-                 and ``res_valid`` are 0 during reset and in the first cycle
-                 after it. ``ks_ready`` rises at the third core_clk edge after
-                 ``core_rst_n`` rises, or the fourth when the rise meets the
-                 first edge. The sample FIFO, whose pointers on both sides are
-                 cleared by this reset, is emptied and beats are dropped, without
-                 a flag, until the core is out of reset. ``host_ack`` falls
-                 within 3 host_clk cycles and stays 0, and a request waits until
-                 the core is out of reset. A request that was acknowledged before
-                 the reset is not repeated. The SRAM contents are kept.
-   smp_rst_n     The ingress registers and the held slot time are reset. Beats
-                 are taken again from the third rising edge of smp_clk after the
-                 release, which is the ingress reset synchronizer's delay. The
-                 sample FIFO is emptied by its read side, which moves to the
-                 synchronized write pointer, so no pointer makes a multi-bit
-                 jump. A slot whose strobe has been accepted
-                 and whose last pulse has not been taken is aborted: its pulses
-                 are discarded, ``STATUS.SLOT_ABORT`` is set, and the slot is run
-                 again from its first pulse with the same context on the next
-                 accepted strobe. A swap in progress completes. Records,
-                 registers and the keystream are unaffected.
-   host_rst_n    ``host_ack`` is 0 during reset. An access that the core has
-                 begun is completed, others are not performed. No other core
-                 state changes.
+                 reset. A busy round ends without further records. A keystream word
+                 transferred before the edge at which ``ks_ready`` falls is written.
+                 The word transferred at that edge, where ``ks_ready`` is still 1,
+                 is not written, and the SRAM keeps its old word. For a slot whose
+                 last pulse has been taken, each of its CIR words and its offset
+                 write-back is either the old word or the new one. ``ks_ready``
+                 rises at the third core_clk edge after ``core_rst_n`` rises, and
+                 ``res_valid`` is 0 in the first cycle after the reset. The sample
+                 FIFO, whose pointers on both sides are cleared by this reset, is
+                 emptied. Beats are dropped without a flag, and are taken again from
+                 the third smp_clk edge after ``core_rst_n`` rises. ``host_ack``
+                 falls within 3 host_clk cycles. A request that the core performed
+                 before the reset may still be acknowledged, with its read data,
+                 within those 3 host_clk cycles. Otherwise it waits and is performed
+                 after the reset. A request that has been acknowledged is not
+                 repeated. The SRAM contents are kept.
+   smp_rst_n     The ingress beat valid and strobe flags are cleared at the second
+                 smp_clk edge after ``smp_rst_n`` falls, and beats sampled before
+                 that edge are still written into the sample FIFO. Beats are taken
+                 again from the third smp_clk edge after ``smp_rst_n`` rises. The
+                 core sees the reset from the second core_clk edge after
+                 ``smp_rst_n`` falls to the second edge after it rises. While it
+                 does, the sample FIFO is emptied by its read side, which moves its
+                 read pointer to the synchronized write pointer. This can move the
+                 read pointer by several entries, and several bits, in one core
+                 cycle. The write side uses the read pointer only for its full flag.
+                 Its last write before the reset compares against a value sampled
+                 before the move, and its first write after the reset against one
+                 sampled after the pointer has settled. A slot whose strobe has been
+                 accepted and whose last pulse has not been taken when the core sees
+                 the reset is aborted: its accumulation is discarded, no swap,
+                 record or offset write-back follows, ``STATUS.SLOT_ABORT`` is set,
+                 and the slot is run again from its first pulse with the same
+                 context on the next accepted strobe. A swap in progress completes.
+                 Records, the other registers and the keystream are unaffected.
+   host_rst_n    An access that the core has begun is completed without an
+                 acknowledge, and others are not performed. No other core state
+                 changes.
    ============  ===================================================================
 
-In every case ``ks_ready``, ``res_valid`` and ``host_ack`` are 0 while the
-logic behind the port is in reset.
+In every case ``ks_ready`` and ``res_valid`` are 0 from the second core_clk
+edge after ``core_rst_n`` falls, and ``host_ack`` from the third host_clk
+edge after ``core_rst_n`` falls and from the second after ``host_rst_n``
+falls, until the reset has ended.
 
 11 Modes
 ========

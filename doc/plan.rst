@@ -245,37 +245,82 @@ declared, because they would override those bounds.
 
 .. table:: Crossings
 
-   ==========================================  ===================  ===========================
+   ==========================================  ===================  ===============================
    Signal                                      From, to             Scheme
-   ==========================================  ===================  ===========================
+   ==========================================  ===================  ===============================
    FIFO write pointer (Gray)                   smp_clk, core_clk    two-stage synchronizer
-   FIFO read pointer (Gray)                    core_clk, smp_clk    two-stage synchronizer
+   FIFO read pointer (Gray)                    core_clk, smp_clk    two-stage synchronizer, full
+                                                                    flag only (section 7.3)
    FIFO storage into the core read register    smp_clk, core_clk    qualified by the pointer
    held slot time                              smp_clk, core_clk    qualified by the strobe pop
    overflow event count (Gray)                 smp_clk, core_clk    two-stage synchronizer
    host request level                          host_clk, core_clk   two-stage synchronizer
    held host address, write flag and data      host_clk, core_clk   qualified by the request
    acknowledge level                           core_clk, host_clk   two-stage synchronizer
-   read data                                   core_clk, host_clk   qualified by acknowledge
-   raw resets into foreign domains             pin, each domain     two-stage synchronizer
-   ==========================================  ===================  ===========================
+   read data, no reset                         core_clk, host_clk   qualified by acknowledge
+   each reset pin into its own domain          pin, own domain      two-stage reset synchronizer
+   each reset pin into the other domains       pin, each domain     two-stage synchronizer
+   ==========================================  ===================  ===============================
 
 7.3 Resets
 ----------
 
-Each domain applies its own reset asynchronously and releases it through
-an ``mra_reset_sync``. Another domain's reset pin reaches a domain's
-crossing logic through a two-stage synchronizer and is applied there as a
-synchronous clear, both for assertion and for release. Logic outside the
-reset domain then sees a crossing side return to its reset state on a
-clock edge, never in the middle of a cycle. FIFO storage and the held host
-address and data have no reset.
+Each domain samples its own reset pin in an ``mra_reset_sync``, two flops
+without a reset, whose second flop drives the asynchronous clears of the
+domain. A reset therefore takes effect at the second rising edge of the
+domain's clock after the pin falls and ends at the second edge after it
+rises, or the third when the pin's change meets the first edge, and every
+clear changes just after an edge of the clock of the flops that it clears.
+Another domain's reset pin reaches a domain's crossing logic through a
+two-stage ``mra_sync`` and is applied there as a synchronous clear, both
+for assertion and for release. FIFO storage, the held host address and
+data, and the core's read data register have no reset.
 
-The longest chain that a reset must clear is a synchronizer in the host
-domain, which sees a foreign reset after at most three host_clk cycles.
-With one more cycle for the unknown phase, the minimum reset length is 4
-host_clk cycles, 64.1 ns. In shift mode each reset synchronizer is
-bypassed to its pin.
+Assertion on an edge is needed because a clear in the middle of a cycle
+reaches logic that samples it within that cycle. It would remove an SRAM
+enable between the edge that issues a write and the edge that performs it
+(keystream, context and CIR banks), or change it inside the SRAM's setup
+and hold window and tear the word. Through the ingress valid flag it would
+reach the sample FIFO's entry clock gates and its write pointer, whose bits
+could settle apart. It would also change crossing levels and their data
+while another clock samples them, and the inputs of flops outside the
+reset. The cost is latency. A reset takes effect two or three cycles of its
+clock after the pin falls, the ports work on until then, and the clocks
+must run for it to take effect at all.
+
+A write issued at an edge before the one at which a core reset takes
+effect is performed at the next edge, before the clear arrives, and none is
+issued after it. A write issued at that edge is cleared with its enable, so
+the keystream word transferred there is not written (*KANJIROBA-MRA
+ranging accumulator: interface datasheet*, section 10.2). A flop that loads a 1 at the edge at which its reset takes
+effect is cleared just after it, and its loads see the cleared value at the
+next edge. The read data crosses to host_clk behind the acknowledge level
+and holds while a core reset clears that level, so a read that the core
+performed before the reset is either acknowledged with its word before the
+host side sees the reset, or performed again after it.
+
+An smp reset reaches the core two or three core_clk edges after the pin
+falls, as the abort of ``mra_window`` and the flush of the sample FIFO's
+read side. The abort gates the pulse, so in a cycle that holds both the
+abort and a slot's last pulse every unit sees the abort and none the pulse.
+The slot is aborted, and no swap, record, write-back or count follows. The
+flush loads the read pointer with the synchronized write pointer. In its
+first cycle this can move the pointer by as many entries as the FIFO
+holds, a change of several Gray bits, which the write side's synchronizer
+may sample incoherently. The write side uses that pointer only for its full
+flag. Its last write, at the second or third smp_clk edge after the fall,
+is judged on a read pointer sampled before the core saw the reset, and its
+next write, at the fourth smp_clk edge after the pin rises, on one sampled
+after the pointer settled. A core reset clears both pointers, the read side
+at its reset and the write side by a synchronous clear, with the same
+timing.
+
+Each domain sees a reset, its own or another's, at most three cycles of
+its clock after the pin changes, and the host domain is the slowest. With
+one more cycle for the unknown phase, the minimum reset length is 4
+host_clk cycles, 64.1 ns. Within it the sample FIFO's read pointer settles
+at least 26 ns before the write side samples it again. In shift mode each
+reset synchronizer is bypassed to its pin.
 
 7.4 Modes
 ---------
@@ -651,8 +696,7 @@ these mutants in its time. The numbers are the check's own.
    7     ``u_host.u_req_sync.stage2_q``      The second stage takes the first stage's reset value at
          never reset                         the first core_clk edge of a reset. A reset of the
                                              datasheet's length has such an edge, since the clocks run
-                                             during it, and in functional mode the synchronized
-                                             release alone gives two.
+                                             during it.
    15    ``u_ks1`` read enable held at 1     The bank's output also shows each word written to it.
                                              Writes are taken only while no round is busy, and the
                                              keystream unit takes a read word only after its own read
