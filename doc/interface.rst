@@ -137,6 +137,7 @@ round uses context n. The fields are the following.
    1     63:32    ..         not used
    2     15:0     threshold  magnitude threshold, unsigned
    2     21:16    window     window offset w, 0 to 63 samples
+   2     23:22    ..         not used
    2     27:24    responder  keystream used by the slot
    2     63:28    ..         not used
    3     63:0     ..         not used, storage only
@@ -240,11 +241,15 @@ only end by completing or by a core reset.
 
 After the round starts, and after the last pulse of each slot but the last,
 the block waits for a strobe. The first strobe that arrives while it waits
-is accepted and starts the next slot. A strobe that arrives while a slot's
-window is filling or running, up to the last beat that the slot's last
-pulse needs, is not accepted: the beat is used as ordinary
-samples and ``STATUS.STROBE_ERR`` is set. Strobes while no round is busy
-are ignored without a flag.
+is accepted and starts the next slot. A strobe is accepted when it leaves
+the head of the FIFO (section 3.3). One still waiting there when an smp
+reset empties the FIFO is dropped without ``STATUS.SLOT_ABORT``.
+
+A strobe that arrives while a slot's window is filling or running, up to
+and including the last beat that the slot's last pulse needs, is not
+accepted: the beat is used as ordinary samples and ``STATUS.STROBE_ERR`` is
+set. Strobes while no round is busy, or after the last needed beat of the
+round's last slot, are ignored without a flag.
 
 A strobe that comes early, before the last pulse of the previous slot, is
 therefore lost, and the slot waits for the next strobe. A strobe that
@@ -257,6 +262,15 @@ undefined slot time for the earlier one.
 The block takes one pulse for every beat. Pulse p can be taken once beat
 ``p + floor(w/8) + 6`` has been read from the FIFO, and is taken in the
 first such cycle that is not part of a swap.
+
+A beat sampled at the pins on an smp_clk edge is written into the FIFO on
+the next smp_clk edge. Its write pointer passes the two-stage synchronizer
+on the first two core_clk edges after that, and the FIFO's read register
+takes the beat on the third, or on the fourth when the pointer change meets
+the first edge. The beat can be read from the head of the FIFO in the core
+cycle that begins at that edge, once the beats ahead of it have been read.
+From the sampling edge this is one smp_clk cycle and two to three core_clk
+cycles, 23.0 to 30.5 ns between the clock edges at the registers.
 
 The swap begins in the cycle after the last pulse of a slot. A pulse of the
 next slot can be taken from the 18th cycle after the last pulse, so the
@@ -302,7 +316,8 @@ Addresses are 12-bit word addresses with 32-bit data.
    Address        Space             Access
    =============  ================  ===============================================
    0x000 - 0x007  registers         section 9.3
-   0x100 - 0x17F  context memory    word (addr - 0x100) / 2, bits 31:0 at even
+   0x100 - 0x17F  context memory    context (addr - 0x100) / 8, word
+                                    (addr - 0x100) / 2 mod 4, bits 31:0 at even
                                     addresses, 63:32 at odd ones
    0x400 - 0x7FF  CIR store         read only, context (addr - 0x400) / 64,
                                     tap (addr - 0x400) mod 64
@@ -325,16 +340,20 @@ A write to the CIR store is acknowledged and has no effect.
    0x002    STATUS        R/W1C   0      0: FIFO_OVERFLOW, 1: CTX_WRITE_ERR,
                                          2: SLOT_ABORT, 3: STROBE_ERR. Sticky.
    0x003    SLOT          RO      0      3:0: slot of the round in progress, 0 from ARM,
-                                         n + 1 from the first swap cycle of slot n
-   0x004    SWAP_MAX      RO/WC   0      7:0: longest swap in core cycles since cleared
+                                         becomes n + 1 in the first swap cycle of slot n.
+                                         After the last slot it keeps LAST until the
+                                         next ARM or core reset.
+   0x004    SWAP_MAX      RO/WC   0      7:0: longest swap in core cycles since cleared.
+                                         A swap is entered in its last cycle.
    0x005    STALL_COUNT   RO/WC   0      31:0: stall cycles since cleared
-   0x006    PULSE_COUNT   RO/WC   0      31:0: pulses taken since cleared
+   0x006    PULSE_COUNT   RO/WC   0      31:0: pulses taken since cleared, aborted
+                                         slots included
    0x007    RECORD_DROPS  RO/WC   0      15:0: records dropped since cleared
    =======  ============  ======  =====  ====================================================
 
-Unlisted bits read 0. WC means that a write of any value clears the
-register. W1C means that each bit written as 1 is cleared. The counters
-wrap.
+Unlisted bits read 0 and are ignored on write. WC means that a write of
+any value clears the register. W1C means that each bit written as 1 is
+cleared. The counters wrap.
 
 9.4 Access conflicts
 --------------------
@@ -368,23 +387,32 @@ The following cases are defined.
 10.1 Reset scheme
 -----------------
 
-The three resets are asynchronous and active low. Each domain applies its
-own reset asynchronously and releases it synchronously. A reset of another
+The three resets are asynchronous inputs, active low, and may be asserted
+at any time. Each domain samples its own reset pin with a two-stage
+synchronizer on its clock, for assertion as for release. A reset therefore
+takes effect at the second rising edge of the domain's clock after the pin
+falls and ends at the second edge after the pin rises, and the domain's
+flops are cleared just after an edge of its clock. A reset of another
 domain reaches a domain's crossing logic through a two-stage synchronizer
-and is applied there as a synchronous clear, for both assertion and
-release, so that logic outside the reset domain keeps a consistent state.
+of the pin, whose output changes at the second edge of that domain's clock
+after the pin changes, and is applied there as a synchronous clear, so that
+logic outside the reset domain keeps a consistent state. Every edge in this
+section is counted from the pin's change, and is one edge later when the
+change meets the first edge inside its setup and hold window.
 
 The minimum length of each reset is 4 host_clk cycles (64.1 ns). This is
-the slowest synchronizer's three cycles plus one for an unknown phase. With
-``test_mode`` at 1 every domain runs on scan_clk, and the minimum length is
-4 scan_clk cycles (160 ns). Every clock must run while a reset is
-asserted, because the other domains see the reset only through their
-synchronizers.
-After a reset ends, each port accepts a transfer in the first cycle in
-which its ready or acknowledge is 1.
+the slowest synchronizer's three cycles plus one for an unknown phase.
+Every clock must run while a reset is asserted, because each domain sees
+every reset, its own included, only through synchronizers. With
+``test_mode`` at 1 every domain runs on scan_clk, each domain's own reset
+acts at its pin because its synchronizer is bypassed, and the minimum
+length is 4 scan_clk cycles (160 ns). After a reset ends, each port accepts
+a transfer in the first cycle in which its ready or acknowledge is 1.
 
 10.2 Effects
 ------------
+
+The effect of each reset alone is given below.
 
 .. table:: Effect of each reset alone
 
@@ -392,32 +420,50 @@ which its ready or acknowledge is 1.
    Reset         Effect
    ============  ===================================================================
    core_rst_n    Core registers, counters, status and the record FIFO return to
-                 reset. A busy round ends without further records. ``ks_ready``
-                 and ``res_valid`` are 0 during reset and in the first cycle
-                 after it. The sample FIFO, whose pointers on both sides are
-                 cleared by this reset, is emptied and beats are dropped, without
-                 a flag, until the core is out of reset. ``host_ack`` falls
-                 within 3 host_clk cycles and stays 0, and a request waits until
-                 the core is out of reset. A request that was acknowledged before
-                 the reset is not repeated. The SRAM contents are kept.
-   smp_rst_n     The ingress registers and the held slot time are reset. Beats
-                 are taken again from the third rising edge of smp_clk after the
-                 release, which is the ingress reset synchronizer's delay. The
-                 sample FIFO is emptied by its read side, which moves to the
-                 synchronized write pointer, so no pointer makes a multi-bit
-                 jump. A slot whose strobe has been accepted
-                 and whose last pulse has not been taken is aborted: its pulses
-                 are discarded, ``STATUS.SLOT_ABORT`` is set, and the slot is run
-                 again from its first pulse with the same context on the next
-                 accepted strobe. A swap in progress completes. Records,
-                 registers and the keystream are unaffected.
-   host_rst_n    ``host_ack`` is 0 during reset. An access that the core has
-                 begun is completed, others are not performed. No other core
-                 state changes.
+                 reset. A busy round ends without further records. A keystream word
+                 transferred before the edge at which ``ks_ready`` falls is written.
+                 The word transferred at that edge, where ``ks_ready`` is still 1,
+                 is not written, and the SRAM keeps its old word. For a slot whose
+                 last pulse has been taken, each of its CIR words and its offset
+                 write-back is either the old word or the new one. ``ks_ready``
+                 rises at the third core_clk edge after ``core_rst_n`` rises, and
+                 ``res_valid`` is 0 in the first cycle after the reset. The sample
+                 FIFO, whose pointers on both sides are cleared by this reset, is
+                 emptied. Beats are dropped without a flag, and are taken again from
+                 the third smp_clk edge after ``core_rst_n`` rises. ``host_ack``
+                 falls within 3 host_clk cycles. A request that the core performed
+                 before the reset may still be acknowledged, with its read data,
+                 within those 3 host_clk cycles. Otherwise it waits and is performed
+                 after the reset. A request that has been acknowledged is not
+                 repeated. The SRAM contents are kept.
+   smp_rst_n     The ingress beat valid and strobe flags are cleared at the second
+                 smp_clk edge after ``smp_rst_n`` falls, and beats sampled before
+                 that edge are still written into the sample FIFO. Beats are taken
+                 again from the third smp_clk edge after ``smp_rst_n`` rises. The
+                 core sees the reset from the second core_clk edge after
+                 ``smp_rst_n`` falls to the second edge after it rises. While it
+                 does, the sample FIFO is emptied by its read side, which moves its
+                 read pointer to the synchronized write pointer. This can move the
+                 read pointer by several entries, and several bits, in one core
+                 cycle. The write side uses the read pointer only for its full flag.
+                 Its last write before the reset compares against a value sampled
+                 before the move, and its first write after the reset against one
+                 sampled after the pointer has settled. A slot whose strobe has been
+                 accepted and whose last pulse has not been taken when the core sees
+                 the reset is aborted: its accumulation is discarded, no swap,
+                 record or offset write-back follows, ``STATUS.SLOT_ABORT`` is set,
+                 and the slot is run again from its first pulse with the same
+                 context on the next accepted strobe. A swap in progress completes.
+                 Records, the other registers and the keystream are unaffected.
+   host_rst_n    An access that the core has begun is completed without an
+                 acknowledge, and others are not performed. No other core state
+                 changes.
    ============  ===================================================================
 
-In every case ``ks_ready``, ``res_valid`` and ``host_ack`` are 0 while the
-logic behind the port is in reset.
+In every case ``ks_ready`` and ``res_valid`` are 0 from the second core_clk
+edge after ``core_rst_n`` falls, and ``host_ack`` from the third host_clk
+edge after ``core_rst_n`` falls and from the second after ``host_rst_n``
+falls, until the reset has ended.
 
 11 Modes
 ========
