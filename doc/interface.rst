@@ -420,10 +420,9 @@ The effect of each reset alone is given below.
    Reset         Effect
    ============  ===================================================================
    core_rst_n    Core registers, counters, status and the record FIFO return to
-                 reset. A busy round ends without further records. A keystream word
-                 transferred before the edge at which ``ks_ready`` falls is written.
-                 The word transferred at that edge, where ``ks_ready`` is still 1,
-                 is not written, and the SRAM keeps its old word. For a slot whose
+                 reset. A busy round ends without further records. Every keystream word
+                 transferred up to and including the edge at which ``ks_ready``
+                 falls is written. For a slot whose
                  last pulse has been taken, each of its CIR words and its offset
                  write-back is either the old word or the new one. ``ks_ready``
                  rises at the third core_clk edge after ``core_rst_n`` rises, and

@@ -274,7 +274,7 @@ clear changes just after an edge of the clock of the flops that it clears.
 Another domain's reset pin reaches a domain's crossing logic through a
 two-stage ``mra_sync`` and is applied there as a synchronous clear, both
 for assertion and for release. FIFO storage, the held host address and
-data, and the core's read data register have no reset.
+data, the core's read data register and the SRAM controls have no reset.
 
 Assertion on an edge is needed because a clear in the middle of a cycle
 reaches logic that samples it within that cycle. It would remove an SRAM
@@ -288,11 +288,10 @@ reset. The cost is latency. A reset takes effect two or three cycles of its
 clock after the pin falls, the ports work on until then, and the clocks
 must run for it to take effect at all.
 
-A write issued at an edge before the one at which a core reset takes
-effect is performed at the next edge, before the clear arrives, and none is
-issued after it. A write issued at that edge is cleared with its enable, so
-the keystream word transferred there is not written (*KANJIROBA-MRA
-ranging accumulator: interface datasheet*, section 10.2). A flop that loads a 1 at the edge at which its reset takes
+The SRAM enables and write enables of the keystream, context and CIR banks
+have no reset. Their inputs come from cleared state, so a write issued up
+to and including the edge at which a core reset takes effect is performed
+at the next edge, and none is issued after it. A flop that loads a 1 at the edge at which its reset takes
 effect is cleared just after it, and its loads see the cleared value at the
 next edge. The read data crosses to host_clk behind the acknowledge level
 and holds while a core reset clears that level, so a read that the core
