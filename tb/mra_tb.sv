@@ -387,7 +387,10 @@ module mra_tb;
   // --------------------------------------------------------------------------
 
   int      core_cycles_after_release = 0;
+  int      core_edges_in_reset       = 0;
   int      host_edges_in_core_reset  = 0;
+  int      host_edges_in_reset       = 0;
+  int      host_edges_after_release  = 0;
   bit      host_ack_before           = 1'b0;
   bit      host_released             = 1'b0;
   realtime core_release_time         = 0.0;
@@ -398,24 +401,44 @@ module mra_tb;
   always @(posedge core_port_clk) core_edge_time = $realtime;
   always @(posedge host_port_clk) host_edge_time = $realtime;
 
-  // Outputs are launched on a rising edge of their port clock, so with no
-  // delays they change only in the time step of that edge or of a reset.
+  // Outputs are launched on a rising edge of their port clock, and every
+  // reset asserts on an edge, so with no delays they change only in the time
+  // step of an edge. In test mode a reset acts at its pin.
   always @(ks_ready or res_valid or res_data) begin
-    if (checks_on && core_rst_n && $realtime - core_edge_time > 0.001)
+    if (checks_on && !(test_mode && !core_rst_n) && $realtime - core_edge_time > 0.001)
       fail("ks_ready, res_valid or res_data changed away from a rising edge of its clock");
   end
 
   always @(host_ack or host_rdata) begin
-    if (checks_on && host_rst_n && $realtime - host_edge_time > 0.001)
+    if (checks_on && !(test_mode && !host_rst_n) && $realtime - host_edge_time > 0.001)
       fail("host_ack or host_rdata changed away from a rising edge of its clock");
   end
 
+  // A reset takes effect on the second edge after its pin falls, or on the
+  // third when the fall meets the first edge, and is released on the second
+  // (third) edge after the pin rises. A port sampled on edge k shows its
+  // value after edge k - 1, so ks_ready and res_valid are checked from the
+  // fourth edge of a reset through the third edge after it, and host_ack
+  // from the fourth edge of a host reset through the second edge after it.
   always @(posedge core_port_clk) begin
-    if (!core_rst_n) core_cycles_after_release = 0;
-    else core_cycles_after_release++;
-    if (checks_on && !core_rst_n) begin
-      if (ks_ready === 1'b1) fail("ks_ready high during core reset");
-      if (res_valid === 1'b1) fail("res_valid high during core reset");
+    if (!core_rst_n) begin
+      core_cycles_after_release = 0;
+      core_edges_in_reset++;
+    end else begin
+      core_cycles_after_release++;
+      core_edges_in_reset = 0;
+    end
+    if (checks_on && test_mode && !core_rst_n) begin
+      if (ks_ready === 1'b1) fail("ks_ready high during core reset in test mode");
+      if (res_valid === 1'b1) fail("res_valid high during core reset in test mode");
+    end
+    if (checks_on && !test_mode && !core_rst_n && core_edges_in_reset > 3) begin
+      if (ks_ready === 1'b1) fail("ks_ready high after the third core_clk edge of a core reset");
+      if (res_valid === 1'b1) fail("res_valid high after the third core_clk edge of a core reset");
+    end
+    if (checks_on && !test_mode && core_rst_n && core_cycles_after_release <= 3) begin
+      if (ks_ready === 1'b1) fail("ks_ready high before the first cycle after a core reset ended");
+      if (res_valid === 1'b1) fail("res_valid high before the first cycle after a core reset ended");
     end
   end
 
@@ -424,8 +447,19 @@ module mra_tb;
   always @(posedge host_port_clk) begin
     if (!core_rst_n) host_edges_in_core_reset++;
     else host_edges_in_core_reset = 0;
+    if (!host_rst_n) begin
+      host_edges_in_reset++;
+      host_edges_after_release = 0;
+    end else begin
+      host_edges_in_reset = 0;
+      host_edges_after_release++;
+    end
     if (checks_on) begin
-      if (!host_rst_n && host_ack === 1'b1) fail("host_ack high during host reset");
+      if (test_mode && !host_rst_n && host_ack === 1'b1) fail("host_ack high during host reset in test mode");
+      if (!test_mode && !host_rst_n && host_edges_in_reset > 3 && host_ack === 1'b1)
+        fail("host_ack high after the third host_clk edge of a host reset");
+      if (!test_mode && host_rst_n && host_edges_after_release <= 2 && host_ack === 1'b1)
+        fail("host_ack high before a host reset ended");
       if (host_edges_in_core_reset > 3 && host_ack === 1'b1) fail("host_ack high during core reset");
       if (host_rst_n && host_released && host_ack === 1'b1 && !host_ack_before && !host_req)
         fail("host_ack rose without host_req");
@@ -663,13 +697,12 @@ module mra_tb;
   logic [63:0] held_data      = '0;
 
   always @(posedge core_port_clk) begin
-    if (checks_on && core_rst_n) begin
-      if (held_before && !(res_valid === 1'b1 && res_data === held_data))
-        fail("res_data changed while res_ready was low");
-      if (res_valid === 1'b1 && res_ready) begin
-        if (received_count < RECORD_MAX) received[received_count] = res_data;
-        received_count++;
-      end
+    // a record taken before the reset takes effect is delivered
+    if (checks_on && core_rst_n && held_before && !(res_valid === 1'b1 && res_data === held_data))
+      fail("res_data changed while res_ready was low");
+    if (checks_on && res_valid === 1'b1 && res_ready) begin
+      if (received_count < RECORD_MAX) received[received_count] = res_data;
+      received_count++;
     end
     held_before = core_rst_n && res_valid === 1'b1 && !res_ready;
     held_data   = res_data;
