@@ -81,7 +81,8 @@
       "+test=fifo",
       "+test=records",
       "+test=boundary",
-      "+test=scan"
+      "+test=scan",
+      "+test=reset_edge"
     ]
   },
   "spec": "doc/interface.rst",

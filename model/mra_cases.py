@@ -7,8 +7,8 @@ wait for a beat hands it every beat up to that one.
 """
 
 from mra_model import (
-    CTRL, MASK32, MASK40, MASK64, Mra, PULSES, SLOT_ABORT, TAPS, beats_needed, cir_address,
-    context_address, correlate, ingress,
+    CTRL, MASK32, MASK40, MASK64, Mra, PULSE_COUNT, PULSES, SLOT_ABORT, STATUS, TAPS, beats_needed,
+    cir_address, context_address, correlate, ingress,
 )
 from mra_stimulus import Rng, SLOT_BEATS, keystream_words, stream_beats
 
@@ -40,6 +40,7 @@ KS_ATTEMPT = 0x03
 KS_BG = 0x04
 KS_JOIN = 0x05
 KS_STREAM = 0x06
+KS_RESET = 0x07
 HOST_WRITE = 0x10
 HOST_READ = 0x11
 HOST_READ2 = 0x12
@@ -50,6 +51,7 @@ FIGURE = 0x16
 ARM = 0x17
 WAIT_IDLE = 0x18
 READ_ACKED = 0x19
+WAIT_REQ = 0x1A
 SEG = 0x20
 WAIT_BEAT = 0x21
 WAIT_PS = 0x22
@@ -59,6 +61,9 @@ RESET_ON = 0x30
 RESET_OFF = 0x31
 RES_MODE = 0x40
 RECORDS = 0x41
+MARK = 0x42
+OUTCOME = 0x43
+TALLY = 0x44
 TEST_MODE = 0x50
 SCAN_RESET = 0x51
 END = 0x7F
@@ -66,6 +71,13 @@ END = 0x7F
 CORE = 1
 SMP = 2
 HOST = 4
+
+# Outcomes that TALLY counts
+READ_BEFORE_RESET = 1
+READ_IN_RESET = 2
+READ_AFTER_RESET = 4
+SLOT_COMPLETED = 8
+SLOT_ABORTED = 16
 
 RESET_PS = 64103
 BEAT_PS = 8013
@@ -175,6 +187,13 @@ class Case:
     def ks_word(self, address, data):
         assert self.model.ks_write(address, data)
         self.op(KS_WORD, address, data)
+
+    def ks_word_reset(self, address, data, delay_ps):
+        """Transfer one word and assert core_rst_n delay_ps after the edge
+        that takes it; the program releases the reset itself."""
+        assert self.model.ks_write(address, data)
+        self.model.core_reset()
+        self.op(KS_RESET, address, data, delay_ps)
 
     def ks_attempt(self, address, data, cycles):
         assert not self.model.ks_ready()
@@ -326,8 +345,14 @@ class Case:
     def host_background(self, write, address, data=0, after_release=False):
         self.op(HOST_BG, (int(write) << 32) | address, data, int(after_release))
 
-    def host_join(self, expected=0, mask=0, may_abort=False):
-        self.op(HOST_JOIN, expected, mask, int(may_abort))
+    def host_join(self, expected=0, mask=0, may_abort=False, tally=False):
+        """tally counts a read as acknowledged before, during or after the
+        last core reset."""
+        self.op(HOST_JOIN, expected, mask, int(may_abort) | int(tally) << 1)
+
+    def wait_request(self):
+        """Wait for host_req of the background access to rise."""
+        self.op(WAIT_REQ)
 
     def ks_background(self, address, data, after_release=False):
         self.pending_ks = (address, data)
@@ -357,6 +382,23 @@ class Case:
 
     def records(self, deadline_ps=RECORD_DEADLINE_PS):
         self.op(RECORDS, len(self.model.delivered), deadline_ps)
+
+    def mark_records(self):
+        """Note the records received so far, for slot_outcome."""
+        self.op(MARK)
+
+    def slot_outcome(self):
+        """The slot that met the last smp reset either completed, with its
+        record in by the mark and SLOT_ABORT clear, or was aborted and run
+        again. The model has completed it, so SLOT_ABORT and PULSE_COUNT are
+        cleared here to keep its registers defined."""
+        self.op(OUTCOME, len(self.model.delivered), PULSES)
+        self.write(STATUS, SLOT_ABORT)
+        self.write(PULSE_COUNT, 0)
+
+    def tally(self, needed):
+        """Print the outcomes of the sweeps; each kind in needed must occur."""
+        self.op(TALLY, needed)
 
     def end(self, settle_ns=2000):
         self.advance_all()

@@ -14,7 +14,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from mra_cases import (  # noqa: E402
-    CORE, HOST, HOST_PS, RESET_PS, SMP, SMP_FIRST_EDGE, Case, context_words, slot_taps, threshold_for,
+    CORE, HOST, HOST_PS, READ_AFTER_RESET, READ_IN_RESET, RESET_PS, SLOT_ABORTED, SLOT_COMPLETED, SMP,
+    SMP_FIRST_EDGE, Case, context_words, slot_taps, threshold_for,
 )
 from mra_model import (  # noqa: E402
     CTRL, CTX_WRITE_ERR, FIFO_OVERFLOW, MASK32, MASK40, PULSE_COUNT, RECORD_DROPS, ROUND_LEN,
@@ -873,6 +874,98 @@ def case_scan():
     return case
 
 
+# ----------------------------------------------------------------------------
+# Resets that meet a transfer in flight
+# ----------------------------------------------------------------------------
+
+# core_rst_n after the core_clk edge that takes a keystream word
+KS_RESET_DELAYS_PS = (500, 1400, 2300, 3200, 4100, 5000, 5900, 7000)
+# core_rst_n after host_req of a context read rises
+READ_RESET_DELAYS_PS = range(110000, 146000, 1000)
+READ_WORD = 0x5AAB0169
+# smp_rst_n after the smp_clk edge that samples a slot's last needed beat
+ABORT_DELAYS_PS = range(14000, 33000, 2000)
+# wait_beat returns this long after the edge that samples the beat
+SAMPLE_EDGE_PS = 1600
+RERUN_AFTER_RELEASE = 40
+
+
+def case_reset_edge():
+    case = Case("reset_edge", "resets that meet a keystream word, a host read and a slot's last pulse", 0xED6E, 1000)
+    rng = case.rng
+
+    # a keystream word taken on the edge before a core reset is written
+    level = case.stream(Stream(seed=rng.next() | 1, noise=0, slot_time=rng.next() << 8, level_i=1))
+    responders = range(16 - len(KS_RESET_DELAYS_PS), 16)
+    for responder in responders:
+        for word in range(32):
+            case.ks_word(32 * responder + word, 0)
+    case.write_context(0, context_words(rng, rng.next() << 8, rng.next(), 0xFFFF, 0, responders[0]))
+    for responder, delay in zip(responders, KS_RESET_DELAYS_PS):
+        word = (7 * responder + 3) % 32
+        case.write(context_address(0, 2, 0), 0xFFFF | responder << 24)
+        case.ks_word_reset(32 * responder + word, (1 << 64) - 1, delay)
+        case.wait_ps(RESET_PS)
+        case.reset_off(CORE)
+        case.write(ROUND_LEN, 0)
+        case.arm()
+        slot = case.segment(level)
+        case.wait_beat(slot, beats_needed(0) - 1)
+        case.records()
+        assert case.model.host_read(cir_address(0, 0))[0] == 2048 - 2 * 64
+        case.read(cir_address(0, 0))
+        case.read(cir_address(0, LAST_TAP))
+
+    # a host read that the core performed before a core reset returns its word
+    case.write(context_address(0, 0, 1), READ_WORD)
+    for delay in READ_RESET_DELAYS_PS:
+        case.host_background(False, context_address(0, 0, 1))
+        case.wait_request()
+        case.wait_ps(delay)
+        case.reset(CORE)
+        case.host_join(READ_WORD, MASK32, tally=True)
+
+    # an smp reset that meets a slot's last pulse either lets it complete or
+    # aborts it, and the slot then runs again on a strobe after the release
+    responder = 3
+    index, words = design_slot(case, 0, 45, responder, 17)
+    end = needed(words) - 1
+    case.ks_load([responder])
+    case.write_context(0, words)
+    case.write(ROUND_LEN, 0)
+    for address in (SWAP_MAX, STALL_COUNT, PULSE_COUNT, RECORD_DROPS):
+        case.write(address, 0)
+    case.result_mode(0)
+    for delay in ABORT_DELAYS_PS:
+        case.arm()
+        first = case.segment(index)
+        case.wait_beat(first, end)
+        case.wait_ps(delay - SAMPLE_EDGE_PS)
+        case.reset(SMP, ambiguous=True)
+        rerun = case.segment(index, after_release=RERUN_AFTER_RELEASE)
+        case.wait_beat(rerun, 100)
+        case.mark_records()
+        case.wait_beat(rerun, end)
+        case.records()
+        case.slot_outcome()
+        case.read(STATUS)
+        case.read(CTRL)
+        case.check_offset(0)
+
+    # the next round after the last reset
+    case.arm()
+    last = case.segment(index)
+    case.wait_beat(last, end)
+    case.records()
+    case.wait_idle()
+    case.check_cir(0)
+    case.check_offset(0)
+    check_registers(case)
+    case.tally(READ_IN_RESET | READ_AFTER_RESET | SLOT_COMPLETED | SLOT_ABORTED)
+    case.end()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "crossing": case_crossing,
@@ -885,6 +978,7 @@ CASES = {
     "boundary": case_boundary,
     "records": case_records,
     "scan": case_scan,
+    "reset_edge": case_reset_edge,
 }
 
 

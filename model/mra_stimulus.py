@@ -72,7 +72,8 @@ class Stream:
     """One responder's STS pulse train as the radio delivers it from a strobe.
 
     The signal of pulse p is the pulse shape, negated when the keystream bit
-    is 1, starting at sample delay + 8p. Noise is uniform in -noise..+noise.
+    is 1, starting at sample delay + 8p. Noise is uniform in -noise..+noise,
+    and level_i and level_q are added to every sample.
     """
     seed: int
     responder: int = 0
@@ -84,12 +85,16 @@ class Stream:
     strobe: bool = True
     extra_strobe_beat: int = 0
     extra_time: int = 0
+    level_i: int = 0
+    level_q: int = 0
 
     def words(self):
         """The eight 64-bit words that the case file holds for this stream."""
         assert 0 <= self.noise < 8 and 0 <= self.delay < 256 and self.extra_strobe_beat < 1 << 16
         word0 = (self.seed & MASK32) | (self.responder << 32) | (self.noise << 40) | (self.delay << 48)
+        assert -128 <= self.level_i < 128 and -128 <= self.level_q < 128
         word1 = (self.slot_time & MASK40) | (int(self.strobe) << 40)
+        word1 |= (self.level_i & 0xFF) << 48 | (self.level_q & 0xFF) << 56
         word2 = self.extra_strobe_beat
         word3 = self.extra_time & MASK40
         shape = []
@@ -134,7 +139,9 @@ def stream_beats(stream, keystream, length):
                         else:
                             signal_i += stream.shape_i[tap]
                             signal_q += stream.shape_q[tap]
-            samples.append((clamp_code(signal_i + noise_i), clamp_code(signal_q + noise_q)))
+            code_i = clamp_code(signal_i + stream.level_i + noise_i)
+            code_q = clamp_code(signal_q + stream.level_q + noise_q)
+            samples.append((code_i, code_q))
         if beat == 0 and stream.strobe:
             yield samples, True, stream.slot_time & MASK40
         elif stream.extra_strobe_beat and beat == stream.extra_strobe_beat:

@@ -12,7 +12,7 @@ from mra_model import (  # noqa: E402
     STROBE_ERR, SWAP_MAX, TAPS, Mra, advance_offset, arrival_time, beats_needed, cir_address,
     context_address, correlate, first_crossing, ingress, pack_record, pulse_beat, unpack_record,
 )
-from mra_stimulus import pack_beat, xorshift32  # noqa: E402
+from mra_stimulus import Stream, pack_beat, stream_beats, xorshift32  # noqa: E402
 
 
 # ----------------------------------------------------------------------------
@@ -89,6 +89,24 @@ def test_xorshift_first_value():
 def test_beat_packing():
     samples = [(-1, 2)] + [(0, 0)] * 6 + [(15, -16)]
     assert pack_beat(samples) == 0x3E2 | ((15 << 5 | 0x10) << 70)
+
+
+def test_level_stream():
+    # I = +1 and Q = 0 everywhere, with keystream word 5 all ones: each tap
+    # sees 2048 - 64 pulses of +1 and 64 of -1, so I = 1920
+    stream = Stream(seed=7, noise=0, slot_time=0x1234, level_i=1)
+    assert stream.words()[1] == 0x1234 | 1 << 40 | 1 << 48
+    assert Stream(seed=7, level_i=-2, level_q=3).words()[1] >> 48 == 0x03FE
+    keystream = [0] * 32
+    keystream[5] = (1 << 64) - 1
+    beats = list(stream_beats(stream, keystream, beats_needed(0)))
+    assert all(samples == [(1, 0)] * 8 for samples, _, _ in beats)
+    assert beats[0][1] and not any(strobe for _, strobe, _ in beats[1:])
+    samples_i = [i for samples, _, _ in beats for i, _ in samples]
+    signs = [(keystream[p >> 6] >> (p & 63)) & 1 for p in range(2048)]
+    taps_i, taps_q = correlate(samples_i, [0] * len(samples_i), signs, 0)
+    assert taps_i == [1920] * TAPS
+    assert taps_q == [0] * TAPS
 
 
 # ----------------------------------------------------------------------------

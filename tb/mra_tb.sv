@@ -26,6 +26,7 @@ module mra_tb;
   localparam int OP_KS_BG      = 'h04;
   localparam int OP_KS_JOIN    = 'h05;
   localparam int OP_KS_STREAM  = 'h06;
+  localparam int OP_KS_RESET   = 'h07;
   localparam int OP_HOST_WRITE = 'h10;
   localparam int OP_HOST_READ  = 'h11;
   localparam int OP_HOST_READ2 = 'h12;
@@ -36,6 +37,7 @@ module mra_tb;
   localparam int OP_ARM        = 'h17;
   localparam int OP_WAIT_IDLE  = 'h18;
   localparam int OP_READ_ACKED = 'h19;
+  localparam int OP_WAIT_REQ   = 'h1A;
   localparam int OP_SEG        = 'h20;
   localparam int OP_WAIT_BEAT  = 'h21;
   localparam int OP_WAIT_PS    = 'h22;
@@ -45,6 +47,9 @@ module mra_tb;
   localparam int OP_RESET_OFF  = 'h31;
   localparam int OP_RES_MODE   = 'h40;
   localparam int OP_RECORDS    = 'h41;
+  localparam int OP_MARK       = 'h42;
+  localparam int OP_OUTCOME    = 'h43;
+  localparam int OP_TALLY      = 'h44;
   localparam int OP_TEST_MODE  = 'h50;
   localparam int OP_SCAN_RESET = 'h51;
   localparam int OP_END        = 'h7F;
@@ -254,6 +259,8 @@ module mra_tb;
     int          responder;
     int          noise;
     int          delay;
+    int          level_i;
+    int          level_q;
     int          offset;
     int          pulse;
     int          tap;
@@ -268,6 +275,8 @@ module mra_tb;
     responder = int'(word0[35:32]);
     noise     = int'(word0[42:40]);
     delay     = int'(word0[55:48]);
+    level_i   = int'($signed(word1[55:48]));
+    level_q   = int'($signed(word1[63:56]));
     span      = 32'(2 * noise + 1);
     first     = '0;
     draw      = '0;
@@ -294,8 +303,8 @@ module mra_tb;
           end
         end
       end
-      code_i = clamp_code(signal_i + int'((draw & 32'hFF) % span) - noise);
-      code_q = clamp_code(signal_q + int'(((draw >> 8) & 32'hFF) % span) - noise);
+      code_i = clamp_code(signal_i + level_i + int'((draw & 32'hFF) % span) - noise);
+      code_q = clamp_code(signal_q + level_q + int'(((draw >> 8) & 32'hFF) % span) - noise);
       field_i = code_i[4:0];
       field_q = code_q[4:0];
       data[10 * lane +: 10] = {field_i, field_q};
@@ -393,10 +402,12 @@ module mra_tb;
   int      host_edges_after_release  = 0;
   bit      host_ack_before           = 1'b0;
   bit      host_released             = 1'b0;
+  realtime core_fall_time            = 0.0;
   realtime core_release_time         = 0.0;
   realtime core_edge_time            = 0.0;
   realtime host_edge_time            = 0.0;
 
+  always @(negedge core_rst_n) core_fall_time = $realtime;
   always @(posedge core_rst_n) core_release_time = $realtime;
   always @(posedge core_port_clk) core_edge_time = $realtime;
   always @(posedge host_port_clk) host_edge_time = $realtime;
@@ -503,6 +514,7 @@ module mra_tb;
         rdata = host_rdata;
         done  = 1'b1;
         host_ack_time = $realtime;
+        host_ack_in_reset = !core_rst_n;
         if (limit == HOST_ACK_CYCLES && cycles + 1 > host_ack_worst) host_ack_worst = cycles + 1;
         break;
       end else if (!core_rst_n) begin
@@ -551,6 +563,8 @@ module mra_tb;
   real         record_worst_ps = 0.0;
   realtime     host_ack_time = 0.0;
   realtime     host_bg_ack_time = 0.0;
+  bit          host_ack_in_reset = 1'b0;
+  bit          host_bg_ack_in_reset = 1'b0;
 
   bit          host_bg_busy = 1'b0;
   bit          host_bg_done = 1'b0;
@@ -567,6 +581,7 @@ module mra_tb;
         end
         host_access(write, address, wdata, host_bg_data, host_bg_done);
         host_bg_ack_time = host_ack_time;
+        host_bg_ack_in_reset = host_ack_in_reset;
         host_bg_busy = 1'b0;
       end
     join_none
@@ -618,6 +633,35 @@ module mra_tb;
         end
       end
     end
+  endtask
+
+  // The word is taken on edge N, and core_rst_n falls delay_ps after it
+  task automatic ks_transfer_reset(input logic [8:0] address, input logic [63:0] data, input longint delay_ps);
+    int cycles;
+    @(posedge core_port_clk);
+    #(CORE_SKEW);
+    ks_valid = 1'b1;
+    ks_addr  = address;
+    ks_data  = data;
+    cycles = 0;
+    do begin
+      @(posedge core_port_clk);
+      cycles++;
+      if (cycles > KS_READY_CYCLES) begin
+        fail($sformatf("ks_ready low for %0d cycles with no round busy", cycles));
+        break;
+      end
+    end while (ks_ready !== 1'b1);
+    fork
+      begin
+        #(real'(delay_ps) / 1000.0);
+        core_rst_n = 1'b0;
+      end
+      begin
+        #(CORE_SKEW);
+        ks_idle();
+      end
+    join
   endtask
 
   task automatic ks_attempt(input logic [8:0] address, input logic [63:0] data, input int cycles);
@@ -772,6 +816,55 @@ module mra_tb;
   // --------------------------------------------------------------------------
 
   int checked_records = 0;
+  int records_mark    = 0;
+
+  // Outcomes of the reset sweeps
+  localparam int READ_BEFORE_RESET = 0;
+  localparam int READ_IN_RESET     = 1;
+  localparam int READ_AFTER_RESET  = 2;
+  localparam int SLOT_COMPLETED    = 3;
+  localparam int SLOT_ABORTED      = 4;
+
+  int    tally [5] = '{default: 0};
+  string tally_name [5] = '{"host read acknowledged before the core reset",
+                            "host read acknowledged during the core reset",
+                            "host read acknowledged after the core reset",
+                            "slot completed at the smp reset",
+                            "slot aborted by the smp reset"};
+
+  // The slot's record is either in before the rerun strobe, with SLOT_ABORT
+  // clear, or comes from the rerun, with SLOT_ABORT set.
+  task automatic check_outcome(input int records, input int pulses);
+    logic [31:0] status;
+    logic [31:0] count;
+    host_read(12'h002, status);
+    host_read(12'h006, count);
+    if (status[2] !== 1'b1) begin
+      if (records_mark != records)
+        fail($sformatf("slot neither completed nor aborted: %0d records before the rerun strobe, %0d expected, SLOT_ABORT clear",
+                       records_mark, records));
+      else if (count != 32'(pulses))
+        fail($sformatf("PULSE_COUNT is %0d after a completed slot, expected %0d", count, pulses));
+      else
+        tally[SLOT_COMPLETED]++;
+    end else begin
+      if (records_mark != records - 1)
+        fail($sformatf("slot both completed and aborted: %0d records before the rerun strobe, %0d expected, SLOT_ABORT set",
+                       records_mark, records - 1));
+      else if (count < 32'(pulses) || count >= 32'(2 * pulses))
+        fail($sformatf("PULSE_COUNT is %0d after an aborted slot and its rerun, expected %0d to %0d",
+                       count, pulses, 2 * pulses - 1));
+      else
+        tally[SLOT_ABORTED]++;
+    end
+  endtask
+
+  task automatic report_tally(input logic [4:0] needed);
+    for (int kind = 0; kind < 5; kind++) begin
+      $display("mra_tb: %0d x %s", tally[kind], tally_name[kind]);
+      if (needed[kind] && tally[kind] == 0) fail($sformatf("the sweep gave no %s", tally_name[kind]));
+    end
+  endtask
 
   task automatic check_records(input int count, input longint deadline_ps);
     realtime start;
@@ -844,6 +937,7 @@ module mra_tb;
         OP_KS_ATTEMPT: ks_attempt(a[8:0], b, int'(c));
         OP_KS_BG:      ks_background(a[8:0], b);
         OP_KS_STREAM:  ks_stream(int'(a));
+        OP_KS_RESET:   ks_transfer_reset(a[8:0], b, longint'(c));
         OP_KS_JOIN: begin
           wait (!ks_bg_busy);
           if (b[0] && ks_bg_cycles < int'(a))
@@ -874,12 +968,18 @@ module mra_tb;
             fail($sformatf("read of %03h gave %08h, expected %08h for an access acknowledged %s the core reset ended",
                            a[11:0], value, expected, order));
         end
+        OP_WAIT_REQ:   wait (host_req === 1'b1);
         OP_HOST_BG: host_background(a[32], a[11:0], b[31:0], c[0]);
         OP_HOST_JOIN: begin
           wait (!host_bg_busy);
           if (!host_bg_done && !c[0]) fail("background host access not acknowledged");
           if (host_bg_done && (host_bg_data & b[31:0]) !== (a[31:0] & b[31:0]))
             fail($sformatf("background read gave %08h, expected %08h", host_bg_data, a[31:0]));
+          if (c[1] && host_bg_done) begin
+            if (host_bg_ack_in_reset) tally[READ_IN_RESET]++;
+            else if (host_bg_ack_time < core_fall_time) tally[READ_BEFORE_RESET]++;
+            else tally[READ_AFTER_RESET]++;
+          end
         end
         OP_CHECK_CIR:  check_cir(int'(a), int'(b));
         OP_FIGURE: begin
@@ -920,6 +1020,9 @@ module mra_tb;
         OP_TEST_MODE:  test_mode_switch(a[0]);
         OP_SCAN_RESET: scan_reset(a[2:0]);
         OP_RECORDS:    check_records(int'(a), longint'(b));
+        OP_MARK:       records_mark = received_count;
+        OP_OUTCOME:    check_outcome(int'(a), int'(b));
+        OP_TALLY:      report_tally(a[4:0]);
         OP_END: begin
           #(real'(a));
           if (received_count != int'(vector[4]))
