@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 
-.PHONY: ci model-test function xcheck
+.PHONY: ci model-test function xcheck resets
 
 # ----------------------------------------------------------------------------
 # Reference model
@@ -30,7 +30,14 @@ xcheck:
 	tests/xcheck/run.sh
 
 # ----------------------------------------------------------------------------
+# Mid-cycle reset check
+# ----------------------------------------------------------------------------
+
+resets:
+	tests/resets/run.sh
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: model-test function xcheck ci-flow
+ci: model-test function xcheck resets ci-flow
