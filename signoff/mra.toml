@@ -147,6 +147,12 @@ command = "tests/xcheck/run.sh"
 says    = "unknown after reset"
 
 [[fault]]
+name    = "reset_async_assert"
+patch   = "tests/faults/reset_async_assert.patch"
+command = "tests/resets/run.sh"
+says    = "FAIL dut.u_ks0.enable changed"
+
+[[fault]]
 name    = "record_drops_bit13"
 patch   = "tests/faults/record_drops_bit13.patch"
 command = "tests/regs/run.sh"
