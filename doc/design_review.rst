@@ -253,8 +253,8 @@ R2-4 passes.
                                                                                                                                                     +0.118 ns)
    CL-21  surviving mutants without tests: eight      each examined and none caught by a test that    sign-off's mutants and faults checks          mutants pass
           mutants of sign-off's draw (5, 7, 15, 19,   keeps to the datasheet; seven change no         (fault record_drops_bit13 on the unit         (86.7% and
-          97, 102, 104, 110) survived every run of    output under its inputs and one needs 8,196     bench)                                        80%) with
-          the bench, with no test or written reason   slots, listed with reasons in the plan                                                        the eight
+          97, 102, 104, 110) survived every run of    output under its inputs and one needs 8,196     bench)                                        85%) with
+          the bench, with no test or written reason   slots, listed with reasons in the plan                                                        seven
                                                       (section 11.1); a unit bench of mra_regs's                                                    surviving;
                                                       counters as an extra bench, which sign-off's                                                  unit bench
                                                       mutants of the flattened top cannot reach;                                                    passes,

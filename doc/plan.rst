@@ -676,10 +676,9 @@ by shift simulation, and unknown control outputs after reset.
 ----------------------
 
 Sign-off's mutants check draws 30 mutants over all modules and 20 more in
-control logic. Eight of them survive every run of the bench, and none can
-be caught by a test that keeps to the datasheet. Seven change no output
-under any input sequence that the datasheet allows, and one needs more
-slots than a bench run can hold. The reasons below were argued from the
+control logic. Seven of them survive every run of the bench, and none can
+be caught by a test that keeps to the datasheet, since each changes no
+output under any input sequence that the datasheet allows. The reasons below were argued from the
 RTL and are not proved, since the check's own proof gave no verdict on
 these mutants in its time. The numbers are the check's own.
 
@@ -714,15 +713,10 @@ these mutants in its time. The numbers are the check's own.
                                              catches it in that unit alone.
    102   bit 10 of ``u_regs.stall_count_q``  As for mutant 97.
          stuck at 0
-   104   ``u_timestamp.mag_valid_q`` stuck   crossing_tap_q also takes a hit index while no magnitude is
+   105   ``u_timestamp.mag_valid_q`` stuck   crossing_tap_q also takes a hit index while no magnitude is
          at 1 for ``crossing_tap_q``         valid, but only while found is 0. The record shows the tap
                                              and the time only when found is 1, and found is set in the
                                              same cycle as the correct tap.
-   110   bit 13 of ``record_drops_q + 1``    The bit is set only after 8,192 dropped records, one for
-         stuck at 0                          each slot, so at least 8,196 slots of 2,048 pulses (about
-                                             17 million core cycles, some 3 minutes of simulation at
-                                             the workload run's speed). The unit bench of mra_regs
-                                             catches it in that unit alone.
    ====  ==================================  ==========================================================
 
 The unit bench (``tb/mra_regs_tb.sv``) counts stall, pulse and drop events
