@@ -82,6 +82,10 @@ SLOT_ABORTED = 16
 RESET_PS = 64103
 BEAT_PS = 8013
 CORE_PS = 7512
+# A core reset whose pin falls between two edges takes effect at the second
+# edge after the fall, and ks_ready is still 1 there, so the edge before the
+# fall and the two after it each take a word.
+KS_WINDOW_WORDS = 3
 HOST_PS = 16026
 # 32 core cycles from the last pulse, and 12 for the sample FIFO and window
 RECORD_DEADLINE_PS = 44 * CORE_PS
@@ -188,12 +192,16 @@ class Case:
         assert self.model.ks_write(address, data)
         self.op(KS_WORD, address, data)
 
-    def ks_word_reset(self, address, data, delay_ps):
-        """Transfer one word and assert core_rst_n delay_ps after the edge
-        that takes it; the program releases the reset itself."""
-        assert self.model.ks_write(address, data)
+    def ks_window_reset(self, address, words, delay_ps):
+        """Offer words to consecutive addresses of one responder on every
+        edge from the edge N that takes the first, with core_rst_n falling
+        delay_ps after edge N. The program releases the reset itself."""
+        assert 0 < delay_ps < CORE_PS and len(words) > KS_WINDOW_WORDS
+        for index, data in enumerate(words[:KS_WINDOW_WORDS]):
+            assert self.model.ks_write(address & ~31 | (address + index) & 31, data)
         self.model.core_reset()
-        self.op(KS_RESET, address, data, delay_ps)
+        self.op(KS_RESET, address | KS_WINDOW_WORDS << 16 | len(words) << 24, DATA_BASE + len(self.data), delay_ps)
+        self.data.extend(words)
 
     def ks_attempt(self, address, data, cycles):
         assert not self.model.ks_ready()

@@ -14,7 +14,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from mra_cases import (  # noqa: E402
-    CORE, HOST, HOST_PS, READ_AFTER_RESET, READ_IN_RESET, RESET_PS, SLOT_ABORTED, SLOT_COMPLETED, SMP,
+    CORE, HOST, HOST_PS, KS_WINDOW_WORDS, READ_AFTER_RESET, READ_IN_RESET, RESET_PS, SLOT_ABORTED, SLOT_COMPLETED, SMP,
     SMP_FIRST_EDGE, Case, context_words, slot_taps, threshold_for,
 )
 from mra_model import (  # noqa: E402
@@ -22,7 +22,7 @@ from mra_model import (  # noqa: E402
     SLOT, SLOT_ABORT, STALL_COUNT, STATUS, STROBE_ERR, SWAP_MAX, TAPS, advance_offset, beats_needed,
     cir_address, context_address, magnitudes, pulse_beat,
 )
-from mra_stimulus import Stream, channel_shape  # noqa: E402
+from mra_stimulus import Rng, Stream, channel_shape  # noqa: E402
 
 GENERATOR = "model/mra_gen.py"
 
@@ -890,11 +890,26 @@ SAMPLE_EDGE_PS = 1600
 RERUN_AFTER_RELEASE = 40
 
 
+def window_words(responder):
+    """Words of 64, 32, 16, 8 and 4 ones, so that the sum of the signs in
+    CIR tap 0 tells which of them were written."""
+    rng = Rng(0x51A7 + responder)
+    words = []
+    for count in (64, 32, 16, 8, 4):
+        bits = list(range(64))
+        for index in range(63, 0, -1):
+            other = rng.below(index + 1)
+            bits[index], bits[other] = bits[other], bits[index]
+        words.append(sum(1 << bit for bit in bits[:count]))
+    return words
+
+
 def case_reset_edge():
     case = Case("reset_edge", "resets that meet a keystream word, a host read and a slot's last pulse", 0xED6E, 1000)
     rng = case.rng
 
-    # a keystream word taken on the edge before a core reset is written
+    # keystream words offered from the edge before a core reset until
+    # ks_ready falls are written, the one at the edge where it falls too
     level = case.stream(Stream(seed=rng.next() | 1, noise=0, slot_time=rng.next() << 8, level_i=1))
     responders = range(16 - len(KS_RESET_DELAYS_PS), 16)
     for responder in responders:
@@ -903,8 +918,9 @@ def case_reset_edge():
     case.write_context(0, context_words(rng, rng.next() << 8, rng.next(), 0xFFFF, 0, responders[0]))
     for responder, delay in zip(responders, KS_RESET_DELAYS_PS):
         word = (7 * responder + 3) % 32
+        words = window_words(responder)
         case.write(context_address(0, 2, 0), 0xFFFF | responder << 24)
-        case.ks_word_reset(32 * responder + word, (1 << 64) - 1, delay)
+        case.ks_window_reset(32 * responder + word, words, delay)
         case.wait_ps(RESET_PS)
         case.reset_off(CORE)
         case.write(ROUND_LEN, 0)
@@ -912,7 +928,8 @@ def case_reset_edge():
         slot = case.segment(level)
         case.wait_beat(slot, beats_needed(0) - 1)
         case.records()
-        assert case.model.host_read(cir_address(0, 0))[0] == 2048 - 2 * 64
+        written = sum(bin(data).count("1") for data in words[:KS_WINDOW_WORDS])
+        assert case.model.host_read(cir_address(0, 0))[0] == 2048 - 2 * written
         case.read(cir_address(0, 0))
         case.read(cir_address(0, LAST_TAP))
 

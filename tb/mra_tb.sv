@@ -635,14 +635,24 @@ module mra_tb;
     end
   endtask
 
-  // The word is taken on edge N, and core_rst_n falls delay_ps after it
-  task automatic ks_transfer_reset(input logic [8:0] address, input logic [63:0] data, input longint delay_ps);
-    int cycles;
+  // Words go to consecutive addresses of one responder, one on every edge
+  // from edge N, which takes the first, until ks_ready is seen low. core_rst_n
+  // falls delay_ps after edge N. The word data lies in the case file.
+  task automatic ks_window_reset(input logic [63:0] operand, input int data, input longint delay_ps);
+    logic [8:0] address;
+    int         offered;
+    int         expected;
+    int         taken;
+    int         cycles;
+    bit         accepted;
+    address  = operand[8:0];
+    expected = int'(operand[23:16]);
+    offered  = int'(operand[31:24]);
     @(posedge core_port_clk);
     #(CORE_SKEW);
     ks_valid = 1'b1;
     ks_addr  = address;
-    ks_data  = data;
+    ks_data  = vector[data];
     cycles = 0;
     do begin
       @(posedge core_port_clk);
@@ -657,11 +667,29 @@ module mra_tb;
         #(real'(delay_ps) / 1000.0);
         core_rst_n = 1'b0;
       end
-      begin
-        #(CORE_SKEW);
-        ks_idle();
-      end
-    join
+    join_none
+
+    // offer the next word until ks_ready is low
+    taken = 1;
+    #(CORE_SKEW);
+    while (taken < offered) begin
+      ks_addr = {address[8:5], 5'(address[4:0] + 5'(taken))};
+      ks_data = vector[data + taken];
+      @(posedge core_port_clk);
+      accepted = ks_ready === 1'b1;
+      #(CORE_SKEW);
+      if (!accepted) break;
+      taken++;
+    end
+    ks_idle();
+
+    $display("mra_tb: core_rst_n %0d ps after edge N, %0d keystream words taken", delay_ps, taken);
+    if (taken < 3)
+      fail($sformatf("only %0d keystream words taken with core_rst_n %0d ps after edge N, so the reset window was not exercised",
+                     taken, delay_ps));
+    else if (taken != expected)
+      fail($sformatf("%0d keystream words taken with core_rst_n %0d ps after edge N, expected %0d", taken, delay_ps, expected));
+    if (taken == offered) fail($sformatf("ks_ready still high after %0d words in a core reset", offered));
   endtask
 
   task automatic ks_attempt(input logic [8:0] address, input logic [63:0] data, input int cycles);
@@ -937,7 +965,7 @@ module mra_tb;
         OP_KS_ATTEMPT: ks_attempt(a[8:0], b, int'(c));
         OP_KS_BG:      ks_background(a[8:0], b);
         OP_KS_STREAM:  ks_stream(int'(a));
-        OP_KS_RESET:   ks_transfer_reset(a[8:0], b, longint'(c));
+        OP_KS_RESET:   ks_window_reset(a, int'(b), longint'(c));
         OP_KS_JOIN: begin
           wait (!ks_bg_busy);
           if (b[0] && ks_bg_cycles < int'(a))
