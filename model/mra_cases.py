@@ -64,6 +64,7 @@ RECORDS = 0x41
 MARK = 0x42
 OUTCOME = 0x43
 TALLY = 0x44
+RECORD_WINDOW = 0x45
 TEST_MODE = 0x50
 SCAN_RESET = 0x51
 END = 0x7F
@@ -78,6 +79,10 @@ READ_IN_RESET = 2
 READ_AFTER_RESET = 4
 SLOT_COMPLETED = 8
 SLOT_ABORTED = 16
+RECORD_BEFORE = 32
+RECORD_FIRST = 64
+RECORD_SECOND = 128
+RECORD_LOST = 256
 
 RESET_PS = 64103
 BEAT_PS = 8013
@@ -403,6 +408,14 @@ class Case:
         self.op(OUTCOME, len(self.model.delivered), PULSES)
         self.write(STATUS, SLOT_ABORT)
         self.write(PULSE_COUNT, 0)
+
+    def record_window(self, settle_ns=1000):
+        """The record of the slot just completed may be delivered before the
+        core reset that follows takes effect, or lost to it. The testbench
+        checks it settle_ns after the reset and does not count it, so it
+        leaves the model's list too; mark_records must come before it is due."""
+        record, mask = self.model.delivered.pop()
+        self.op(RECORD_WINDOW, record, mask, settle_ns)
 
     def tally(self, needed):
         """Print the outcomes of the sweeps; each kind in needed must occur."""

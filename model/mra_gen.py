@@ -14,7 +14,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from mra_cases import (  # noqa: E402
-    CORE, HOST, HOST_PS, KS_WINDOW_WORDS, READ_AFTER_RESET, READ_IN_RESET, RESET_PS, SLOT_ABORTED, SLOT_COMPLETED, SMP,
+    CORE, HOST, HOST_PS, KS_WINDOW_WORDS, READ_AFTER_RESET, RECORD_FIRST, RECORD_SECOND, READ_IN_RESET, RESET_PS, SLOT_ABORTED, SLOT_COMPLETED, SMP,
     SMP_FIRST_EDGE, Case, context_words, slot_taps, threshold_for,
 )
 from mra_model import (  # noqa: E402
@@ -885,6 +885,8 @@ READ_RESET_DELAYS_PS = range(110000, 146000, 1000)
 READ_WORD = 0x5AAB0169
 # smp_rst_n after the smp_clk edge that samples a slot's last needed beat
 ABORT_DELAYS_PS = range(14000, 33000, 2000)
+# core_rst_n after the smp_clk edge that samples a slot's last needed beat
+RECORD_RESET_DELAYS_PS = range(202000, 228000, 2000)
 # wait_beat returns this long after the edge that samples the beat
 SAMPLE_EDGE_PS = 1600
 RERUN_AFTER_RELEASE = 40
@@ -969,7 +971,23 @@ def case_reset_edge():
         case.read(CTRL)
         case.check_offset(0)
 
+    # a core reset that meets a slot's record: delivered once before the
+    # reset takes effect, or lost, and nothing after res_valid falls
+    for delay in RECORD_RESET_DELAYS_PS:
+        case.write_context(0, words)
+        case.write(ROUND_LEN, 0)
+        case.arm()
+        slot = case.segment(index)
+        case.wait_beat(slot, end)
+        case.mark_records()
+        case.wait_ps(delay - SAMPLE_EDGE_PS)
+        case.reset(CORE)
+        case.record_window()
+        case.read(CTRL)
+
     # the next round after the last reset
+    case.write_context(0, words)
+    case.write(ROUND_LEN, 0)
     case.arm()
     last = case.segment(index)
     case.wait_beat(last, end)
@@ -978,7 +996,7 @@ def case_reset_edge():
     case.check_cir(0)
     case.check_offset(0)
     check_registers(case)
-    case.tally(READ_IN_RESET | READ_AFTER_RESET | SLOT_COMPLETED | SLOT_ABORTED)
+    case.tally(READ_IN_RESET | READ_AFTER_RESET | SLOT_COMPLETED | SLOT_ABORTED | RECORD_FIRST | RECORD_SECOND)
     case.end()
     return case
 

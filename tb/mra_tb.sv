@@ -50,6 +50,7 @@ module mra_tb;
   localparam int OP_MARK       = 'h42;
   localparam int OP_OUTCOME    = 'h43;
   localparam int OP_TALLY      = 'h44;
+  localparam int OP_RECORD_WIN = 'h45;
   localparam int OP_TEST_MODE  = 'h50;
   localparam int OP_SCAN_RESET = 'h51;
   localparam int OP_END        = 'h7F;
@@ -764,16 +765,25 @@ module mra_tb;
   int          result_mode    = 0;
   int          ready_low_run  = 0;
   logic [63:0] received [RECORD_MAX];
-  int          received_count = 0;
-  bit          held_before    = 1'b0;
-  logic [63:0] held_data      = '0;
+  realtime     received_time [RECORD_MAX];
+  int          received_edge [RECORD_MAX];
+  int          received_count   = 0;
+  int          edges_after_fall = 0;
+  bit          held_before      = 1'b0;
+  logic [63:0] held_data        = '0;
 
+  // received_edge counts the edges of a core reset, 1 for the first after the fall
   always @(posedge core_port_clk) begin
+    edges_after_fall = core_rst_n ? 0 : edges_after_fall + 1;
     // a record taken before the reset takes effect is delivered
     if (checks_on && core_rst_n && held_before && !(res_valid === 1'b1 && res_data === held_data))
       fail("res_data changed while res_ready was low");
     if (checks_on && res_valid === 1'b1 && res_ready) begin
-      if (received_count < RECORD_MAX) received[received_count] = res_data;
+      if (received_count < RECORD_MAX) begin
+        received[received_count]      = res_data;
+        received_time[received_count] = $realtime;
+        received_edge[received_count] = edges_after_fall;
+      end
       received_count++;
     end
     held_before = core_rst_n && res_valid === 1'b1 && !res_ready;
@@ -852,13 +862,22 @@ module mra_tb;
   localparam int READ_AFTER_RESET  = 2;
   localparam int SLOT_COMPLETED    = 3;
   localparam int SLOT_ABORTED      = 4;
+  localparam int RECORD_BEFORE     = 5;
+  localparam int RECORD_FIRST      = 6;
+  localparam int RECORD_SECOND     = 7;
+  localparam int RECORD_LOST       = 8;
+  localparam int TALLY_KINDS       = 9;
 
-  int    tally [5] = '{default: 0};
-  string tally_name [5] = '{"host read acknowledged before the core reset",
-                            "host read acknowledged during the core reset",
-                            "host read acknowledged after the core reset",
-                            "slot completed at the smp reset",
-                            "slot aborted by the smp reset"};
+  int    tally [TALLY_KINDS] = '{default: 0};
+  string tally_name [TALLY_KINDS] = '{"host read acknowledged before the core reset",
+                                      "host read acknowledged during the core reset",
+                                      "host read acknowledged after the core reset",
+                                      "slot completed at the smp reset",
+                                      "slot aborted by the smp reset",
+                                      "record delivered before core_rst_n fell",
+                                      "record delivered at the first core_clk edge after core_rst_n fell",
+                                      "record delivered at the second core_clk edge after core_rst_n fell",
+                                      "record lost to the core reset"};
 
   // The slot's record is either in before the rerun strobe, with SLOT_ABORT
   // clear, or comes from the rerun, with SLOT_ABORT set.
@@ -887,8 +906,38 @@ module mra_tb;
     end
   endtask
 
-  task automatic report_tally(input logic [4:0] needed);
-    for (int kind = 0; kind < 5; kind++) begin
+  // The record of a slot that completes as a core reset begins is delivered
+  // once, up to the edge at which the reset takes effect, or not at all. The
+  // case file does not count it, so it is taken off the received list here.
+  task automatic check_record_window(input logic [63:0] expected, input logic [63:0] mask, input longint settle_ns);
+    int count;
+    #(real'(settle_ns));
+    count = received_count - records_mark;
+    if (count > 1) begin
+      fail($sformatf("%0d records delivered around a core reset, expected one or none", count));
+    end else if (count == 1) begin
+      if ((received[records_mark] & mask) !== (expected & mask))
+        fail($sformatf("record delivered around a core reset is %016h, expected %016h (mask %016h)",
+                       received[records_mark], expected, mask));
+      if (received_time[records_mark] < core_fall_time) tally[RECORD_BEFORE]++;
+      else if (received_edge[records_mark] == 1) tally[RECORD_FIRST]++;
+      else if (received_edge[records_mark] == 2) tally[RECORD_SECOND]++;
+      else if (received_edge[records_mark] == 0) fail("record delivered after the core reset ended");
+      else fail($sformatf("record delivered at core_clk edge %0d after core_rst_n fell, after res_valid fell",
+                          received_edge[records_mark]));
+      if (received_time[records_mark] < core_fall_time)
+        $display("mra_tb: record delivered %.3f ns before core_rst_n fell", core_fall_time - received_time[records_mark]);
+      else
+        $display("mra_tb: record delivered %.3f ns after core_rst_n fell", received_time[records_mark] - core_fall_time);
+    end else begin
+      tally[RECORD_LOST]++;
+      $display("mra_tb: record lost to the core reset");
+    end
+    received_count = records_mark;
+  endtask
+
+  task automatic report_tally(input logic [TALLY_KINDS-1:0] needed);
+    for (int kind = 0; kind < TALLY_KINDS; kind++) begin
       $display("mra_tb: %0d x %s", tally[kind], tally_name[kind]);
       if (needed[kind] && tally[kind] == 0) fail($sformatf("the sweep gave no %s", tally_name[kind]));
     end
@@ -1050,7 +1099,8 @@ module mra_tb;
         OP_RECORDS:    check_records(int'(a), longint'(b));
         OP_MARK:       records_mark = received_count;
         OP_OUTCOME:    check_outcome(int'(a), int'(b));
-        OP_TALLY:      report_tally(a[4:0]);
+        OP_TALLY:      report_tally(a[TALLY_KINDS-1:0]);
+        OP_RECORD_WIN: check_record_window(a, b, longint'(c));
         OP_END: begin
           #(real'(a));
           if (received_count != int'(vector[4]))
