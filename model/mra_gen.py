@@ -14,8 +14,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from mra_cases import (  # noqa: E402
-    CORE, HOST, HOST_PS, KS_WINDOW_WORDS, READ_AFTER_RESET, RECORD_FIRST, RECORD_SECOND, READ_IN_RESET, RESET_PS, SLOT_ABORTED, SLOT_COMPLETED, SMP,
-    SMP_FIRST_EDGE, Case, context_words, slot_taps, threshold_for,
+    CORE, HOST, HOST_PS, KS_WINDOW_WORDS, READ_AFTER_RESET, READ_IN_RESET, RECORD_FIRST, RECORD_SECOND, RESET_PS,
+    SLOT_ABORTED, SLOT_COMPLETED, SMP, SMP_FIRST_EDGE, Case, context_words, slot_taps, threshold_for,
 )
 from mra_model import (  # noqa: E402
     CTRL, CTX_WRITE_ERR, FIFO_OVERFLOW, MASK32, MASK40, PULSE_COUNT, RECORD_DROPS, ROUND_LEN,
@@ -907,7 +907,8 @@ def window_words(responder):
 
 
 def case_reset_edge():
-    case = Case("reset_edge", "resets that meet a keystream word, a host read and a slot's last pulse", 0xED6E, 1000)
+    title = "resets that meet keystream words, a host read, a slot's last pulse and a record"
+    case = Case("reset_edge", title, 0xED6E, 1000)
     rng = case.rng
 
     # keystream words offered from the edge before a core reset until
