@@ -64,6 +64,7 @@ RECORDS = 0x41
 MARK = 0x42
 OUTCOME = 0x43
 TALLY = 0x44
+RECORD_WINDOW = 0x45
 TEST_MODE = 0x50
 SCAN_RESET = 0x51
 END = 0x7F
@@ -78,10 +79,18 @@ READ_IN_RESET = 2
 READ_AFTER_RESET = 4
 SLOT_COMPLETED = 8
 SLOT_ABORTED = 16
+RECORD_BEFORE = 32
+RECORD_FIRST = 64
+RECORD_SECOND = 128
+RECORD_LOST = 256
 
 RESET_PS = 64103
 BEAT_PS = 8013
 CORE_PS = 7512
+# A core reset whose pin falls between two edges takes effect at the second
+# edge after the fall, and ks_ready is still 1 there, so the edge before the
+# fall and the two after it each take a word.
+KS_WINDOW_WORDS = 3
 HOST_PS = 16026
 # 32 core cycles from the last pulse, and 12 for the sample FIFO and window
 RECORD_DEADLINE_PS = 44 * CORE_PS
@@ -188,12 +197,16 @@ class Case:
         assert self.model.ks_write(address, data)
         self.op(KS_WORD, address, data)
 
-    def ks_word_reset(self, address, data, delay_ps):
-        """Transfer one word and assert core_rst_n delay_ps after the edge
-        that takes it; the program releases the reset itself."""
-        assert self.model.ks_write(address, data)
+    def ks_window_reset(self, address, words, delay_ps):
+        """Offer words to consecutive addresses of one responder on every
+        edge from the edge N that takes the first, with core_rst_n falling
+        delay_ps after edge N. The program releases the reset itself."""
+        assert 0 < delay_ps < CORE_PS and len(words) > KS_WINDOW_WORDS
+        for index, data in enumerate(words[:KS_WINDOW_WORDS]):
+            assert self.model.ks_write(address & ~31 | (address + index) & 31, data)
         self.model.core_reset()
-        self.op(KS_RESET, address, data, delay_ps)
+        self.op(KS_RESET, address | KS_WINDOW_WORDS << 16 | len(words) << 24, DATA_BASE + len(self.data), delay_ps)
+        self.data.extend(words)
 
     def ks_attempt(self, address, data, cycles):
         assert not self.model.ks_ready()
@@ -395,6 +408,14 @@ class Case:
         self.op(OUTCOME, len(self.model.delivered), PULSES)
         self.write(STATUS, SLOT_ABORT)
         self.write(PULSE_COUNT, 0)
+
+    def record_window(self, settle_ns=1000):
+        """The record of the slot just completed may be delivered before the
+        core reset that follows takes effect, or lost to it. The testbench
+        checks it settle_ns after the reset and does not count it, so it
+        leaves the model's list too; mark_records must come before it is due."""
+        record, mask = self.model.delivered.pop()
+        self.op(RECORD_WINDOW, record, mask, settle_ns)
 
     def tally(self, needed):
         """Print the outcomes of the sweeps; each kind in needed must occur."""

@@ -14,15 +14,15 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from mra_cases import (  # noqa: E402
-    CORE, HOST, HOST_PS, READ_AFTER_RESET, READ_IN_RESET, RESET_PS, SLOT_ABORTED, SLOT_COMPLETED, SMP,
-    SMP_FIRST_EDGE, Case, context_words, slot_taps, threshold_for,
+    CORE, HOST, HOST_PS, KS_WINDOW_WORDS, READ_AFTER_RESET, READ_IN_RESET, RECORD_FIRST, RECORD_SECOND, RESET_PS,
+    SLOT_ABORTED, SLOT_COMPLETED, SMP, SMP_FIRST_EDGE, Case, context_words, slot_taps, threshold_for,
 )
 from mra_model import (  # noqa: E402
     CTRL, CTX_WRITE_ERR, FIFO_OVERFLOW, MASK32, MASK40, PULSE_COUNT, RECORD_DROPS, ROUND_LEN,
     SLOT, SLOT_ABORT, STALL_COUNT, STATUS, STROBE_ERR, SWAP_MAX, TAPS, advance_offset, beats_needed,
     cir_address, context_address, magnitudes, pulse_beat,
 )
-from mra_stimulus import Stream, channel_shape  # noqa: E402
+from mra_stimulus import Rng, Stream, channel_shape  # noqa: E402
 
 GENERATOR = "model/mra_gen.py"
 
@@ -885,16 +885,34 @@ READ_RESET_DELAYS_PS = range(110000, 146000, 1000)
 READ_WORD = 0x5AAB0169
 # smp_rst_n after the smp_clk edge that samples a slot's last needed beat
 ABORT_DELAYS_PS = range(14000, 33000, 2000)
+# core_rst_n after the smp_clk edge that samples a slot's last needed beat
+RECORD_RESET_DELAYS_PS = range(202000, 228000, 2000)
 # wait_beat returns this long after the edge that samples the beat
 SAMPLE_EDGE_PS = 1600
 RERUN_AFTER_RELEASE = 40
 
 
+def window_words(responder):
+    """Words of 64, 32, 16, 8 and 4 ones, so that the sum of the signs in
+    CIR tap 0 tells which of them were written."""
+    rng = Rng(0x51A7 + responder)
+    words = []
+    for count in (64, 32, 16, 8, 4):
+        bits = list(range(64))
+        for index in range(63, 0, -1):
+            other = rng.below(index + 1)
+            bits[index], bits[other] = bits[other], bits[index]
+        words.append(sum(1 << bit for bit in bits[:count]))
+    return words
+
+
 def case_reset_edge():
-    case = Case("reset_edge", "resets that meet a keystream word, a host read and a slot's last pulse", 0xED6E, 1000)
+    title = "resets that meet keystream words, a host read, a slot's last pulse and a record"
+    case = Case("reset_edge", title, 0xED6E, 1000)
     rng = case.rng
 
-    # a keystream word taken on the edge before a core reset is written
+    # keystream words offered from the edge before a core reset until
+    # ks_ready falls are written, the one at the edge where it falls too
     level = case.stream(Stream(seed=rng.next() | 1, noise=0, slot_time=rng.next() << 8, level_i=1))
     responders = range(16 - len(KS_RESET_DELAYS_PS), 16)
     for responder in responders:
@@ -903,8 +921,9 @@ def case_reset_edge():
     case.write_context(0, context_words(rng, rng.next() << 8, rng.next(), 0xFFFF, 0, responders[0]))
     for responder, delay in zip(responders, KS_RESET_DELAYS_PS):
         word = (7 * responder + 3) % 32
+        words = window_words(responder)
         case.write(context_address(0, 2, 0), 0xFFFF | responder << 24)
-        case.ks_word_reset(32 * responder + word, (1 << 64) - 1, delay)
+        case.ks_window_reset(32 * responder + word, words, delay)
         case.wait_ps(RESET_PS)
         case.reset_off(CORE)
         case.write(ROUND_LEN, 0)
@@ -912,7 +931,8 @@ def case_reset_edge():
         slot = case.segment(level)
         case.wait_beat(slot, beats_needed(0) - 1)
         case.records()
-        assert case.model.host_read(cir_address(0, 0))[0] == 2048 - 2 * 64
+        written = sum(bin(data).count("1") for data in words[:KS_WINDOW_WORDS])
+        assert case.model.host_read(cir_address(0, 0))[0] == 2048 - 2 * written
         case.read(cir_address(0, 0))
         case.read(cir_address(0, LAST_TAP))
 
@@ -952,7 +972,23 @@ def case_reset_edge():
         case.read(CTRL)
         case.check_offset(0)
 
+    # a core reset that meets a slot's record: delivered once before the
+    # reset takes effect, or lost, and nothing after res_valid falls
+    for delay in RECORD_RESET_DELAYS_PS:
+        case.write_context(0, words)
+        case.write(ROUND_LEN, 0)
+        case.arm()
+        slot = case.segment(index)
+        case.wait_beat(slot, end)
+        case.mark_records()
+        case.wait_ps(delay - SAMPLE_EDGE_PS)
+        case.reset(CORE)
+        case.record_window()
+        case.read(CTRL)
+
     # the next round after the last reset
+    case.write_context(0, words)
+    case.write(ROUND_LEN, 0)
     case.arm()
     last = case.segment(index)
     case.wait_beat(last, end)
@@ -961,7 +997,7 @@ def case_reset_edge():
     case.check_cir(0)
     case.check_offset(0)
     check_registers(case)
-    case.tally(READ_IN_RESET | READ_AFTER_RESET | SLOT_COMPLETED | SLOT_ABORTED)
+    case.tally(READ_IN_RESET | READ_AFTER_RESET | SLOT_COMPLETED | SLOT_ABORTED | RECORD_FIRST | RECORD_SECOND)
     case.end()
     return case
 

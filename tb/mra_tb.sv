@@ -50,6 +50,7 @@ module mra_tb;
   localparam int OP_MARK       = 'h42;
   localparam int OP_OUTCOME    = 'h43;
   localparam int OP_TALLY      = 'h44;
+  localparam int OP_RECORD_WIN = 'h45;
   localparam int OP_TEST_MODE  = 'h50;
   localparam int OP_SCAN_RESET = 'h51;
   localparam int OP_END        = 'h7F;
@@ -635,14 +636,24 @@ module mra_tb;
     end
   endtask
 
-  // The word is taken on edge N, and core_rst_n falls delay_ps after it
-  task automatic ks_transfer_reset(input logic [8:0] address, input logic [63:0] data, input longint delay_ps);
-    int cycles;
+  // Words go to consecutive addresses of one responder, one on every edge
+  // from edge N, which takes the first, until ks_ready is seen low. core_rst_n
+  // falls delay_ps after edge N. The word data lies in the case file.
+  task automatic ks_window_reset(input logic [63:0] operand, input int data, input longint delay_ps);
+    logic [8:0] address;
+    int         offered;
+    int         expected;
+    int         taken;
+    int         cycles;
+    bit         accepted;
+    address  = operand[8:0];
+    expected = int'(operand[23:16]);
+    offered  = int'(operand[31:24]);
     @(posedge core_port_clk);
     #(CORE_SKEW);
     ks_valid = 1'b1;
     ks_addr  = address;
-    ks_data  = data;
+    ks_data  = vector[data];
     cycles = 0;
     do begin
       @(posedge core_port_clk);
@@ -657,11 +668,29 @@ module mra_tb;
         #(real'(delay_ps) / 1000.0);
         core_rst_n = 1'b0;
       end
-      begin
-        #(CORE_SKEW);
-        ks_idle();
-      end
-    join
+    join_none
+
+    // offer the next word until ks_ready is low
+    taken = 1;
+    #(CORE_SKEW);
+    while (taken < offered) begin
+      ks_addr = {address[8:5], 5'(address[4:0] + 5'(taken))};
+      ks_data = vector[data + taken];
+      @(posedge core_port_clk);
+      accepted = ks_ready === 1'b1;
+      #(CORE_SKEW);
+      if (!accepted) break;
+      taken++;
+    end
+    ks_idle();
+
+    $display("mra_tb: core_rst_n %0d ps after edge N, %0d keystream words taken", delay_ps, taken);
+    if (taken < 3)
+      fail($sformatf("only %0d keystream words taken with core_rst_n %0d ps after edge N, so the reset window was not exercised",
+                     taken, delay_ps));
+    else if (taken != expected)
+      fail($sformatf("%0d keystream words taken with core_rst_n %0d ps after edge N, expected %0d", taken, delay_ps, expected));
+    if (taken == offered) fail($sformatf("ks_ready still high after %0d words in a core reset", offered));
   endtask
 
   task automatic ks_attempt(input logic [8:0] address, input logic [63:0] data, input int cycles);
@@ -736,16 +765,25 @@ module mra_tb;
   int          result_mode    = 0;
   int          ready_low_run  = 0;
   logic [63:0] received [RECORD_MAX];
-  int          received_count = 0;
-  bit          held_before    = 1'b0;
-  logic [63:0] held_data      = '0;
+  realtime     received_time [RECORD_MAX];
+  int          received_edge [RECORD_MAX];
+  int          received_count   = 0;
+  int          edges_after_fall = 0;
+  bit          held_before      = 1'b0;
+  logic [63:0] held_data        = '0;
 
+  // received_edge counts the edges of a core reset, 1 for the first after the fall
   always @(posedge core_port_clk) begin
+    edges_after_fall = core_rst_n ? 0 : edges_after_fall + 1;
     // a record taken before the reset takes effect is delivered
     if (checks_on && core_rst_n && held_before && !(res_valid === 1'b1 && res_data === held_data))
       fail("res_data changed while res_ready was low");
     if (checks_on && res_valid === 1'b1 && res_ready) begin
-      if (received_count < RECORD_MAX) received[received_count] = res_data;
+      if (received_count < RECORD_MAX) begin
+        received[received_count]      = res_data;
+        received_time[received_count] = $realtime;
+        received_edge[received_count] = edges_after_fall;
+      end
       received_count++;
     end
     held_before = core_rst_n && res_valid === 1'b1 && !res_ready;
@@ -824,13 +862,22 @@ module mra_tb;
   localparam int READ_AFTER_RESET  = 2;
   localparam int SLOT_COMPLETED    = 3;
   localparam int SLOT_ABORTED      = 4;
+  localparam int RECORD_BEFORE     = 5;
+  localparam int RECORD_FIRST      = 6;
+  localparam int RECORD_SECOND     = 7;
+  localparam int RECORD_LOST       = 8;
+  localparam int TALLY_KINDS       = 9;
 
-  int    tally [5] = '{default: 0};
-  string tally_name [5] = '{"host read acknowledged before the core reset",
-                            "host read acknowledged during the core reset",
-                            "host read acknowledged after the core reset",
-                            "slot completed at the smp reset",
-                            "slot aborted by the smp reset"};
+  int    tally [TALLY_KINDS] = '{default: 0};
+  string tally_name [TALLY_KINDS] = '{"host read acknowledged before the core reset",
+                                      "host read acknowledged during the core reset",
+                                      "host read acknowledged after the core reset",
+                                      "slot completed at the smp reset",
+                                      "slot aborted by the smp reset",
+                                      "record delivered before core_rst_n fell",
+                                      "record delivered at the first core_clk edge after core_rst_n fell",
+                                      "record delivered at the second core_clk edge after core_rst_n fell",
+                                      "record lost to the core reset"};
 
   // The slot's record is either in before the rerun strobe, with SLOT_ABORT
   // clear, or comes from the rerun, with SLOT_ABORT set.
@@ -859,8 +906,38 @@ module mra_tb;
     end
   endtask
 
-  task automatic report_tally(input logic [4:0] needed);
-    for (int kind = 0; kind < 5; kind++) begin
+  // The record of a slot that completes as a core reset begins is delivered
+  // once, up to the edge at which the reset takes effect, or not at all. The
+  // case file does not count it, so it is taken off the received list here.
+  task automatic check_record_window(input logic [63:0] expected, input logic [63:0] mask, input longint settle_ns);
+    int count;
+    #(real'(settle_ns));
+    count = received_count - records_mark;
+    if (count > 1) begin
+      fail($sformatf("%0d records delivered around a core reset, expected one or none", count));
+    end else if (count == 1) begin
+      if ((received[records_mark] & mask) !== (expected & mask))
+        fail($sformatf("record delivered around a core reset is %016h, expected %016h (mask %016h)",
+                       received[records_mark], expected, mask));
+      if (received_time[records_mark] < core_fall_time) tally[RECORD_BEFORE]++;
+      else if (received_edge[records_mark] == 1) tally[RECORD_FIRST]++;
+      else if (received_edge[records_mark] == 2) tally[RECORD_SECOND]++;
+      else if (received_edge[records_mark] == 0) fail("record delivered after the core reset ended");
+      else fail($sformatf("record delivered at core_clk edge %0d after core_rst_n fell, after res_valid fell",
+                          received_edge[records_mark]));
+      if (received_time[records_mark] < core_fall_time)
+        $display("mra_tb: record delivered %.3f ns before core_rst_n fell", core_fall_time - received_time[records_mark]);
+      else
+        $display("mra_tb: record delivered %.3f ns after core_rst_n fell", received_time[records_mark] - core_fall_time);
+    end else begin
+      tally[RECORD_LOST]++;
+      $display("mra_tb: record lost to the core reset");
+    end
+    received_count = records_mark;
+  endtask
+
+  task automatic report_tally(input logic [TALLY_KINDS-1:0] needed);
+    for (int kind = 0; kind < TALLY_KINDS; kind++) begin
       $display("mra_tb: %0d x %s", tally[kind], tally_name[kind]);
       if (needed[kind] && tally[kind] == 0) fail($sformatf("the sweep gave no %s", tally_name[kind]));
     end
@@ -937,7 +1014,7 @@ module mra_tb;
         OP_KS_ATTEMPT: ks_attempt(a[8:0], b, int'(c));
         OP_KS_BG:      ks_background(a[8:0], b);
         OP_KS_STREAM:  ks_stream(int'(a));
-        OP_KS_RESET:   ks_transfer_reset(a[8:0], b, longint'(c));
+        OP_KS_RESET:   ks_window_reset(a, int'(b), longint'(c));
         OP_KS_JOIN: begin
           wait (!ks_bg_busy);
           if (b[0] && ks_bg_cycles < int'(a))
@@ -1022,7 +1099,8 @@ module mra_tb;
         OP_RECORDS:    check_records(int'(a), longint'(b));
         OP_MARK:       records_mark = received_count;
         OP_OUTCOME:    check_outcome(int'(a), int'(b));
-        OP_TALLY:      report_tally(a[4:0]);
+        OP_TALLY:      report_tally(a[TALLY_KINDS-1:0]);
+        OP_RECORD_WIN: check_record_window(a, b, longint'(c));
         OP_END: begin
           #(real'(a));
           if (received_count != int'(vector[4]))
