@@ -75,13 +75,14 @@ every corner in runs 8 to 10 (DR-07).
    R2-1   a reset clears running logic in the middle  serious   each domain's reset synchronizer samples its    bench: each reset alone in mid-traffic,       not yet run
           of a cycle, another domain's (FIFO read               pin for assertion as for release, so every      swept over each cycle of a transfer, run
           side, host request, host_ack) and its own             clear changes just after an edge of its clock,  reset_edge, case 1 (a core reset 0.5 to 7 ns
-          alike: a core reset just after a keystream            the SRAM controls have no reset, so a write     after a keystream transfer), and
-          word is accepted removes the SRAM enable              issued up to that edge is performed, foreign    tests/resets/run.sh (no SRAM input, crossing
-          before the edge that performs the write,              resets synchronized and applied as a            source or flop outside the asserting reset
-          so the word is never written (context and             synchronous clear, and the two or three cycles  changes between two edges of its clock when
-          CIR writes alike), and in silicon the                 until a reset takes effect stated in the        a reset falls in mid-cycle)
-          enable can change inside the SRAM's setup             datasheet and within the minimum reset length
-          and hold window and tear the word
+          alike: a core reset just after a keystream            the SRAM controls have no reset, so a write     after a keystream transfer, with a word
+          word is accepted removes the SRAM enable              issued up to that edge is performed, foreign    offered at every edge until ks_ready falls,
+          before the edge that performs the write,              resets synchronized and applied as a            each one written) and a record sweep across
+          so the word is never written (context and             synchronous clear, and the two or three cycles  a core reset (each record delivered once),
+          CIR writes alike), and in silicon the                 until a reset takes effect stated in the        and tests/resets/run.sh (no SRAM input,
+          enable can change inside the SRAM's setup             datasheet and within the minimum reset length   crossing source or flop outside the
+          and hold window and tear the word                                                                     asserting reset changes between two edges of
+                                                                                                                its clock when a reset falls in mid-cycle)
    R2-2   the next strobe overwrites the held slot    serious   slot time captured in core_clk when its strobe  bench: w = 63 followed by a strobe after      bench passes
           time before u_timestamp copies it                     leaves the FIFO, copied into u_timestamp in     the gap, records checked
                                                                 the first swap cycle

@@ -422,7 +422,9 @@ The effect of each reset alone is given below.
    core_rst_n    Core registers, counters, status and the record FIFO return to
                  reset. A busy round ends without further records. Every keystream word
                  transferred up to and including the edge at which ``ks_ready``
-                 falls is written. For a slot whose
+                 falls is written. A record transferred up to and including the
+                 edge at which ``res_valid`` falls is delivered once, and the
+                 records still in the FIFO are discarded. For a slot whose
                  last pulse has been taken, each of its CIR words and its offset
                  write-back is either the old word or the new one. ``ks_ready``
                  rises at the third core_clk edge after ``core_rst_n`` rises, and
