@@ -26,13 +26,14 @@ run() {
     echo "FAIL  $name (see $log)" | tee -a "$summary"
     status=1
   fi
-  grep -E "^(FAIL|clock|offset|slew|hold_area|tm2_spacing|chain|scan_shift|xcheck|check_lef|check_liberty)" "$log" \
+  grep -E "^(FAIL|clock|reset|offset|slew|hold_area|tm2_spacing|chain|scan_shift|xcheck|check_lef|check_liberty)" "$log" \
     | head -40 | sed 's/^/      /'
 }
 
 run scan_shift       python3 scripts/scan_shift.py "$results/6_final.v" --out "$out/scan_shift"
 run xcheck           tests/xcheck/run.sh
 run clock_tree       scripts/clock_tree.sh "$results/6_final.odb" "$out/clock_tree" $spef_dir
+run reset_timing     scripts/reset_timing.sh "$results/6_final.odb" "$out/reset_timing" $spef_dir
 run offset_table     make --no-print-directory offsets OFFSET_REPORTS="$out/clock_tree"
 run hold_buffer_area openroad -python -exit scripts/hold_area.py -- --odb "$results/6_final.odb"
 run tm2_spacing      "${PYTHON_EXE:-python3}" scripts/tm2_spacing.py "$results/6_final.gds"
