@@ -84,7 +84,7 @@ if {$period_override ne ""} {
 }
 if {$tree_built} {
   set_propagated_clock [all_clocks]
-  set clocks "propagated"
+  set clocks "propagated (at most $widest register clock pins on a net)"
 } else {
   set clocks "ideal (no clock tree, one net drives $widest register clock pins)"
 }
