@@ -123,19 +123,14 @@ foreach cell [all_registers -cells] {
 }
 set clear_pins [all_registers -async_pins]
 
-# Paths that end at RESET_B are recovery and removal checks, which
-# sign-off judges, and paths to output ports are held to the port budgets
-# without the clear arcs. Setup and hold ends are kept: flop and clock
-# gate data pins, SRAM inputs and the bounded crossings.
-array set kept_role {
-  max setup
-  min hold
-}
-set dropped_roles {recovery removal {output setup} {output hold}}
+# Setup and hold ends are kept: flop and clock gate data pins, SRAM
+# inputs and the bounded crossings. Recovery and removal at RESET_B are
+# left to sign-off, and output ports are not judged here.
 array set check_name {
   max setup
   min hold
 }
+set dropped_roles {recovery removal {output setup} {output hold}}
 
 foreach domain {core smp host} {
   set stage2 {}
@@ -157,7 +152,7 @@ foreach domain {core smp host} {
     set worst ""
     foreach end $ends {
       set role [$end check_role]
-      if {$role ne $kept_role($delay)} {
+      if {$role ne $check_name($delay)} {
         if {[lsearch -exact $dropped_roles $role] < 0} {
           fail "$domain $corner: check role '$role' at [get_full_name [get_property $end endpoint]] is not handled"
         }
