@@ -51,7 +51,7 @@ PLACE_INPUTS     = cat $(FLOW_STAMPS)/floorplan; \
                    $(call config_until,Clock tree)
 
 CTS_INPUTS       = cat $(FLOW_STAMPS)/place; \
-                   sha256sum flow/cts_prepare.tcl flow/clock_nets.tcl flow/scan_balance.tcl flow/clock_slew.tcl flow/clock_channels.tcl flow/gate_latency.tcl flow/sram_offset.tcl flow/post_cts.tcl \
+                   sha256sum flow/cts_prepare.tcl flow/clock_nets.tcl flow/scan_balance.tcl flow/clock_slew.tcl flow/clock_channels.tcl flow/gate_latency.tcl flow/sram_offset.tcl flow/post_cts.tcl flow/reset_trees.tcl \
                      constraints/mra_schedule.tcl; \
                    $(call config_until,Global routing)
 GRT_INPUTS       = cat $(FLOW_STAMPS)/cts; \

@@ -78,6 +78,7 @@ puts "post_cts: $trunk_count clock trunk nets at double width and spacing"
 set ::clock_tree_built 1
 read_sdc $::env(MRA_SDC)
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] reset_trees.tcl]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
