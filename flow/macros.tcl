@@ -123,3 +123,20 @@ dict for {name inst} $srams {
   utl::info FLW 904 [format "%-7s %-32s %9.3f %9.3f %s" $name [[$inst getMaster] getName] \
     [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [$inst getOrient]]
 }
+
+# ----------------------------------------------------------------------------
+# CIR channels
+# ----------------------------------------------------------------------------
+# The west mouth of each CIR channel carries the nets of both banks' pins,
+# and every net of logic placed inside the channel as well. Run 34 placed
+# 880 cells (19,400 um2) in the channel between u_cir2 and u_cir3, and
+# global routing then overflowed 100 to 500 horizontal edges at its mouth
+# for over 160 iterations. A soft blockage keeps global placement out of
+# each channel, and leaves it to the legalizer and the repairs.
+foreach {lower upper} {u_cir0 u_cir1 u_cir2 u_cir3} {
+  set channel_y0 [expr {double([[[dict get $srams $lower] getBBox] yMax]) / $dbu + $halo_y}]
+  set channel_y1 [expr {double([[[dict get $srams $upper] getBBox] yMin]) / $dbu - $halo_y}]
+  create_blockage -region [list [expr {$cir_x - $halo_x}] $channel_y0 $core_x1 $channel_y1] -soft
+  utl::info FLW 905 [format "channel %s to %s: %.3f to %.3f um, soft blockage" \
+    $lower $upper $channel_y0 $channel_y1]
+}
