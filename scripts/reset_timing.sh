@@ -5,7 +5,7 @@
 # Usage: reset_timing.sh ODB OUTDIR [SPEF_DIR]
 # SPEF_DIR holds CORNER_*.spef for each corner (sign-off's parasitics
 # folder); without it the placement estimate is used and the figures are
-# marked so.
+# marked so. MRA_DEAD_LIST replaces tests/resets/dead_after_reset.txt.
 set -euo pipefail
 
 odb=$1
@@ -37,15 +37,28 @@ for corner in slow typ fast; do
   test -f "$report" || { echo "reset_timing: $corner wrote no report" >&2; status=1; continue; }
   cat "$report"
 
-  # Tool errors, and one line for each domain and check
+  # Tool errors, the reset net of each domain, and the judged, held and
+  # dead lines of each domain and check
   if grep -q '^\[ERROR' "$log"; then
     echo "reset_timing: $corner: tool errors, see $log" >&2
     status=1
   fi
   for domain in core smp host; do
+    grep -Eq "^reset net +$domain +[1-9][0-9]* flops cleared through " "$report" || {
+      echo "reset_timing: $corner: no reset net for $domain" >&2
+      status=1
+    }
     for check in setup hold; do
-      grep -Eq "^reset $domain +$corner +$check +slack +-?[0-9]+\.[0-9]+ ns +endpoints +[1-9][0-9]* +at " "$report" || {
-        echo "reset_timing: $corner: no $check line for $domain" >&2
+      grep -Eq "^reset $domain +$corner +$check +judged +slack +-?[0-9]+\.[0-9]+ ns +endpoints +[1-9][0-9]* +at " "$report" || {
+        echo "reset_timing: $corner: no judged $check line for $domain" >&2
+        status=1
+      }
+      grep -Eq "^reset $domain +$corner +$check +held +endpoints +[0-9]+$" "$report" || {
+        echo "reset_timing: $corner: no held $check line for $domain" >&2
+        status=1
+      }
+      grep -Eq "^reset $domain +$corner +$check +dead +(slack +-?[0-9]+\.[0-9]+ ns +endpoints +[1-9][0-9]* +at |endpoints +0$)" "$report" || {
+        echo "reset_timing: $corner: no dead $check line for $domain" >&2
         status=1
       }
     done
