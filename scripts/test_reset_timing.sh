@@ -4,8 +4,10 @@
 # ----------------------------------------------------------------------------
 # Usage: scripts/test_reset_timing.sh [ODB [SPEF_DIR]]
 # The final database must pass as it is. With every clock at 1 ns the
-# reset paths must fail on their slack, at 20 ns they must pass, and a
-# file that is not a database must fail as a tool error.
+# reset paths must fail on their slack, and at 20 ns they must pass unless
+# the dead register list names a register that the database lacks or that
+# the core reset clears, or has a line without a reason. A file that is
+# not a database must fail as a tool error.
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
@@ -75,6 +77,39 @@ if [ $status -eq 0 ] && tail -n 1 "$out/long.log" | grep -qx "reset_timing: PASS
   result ok "every clock at 20 ns passes"
 else
   result bad "every clock at 20 ns passes (exit $status, see $out/long.log)"
+fi
+
+# ----------------------------------------------------------------------------
+# Dead register list with a missing register, a register in reset and a
+# line without a reason
+# ----------------------------------------------------------------------------
+bad_list=$out/dead_after_reset_bad.txt
+cp tests/resets/dead_after_reset.txt "$bad_list"
+echo "u_corr.no_such_q  u_corr.no_such_q  The netlist has no such register." >>"$bad_list"
+echo "u_keystream.rest_q  u_keystream.rest_q  The core reset clears this register." >>"$bad_list"
+echo "u_timestamp.time_q  u_timestamp.time_q" >>"$bad_list"
+MRA_DEAD_LIST=$bad_list MRA_RESET_TIMING_PERIOD=20 \
+  scripts/reset_timing.sh "$odb" "$out/bad_list" $spef_dir >"$out/bad_list.log" 2>&1
+status=$?
+if [ $status -ne 0 ] && tail -n 1 "$out/bad_list.log" | grep -qx "reset_timing: FAIL"; then
+  result ok "a bad dead register list fails"
+else
+  result bad "a bad dead register list fails (exit $status, see $out/bad_list.log)"
+fi
+if grep -q "^FAIL .*: the database has no register u_corr.no_such_q$" "$out/bad_list.log"; then
+  result ok "a bad dead register list: the missing register is named"
+else
+  result bad "a bad dead register list: the missing register is named (see $out/bad_list.log)"
+fi
+if grep -q "^FAIL [0-9]* flops of the dead register list are cleared by the core reset, for example u_keystream.rest_q" "$out/bad_list.log"; then
+  result ok "a bad dead register list: the register in reset is named"
+else
+  result bad "a bad dead register list: the register in reset is named (see $out/bad_list.log)"
+fi
+if grep -q "^FAIL .*: not a register, a netlist name and a reason$" "$out/bad_list.log"; then
+  result ok "a bad dead register list: the line without a reason is named"
+else
+  result bad "a bad dead register list: the line without a reason is named (see $out/bad_list.log)"
 fi
 
 # ----------------------------------------------------------------------------
