@@ -207,6 +207,13 @@ foreach pin $clear_pins {
 # Setup and hold ends are judged at flop data pins, SRAM and clock gate
 # inputs, and output ports against their budgets. Recovery and removal at
 # RESET_B are left to sign-off.
+# Data ports that the datasheet defines only while a qualifier port is 1
+# are judged through that qualifier, which the same reset clears.
+array set qualifier {
+  res_data   res_valid
+  host_rdata host_ack
+}
+
 array set judged_roles {
   max {setup {output setup}}
   min {hold {output hold}}
@@ -294,6 +301,11 @@ foreach domain {core smp host} {
     set dead_ends 0
     set worst ""
     set worst_dead ""
+    set qualified_ends 0
+    set worst_qualified ""
+    set qualifiers_needed {}
+    array unset judged_ports
+    array set judged_ports {}
     array unset failing
     array set failing {}
     foreach end $ends {
@@ -310,6 +322,18 @@ foreach domain {core smp host} {
       if {[info exists held($cell)]} {
         incr held_ends
         continue
+      }
+      if {$cell eq "" && [regexp {^([a-z_]+)\[[0-9]+\]$} $endpoint -> bus]
+          && [info exists qualifier($bus)]} {
+        incr qualified_ends
+        lappend qualifiers_needed $qualifier($bus)
+        if {$worst_qualified eq ""} {
+          set worst_qualified $end
+        }
+        continue
+      }
+      if {$cell eq ""} {
+        set judged_ports($endpoint) 1
       }
       if {$domain eq "core" && [info exists is_dead($cell)]} {
         incr dead_ends
@@ -346,6 +370,16 @@ foreach domain {core smp host} {
     }
     puts $out [format "reset %-4s %-4s %-5s held                      endpoints %5d" \
       $domain $corner $check $held_ends]
+    foreach port [lsort -unique $qualifiers_needed] {
+      if {![info exists judged_ports($port)]} {
+        fail "$domain $corner $check: $port qualifies data ports that the reset reaches, but is not judged"
+      }
+    }
+    if {$worst_qualified ne ""} {
+      puts $out [format "reset %-4s %-4s %-5s qualified slack %7.3f ns  endpoints %5d  at %s, judged at %s%s" \
+        $domain $corner $check [get_property $worst_qualified slack] $qualified_ends \
+        [get_full_name [get_property $worst_qualified endpoint]] [join [lsort -unique $qualifiers_needed] {, }] $estimate]
+    }
     if {$worst_dead eq ""} {
       puts $out [format "reset %-4s %-4s %-5s dead                      endpoints %5d" \
         $domain $corner $check $dead_ends]
