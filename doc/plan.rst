@@ -314,6 +314,23 @@ after the pointer settled. A core reset clears both pointers, the read side
 at its reset and the write side by a synchronous clear, with the same
 timing.
 
+The clears of a reset reach the flops through a buffer tree. The setup
+repair after the clock tree holds each tree to 2.5 ns from the
+synchronizer's clock pin to every clear pin (flow/reset_trees.tcl), since
+the fanout repair alone built the core reset as a chain of small buffers,
+4.9 ns deep at the slow corner (run 34). The paths from the cleared flops
+onward, through their clear-to-output arcs, are timed by
+scripts/reset_timing.sh, which sign-off does not do. It judges the data
+pins of flops outside the asserting reset, the SRAM and clock gate inputs
+and the output ports. A flop held by its own clear is not judged, res_data
+and host_rdata are judged through their qualifiers res_valid and
+host_ack, and registers whose value after a core reset is rewritten
+before any use are listed, each with its reason, in
+tests/resets/dead_after_reset.txt. The mid-cycle reset bench sets each
+listed register to an unknown value at the edge at which a core reset
+takes effect and at the next, and fails if that value reaches an enabled
+SRAM's inputs, a qualified output, a qualifier or a crossing source.
+
 Each domain sees a reset, its own or another's, at most three cycles of
 its clock after the pin changes, and the host domain is the slowest. With
 one more cycle for the unknown phase, the minimum reset length is 4
@@ -469,6 +486,17 @@ south-west corner, is the following.
    u_ctx           2 um below u_ks1, back to back, pins facing the  R0
                    timestamp region
    ==============  ===============================================  ===========
+
+Channels A and B are soft placement blockages, so global placement keeps
+logic out of them while the legalizer and the repairs may still use them.
+Logic inside a channel adds its own nets to the channel's west mouth,
+which the two banks' pin nets already fill. With about 880 cells placed
+in channel B, global routing overflowed 100 to 500 horizontal edges at its
+mouth and did not converge (run 34). Global routing keeps a reserve of
+0.65 on Metal2, 0.20 on Metal3 and none on Metal5, and placement's own
+estimate keeps 0.65, 0.50 and 0.15, so that placement spreads cells from
+a congestion that routing can still absorb (flow/fastroute.tcl,
+flow/grt_layers.tcl).
 
 Macros placed back to back keep at least 1 um between them (2 um here).
 Abutted, the macros' Metal2 stops 0.03 um inside their edges and breaks
