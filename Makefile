@@ -65,7 +65,7 @@ ROUTE_INPUTS     = cat $(FLOW_STAMPS)/grt; \
                    sha256sum flow/grt_layers.tcl; \
                    $(call config_until,Finishing)
 ECO_INPUTS       = cat $(FLOW_STAMPS)/route; \
-                   sha256sum flow/eco.tcl flow/eco_protect.tcl flow/eco_extract.tcl flow/route_check.py flow/clock_nets.tcl flow/spef_corners.py \
+                   sha256sum flow/eco.tcl flow/eco_protect.tcl flow/eco_extract.tcl flow/reset_trees_off.tcl flow/route_check.py flow/clock_nets.tcl flow/spef_corners.py \
                      flow/fastroute.tcl flow/grt_layers.tcl \
                      constraints/mra_schedule.tcl constraints/mra_clocks.tcl constraints/mra_flow.sdc; \
                    $(call config_until,Finishing)

@@ -8,6 +8,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(MRA_ECO_DB) 5_1_grt.sdc
+source [file join [file dirname [info script]] reset_trees_off.tcl]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/$::env(MRA_ECO_SPEF).spef

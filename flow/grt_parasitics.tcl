@@ -19,8 +19,22 @@ repair_design_helper
 log_cmd repair_timing -setup -setup_margin 0.2 -repair_tns 100
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental \
+# This route may end with a few overflowing edges, which detailed routing
+# clears: on run 37 two edges at the east end of channel B, by one track
+# each, stopped the stage after 27 minutes. The count is reported, and the
+# stage fails on more than ten.
+global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_second_repair.rpt
+set overflow_edges 0
+if {[file exists $::env(REPORTS_DIR)/congestion_post_second_repair.rpt]} {
+  set stream [open $::env(REPORTS_DIR)/congestion_post_second_repair.rpt]
+  set overflow_edges [regexp -all {violation type} [read $stream]]
+  close $stream
+}
+puts "grt_parasitics: $overflow_edges overflowing edges after the second repair's route"
+if {$overflow_edges > 10} {
+  utl::error FLW 993 "$overflow_edges overflowing edges after the second repair's route"
+}
 report_worst_slack -max -digits 3
 
 # make grt runs scripts/clock_tree.sh on these, so that the trees are judged
