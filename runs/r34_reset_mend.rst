@@ -1,0 +1,85 @@
+.. ----------------------------------------------------------------------------
+.. r34_reset_mend.rst: layout of the reset mend
+.. ----------------------------------------------------------------------------
+
+================================================
+Runs 34 to 37: layout of the reset mend
+================================================
+
+The reset mend changes the RTL: every domain's reset asserts and releases
+on an edge of its own clock, the SRAM write controls and the core's read
+data register have no reset, and the abort of an smp reset gates the
+pulse (plan, section 7.3). The block was laid out again from synthesis.
+Every run used 8 threads on one machine.
+
+Run 34: global route did not converge
+=====================================
+
+``make final`` from a fresh clone of 7d49943. Placement met setup
+(+0.078 ns, slow corner, placement estimate) and the clock tree stage
+ended at -0.065 ns. The global route then ran over 160 extra iterations,
+in rounds of 30 with clock nets' rules dropped between them, and never
+reached zero overflow. Its congestion reports placed 100 to 500
+overflowing horizontal edges at the west mouth of channel B (x 870 to
+980 um, y 475 to 730 um), on the CIR write and read data, the flush
+registers, the timestamp's magnitudes and the bank and flush clock nets::
+
+   violation type: Horizontal congestion
+     srcs: ... net:flush_data\[0\] net:flush_data\[16\] ... net:u_cir1.rdata\[3\]
+           net:u_regs.cir_capture_q\[15\] ... net:clknet_5_13__leaf_u_corr.bank_clk ...
+     comment: capacity:27 usage:28 overflow:1
+
+The placement held 880 cells (19,400 um2) inside channel B and 574
+(13,000 um2) inside channel A, among them the capture and bank registers,
+their select logic, fanout and hold buffers and the SRAMs' tie cells. The
+same mouth had overflowed four to six edges on an earlier layout, which
+the global route's lower reserves on Metal3 and Metal5 had cleared.
+The run was stopped at the global route.
+
+Trials at the channel mouth
+===========================
+
+.. table:: Trials on the overflow at channel B (judged at the global route)
+
+   =====  =======================================  =================================================
+   Run    Change                                   Result
+   =====  =======================================  =================================================
+   34b    no reserve on Metal3 and Metal5 within   FastRoute read Metal3 and Metal5 as ten times
+          150 um of the CIR column (region         their resources (-1002% and -869% reduction);
+          adjustment 0)                            240 to 545 edges overflowed at the region's
+                                                   edges; reverted
+   35A    partial placement blockages at 30%       detailed placement failed (DPL-0036): 145 cells
+          over channels A and B                    that global placement had left in the channels
+                                                   found no legal site
+   35B    as 35A, and 45% over the west mouths     the same failure
+   36X    Metal3 reserve 0.20, none on Metal5      20 to 28 edges still overflowed after 50
+          (run 34's placement, same database)      iterations, all at channel B's mouth
+   36S    soft placement blockages over channels   placement +0.072 ns, clock tree +0.023 ns; 3 to
+          A and B                                  9 edges still overflowed after 50 iterations
+   =====  =======================================  =================================================
+
+Run 37 takes run 36S's placement with run 36X's reserves.
+
+Reset trees
+===========
+
+The reset now asserts on an edge, so the paths from the reset
+synchronizers through the clear-to-output arcs of the cleared flops into
+the rest of the logic must settle within a cycle. Sign-off does not time
+them (OpenSTA's preset and clear arcs are off by default), so
+scripts/reset_timing.sh does. On run 34's clock tree (placement
+estimate) the core reset net was a chain of 81 buf_1 and buf_2 cells,
+4.86 ns from the synchronizer's clock pin to the farthest clear pin at
+the slow corner, and the judged paths missed setup by up to 2.9 ns (at
+u_window.u_line_gate, u_regs.response_rdata, the keystream SRAM controls
+and the record outputs). A 2.5 ns bound from each synchronizer's second
+stage to the clear pins in the setup repair after the clock tree
+(flow/reset_trees.tcl) sized the net to buf_16 cells: on a trial on run
+36X's clock tree the bound went from -3.715 ns to -0.212 ns, and the
+tree's depth from the synchronizer's output to the clear pins fell to
+about 1.5 ns.
+
+Run 37
+======
+
+.. To be completed with the run's figures.
