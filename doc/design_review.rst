@@ -38,7 +38,7 @@ every corner in runs 8 to 10 (DR-07).
    DR-02  crossing at tap 61 is timestamped after     serious   slot operands copied into u_timestamp in the    bench: crossings at tap 0, 63 and in the      bench passes
           the next slot replaced its operands                   first swap cycle, division runs while the       last three groups, back to back
                                                                 next slot accumulates
-   DR-03  a reset of one domain reaches the other     serious   foreign resets synchronized and applied as a    bench: each reset alone and all together,     not yet run
+   DR-03  a reset of one domain reaches the other     serious   foreign resets synchronized and applied as a    bench: each reset alone and all together,     bench passes
           side of a crossing late (replayed or                  synchronous clear, FIFO storage, held host      swept over a FIFO transfer and a host
           phantom FIFO entries, write of 0 to                   data and the core's read data register without  handshake, and run reset_edge, case 2 (a
           0x000), and a core reset clears the core's            reset, so a read that the core performed        host read swept across a core reset)
@@ -72,9 +72,9 @@ every corner in runs 8 to 10 (DR-07).
    =====  ==========================================  ========  ==============================================  ============================================  =============
    Id     Failing case                                Severity  Fix                                             Cover                                         Status
    =====  ==========================================  ========  ==============================================  ============================================  =============
-   R2-1   a reset clears running logic in the middle  serious   each domain's reset synchronizer samples its    bench: each reset alone in mid-traffic,       not yet run
-          of a cycle, another domain's (FIFO read               pin for assertion as for release, so every      swept over each cycle of a transfer, run
-          side, host request, host_ack) and its own             clear changes just after an edge of its clock,  reset_edge, case 1 (a core reset 0.5 to 7 ns
+   R2-1   a reset clears running logic in the middle  serious   each domain's reset synchronizer samples its    bench: each reset alone in mid-traffic,       bench and
+          of a cycle, another domain's (FIFO read               pin for assertion as for release, so every      swept over each cycle of a transfer, run      resets check
+          side, host request, host_ack) and its own             clear changes just after an edge of its clock,  reset_edge, case 1 (a core reset 0.5 to 7 ns  pass
           alike: a core reset just after a keystream            the SRAM controls have no reset, so a write     after a keystream transfer, with a word
           word is accepted removes the SRAM enable              issued up to that edge is performed, foreign    offered at every edge until ks_ready falls,
           before the edge that performs the write,              resets synchronized and applied as a            each one written) and a record sweep across
@@ -276,7 +276,7 @@ R2-4 passes.
           scan_out and scan_en against scan_clk, and  (views/mra_shift_*.lib); scan_en among the      constrained and timing checks in shift mode
           the shift SDC gave scan_en no input delay   shift SDC's timed inputs
           (5,837 scan enable pins unconstrained)
-   CL-24  an smp reset that reaches the core in the   the abort gates the pulse in mra_window, so     bench run reset_edge, case 3 (smp_rst_n       not yet run
+   CL-24  an smp reset that reaches the core in the   the abort gates the pulse in mra_window, so     bench run reset_edge, case 3 (smp_rst_n       bench passes
           cycle of a slot's last pulse both           that cycle aborts the slot in every unit and    swept across the slot's last needed beat,
           completes the slot (record, offset          starts no swap, record, write-back or count     then a new strobe and the next round)
           write-back, PULSE_COUNT) and aborts it
@@ -285,8 +285,8 @@ R2-4 passes.
           the FIFO head until the FIFO overflows,
           and the next round runs its first slot on
           that stale strobe
-   CL-25  an smp reset that falls inside the setup    the smp reset asserts on an smp_clk edge        tests/resets/run.sh, with smp_rst_n falling   not yet run
-          and hold window of an smp_clk edge clears   (R2-1), and the read side's flush, which can    in mid-cycle while beats are written
+   CL-25  an smp reset that falls inside the setup    the smp reset asserts on an smp_clk edge        tests/resets/run.sh, with smp_rst_n falling   resets check
+          and hold window of an smp_clk edge clears   (R2-1), and the read side's flush, which can    in mid-cycle while beats are written          passes
           the ingress valid flag, which feeds the     move the read pointer by several entries at
           sample FIFO's write pointer and entry       once, is never used by a write (plan, section
           clock gates, so the pointer's binary and    7.3)
