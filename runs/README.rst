@@ -55,7 +55,16 @@ copy through the fix and final stages and the views and sign-off of
 release 1.2 (``--record``); run 31 is ``make final`` from a fresh clone
 of 4c22014 and ``make signoff SIGNOFF_FLAGS=--record`` at 7163f16 in the
 same checkout; run 32 is ``make signoff SIGNOFF_FLAGS=--release`` from a
-fresh clone of 7163f16, the release run of release 1.2 (r31).
+fresh clone of 7163f16, the release run of release 1.2 (r31). Runs 34
+to 37 lay out the reset mend (r34): run 34 from a fresh clone of
+7d49943, stopped at a global route that did not converge; runs 34b, 35A,
+35B, 36X and 36S are trials on its overflow, judged at the global route
+(35A and 35B stopped in detailed placement, on branches that were not
+kept), and run 37 takes run 36S's placement through sign-off
+(``make signoff SIGNOFF_FLAGS=--record`` at af618b9 in that checkout,
+with the views of make release-views). Clock tree figures of runs 34 to
+36 are the flow's, on the placement estimate; the overflow column gives
+the overflowing edges of the global route's last rounds.
 
 .. table:: Runs
 
@@ -102,6 +111,17 @@ fresh clone of 7163f16, the release run of release 1.2 (r31).
    30b   887581a  sign-off    +0.150  0.00    +0.068  0         0      785,053    r31
    31    7163f16  sign-off    +0.150  0.00    +0.068  0         0      785,053    r31
    32    7163f16  release     +0.150  0.00    +0.068  0         0      785,053    r31
+   34    7d49943  global      -0.065  ..      +0.050  >100      ..     ..         r34
+                  route
+   34b   f4d64cd  global      ..      ..      ..      240-545   ..     ..         r34
+                  route
+   35A   ..       placement   ..      ..      ..      ..        ..     ..         r34
+   35B   ..       placement   ..      ..      ..      ..        ..     ..         r34
+   36X   36a9c09  global      -0.065  ..      +0.050  20-28     ..     ..         r34
+                  route
+   36S   06df6e8  global      +0.023  ..      +0.050  3-9       ..     ..         r34
+                  route
+   37    af618b9  sign-off    SETUP   TNS     HOLD    0         DRC    AREA       r34
    ====  =======  ==========  ======  ======  ======  ========  =====  =========  ===============
 
 Closure history

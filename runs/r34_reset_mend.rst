@@ -82,4 +82,27 @@ about 1.5 ns.
 Run 37
 ======
 
-.. To be completed with the run's figures.
+Run 37 is ``make final`` in run 36S's checkout at af618b9, where the
+placement stage found its inputs unchanged (runs 37 and 37b: the first
+stopped in the global route stage, see below). Every later stage ran:
+
+- Clock tree: the post-tree repair sized the core reset net to buf_16
+  cells and left the reset bound at -0.205 ns; setup without the bound
+  read +0.003 ns on the placement estimate.
+- Global route: zero overflow after its extra iterations (Metal2 50.9%,
+  Metal3 33.5%, Metal4 22.8%, Metal5 7.8% used). In run 37 the second
+  repair's incremental route then ended with two edges at the east end of
+  channel B over by one track each (GRT-0116), which stopped the stage
+  after 27 minutes. From af618b9 that route may leave up to ten edges to
+  detailed routing and reports them; run 37b's left none.
+- The clock check on the global route failed on three items at the slow
+  corner: two core_clk leaf pins at 0.306 ns of slew against 0.300 ns
+  (``u_corr.cir_wdata[71]`` and ``[73]``), and u_cir1's offset at 0.763
+  ns against 0.600 +- 0.15 ns.
+- Detailed route: 24 minutes, no violation left.
+- ECO: before it, setup +0.007 ns, hold -0.248 ns and 102 electrical
+  violations on its own extraction. Round 1 (842 new or resized cells,
+  1,663 nets) was routed after two trunks in faults were released, and
+  was kept: setup +0.160 ns, hold +0.078 ns, 12 electrical violations.
+  Round 2 was not kept (hold -0.004 ns after it).
+- Fix stage: five nets beside trunk patches routed again.

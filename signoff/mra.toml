@@ -150,7 +150,7 @@ says    = "unknown after reset"
 name    = "reset_async_assert"
 patch   = "tests/faults/reset_async_assert.patch"
 command = "tests/resets/run.sh"
-says    = "FAIL dut.u_ks0.enable changed"
+says    = "FAIL dut.core_rst_sync_n changed"
 
 [[fault]]
 name    = "record_drops_bit13"
