@@ -14,8 +14,9 @@ area in um2. Runs 1 to 5 give the flow's own figures with estimated
 parasitics, and runs 6 to 10 give sign-off's on the extracted layout
 (hold at the fast corner, DRC from the kit's deck; run 7's 38,940 are
 minimum-area faults of the router's lost patches, all but five).
-``signoff.csv`` holds the main figures of run 30b, written by ``signoff
-run --record`` and released at 7163f16; later runs are compared with it. Run 10 is the first
+``signoff.csv`` holds the main figures of run 37, written by ``signoff
+run --record`` (run 30b's, released at 7163f16, are at that commit);
+later runs are compared with it. Run 10 is the first
 ``make signoff`` from a fresh clone at one commit, every stage included.
 Run 11 was stopped once sign-off had judged timing and clocks, and its
 changes were reverted. Run 12 gives the ECO's own figures on run 10's
@@ -121,7 +122,7 @@ the overflowing edges of the global route's last rounds.
                   route
    36S   06df6e8  global      +0.023  ..      +0.050  3-9       ..     ..         r34
                   route
-   37    af618b9  sign-off    SETUP   TNS     HOLD    0         DRC    AREA       r34
+   37    af618b9  sign-off    +0.160  0.00    +0.078  0         0      793,156    r34
    ====  =======  ==========  ======  ======  ======  ========  =====  =========  ===============
 
 Closure history

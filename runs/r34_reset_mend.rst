@@ -106,3 +106,78 @@ stopped in the global route stage, see below). Every later stage ran:
   was kept: setup +0.160 ns, hold +0.078 ns, 12 electrical violations.
   Round 2 was not kept (hold -0.004 ns after it).
 - Fix stage: five nets beside trunk patches routed again.
+
+Sign-off of run 37
+==================
+
+``make release-views`` and ``make -o views -o final signoff
+SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` in run 37's checkout at af618b9
+(the checkout has no ``../shared``, so ``lock`` was not applicable):
+
+::
+
+   FAIL  electrical   13 of 19 items passed
+         fail slew/func/slow_1p08V_125C: 4 pins over; worst u_cir2.u_mem/A_BIST_ADDR[7] 0.6299 ns (at most 0.5952)
+         fail slew/func/fast_1p32V_m40C: 11 pins over; worst u_cir2.u_mem/A_BIST_ADDR[7] 0.4183 ns (at most 0.38)
+   FAIL  clocks       14 of 16 items passed
+         fail slew/func/typ_1p20V_25C: 409.97 ps (at most 150), u_corr.cir_wdata[73]$_DFF_P_/CLK; 7 of 5828 pins over
+   FAIL  faults       5 of 7 items passed
+         fail reset_async_assert: the command exited with 1 and did not print 'FAIL dut.u_ks0.enable changed'
+         error sram_offset_lost: the command fails without the fault
+   SIGNOFF FAIL mra (not signed off): 27 passed; failed: clocks, electrical, faults; not applicable: lock, frozen, levels, record
+
+Every other check passed: setup +0.160 ns at the slow corner (u_cir0's
+B_DOUT[15] to u_regs.cir_capture_q[15]), hold +0.078 ns (fast, func),
+shift setup +24.48 ns and hold +0.091 ns, routing, DRC, LVS, antennas,
+IR drop 0.142%, power 63.68 mW, crossings, equivalence with the RTL, the
+gate-level benches, coverage and mutants (86.7% and 85%). The block holds
+43,822 standard cells of 793,156 um2 in a die of 2,624,689 um2.
+
+The clock and slew misses come from run 36S's soft blockages. They kept
+global placement out of the CIR channels, which the global route needed,
+and with it the cells that belong there:
+
+- The leaf net ``clknet_5_7_0_u_corr.bank_clk``, one buf_16 at (880, 537)
+  um, drives four bank write-data registers, two at y 280 um
+  (``cir_wdata[41]``, ``[62]``) and two at y 757 um (``[71]``, ``[73]``),
+  north of u_cir3. Its far pins see 410 ps of slew (typical), and the own
+  clock script reads core_clk's skew at 0.708 ns and four tree pins over
+  the 0.300 ns cap at the slow corner.
+- The tie net of u_cir2's BIST address pins runs from a buffer at (1280,
+  892) um, north of the CIR column, about 500 um to the pins, with 0.630
+  ns of slew against the SRAM's 0.595 ns.
+
+The fault ``reset_async_assert`` was caught (its check failed), but the
+check's first line named the core domain's clear rather than u_ks0's
+enable, which has had no reset since 7d49943; its ``says`` is corrected
+at cba8675. ``sram_offset_lost`` could not be judged, because the clock
+script fails on the clean layout.
+
+The own checks passed scan shift, the four-state reset check, the
+mid-cycle reset check, the offset table, the hold-buffer area (2.44%),
+TopMetal2 spacing, the floorplan and the abstract, and failed
+``clock_tree`` (above) and ``reset_timing``::
+
+   reset core slow setup judged  slack  -0.776 ns  endpoints   695  at u_regs.response_rdata[16]$_DFFE_PP_/D
+   reset core slow setup qualified slack  -0.623 ns  endpoints    57  at res_data[23], judged at res_valid
+   reset core slow setup dead    slack  -1.148 ns  endpoints  2064  at u_corr.g_tap[38].acc_q_q[15]$_DFF_P_/D
+   reset smp  slow setup judged  slack   4.240 ns  endpoints    85  at u_ingress.held_slot_time[5]$_DFFE_PP_/D
+   reset host slow setup judged  slack   5.029 ns  endpoints    57  at u_host.u_req_sync.stage1_q$_DFF_PN0_/D
+
+With the reset net sized, 17 endpoints still fail at the slow corner, all
+at the core's read data register, whose load enable decodes
+``access_state_q``; the typical and fast corners pass. The registers dead
+after a reset miss by up to 1.148 ns, which the mid-cycle reset bench's
+unknowns show to reach nothing.
+
+What is left
+============
+
+- Keep the bank write-data registers and the SRAMs' tie cells beside the
+  pins while the channels stay clear of other logic, for example by
+  placing them, or the ties, before global placement, and check the
+  bank clock leaf and the tie nets on the global route.
+- Load the read data register from a registered enable, so that no
+  cleared flop's clear-to-output arc feeds it in the cycle after a core
+  reset takes effect (an RTL change and another layout).
+- Run sign-off again on the corrected ``says`` of reset_async_assert.
