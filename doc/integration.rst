@@ -12,29 +12,23 @@ KANJIROBA-MRA ranging accumulator: integration notes
 ``mra`` is delivered as one hard block with seven SRAM macros inside, in
 functional and scan shift modes. Its ports and behaviour are given in
 *KANJIROBA-MRA ranging accumulator: interface datasheet*. These notes
-describe release 1.2 (commit 7163f16), whose views are those of run 30b.
-Run 32, ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of
-7163f16, built the same layout and views and signed it off. The README
-states the release and what it holds. Section 6 and the interface
-datasheet describe the RTL at this commit, which applies each reset at an
-edge of its domain's clock, while release 1.2 applies it at the pin,
-asynchronously. That RTL has not been laid out, so the views and the run
-figures in these notes are those of release 1.2.
+describe run 37, the layout of the RTL at this commit, which applies each
+reset at an edge of its domain's clock (section 6). Its flow last ran at
+af618b9, which differs from this commit only in run records. Release 1.2
+(tag ``mra-1.2``) is run 30b's layout of the earlier RTL, which applies
+each reset at the pin, and ``views/`` still holds its views and offset
+table. Run 37's views are written by ``make views`` to ``build/views``.
+The README states the release and whether run 37 is signed off.
 
-The figures in these notes are from run 30b (``make signoff`` at
-887581a, the layout of runs 30 and 31), whose views are the ones in
-``views/`` with its offset table. Every sign-off check of its layout
-passes, and its clock trees meet the project's own insertion, skew, clock
-slew and SRAM offset limits. Its verdict was SIGNOFF FAIL only on
-``rebuilt`` and ``record``, because the views committed at 887581a were
-still run 26b's and the record was being written. Its outline, keep-out, pins, supply
-pins and antenna areas are those of run 26b, which kept run 10's. Its
-abstract differs from run 26b's only in the obstructions, which now follow
-the footprint (section 3.2). The figures are taken from its sign-off
-report, its hand-off views, its own checks and the clock tree reports of
-``scripts/clock_tree.sh`` on its final database with sign-off's extracted
-parasitics. A figure that was not measured again on run 30b keeps the
-label of run 26b. Budgets, limits and lengths that come from the
+Run 37's figures were measured on its final database, its floorplan
+settings, its placement's chain order file and its hand-off views. The
+clock trees and Liberty models were timed with the corner parasitics of
+the hand-off views (``build/views/parasitics``), because sign-off's own
+extraction of run 37 was not yet written. The following figures were not
+measured again and remain those of run 30b: port slack and port register
+skew (section 5), the capture and shift hold figures (section 7), and
+power and IR drop (section 8.2). A figure labelled run 26b was not measured
+on run 30b either. Budgets, limits and lengths that come from the
 specification name no run. The sources are the following.
 
 .. table:: Sources of the figures
@@ -42,23 +36,25 @@ specification name no run. The sources are the following.
    ===============================  ==========================================
    Figures                          Source
    ===============================  ==========================================
-   outline, pins, power pins,       run 30b, ``build/views/mra.lef``
+   outline, pins, power pins,       run 37, ``build/views/mra.lef``
    antenna areas
-   keep-out coordinates             run 30b, ``build/flow/floorplan.mk``
-   insertion delay, skew            run 30b, ``scripts/clock_tree.sh``, 4
-                                    threads, sign-off's parasitics
-   SRAM clock offsets               run 30b, its offset table
-   port slack, port register skew,  run 30b, sign-off report
-   power, IR drop
-   scan chain lengths and order     run 30b, ``scan_chains.txt`` of the
-                                    placement stage, and the scan shift
-                                    simulation of its own checks
-   Liberty models against the       run 30b, ``scripts/check_liberty.sh``
-   flat block                       with sign-off's parasitics
-   check arcs against the derated   run 30b, a copy of
+   keep-out coordinates             run 37, ``build/flow/floorplan.mk``
+   insertion delay, skew, clock     run 37, ``scripts/clock_tree.sh``, 4
+   slew                             threads, the hand-off views' parasitics
+   SRAM clock offsets               run 37, ``scripts/offset_table.py`` on
+                                    those clock tree reports
+   scan chain lengths and order     run 37, ``scan_chains.txt`` of the
+                                    placement stage
+   Liberty models against the       run 37, ``scripts/check_liberty.sh``
+   flat block                       with the hand-off views' parasitics
+   check arcs against the derated   run 37, a copy of
    flat block                       ``scripts/check_liberty.tcl`` with the
                                     derate on both sides, run outside
-                                    ``make``, sign-off's parasitics
+                                    ``make``, the hand-off views' parasitics
+   port slack, port register skew,  run 30b, sign-off report
+   power, IR drop
+   capture and shift hold, scan     run 30b, sign-off report and the scan
+   shift simulation                 shift simulation of its own checks
    ===============================  ==========================================
 
 2 Hand-off views
@@ -137,9 +133,9 @@ flat block and each model in both modes at every corner, with the SDC's
 port driver and load and zero port delays, and holds every port's setup,
 hold, latest and earliest clock-to-output figure to within 20 ps
 optimistic and 40 ps pessimistic of the flat block. No group is waived.
-On run 30b's layout every group passes in both modes at every corner,
-within 5 ps. The models in ``views/`` are those of run 30b's final
-database, with the early arcs and the shift models.
+On run 37's layout every group passes in both modes at every corner,
+within 5.2 ps. The models of run 37 carry the same arcs, pin by pin, as
+those of run 30b in ``views/``.
 
 2.2 Early and late arcs
 -----------------------
@@ -175,18 +171,18 @@ earliest and latest insertion as ``min_clock_tree_path`` and
 earlier models' earliest clock-to-output was furthest from the flat block,
 are given below.
 
-.. table:: Clock-to-output at res_data[23] in run 30b (ns)
+.. table:: Clock-to-output at res_data[23] in run 37 (ns)
 
    ======  =======  ===========  ============  ===========  ============
    Mode    Corner   Latest,      Latest,       Earliest,    Earliest,
                     flat block   model         flat block   model
    ======  =======  ===========  ============  ===========  ============
-   func    slow     4.8440       4.8458        3.0121       3.0143
-   func    typ      3.0677       3.0693        1.9240       1.9259
-   func    fast     2.0463       2.0477        1.3079       1.3095
-   shift   slow     5.0151       5.0164        3.1833       3.1850
-   shift   typ      3.1723       3.1735        2.0285       2.0300
-   shift   fast     2.1179       2.1189        1.3795       1.3807
+   func    slow     4.9698       4.9717        3.0234       3.0257
+   func    typ      3.0864       3.0882        1.9132       1.9153
+   func    fast     2.0143       2.0158        1.2980       1.2996
+   shift   slow     5.1910       5.1923        3.2444       3.2460
+   shift   typ      3.2324       3.2336        2.0591       2.0606
+   shift   fast     2.1178       2.1189        1.4014       1.4027
    ======  =======  ===========  ============  ===========  ============
 
 Before the early arcs the models' earliest figures at this port were
@@ -203,12 +199,11 @@ measures the early arcs. The chip applies its own derate to the block's
 instance as to its own cells, with ``set_timing_derate -early 0.95 -late
 1.05``. The clock-to-output arcs, late and early, then scale as the
 block's own paths do. Against the flat block with the 5% derate they are
-within 3 ps in both modes at every corner in run 30b, as they were in run
-26b. The largest difference is 2.7 ps at ``res_data[29]`` in the
-functional mode at the slow corner, where the model's earliest
-clock-to-output is later than the flat block's. The differences are
-within 1 ps of those without the derate, so they come from the model and
-not from the derate.
+within 2.6 ps in both modes at every corner in run 37. The largest
+difference is at ``res_data[25]`` in the functional mode at the slow
+corner, where the model's latest clock-to-output is later than the flat
+block's. The differences are within 0.2 ps of those without the derate,
+so they come from the model and not from the derate.
 
 Setup, hold, recovery and removal arcs are timing checks, which a delay
 derate does not scale, so they do not carry the block's own 5% on the clock
@@ -218,32 +213,30 @@ at the block's inputs. The port budgets of section 5 hold this margin,
 because sign-off meets them with the derate, so a chip that times the
 block's inputs against those budgets needs no further margin.
 
-The figures were measured on run 30b's final database with sign-off's
-parasitics and the models in ``views/``, one corner to a session. A copy
-of ``scripts/check_liberty.tcl`` timed the flat block with the SDCs'
+The figures were measured on run 37's final database with the corner
+parasitics and models of its hand-off views, one corner to a session. A
+copy of ``scripts/check_liberty.tcl`` timed the flat block with the SDCs'
 derate and the model with the same derate on its instance, with the
 check's port driver, load and zero port delays. Without the derate the
-same copy found every model arc within 5 ps of the flat block, as the
+same copy found every model arc within 5.2 ps of the flat block, as the
 check does. Recovery arcs are counted with setup and removal arcs with
 hold.
 
-.. table:: Check arcs against the derated flat block in run 30b (ns, optimistic)
+.. table:: Check arcs against the derated flat block in run 37 (ns, optimistic)
 
    ======  ==================  ==================  ==================
    Mode    Slow                Typical             Fast
            setup, hold         setup, hold         setup, hold
    ======  ==================  ==================  ==================
-   func    0.230, 0.183        0.147, 0.116        0.100, 0.079
-   shift   0.397, 0.204        0.242, 0.128        0.153, 0.088
+   func    0.205, 0.191        0.128, 0.119        0.085, 0.081
+   shift   0.347, 0.213        0.206, 0.134        0.126, 0.091
    ======  ==================  ==================  ==================
 
-The largest figures in the functional mode are at ``res_ready``, except
-hold at the slow corner, where ``smp_data[65]`` exceeds ``res_ready`` by
-less than 1 ps. In shift mode the largest setup figure is the recovery arc
-of ``core_rst_n``, and the largest hold figure is at ``smp_data``. The
-setup arc of ``scan_en`` comes next, at 0.375, 0.219 and 0.122 ns. Run
-26b's figures were within 8 ps of these, but named ``scan_en`` as the
-largest setup figure in shift mode.
+The largest setup figures are at ``ks_valid`` in the functional mode and
+at ``scan_en`` in shift mode. The largest hold figures are at
+``smp_data[9]`` and ``smp_time[38]``, which lie within 1 ps of each other
+in both modes. The reset ports' setup and hold figures are at most 0.127
+ns in the functional mode and 0.199 ns in shift mode.
 
 3 Outline, keep-out and pins
 ============================
@@ -251,26 +244,28 @@ largest setup figure in shift mode.
 3.1 Outline
 -----------
 
-The block is a rectangle of 1,621.44 x 1,621.62 um (2.629 mm2) in run 30b,
-with its origin at the south-west corner. The core lies 30.24 um inside
-the outline on every side, and the supply ring lies between the two.
+The block is a rectangle of 1,618.56 x 1,621.62 um (2.625 mm2) in run 37,
+with its origin at the south-west corner. It is 2.88 um narrower than run
+30b's, so the east edge lies 2.88 um further west. The core lies 30.24 um
+inside the outline on every side, and the supply ring lies between the
+two.
 
 3.2 Keep-out
 ------------
 
 The keep-out at the north-west corner holds the baseband PLL's loop
 filter. The block has no placement, routing or supply shape there, and no
-pin. In run 30b's placed database ``scripts/check_floorplan.py`` found no
+pin. In run 37's placed database ``scripts/check_floorplan.py`` found no
 instance, row, supply shape, fill or pin in it, and found it covered by
 hard placement blockages and by obstructions on every layer. Its
-coordinates in run 30b are given below, in block coordinates.
+coordinates in run 37 are given below, in block coordinates.
 
 .. table:: Keep-out
 
    ======  ==========  ==========  ==========================
    Edge    From (um)   To (um)     Share of the outline
    ======  ==========  ==========  ==========================
-   x       0           243.36      15.0% of the width
+   x       0           242.88      15.0% of the width
    y       1,296.54    1,621.62    20.0% of the height
    ======  ==========  ==========  ==========================
 
@@ -282,8 +277,8 @@ Each layer is obstructed by the same two rectangles, and no obstruction
 enters the keep-out, so the chip's router can reach the loop filter's
 pins over the corner. A block shape found over the keep-out in the final
 database would be written into the abstract as an obstruction on its
-layer, and would fail the abstract check. The abstract of run 30b follows
-the footprint on every layer, where run 26b's still covered the corner.
+layer, and would fail the abstract check. The abstract of run 37 follows
+the footprint on every layer.
 
 The block gives no blockage over the keep-out. The chip must hold the
 corner with the loop filter and with its own routing blockage over the
@@ -304,8 +299,8 @@ any obstruction, on any layer, that enters the keep-out.
 
 Signal pins are 0.2 um wide and 0.8 um deep, on Metal2 at the north and
 south edges and on Metal3 at the west and east edges. Their places in
-run 30b, unchanged from run 26b, are listed below, measured along the edge
-from the south-west corner.
+run 37 are listed below, measured along the edge from the south-west
+corner.
 
 .. table:: Pin plan
 
@@ -313,19 +308,22 @@ from the south-west corner.
    Side    Ports                                       Layer    Place (um)
    ======  ==========================================  =======  ===================
    West    smp_data[79:0], smp_slot, smp_time[39:0]    Metal3   y = 50.3 to 663.7
-   North   host_req, host_ack, host_we, host_addr,     Metal2   x = 263.4 to 515.1
+   North   host_req, host_ack, host_we, host_addr,     Metal2   x = 262.9 to 513.7
            host_wdata, host_rdata
-   North   ks_valid, ks_ready, ks_addr, ks_data        Metal2   x = 535.1 to 786.8
+   North   ks_valid, ks_ready, ks_addr, ks_data        Metal2   x = 533.2 to 783.9
    East    res_valid, res_ready, res_data[63:0]        Metal3   y = 760.1 to 1,186.2
    South   smp_clk, smp_rst_n                          Metal2   x = 50.3 to 70.2
-   South   core_clk, core_rst_n, host_clk,             Metal2   x = 244.7 to 459.5
+   South   core_clk, core_rst_n, host_clk,             Metal2   x = 243.7 to 458.0
            host_rst_n, scan_clk, test_mode, scan_en,
            scan_in[7:0], scan_out[7:0]
    ======  ==========================================  =======  ===================
 
 The sample bus faces the ADC interface on the lower west edge, and
 smp_clk enters at the west end of the south edge, next to it. The north
-pins lie east of the keep-out.
+pins lie east of the keep-out. Against run 30b, the north pins lie 0.48 to
+2.88 um further west, the south pins from core_clk to scan_out up to 1.44
+um further west, and the east pins 2.88 um further west with the edge. The
+west pins, smp_clk and smp_rst_n have not moved.
 
 Each signal pin of the abstract carries its antenna areas, so that the
 chip's router can check the wires that it joins to the block: an input
@@ -335,21 +333,23 @@ areas are summed from the standard cells' LEF over the pin's net in the
 final database (``flow/views.tcl``); where a cell gives a pin's area on
 several layers the least is written. ``scripts/check_lef.py`` fails an
 input without a gate area and an output without a diffusion area. In the
-abstract built from run 30b's layout the areas are the following, the same
-as in run 26b's.
+abstract built from run 37's layout the areas are the following. No input
+pin's net carries an antenna diode, where 27 did in run 30b. The inputs
+into a buf_2 are host_rst_n, smp_rst_n, scan_en and test_mode, and those
+into a buf_4 are core_rst_n, scan_in[4] and scan_in[7].
 
 .. table:: Antenna areas at the signal pins
 
    ======================================  =====  ==========  ===============
    Pins                                    Count  Gate (um2)  Diffusion (um2)
    ======================================  =====  ==========  ===============
-   inputs into a hold delay cell           216    0.1092      none
-   the same, with an antenna diode         27     0.1092      2.0154
-   inputs into a buffer (resets, modes)    12     0.1807 or   none
-                                                  0.2132
+   inputs into a hold delay cell           149    0.1092      none
+   inputs into a buf_1                     99     0.1807      none
+   inputs into a buf_2                     4      0.2132      none
+   inputs into a buf_4                     3      0.3146      none
    clock inputs (buf_16)                   4      1.4508      none
-   outputs from a buffer                   100    none        0.7068 to
-                                                              1.4136
+   outputs from a buf_1                    92     none        0.7086
+   scan outputs from a buf_4               8      none        1.4136
    reserved outputs from a tie cell        7      none        0.2992
    ======================================  =====  ==========  ===============
 
@@ -368,35 +368,44 @@ its own gates.
 The four clocks enter on the south edge and are asynchronous to each
 other. scan_clk clocks every flop when ``test_mode`` is 1. The insertion
 delay of each clock is measured from its port to the register clock pins,
-without derate, on run 30b's extracted parasitics, with the port driven as
-the constraints assume (section 5). It is listed below.
+without derate, on run 37's final database with the corner parasitics of
+its hand-off views, with the port driven as the constraints assume
+(section 5). It is listed below.
 
-.. table:: Insertion delay in run 30b (ns)
+.. table:: Insertion delay in run 37 (ns)
 
    ========  ======  =====  ========  =====  ======  =====
    Clock     Corner  Sinks  Earliest  Mean   Latest  Skew
    ========  ======  =====  ========  =====  ======  =====
-   core_clk  slow    4,254  1.897     2.115  2.384   0.487
-   core_clk  typ     4,254  1.232     1.377  1.564   0.332
-   core_clk  fast    4,254  0.857     0.954  1.097   0.240
-   smp_clk   slow    1,483  1.745     1.802  1.854   0.109
-   smp_clk   typ     1,483  1.098     1.146  1.184   0.085
-   smp_clk   fast    1,483  0.743     0.773  0.803   0.060
-   host_clk  slow    90     0.978     0.988  0.997   0.019
-   host_clk  typ     90     0.630     0.640  0.646   0.016
-   host_clk  fast    90     0.429     0.439  0.445   0.015
-   scan_clk  slow    5,827  2.068     2.271  2.555   0.487
-   scan_clk  typ     5,827  1.337     1.469  1.669   0.332
-   scan_clk  fast    5,827  0.929     1.014  1.169   0.240
+   core_clk  slow    4,255  1.838     2.149  2.546   0.708
+   core_clk  typ     4,255  1.181     1.392  1.705   0.523
+   core_clk  fast    4,255  0.816     0.963  1.209   0.393
+   smp_clk   slow    1,483  1.797     1.861  1.923   0.126
+   smp_clk   typ     1,483  1.124     1.183  1.224   0.099
+   smp_clk   fast    1,483  0.756     0.797  0.827   0.071
+   host_clk  slow    90     0.971     0.976  0.982   0.011
+   host_clk  typ     90     0.626     0.632  0.636   0.010
+   host_clk  fast    90     0.427     0.433  0.437   0.010
+   scan_clk  slow    5,828  2.059     2.345  2.767   0.708
+   scan_clk  typ     5,828  1.327     1.519  1.851   0.523
+   scan_clk  fast    5,828  0.920     1.049  1.312   0.393
    ========  ======  =====  ========  =====  ======  =====
 
 For balancing at the chip, the mean is the block's insertion delay, since
 the port budgets of section 5 count from it. The scheduled SRAM clock
 pins (section 9) are not sinks in this table. scan_clk is measured in
-shift mode. Every clock is within the specification's 2.7 ns of
-insertion and 0.6 ns of skew at every corner, and every clock tree pin
-is within the constraints' clock slew cap of 0.30 ns (0.268 ns worst, at
-the slow corner).
+shift mode.
+
+Run 37 misses three of the specification's clock limits at the slow
+corner: core_clk's skew (0.708 ns against 0.6 ns), and scan_clk's skew
+(0.708 ns) and latest insertion (2.767 ns against 2.7 ns). Every other
+clock and corner is within them. The clock pins of four core_clk
+registers (``u_corr.cir_wdata[71]``, ``[72]``, ``[73]`` and ``[81]``) are
+over the constraints' clock slew cap of 0.30 ns, at up to 0.481 ns at the
+slow corner and 0.410 ns at the typical corner. At the fast corner two of
+them are over, at up to 0.347 ns. Every other core_clk tree pin is within
+the cap. The cap is set on core_clk only, so no tree pin is judged against
+it in shift mode.
 
 5 Port budgets
 ==============
@@ -485,7 +494,7 @@ ends the round with a core reset and discards its records.
 Each reset port drives one input buffer placed at its pin, so the port
 net inside the block is a few microns long and the Liberty models'
 recovery arcs at the reset ports match the flat block within 2.3 ps in
-run 30b, in both modes at every corner. The long net to the synchronizers
+run 37, in both modes at every corner. The long net to the synchronizers
 is the buffer's.
 
 7 Scan
@@ -503,27 +512,28 @@ constraints time these paths and the scan enable's net to every scan flop
 and clock gate, with setup and hold at every corner. In run 30b the worst
 capture hold was +0.110 ns at the fast corner (u_result's record register
 from u_timestamp), the worst hold from ``scan_en`` +0.442 ns, and the
-worst shift hold +0.111 ns. The chains of run 30b, the same as those of
-run 26b, are listed below.
+worst shift hold +0.111 ns. The chains of run 37 are listed below.
 
-.. table:: Scan chains in run 30b
+.. table:: Scan chains in run 37
 
    =====  ========================  ==========  =======
    Chain  Ports                     Domain      Flops
    =====  ========================  ==========  =======
    0      scan_in[0], scan_out[0]   smp_clk     738
-   1      scan_in[1], scan_out[1]   smp_clk     738
-   2      scan_in[2], scan_out[2]   core_clk    848
-   3      scan_in[3], scan_out[3]   host_clk    87
-   4      scan_in[4], scan_out[4]   core_clk    849
+   1      scan_in[1], scan_out[1]   core_clk    848
+   2      scan_in[2], scan_out[2]   smp_clk     738
+   3      scan_in[3], scan_out[3]   core_clk    849
+   4      scan_in[4], scan_out[4]   host_clk    87
    5      scan_in[5], scan_out[5]   core_clk    848
    6      scan_in[6], scan_out[6]   core_clk    849
    7      scan_in[7], scan_out[7]   core_clk    849
    =====  ========================  ==========  =======
 
 A bit reaches ``scan_out[i]`` as many scan_clk cycles after it enters
-``scan_in[i]`` as chain i has flops. The shift simulation of run 30b passed
-through every chain without error. The placement stage writes the order
+``scan_in[i]`` as chain i has flops. Chains 1 to 4 lie in other domains
+and have other lengths than in run 30b. The shift simulation of run 30b passed through every
+chain without error, and it has not been run on run 37. The placement
+stage writes the order
 file, ``build/flow/reports/ihp-sg13g2/mra/base/scan_chains.txt``, which
 gives each chain's domain and length and then its flops from scan_in to
 scan_out. The order follows the flops' placed locations, so it changes
@@ -544,7 +554,7 @@ legs, vertical on TopMetal1 and horizontal on TopMetal2, surrounds the core
 with a notch around the keep-out. The supply pins are the TopMetal2 shapes
 listed below. TopMetal1 carries no pin.
 
-.. table:: Supply pins in run 30b
+.. table:: Supply pins in run 37
 
    ====  =========  ======  ==============================================
    Net   Layer      Shapes  Tracks (lower edge, um)
@@ -555,8 +565,8 @@ listed below. TopMetal1 carries no pin.
                             ring legs at y = 20.94, 1,282.94, 1,595.88
    ====  =========  ======  ==============================================
 
-The straps run from x = 14.14 to 1,607.30 um south of the keep-out, and
-from the notch (x = 245.36 um or more) to 1,607.30 um beside it. Because
+The straps run from x = 14.14 to 1,604.42 um south of the keep-out, and
+from the notch (x = 244.88 um or more) to 1,604.42 um beside it. Because
 the abstract obstructs TopMetal1 and TopMetal2 over the whole footprint,
 the chip connects by TopMetal2 wires laid along these shapes, on the same
 tracks. The IR-drop figure of section 8.2 holds only if every shape is
@@ -592,19 +602,22 @@ register arrival. The schedule is inside the block, and the chip does
 nothing for it. The offset table *KANJIROBA-MRA ranging accumulator:
 scheduled clock offsets* (``views/mra_offsets.rst``, written by
 ``scripts/offset_table.py``) gives each pin's target, latency and error at
-each corner, with the constraint that justifies it. Its figures for run 30b
-are summarized below.
+each corner, with the constraint that justifies it. The committed table is
+still run 30b's. The same script on run 37's clock tree reports of section
+4 gives the figures below.
 
-.. table:: SRAM clock offsets in run 30b
+.. table:: SRAM clock offsets in run 37
 
    =======  ===========  ==============  ================
    Corner   Target (ns)  Offsets (ns)    Worst error (ns)
    =======  ===========  ==============  ================
-   slow     0.60         0.550 to 0.648  -0.050
-   typical  0.42         0.327 to 0.423  -0.093
-   fast     0.30         0.207 to 0.296  -0.093
+   slow     0.60         0.475 to 0.728  +0.128
+   typical  0.42         0.283 to 0.475  -0.137
+   fast     0.30         0.179 to 0.329  -0.121
    =======  ===========  ==============  ================
 
 Every offset is within +-0.8 ns and within the specification's 0.15 ns
-of its target at every corner. In shift mode scan_clk reaches the SRAM clock pins
+of its target at every corner. The largest errors are at ``u_ctx``
+(+0.128 ns, slow corner) and at both clock pins of ``u_cir0`` (-0.137 ns,
+typical corner). In shift mode scan_clk reaches the SRAM clock pins
 through the same branches, early too, while their enables are held low.
