@@ -44,7 +44,9 @@ specification name no run. The sources are the following.
    SRAM clock offsets               run 37, ``scripts/offset_table.py`` on
                                     those clock tree reports
    scan chain lengths and order     run 37, ``scan_chains.txt`` of the
-                                    placement stage
+                                    placement stage, and
+                                    ``scripts/scan_shift.py`` on its final
+                                    netlist
    Liberty models against the       run 37, ``scripts/check_liberty.sh``
    flat block                       with the hand-off views' parasitics
    check arcs against the derated   run 37, a copy of
@@ -53,8 +55,7 @@ specification name no run. The sources are the following.
                                     ``make``, the hand-off views' parasitics
    port slack, port register skew,  run 30b, sign-off report
    power, IR drop
-   capture and shift hold, scan     run 30b, sign-off report and the scan
-   shift simulation                 shift simulation of its own checks
+   capture and shift hold           run 30b, sign-off report
    ===============================  ==========================================
 
 2 Hand-off views
@@ -531,11 +532,11 @@ worst shift hold +0.111 ns. The chains of run 37 are listed below.
 
 A bit reaches ``scan_out[i]`` as many scan_clk cycles after it enters
 ``scan_in[i]`` as chain i has flops. Chains 1 to 4 lie in other domains
-and have other lengths than in run 30b. The shift simulation of run 30b passed through every
-chain without error, and it has not been run on run 37. The placement
-stage writes the order
-file, ``build/flow/reports/ihp-sg13g2/mra/base/scan_chains.txt``, which
-gives each chain's domain and length and then its flops from scan_in to
+and have other lengths than in run 30b. The shift simulation of run 37's
+final netlist passed through every chain without error. The placement
+stage writes the order file,
+``build/flow/reports/ihp-sg13g2/mra/base/scan_chains.txt``, which gives
+each chain's domain and length and then its flops from scan_in to
 scan_out. The order follows the flops' placed locations, so it changes
 with every new placement. The order file is not among the hand-off views
 of section 2.
