@@ -492,11 +492,12 @@ slot of the round into the next responder's air time. After an smp reset
 that aborts a slot, the radio sends that slot's strobe again, or the host
 ends the round with a core reset and discards its records.
 
-Each reset port drives one input buffer placed at its pin, so the port
-net inside the block is a few microns long and the Liberty models'
-recovery arcs at the reset ports match the flat block within 2.3 ps in
-run 37, in both modes at every corner. The long net to the synchronizers
-is the buffer's.
+Each reset port drives one input buffer in the core's first row beside
+its pin. In run 37 each buffer lies within 10 um of its pin along the
+edge and 34.02 um inside it, so the port net inside the block is short,
+and the Liberty models' recovery arcs at the reset ports match the flat
+block within 2.3 ps in both modes at every corner. The long net to the
+synchronizers is the buffer's.
 
 7 Scan
 ======
