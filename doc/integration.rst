@@ -22,13 +22,13 @@ The README states the release and whether run 37 is signed off.
 
 Run 37's figures were measured on its final database, its floorplan
 settings, its placement's chain order file and its hand-off views. The
-clock trees and Liberty models were timed with the corner parasitics of
-the hand-off views (``build/views/parasitics``), which match sign-off's
-own extraction of run 37 in everything but their date line. The following figures were not
-measured again and remain those of run 30b: port slack and port register
-skew (section 5), the capture and shift hold figures (section 7), and
-power and IR drop (section 8.2). A figure labelled run 26b was not measured
-on run 30b either. Budgets, limits and lengths that come from the
+clock trees and Liberty models were timed with the corner parasitics of the
+hand-off views (``build/views/parasitics``), which match sign-off's own
+extraction of run 37 in everything but their date line. The following
+figures were not measured again and remain those of run 30b: port slack and
+port register skew (section 5), the capture and shift hold figures (section
+7), and power and IR drop (section 8.2). A figure labelled run 26b was not
+measured on run 30b either. Budgets, limits and lengths that come from the
 specification name no run. The sources are the following.
 
 .. table:: Sources of the figures
