@@ -21,15 +21,13 @@ table. Run 37's views are written by ``make views`` to ``build/views``.
 The README states the release and whether run 37 is signed off.
 
 Run 37's figures were measured on its final database, its floorplan
-settings, its placement's chain order file and its hand-off views. The
-clock trees and Liberty models were timed with the corner parasitics of the
-hand-off views (``build/views/parasitics``), which match sign-off's own
-extraction of run 37 in everything but their date line. The following
-figures were not measured again and remain those of run 30b: port slack and
-port register skew (section 5), the capture and shift hold figures (section
-7), and power and IR drop (section 8.2). A figure labelled run 26b was not
-measured on run 30b either. Budgets, limits and lengths that come from the
-specification name no run. The sources are the following.
+settings, its placement's chain order file, its hand-off views and its
+sign-off report. The clock trees and Liberty models were timed with the
+corner parasitics of the hand-off views (``build/views/parasitics``),
+which match sign-off's own extraction of run 37 in everything but their
+date line. A figure labelled run 26b was not measured again on run 37.
+Budgets, limits and lengths that come from the specification name no run.
+The sources are the following.
 
 .. table:: Sources of the figures
 
@@ -53,9 +51,9 @@ specification name no run. The sources are the following.
    flat block                       ``scripts/check_liberty.tcl`` with the
                                     derate on both sides, run outside
                                     ``make``, the hand-off views' parasitics
-   port slack, port register skew,  run 30b, sign-off report
-   power, IR drop
-   capture and shift hold           run 30b, sign-off report
+   port slack, port register skew,  run 37, sign-off report and its timing
+   capture and shift hold, power,   tables
+   IR drop
    ===============================  ==========================================
 
 2 Hand-off views
@@ -443,12 +441,12 @@ and it has no hold check. ``test_mode`` is constant in each mode.
 others, at 8 ns against scan_clk, so that mode covers both the shift cycles
 and the capture cycles of a scan test.
 
-In run 30b every path met setup and hold in both modes at every corner,
-port paths included (+0.150 ns of setup and +0.068 ns of hold worst over
-the whole block). The core_clk port registers lay within 0.240 ns of the
-clock's mean at the slow corner, the smp_clk ones within 0.057 ns and the
-host_clk ones within 0.011 ns, and the scan_clk ones within 0.285 ns in
-shift mode.
+In run 37's sign-off report every path met setup and hold in both modes
+at every corner, port paths included (+0.160 ns of setup and +0.078 ns of
+hold worst over the whole block). The core_clk port registers lay within
+0.303 ns of the clock's mean at the slow corner, the smp_clk ones within
+0.064 ns and the host_clk ones within 0.005 ns, and the scan_clk ones
+within 0.421 ns in shift mode.
 
 6 Reset
 =======
@@ -511,10 +509,11 @@ latches. In a capture cycle (``test_mode`` 1, ``scan_en`` 0) every domain
 captures its functional paths on the same scan_clk edge, the paths between
 domains included, each domain through its own tree. The shift-mode
 constraints time these paths and the scan enable's net to every scan flop
-and clock gate, with setup and hold at every corner. In run 30b the worst
-capture hold was +0.110 ns at the fast corner (u_result's record register
-from u_timestamp), the worst hold from ``scan_en`` +0.442 ns, and the
-worst shift hold +0.111 ns. The chains of run 37 are listed below.
+and clock gate, with setup and hold at every corner. In run 37's sign-off
+report the worst hold figures of shift mode were all at the fast corner:
++0.117 ns between registers in a capture cycle (u_fifo's entry register
+from u_ingress), +0.091 ns from an input port (``ks_data`` into
+u_keystream), +0.403 ns from ``scan_en`` and +0.108 ns in a shift. The chains of run 37 are listed below.
 
 .. table:: Scan chains in run 37
 
@@ -579,17 +578,17 @@ held at its supply along its length.
 
 Sign-off analysed static IR drop with ideal supplies on the 23 VDD and 24
 VSS pin shapes and with each instance's power from the workload
-simulation at the typical corner. The total was 63.07 mW, that is 52.6 mA
-at 1.2 V, as in run 26b. The results of run 30b are given below.
+simulation at the typical corner. In run 37 the total was 63.68 mW, that
+is 53.1 mA at 1.2 V. Its results are given below.
 
-.. table:: Static IR drop in run 30b
+.. table:: Static IR drop in run 37
 
-   ====  ======  =====  ====================================================
-   Rail  Drop    mV     Worst instance (block coordinates, um)
-   ====  ======  =====  ====================================================
-   VDD   0.153%  1.84   clkbuf_6_5__f_core_root_clk_regs (141.4, 752.7)
-   VSS   0.149%  1.79   clkbuf_5_22__f_u_window.line_clk (694.3, 673.2)
-   ====  ======  =====  ====================================================
+   ====  =======  =====  ========================================================  ==============
+   Rail  Drop     mV     Worst instance                                            At (um)
+   ====  =======  =====  ========================================================  ==============
+   VDD   0.1418%  1.70   u_window.line_q[423]$_DFF_P_                              263.6, 562.7
+   VSS   0.1395%  1.67   clkbuf_3_4__f_u_corr.g_group[5].u_group_gate.gated_clk    385.7, 680.0
+   ====  =======  =====  ========================================================  ==============
 
 The specification's limit of 3% per rail is shared between the levels,
 because the drops add. The drop in the chip's grid up to the block's pins
