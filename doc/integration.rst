@@ -134,7 +134,10 @@ hold, latest and earliest clock-to-output figure to within 20 ps
 optimistic and 40 ps pessimistic of the flat block. No group is waived.
 On run 37's layout every group passes in both modes at every corner,
 within 5.2 ps. The models of run 37 carry the same arcs, pin by pin, as
-those of run 30b in ``views/``.
+those of run 30b in ``views/``, except at ``scan_in[4:1]`` and
+``scan_out[4:1]`` in the functional models. Their arcs there refer to the
+clock of the chain's new domain (section 7), for example smp_clk at
+``scan_in[2]``, where run 30b's referred to core_clk.
 
 2.2 Early and late arcs
 -----------------------
