@@ -107,8 +107,8 @@ listed below.
    scan_clk               none                             earliest and latest insertion
    data inputs, scan_in   setup and hold against the       setup and hold against scan_clk
                           capturing clock
-   resets                 recovery against the clock of    recovery and removal against
-                          each domain that they reset      scan_clk
+   resets                 setup against the clock of       recovery and removal against
+                          each domain that samples them    scan_clk
    scan_en                none (held at 0)                 setup and hold against scan_clk
    test_mode              none (held at 0)                 none (held at 1)
    outputs, scan_out      late and early clock-to-output   late and early clock-to-output
@@ -496,8 +496,8 @@ ends the round with a core reset and discards its records.
 Each reset port drives one input buffer in the core's first row beside
 its pin. In run 37 each buffer lies within 10 um of its pin along the
 edge and 34.02 um inside it, so the port net inside the block is short,
-and the Liberty models' recovery arcs at the reset ports match the flat
-block within 2.3 ps in both modes at every corner. The long net to the
+and the Liberty models' arcs at the reset ports match the flat block
+within 2.3 ps in both modes at every corner. The long net to the
 synchronizers is the buffer's.
 
 7 Scan
