@@ -14,11 +14,10 @@ functional and scan shift modes. Its ports and behaviour are given in
 *KANJIROBA-MRA ranging accumulator: interface datasheet*. These notes
 describe run 37, the layout of the RTL at this commit, which applies each
 reset at an edge of its domain's clock (section 6). Its flow last ran at
-af618b9, which differs from this commit only in run records. Release 1.2
+af618b9, and ``views/`` holds its views and offset table. Release 1.2
 (tag ``mra-1.2``) is run 30b's layout of the earlier RTL, which applies
-each reset at the pin, and ``views/`` still holds its views and offset
-table. Run 37's views are written by ``make views`` to ``build/views``.
-The README states the release and whether run 37 is signed off.
+each reset at the pin. The README states the release and whether run 37
+is signed off.
 
 Run 37's figures were measured on its final database, its floorplan
 settings, its placement's chain order file, its hand-off views and its
@@ -134,7 +133,7 @@ hold, latest and earliest clock-to-output figure to within 20 ps
 optimistic and 40 ps pessimistic of the flat block. No group is waived.
 On run 37's layout every group passes in both modes at every corner,
 within 5.2 ps. The models of run 37 carry the same arcs, pin by pin, as
-those of run 30b in ``views/``, except at ``scan_in[4:1]`` and
+those of run 30b (release 1.2), except at ``scan_in[4:1]`` and
 ``scan_out[4:1]`` in the functional models. Their arcs there refer to the
 clock of the chain's new domain (section 7), for example smp_clk at
 ``scan_in[2]``, where run 30b's referred to core_clk.
@@ -607,8 +606,7 @@ nothing for it. The offset table *KANJIROBA-MRA ranging accumulator:
 scheduled clock offsets* (``views/mra_offsets.rst``, written by
 ``scripts/offset_table.py``) gives each pin's target, latency and error at
 each corner, with the constraint that justifies it. The committed table is
-still run 30b's. The same script on run 37's clock tree reports of section
-4 gives the figures below.
+run 37's, and its figures are the following.
 
 .. table:: SRAM clock offsets in run 37
 
