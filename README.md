@@ -55,7 +55,7 @@ control nets (plan, section 10.1).
 | Die area | <= 2,630,000 um2 | 2,624,689 um2 (1,618.56 x 1,621.62 um) | sign-off goals |
 | Placed cells | about 32,000 planned, about 44,000 at 48 taps (ceiling 64,000) | 43,822 standard cells + 7 SRAMs, 793,156 um2 | sign-off, hold-area script |
 | Keep-out, pin sides, macros, routing layers, chains | plan | pass | floorplan check |
-| Insertion delay and skew, each clock | <= 2.7 ns, <= 0.6 ns | **fail**: core_clk skew 0.708 ns (slow), at the bank clock leaf of u_corr.cir_wdata[71] and [73] | clock script |
+| Insertion delay and skew, each clock | <= 2.7 ns, <= 0.6 ns | **fail**: core_clk skew 0.708 ns; scan_clk skew 0.708 ns and insertion 2.767 ns in shift (slow); all at the bank clock leaf of u_corr.cir_wdata[71] and [73]; smp_clk and host_clk pass | clock script |
 | Scheduled SRAM offset | 0.60 / 0.42 / 0.30 ns +- 0.15 (slow / typ / fast) | 33 of 33 within; worst error -0.137 ns, typical ([views/mra_offsets.rst](views/mra_offsets.rst)) | offset table |
 | Clock-tree slew | <= 0.30 ns (SDC) | **fail**: 4 tree pins over (slow), the same leaf | clock script |
 | Clock pins and clocks (sign-off) | insertion, skew, 150 ps pin slew (typical) | **fail**: 409.97 ps at u_corr.cir_wdata[73] (typical), 7 pins over | sign-off |
@@ -72,6 +72,7 @@ control nets (plan, section 10.1).
 | Crossings | each listed | pass | sign-off |
 | Faults planted in the design | each caught | 5 of 7 (see pending) | sign-off |
 | Abstract against pin plan, GDS and keep-out | pass | pass | own script |
+| Liberty models against the flat block, both modes | -20 / +40 ps, late and early arcs | pass at every corner, 51 groups (func) and 44 (shift) each, no waiver | own script |
 | Mutants | 85% of 30, 70% of 20 | 86.7% (26 of 30), 85% (17 of 20); the seven survivors listed in the plan, section 11.1 | sign-off |
 | Coverage, lines and branches | 90% | 99.7% (the top bench; an extra bench does not count at a release) | sign-off |
 
