@@ -150,8 +150,9 @@ and with it the cells that belong there:
 The fault ``reset_async_assert`` was caught (its check failed), but the
 check's first line named the core domain's clear rather than u_ks0's
 enable, which has had no reset since 7d49943; its ``says`` is corrected
-at cba8675. ``sram_offset_lost`` could not be judged, because the clock
-script fails on the clean layout.
+at cba8675, and ``signoff run --only faults`` at 8e59626 in the same
+checkout caught it (6 of 7). ``sram_offset_lost`` could not be judged,
+because the clock script fails on the clean layout.
 
 The own checks passed scan shift, the four-state reset check, the
 mid-cycle reset check, the offset table, the hold-buffer area (2.44%),
@@ -180,4 +181,3 @@ What is left
 - Load the read data register from a registered enable, so that no
   cleared flop's clear-to-output arc feeds it in the cycle after a core
   reset takes effect (an RTL change and another layout).
-- Run sign-off again on the corrected ``says`` of reset_async_assert.

@@ -70,7 +70,7 @@ control nets (plan, section 10.1).
 | Routing, LVS | clean | clean (0 violations, 0 opens, 0 shorts) | sign-off |
 | DRC (kit deck), antennas | clean | clean | sign-off |
 | Crossings | each listed | pass | sign-off |
-| Faults planted in the design | each caught | 5 of 7 (see pending) | sign-off |
+| Faults planted in the design | each caught | 6 of 7 caught; sram_offset_lost not judged, since the clock script fails on the clean layout (`signoff run --only faults` at 8e59626) | sign-off |
 | Abstract against pin plan, GDS and keep-out | pass | pass | own script |
 | Liberty models against the flat block, both modes | -20 / +40 ps, late and early arcs | pass at every corner, 51 groups (func) and 44 (shift) each, no waiver | own script |
 | Mutants | 85% of 30, 70% of 20 | 86.7% (26 of 30), 85% (17 of 20); the seven survivors listed in the plan, section 11.1 | sign-off |
