@@ -34,7 +34,10 @@ the core reset's assertion reaches the load enable of the host read data
 7163f16 (tag `mra-1.2`), signed off by run 32 with the earlier RTL, whose
 README gives its figures. The run history is in
 [runs/](runs/README.rst), and this layout's runs in
-[runs/r34](runs/r34_reset_mend.rst).
+[runs/r34](runs/r34_reset_mend.rst). The flow's ECO and fix stages are
+part of every layout, run 37's included. The trial scripts and patches
+in `runs/` stay outside the build and CI, and each runs at the commit that
+its record names.
 
 ## Results
 
