@@ -22,7 +22,9 @@ write controls and the core's read data register have no reset, and the
 abort of an smp reset outranks the pulse of its cycle (plan, section 7.3;
 datasheet, section 10). Run 37 laid it out again, and `make signoff
 SIGNOFF_FLAGS=--record` in its checkout at af618b9 ended in **SIGNOFF FAIL
-mra: 27 passed; failed: clocks, electrical, faults**, with the own checks
+mra: 27 passed; failed: clocks, electrical, faults; not applicable: lock,
+frozen, levels, record** (its checkout had no lock folder beside it, and
+the record was being written), with the own checks
 `clock_tree` and `reset_timing` failing. Setup, hold, routing, DRC, LVS,
 IR drop, crossings, equivalence and the benches pass. The misses stand in
 [signoff/pending](signoff/pending) with their figures and causes: the
