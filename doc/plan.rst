@@ -315,10 +315,13 @@ at its reset and the write side by a synchronous clear, with the same
 timing.
 
 The clears of a reset reach the flops through a buffer tree. The setup
-repair after the clock tree holds each tree to 2.5 ns from the
+repair after the clock tree works to a bound of 2.5 ns from the
 synchronizer's clock pin to every clear pin (flow/reset_trees.tcl), since
 the fanout repair alone built the core reset as a chain of small buffers,
-4.9 ns deep at the slow corner (run 34). The paths from the cleared flops
+4.9 ns deep at the slow corner (run 34). In run 37 it sized that net to
+buf_16 cells and ended 0.2 ns over the bound. The bound stays in the SDC
+that later stages write, and the ECO judges its rounds without it
+(flow/reset_trees_off.tcl). The paths from the cleared flops
 onward, through their clear-to-output arcs, are timed by
 scripts/reset_timing.sh, which sign-off does not do. It judges the data
 pins of flops outside the asserting reset, the SRAM and clock gate inputs
