@@ -46,7 +46,7 @@ FLOORPLAN_INPUTS = sha256sum $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth
                      flow/pdn_ring.tcl flow/check.tcl flow/picture.tcl $(FLOW_CONSTRAINTS); \
                    $(call config_until,Placement)
 PLACE_INPUTS     = cat $(FLOW_STAMPS)/floorplan; \
-                   sha256sum flow/global_place.tcl flow/scan_stitch.tcl flow/ties.tcl flow/port_buffers.tcl \
+                   sha256sum flow/bank_registers.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/ties.tcl flow/port_buffers.tcl \
                      flow/place.tcl flow/check.tcl flow/picture.tcl; \
                    $(call config_until,Clock tree)
 

@@ -92,6 +92,7 @@ export PLACE_DENSITY    = 0.62
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
+export PRE_GLOBAL_PLACE_TCL  = flow/bank_registers.tcl
 export POST_GLOBAL_PLACE_TCL = flow/global_place.tcl
 export POST_DETAIL_PLACE_TCL = flow/place.tcl
 

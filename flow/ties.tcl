@@ -161,8 +161,43 @@ dict for {kind kind_loads} $loads {
 # ----------------------------------------------------------------------------
 # One tie per group
 # ----------------------------------------------------------------------------
-# A group keeps the tie nearest its centre among the ties that drove it, as
-# placed; a tie already kept by another group is not taken twice.
+# A group keeps the tie nearest its centre among the ties that drove it; a
+# tie already kept by another group is not taken twice. The kept tie then
+# moves to the centre, because the placer keeps ties out of the CIR
+# channels and an SRAM's tied pins would otherwise be driven from outside
+# its channel. A centre inside a hard blockage (an SRAM's halo) moves to
+# the nearest edge of it, half a row out, where the legalizer finds a site.
+set halos {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend halos [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set half_row [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / 2}]
+
+proc clear_of_halos {x y halos half_row} {
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set moved 0
+    foreach halo $halos {
+      lassign $halo x0 y0 x1 y1
+      if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
+        continue
+      }
+      set options [list [list [expr {$x - $x0}] [expr {$x0 - $half_row}] $y] \
+                        [list [expr {$x1 - $x}] [expr {$x1 + $half_row}] $y] \
+                        [list [expr {$y - $y0}] $x [expr {$y0 - $half_row}]] \
+                        [list [expr {$y1 - $y}] $x [expr {$y1 + $half_row}]]]
+      lassign [lindex [lsort -integer -index 0 $options] 0] distance x y
+      set moved 1
+    }
+    if {!$moved} {
+      return [list $x $y]
+    }
+  }
+  utl::error FLW 957 "no place clear of the SRAM halos near [expr {$x / 1000.0}] [expr {$y / 1000.0}] um"
+}
+
 set kept [dict create]
 set added 0
 set longest 0
@@ -175,8 +210,8 @@ foreach entry $groups {
     set sum_x [expr {$sum_x + [lindex $load 1]}]
     set sum_y [expr {$sum_y + [lindex $load 2]}]
   }
-  set centre_x [expr {round($sum_x / [llength $group])}]
-  set centre_y [expr {round($sum_y / [llength $group])}]
+  lassign [clear_of_halos [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}] \
+    $halos $half_row] centre_x centre_y
 
   set keeper ""
   set nearest 0
@@ -201,6 +236,8 @@ foreach entry $groups {
     incr added
   }
   dict set kept [$keeper getName] 1
+  set master [$keeper getMaster]
+  $keeper setLocation [expr {$centre_x - [$master getWidth] / 2}] [expr {$centre_y - [$master getHeight] / 2}]
 
   set net [[tie_output $keeper] getNet]
   set box [$keeper getBBox]

@@ -253,6 +253,7 @@ module mra_regs (
   // ---------------------------------------------------------------------------
 
   logic        response_done_q;
+  logic [31:0] response_word_q;
   logic [31:0] response_rdata_q;
   logic        response_load;
   logic [31:0] response_word;
@@ -337,11 +338,21 @@ module mra_regs (
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      response_word_q <= 32'd0;
+    end else begin
+      response_word_q <= response_word;
+    end
+  end
+
   // Read data has no reset. It crosses to host_clk behind the acknowledge
-  // level and must hold while a core reset clears that level.
+  // level and must hold while a core reset clears that level. It loads one
+  // cycle after the access, from flops that the reset clears, so no clear
+  // reaches it through logic in the cycle after the reset takes effect.
   always_ff @(posedge clk) begin
-    if (response_load) begin
-      response_rdata_q <= response_word;
+    if (response_done_q) begin
+      response_rdata_q <= response_word_q;
     end
   end
 

@@ -215,11 +215,13 @@ module mra_regs_tb;
         break;
       end
     end while (response_done !== 1'b1);
-    if (!write && response_rdata !== read_expected)
-      fail($sformatf("read of %03h gave %0d, expected %0d", address, response_rdata, read_expected));
     request_valid = 1'b0;
     request_write = 1'b0;
     @(negedge clk);
+
+    // read data follows the done flag by one cycle
+    if (!write && response_rdata !== read_expected)
+      fail($sformatf("read of %03h gave %0d, expected %0d", address, response_rdata, read_expected));
   endtask
 
   task automatic read_counters();
