@@ -206,7 +206,7 @@ pictures:
 VIEWS     := build/views
 RELEASE   := views
 # Sign-off's corner parasitics are the typical extraction with the
-# capacitance unit scaled (run 6); flow/eco.tcl times its corners so too.
+# capacitance scaled, and flow/eco.tcl times its corners the same way.
 CAP_SLOW  := 1.12
 CAP_FAST  := 0.88
 SPEF_slow := slow_1p08V_125C.spef

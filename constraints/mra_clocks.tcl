@@ -15,7 +15,7 @@ set_clock_uncertainty -setup 0.240 [get_clocks smp_clk]
 set_clock_uncertainty -setup 0.480 [get_clocks host_clk]
 set_clock_uncertainty -hold  0.050 [get_clocks {core_clk smp_clk host_clk}]
 
-# The SRAMs' input hold was budgeted for clock slews of 0.2 to 0.35 ns at
+# The SRAMs' input hold is budgeted for clock slews of 0.2 to 0.35 ns at
 # their clock pins, so the slew on the core_clk tree is capped below that.
 # scripts/clock_tree.tcl reads the cap from this variable.
 set ::mra_clock_slew_cap(core_clk) 0.30

@@ -34,9 +34,8 @@ set_output_delay {*}$scan_arrival -min 0.0 [get_ports {scan_out[*]}]
 # Shift mode also times the functional ports against scan_clk, as
 # mra_shift.sdc does, at scan_clk's mean register arrival. The host and
 # sample domains get scan_clk through their balancing delays, later than
-# that arrival, so their input ports need hold there that the functional
-# budgets do not ask for: run 14 missed it by 0.002 ns at host_wdata[21]
-# at the fast corner, with these ports timed only in functional mode here.
+# that arrival, so their input ports need hold margin in shift mode that
+# the functional budgets do not ask for.
 #
 # The reset and sample ports are left out: their functional input delays
 # have no reference pin, and the sign-off's SDC helpers refuse a second

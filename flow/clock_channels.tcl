@@ -5,9 +5,7 @@
 # keystream columns leave channels between the SRAMs that only their west
 # ends reach, and the tree builder, which does not see the SRAMs, drives
 # registers in one channel from a buffer in the next. Routed, such a net
-# goes round the column: on the global route of a trial, 27 core_clk tree
-# pins were over the 0.30 ns cap and 27 register clock pins over 150 ps at
-# the typical corner, all on nets of this kind.
+# goes round the column and its pins exceed the 0.30 ns slew cap.
 #
 # A tree buffer whose loads all lie across an SRAM from it moves to their
 # centre. Where only some do, those loads move to a copy of the buffer on
@@ -15,20 +13,12 @@
 # net must have room under the fanout limit of 8.
 #
 # Either way the crossing moves up a level, to the input net, which then
-# reaches across the column. In run 21 one such net, clknet_4_8_0 of
-# core_clk, drove two moved buffers 540 and 620 um from its driver, with
-# three near ones: 1,479 um of wire once routed, and its far pins at 0.312
-# ns of slew after detailed routing and 0.372 ns at sign-off, over the cap
-# of 0.30 ns, where the global route had given 0.224 ns. The tree builder
-# puts a buffer every 300 um; on an input net that the moves leave with
-# two or more loads beyond that distance on one side of its driver, up or
-# down the column, those loads move to a repeater beside the nearest of
-# them. Run 22 gave repeaters only to nets with loads beyond 450 um, and
-# u_corr's bank clock root, with far loads at 335 and 428 um above its
-# driver and 427 um below, came out of detailed routing with two pins at
-# 0.302 and 0.308 ns. The repeater costs a buffer's delay
-# (about 0.12 ns at the slow corner) and saves the long wire's: in run 21
-# the far pins arrived 0.18 ns after the near ones on the same net.
+# reaches across the column, and the global route underestimates its
+# slew. Where the moves leave an input net with two or more loads beyond
+# 300 um (the tree builder's own buffer spacing) on one side of its
+# driver, up or down the column, those loads move to a repeater beside
+# the nearest of them. The repeater costs a buffer's delay (about 0.12 ns
+# at the slow corner) and saves the long wire's.
 
 source [file join [file dirname [info script]] clock_nets.tcl]
 

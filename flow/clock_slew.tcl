@@ -40,11 +40,11 @@ proc load_slew {iterm} {
 # Fanout
 # ----------------------------------------------------------------------------
 # The tree builder can leave a buffer with 16 loads where a small clock's
-# tree has no middle levels (run 6: the host_clk root and the roots behind
-# the result and swap gates). The Liberty limit of 8 binds clock buffers,
-# so such a buffer is cloned: the copy hangs on the same input net and takes
-# the half of the loads on one side of the median, which keeps every sink
-# at the same depth.
+# tree has no middle levels (the host_clk root and the roots behind the
+# result and swap gates). The Liberty limit of 8 binds clock buffers, so
+# such a buffer is cloned. The copy hangs on the same input net and takes
+# the loads on one side of the median, which keeps every sink at the same
+# depth.
 proc clone_wide_buffers {block limit} {
   set cloned 0
   for {set round 0} {$round < 4} {incr round} {
@@ -145,10 +145,9 @@ for {set round 0} {$round < 3} {incr round} {
     }
     lassign [$driver getAvgXY] found driver_x driver_y
     # A clock gate (sg13g2_slgcp_1, the kit's only size with a test enable)
-    # is too weak for a tree net: a buffer beside it takes all its loads.
-    # Splitting off its far loads instead left a chain of one-load buffers
-    # behind the u_swap.act_clk gate in run 9, each one adding about
-    # 0.1 ns and none lowering the gate's slew (0.347 ns extracted).
+    # is too weak for a tree net, so a buffer beside it takes all its loads.
+    # Splitting off only the far loads builds a chain of one-load buffers
+    # that adds delay and leaves the gate's slew as it was.
     set driver_inst [$driver getInst]
     if {[string match sg13g2_slgcp_* [[$driver_inst getMaster] getName]]} {
       set name "clock_gate_drive_$split"

@@ -6,10 +6,9 @@
 # flow's fill step reads next, and the file MRA_ECO_PASS when it ends.
 #
 # Placement estimates miss the detours that routed wires take round the
-# SRAMs: run 6 had nets of up to 238 fF behind size-1 gates and 4 ns of
-# setup slack lost to them. The routed database is extracted, and repair
-# works on those parasitics; nets that repair changes get placement
-# estimates until the next extraction.
+# SRAMs, so repair works on the extracted parasitics of the routed
+# database. Nets that repair changes get placement estimates until the
+# next extraction.
 #
 #   1. extraction (OpenRCX, the platform's rules) in a session of its own,
 #      and the timing before
@@ -36,9 +35,8 @@ file delete -force $pass_file
 set block [ord::get_db_block]
 set spef_dir $::env(RESULTS_DIR)
 
-# Sign-off's parasitics are the extraction at the typical corner with the
-# capacitance unit scaled for the others (1.12 slow, 0.88 fast in run 6's
-# SPEF files). The ECO times each corner so too.
+# Sign-off's parasitics are the typical extraction with the capacitance
+# scaled for the other corners, and the ECO times each corner the same way.
 array set cap_factor {slow 1.12 fast 0.88}
 
 # Each corner's parasitics from the last extraction, less the nets named:
@@ -120,10 +118,9 @@ proc drive_long_nets {} {
   report_check_types -max_slew -max_capacitance -violators
   set text [utl::redirectStringEnd]
   set nets [dict create]
-  # nets whose driver's slew is over slow_ns at the slow corner: on run 7's
-  # database, size-1 gates (o21ai, a22oi, with no larger size in the kit)
-  # drove 0.1 pF of detour each on the worst setup path, and setup repair
-  # left it 0.17 ns short
+  # Nets whose driver's slew is over slow_ns at the slow corner. Some gates
+  # (o21ai, a22oi) have only size 1 in the kit, so setup repair cannot
+  # upsize them and they get a buffer instead.
   set slow_ns 1.0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
@@ -190,9 +187,9 @@ proc drive_long_nets {} {
 # ----------------------------------------------------------------------------
 # 1. Extraction and timing before
 # ----------------------------------------------------------------------------
-# Extraction in this session drops the router's patches from the database
-# in memory, and the router then reads its own wires back wrongly (DRT-1010
-# at off-grid SRAM and port pins, run 6), so it runs in a session of its own.
+# Extraction drops the router's patches from the database in memory, and
+# the router then reads its own wires back wrongly (DRT-1010 at off-grid
+# SRAM and port pins), so it runs in a session of its own.
 extract_written 5_2_route_dr.odb 5_2_eco_before
 report_state before
 
@@ -226,13 +223,10 @@ proc eco_snapshot {} {
   }
 }
 
-# Margins: sign-off holds each pin to 80% of its Liberty slew limit (the
-# CIR banks' address pins to 0.595 ns), and the route after repair, with
-# its new antenna diodes, raised nine such pins by up to 0.05 ns over a
-# repair with 20% margins (run 9). The setup and hold margins cover the
-# nets that repair makes, which are timed on placement estimates until
-# they are routed: in run 7 setup went from +0.051 to -0.301 ns and hold
-# from +0.051 to -0.108 ns over the route.
+# Margins: sign-off holds each pin to 80% of its Liberty slew limit, and
+# the route after repair, with its new antenna diodes, adds slew beyond a
+# 20% margin. The setup and hold margins cover the nets that repair
+# makes, which are timed on placement estimates until they are routed.
 proc eco_repair {round slew_margin cap_margin setup_margin hold_margin} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   report_state design$round
@@ -241,9 +235,8 @@ proc eco_repair {round slew_margin cap_margin setup_margin hold_margin} {
   report_state drive$round
   repair_timing -setup -setup_margin $setup_margin
   report_state setup$round
-  # Hold repair may not spend setup slack: with -allow_setup_violations,
-  # run 8 went from +0.239 to -0.236 ns of setup. Setup is repaired once
-  # more after it.
+  # Hold repair may not spend setup slack (no -allow_setup_violations),
+  # and setup is repaired once more after it.
   repair_timing -hold -hold_margin $hold_margin
   report_state hold$round
   repair_timing -setup -setup_margin $setup_margin
@@ -313,8 +306,8 @@ proc eco_touched {list_file} {
 eco_snapshot
 set ::eco_changed_nets {}
 
-# The Liberty fanout limit of 8 binds repair only when the design carries
-# it; run 7 left buffers with up to 17 loads without it.
+# Repair honours the Liberty fanout limit of 8 only when the design
+# carries it.
 set_max_fanout 8 [current_design]
 eco_repair "" 35 25 0.35 0.12
 eco_legalize
@@ -326,15 +319,12 @@ eco_legalize
 # clock net counts only if one of its sinks was resized or moved.
 set touched [eco_touched $::env(RESULTS_DIR)/eco_touched_nets.txt]
 
-# Nets under a non-default rule (the clock trunks) keep their wires from
-# the route stage, and keep their rule. Read back by the router under the
-# rule, their double-width wires lost pin connections and minimum-area
-# patches (run 14: 200 opens; run 21's trial: 189 of 365); with the rule
-# taken off before the read-back (runs 16 to 22), the router wrote every
-# clock wire again at the default width. So the kept trunks are held out
-# of the router altogether while it runs (flow/eco_protect.tcl), and
-# their wires come back untouched. A rule net with a changed pin is routed
-# again under its rule.
+# Nets under a non-default rule (the clock trunks) keep their wires and
+# their rule from the route stage. The router loses pin connections of
+# double-width wires that it reads back under the rule, and rewrites them
+# at the default width when the rule is off. So the kept trunks are held
+# out of the router while it runs (flow/eco_protect.tcl). A rule net with
+# a changed pin is routed again under its rule.
 source [file join [file dirname [info script]] eco_protect.tcl]
 
 # Trunks that a held route of an earlier attempt of this stage left in a
@@ -404,8 +394,7 @@ global_route -congestion_iterations 30 -verbose
 
 # Held trunk nets in the router's report of faults: those that a fault
 # names, and every other held trunk with a shape within 2 um of such a
-# fault. Released alone, run 27's trunk left its fault to the next trunk
-# beside it, 1.4 um away (scan_balance_host_clk_1_net beside net11783).
+# fault, since a trunk released alone can pass its fault to a neighbour.
 proc eco_held_faults {drc_report} {
   if {![file exists $drc_report]} {
     return {}
@@ -469,19 +458,13 @@ proc eco_report_faults {drc_report} {
   return $faults
 }
 
-# A pass of the router with the kept trunks held. A fault against a held
-# trunk is one that the router cannot mend, since it may not move the
-# trunk: in run 24, two Metal2 spacing faults between a trunk and a
-# changed net stood through all 64 iterations of the route and of each
-# antenna round (about 30 minutes each). So the first route of a pass
-# stops at 20 iterations (the faults of run 24's ECO were down to 2 by
-# the fourth). The held trunks that its report names are written to
-# MRA_ECO_RELEASE and the stage stops; make eco runs it again, with those
-# trunks released from the start. Released within the session instead,
-# a trunk's new guide did not reach its pins (DRT-0218 in run 27), and
-# with its wire kept and no guide, the router could not move it (run 24:
-# 6 faults through 60 iterations). Faults left between routed nets get
-# the full 64 iterations.
+# A pass of the router with the kept trunks held. The router cannot mend
+# a fault against a held trunk, since it may not move the trunk, so the
+# first route of a pass stops at 20 iterations. The held trunks that its
+# report names are written to MRA_ECO_RELEASE and the stage stops, and
+# make eco runs it again with those trunks released from the start. A
+# trunk released within the session gets a guide that misses its pins
+# (DRT-0218). Faults left between routed nets get the full 64 iterations.
 proc eco_route_pass {drc_report} {
   file delete -force $drc_report
   detailed_route {*}[eco_route_args $drc_report 20]
@@ -516,12 +499,10 @@ proc eco_detailed_route {drc_report} {
 # Nets whose written wires do not join all their pins, found by
 # flow/route_check.py on the written database in a session of its own, lose
 # their wires and are routed again at the default width, and the database
-# is written and checked again. Routed again under the double-width rule
-# among the kept wires, such trunks broke Metal2 to Metal5 spacing in 278
-# places at sign-off (run 17's trial), though the router reported none. Each route reads the kept
-# trunks back once more, and may leave another few open (the trial of
-# run 17: 6 nets, then 2 others), so the rounds go on until none is
-# left, at most five.
+# is written and checked again. Under the double-width rule among the kept
+# wires, such trunks break Metal2 to Metal5 spacing that the router does
+# not report. Each route reads the kept trunks back again and may leave a
+# few more open, so the rounds go on until none is left, at most five.
 proc eco_route_check {db_file list_file} {
   set openroad openroad
   if {[info exists ::env(OPENROAD_EXE)] && $::env(OPENROAD_EXE) ne ""} {
@@ -579,9 +560,8 @@ proc eco_mend {db_name drc_report} {
 # ----------------------------------------------------------------------------
 eco_detailed_route $::env(REPORTS_DIR)/5_eco_drc.rpt
 
-# Extraction drops the router's patches (minimum-area fill on Metal2 to
-# Metal4: 9,700 faults in run 7's layout, which was written after it), so
-# the database is written first and extracted in a session of its own.
+# Extraction drops the router's minimum-area patches on Metal2 to Metal4,
+# so the database is written first and extracted in a session of its own.
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 eco_mend 5_2_route.odb $::env(REPORTS_DIR)/5_eco_drc.rpt
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
@@ -599,8 +579,7 @@ report_state after
 # faults or open nets and setup, hold and the electrical count are each no
 # worse than after the round before; any failure leaves that round's
 # database in place. A third round follows a kept second one while a
-# figure still fails: run 17's trial kept a second round that left one
-# SRAM data pin over its slew limit and two fanouts of 9.
+# figure still fails.
 proc eco_no_worse {first second} {
   lassign $first setup1 hold1 electrical1
   lassign $second setup2 hold2 electrical2

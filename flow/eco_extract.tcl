@@ -2,9 +2,9 @@
 # eco_extract.tcl: extraction of a written database, in a session of its own
 # ----------------------------------------------------------------------------
 # Run by flow/eco.tcl. Extraction drops the router's patches from the
-# database in memory (run 7), so the ECO session never extracts after its
-# route: this session reads the database that the ECO wrote, extracts it
-# with the platform's rules and writes the SPEF, and the ECO reads that.
+# database in memory, so the ECO session never extracts after its route.
+# This session extracts the database that the ECO wrote, and the ECO reads
+# the SPEF back.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(MRA_ECO_DB) 5_1_grt.sdc

@@ -8,14 +8,13 @@
 # While the ECO's router runs, the kept trunks stand as special shapes of
 # their wires' segments and vias (flow/eco_protect.tcl), but not of their
 # minimum-area patches, the RECT entries of a wire, which OpenDB's path
-# iterator does not return. The router, blind to them, laid changed nets
-# across or beside them: in run 26, sign-off's routing check found a
-# Metal3 short and two Metal2 spacing faults, each against a trunk's patch
-# at a sink's via stack (the router reported none). This stage finds every
-# net with a wire or via landing within its layer's minimum spacing of a
-# trunk's patch, read from a DEF of the design (flow/def_patches.py),
-# removes their wires and routes them again with the trunks held, their
-# patches included, and checks that no such net is left.
+# iterator does not return. The router can lay changed nets across or
+# beside them, in shorts and spacing faults at a sink's via stack that it
+# does not report. This stage finds every net with a wire or via landing
+# within its layer's minimum spacing of a trunk's patch, read from a DEF of
+# the design (flow/def_patches.py), removes their wires and routes them
+# again with the trunks held, their patches included, and checks that no
+# such net is left.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc

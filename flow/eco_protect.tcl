@@ -2,22 +2,18 @@
 # eco_protect.tcl: the clock trunks' wires held out of the ECO's router
 # ----------------------------------------------------------------------------
 # Sourced by flow/eco.tcl. The ECO's router reads every wire of the
-# database back and writes it again; the trunk nets' wires, laid at double
-# width under their rule by the route stage, came back from it at the
-# default width when the rule was off (runs 18, 21 and 22: no clock wire of
-# double width in the final database), and with the rule on, 189 of 365
-# trunk nets lost pin connections (run 21's trial; run 14: 200).
+# database back and writes it again. It rewrites the trunks' double-width
+# wires at the default width when their rule is off, and loses their pin
+# connections when it is on.
 #
 # While the router runs, each kept trunk net is a special net with no pin,
 # whose wire is detached and stands as special shapes of the same
-# geometry: the router and the global route route round them and do not
-# rewrite them. Its instance pins are disconnected meanwhile, since the
-# router writes pin access for every pin of a signal net and crashed on
-# the pins of a special one (the second trial: signal 11 in
-# updateDbAccessPoints). The nets' guides from the route stage are
-# cleared, since the router would route them from those (DRT-0218 on the
-# first trial). After the route the shapes go, and the net is a signal net
-# again, with its pins and its own wire, untouched.
+# geometry, so the global and detailed routers route round them. Its
+# instance pins are disconnected meanwhile, because the router crashes
+# (signal 11 in updateDbAccessPoints) on the pins of a special net. The
+# nets' guides from the route stage are cleared, since the router would
+# route them from those (DRT-0218). After the route the shapes go, and the
+# net is a signal net again with its pins and its own wire.
 
 # Nets held now: name -> {wire pins}
 set ::eco_protected [dict create]

@@ -11,7 +11,5 @@ set_global_routing_layer_adjustment Metal5 0.15
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Clock nets on Metal4 and Metal5, which have a quarter of Metal2's
-# resistance: on the global route of a trial, core_clk's mean insertion fell
-# from 2.380 to 2.049 ns and scan_clk's latest from 3.531 to 2.910 ns (slow),
-# together with the scan_clk port buffer of flow/post_cts.tcl.
+# resistance, to shorten the insertion delay
 set_routing_layers -clock Metal4-Metal5

@@ -24,9 +24,8 @@ foreach layer [$tech getLayers] {
 
 # Rows that reach into the keep-out start again east of it. A cell's well
 # and implant reach 0.39 um beyond its outline, and the Metal1 rail on a
-# row's edge 0.22 um (run 10's fill cells below and beside the corner), so
-# the row that ends at the keep-out's lower edge is cut too, and rows start
-# one site past its east edge.
+# row's edge 0.22 um, so the row that ends at the keep-out's lower edge is
+# cut too, and rows start one site past its east edge.
 set margin [expr {round(0.48 * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]

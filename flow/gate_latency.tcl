@@ -4,22 +4,17 @@
 # Sourced by flow/post_cts.tcl after flow/clock_slew.tcl, before the SRAM
 # offset. The tree builder balances each gated branch to the free ones by
 # delay cells (delaybuf_*) ahead of the gate, and counts the gate itself
-# as a fast stage. In run 9 the u_swap.act_clk gate had four such cells
-# ahead of it (gate clock pin at 2.03 ns, slow, extracted) and its 98
-# registers arrived at 2.85 to 3.16 ns against a core_clk mean of 2.36 ns:
-# the clock's insertion limit of 2.7 ns and skew limit of 0.6 ns both
-# failed there.
+# as a fast stage. The gated registers then arrive late enough to break
+# the clock's insertion and skew limits.
 #
 # For each gate, the mean arrival of its registers is compared with the
 # mean of all registers of its clock. While it is later by more than
 # gate_step, the gate leaves the delay cell that drives its clock pin and
-# joins that cell's input net; a cell that drives nothing else is removed.
+# joins that cell's input net. A cell that drives nothing else is removed.
 # Arrivals are read at the slow corner without derate, on placement
-# estimates, which miss the detours of the routed tree: in run 23 u_corr's
-# bank gate was 0.060 ns late on them and kept its delay cell (the step
-# was 0.06 ns), and after detailed routing its latest register arrived
-# 0.40 ns after the clock's mean, which set core_clk's skew. The step is
-# 0.03 ns.
+# estimates, which miss the detours of the routed tree. The step is
+# therefore small (0.03 ns), because a gate that looks only slightly late
+# here can be far later once routed.
 
 source [file join [file dirname [info script]] clock_nets.tcl]
 
@@ -145,8 +140,7 @@ foreach port_name {core_clk smp_clk} {
       } else {
         # A delay cell shared with other loads stays for them, and the late
         # gate alone joins the cell's input net, if that net has room under
-        # the fanout limit of 8 (run 19, trial A: the bank gate of u_corr
-        # behind delaybuf_0_core_clk, shared with the flush gate).
+        # the fanout limit of 8.
         set input_loads 0
         foreach iterm [$input_net getITerms] {
           if {[$iterm isInputSignal]} {

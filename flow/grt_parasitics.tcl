@@ -5,14 +5,11 @@
 # stage writes its database.
 #
 # Second repair. The stage's own repair (flow/grt_repair.tcl) times the
-# nets that it changes before the incremental route that follows it. In
-# run 18 that route lengthened the nets it had repaired: the repair ended
-# at -0.024 ns against its 0.2 ns margin, the written database at -0.567
-# ns, with an a221oi_1 driving 0.175 pF at 3.4 ns of slew into
-# u_regs.response_rdata[0], and detailed routing then left -1.794 ns.
-# The repair runs once more on the routes as they now stand, with the
-# electrical margins of flow/grt_repair.tcl; only the
-# nets that it changes are routed again.
+# nets that it changes before the incremental route that follows it, and
+# that route can lengthen them far beyond the repair's margin. The repair
+# runs once more on the routes as they now stand, with the electrical
+# margins of flow/grt_repair.tcl, and only the nets that it changes are
+# routed again.
 
 estimate_parasitics -global_routing
 repair_design_helper
@@ -20,9 +17,8 @@ log_cmd repair_timing -setup -setup_margin 0.2 -repair_tns 100
 global_route -start_incremental
 detailed_placement
 # This route may end with a few overflowing edges, which detailed routing
-# clears: on run 37 two edges at the east end of channel B, by one track
-# each, stopped the stage after 27 minutes. The count is reported, and the
-# stage fails on more than ten.
+# clears, so congestion does not stop the stage. The count is reported,
+# and the stage fails on more than ten.
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_second_repair.rpt
 set overflow_edges 0

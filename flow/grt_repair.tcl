@@ -8,16 +8,12 @@ source [file join [file dirname [info script]] grt_layers.tcl]
 # Wire capacitance of each corner
 # ----------------------------------------------------------------------------
 # Sign-off's extraction scales the capacitance of the slow corner by 1.12
-# and of the fast corner by 0.88 (flow/spef_corners.py); the platform's
-# layer values, which the global route's estimates use, hold for the
-# typical corner. On run 22's global route, the same netlist timed with
-# its estimate scaled by 1.12 read -0.219 ns against the flow's +0.209
-# ns, so more than half of the 0.755 ns lost to detailed routing (-0.546
-# ns before the ECO) was this factor, on nets that the repairs here had
-# left over 1.0 ns of slew (the worst path's o21ai_1: 1.087 ns scaled,
-# 1.403 ns once routed). The repairs of this stage see each corner's
-# capacitance. mra_corner_rc 1 puts back the platform's values for all
-# corners, for the estimate that make grt scales itself.
+# and of the fast corner by 0.88 (flow/spef_corners.py), while the
+# platform's layer values, which the global route's estimates use, hold
+# for the typical corner. Repair on the typical values leaves setup and
+# slew failures that appear only at sign-off, so the repairs of this stage
+# see each corner's capacitance. mra_corner_rc 1 puts back the platform's
+# values for all corners, for the estimate that make grt scales itself.
 
 proc mra_corner_rc {{plain 0}} {
   set stream [open $::env(PLATFORM_DIR)/setRC.tcl]
@@ -47,14 +43,13 @@ mra_corner_rc
 # Setup repair only
 # ----------------------------------------------------------------------------
 # Placement estimates run straight over the SRAMs, whose obstructions leave
-# only Metal5 above them, so run 10 first saw its long nets after detailed
-# routing (setup -3.452 ns before the ECO, against -0.004 ns after the
-# tree). The flow's repair on the global route (SKIP_INCREMENTAL_REPAIR = 0)
+# only Metal5 above them, and miss the detours of the long nets round them.
+# The flow's repair on the global route (SKIP_INCREMENTAL_REPAIR = 0)
 # fixes slew, capacitance and setup on parasitics that see those routes.
-# Its hold repair legalizes after every buffer, and took 15 minutes for 30
-# of 202 hold endpoints on run 10's database, so this stage repairs setup
-# alone; hold is repaired after the tree and in the ECO. The margin covers
-# what detailed routing adds to the global route.
+# Its hold repair legalizes after every buffer and is far too slow for
+# this design, so this stage repairs setup alone. Hold is repaired after
+# the tree and in the ECO. The margin covers what detailed routing adds to
+# the global route.
 
 proc repair_timing_helper {args} {
   log_cmd repair_timing -setup -setup_margin 0.2 -repair_tns 100 -verbose
@@ -63,11 +58,9 @@ proc repair_timing_helper {args} {
 # ----------------------------------------------------------------------------
 # Electrical repair with margins
 # ----------------------------------------------------------------------------
-# Detailed routing raises long nets by about 40% over the global route (run
-# 21: a nand2_1 driving 0.226 pF at 2.1 ns of slew on the global route,
-# 0.324 pF and 3.0 ns once routed, setup -1.304 ns before the ECO against
-# +0.277 ns on the global route). The kit's limits (2.5 ns, 0.3 pF) let such
-# a driver stand through every repair, so the repairs on the global route
+# Detailed routing raises the load of long nets by about 40% over the
+# global route, and the kit's limits (2.5 ns, 0.3 pF) let such a driver
+# stand through every repair. So the repairs on the global route
 # hold data nets to 40% of the transition limit (1.0 ns) and 70% of the
 # capacitance limit (0.21 pF), which leaves room for that rise.
 

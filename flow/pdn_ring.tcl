@@ -123,10 +123,10 @@ foreach net $nets {
 # ----------------------------------------------------------------------------
 # Vias left on trimmed strap ends
 # ----------------------------------------------------------------------------
-# pdngen's vias stay where a strap was cut back. A TopVia2 left so on the
-# notch, where the other supply's ring leg now lies, shorted VDD to VSS in
-# run 6. Each via up to TopMetal1 or TopMetal2 must have its centre on a
-# shape of its own net on both of its layers, or it is removed.
+# pdngen's vias stay where a strap was cut back, and one left on the notch
+# under the other supply's ring leg shorts VDD to VSS. Each via up to
+# TopMetal1 or TopMetal2 must have its centre on a shape of its own net on
+# both of its layers, or it is removed.
 proc via_layers {box} {
   set via [$box getTechVia]
   if {$via eq "NULL"} {

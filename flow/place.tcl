@@ -21,11 +21,11 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 # ----------------------------------------------------------------------------
 # Buffer chains
 # ----------------------------------------------------------------------------
-# repair_timing can string long runs of rebuffer cells on a side path and
-# then fail on it: 25 in a row on a low accumulator bit cost 0.4 ns here. A
-# run is a chain of rebuffer cells in which each drives only the next. Runs
-# longer than chain_limit are removed, and a second pass without buffering
-# then sizes what they were meant to fix.
+# repair_timing can string long runs of rebuffer cells on a side path,
+# each cell adding delay, and then fail on it. A run is a chain of
+# rebuffer cells in which each drives only the next. Runs longer than
+# chain_limit are removed, and a second pass without buffering then sizes
+# the cells that they were meant to fix.
 set chain_limit 3
 
 # The single rebuffer cell that a net feeds, or "" if it feeds more or other

@@ -5,14 +5,11 @@
 # placement legalizes the buffers where they are put here.
 #
 # Each reset port drives only its synchronizer, about a millimetre inside
-# the block, and global placement pulls the port's input buffer there: in
-# run 15 host_rst_n's buffer stood 1.3 mm north of its pin, with the port
-# net in between. The timing model lumps that net's capacitance on the
-# port, and the slow model's host_rst_n setup came out 47 ps pessimistic
-# against the flat block (core_rst_n 28, smp_rst_n 37 ps; data ports,
-# whose buffers stand within 0.3 mm, 7 ps at most). With the buffer at the
-# pin the port net is a few microns long, and the long net is the
-# buffer's, inside the block, where repair_design buffers it.
+# the block, and global placement pulls the port's input buffer towards
+# it. The timing model lumps the port net's capacitance on the port, which
+# makes the model's reset setup pessimistic against the flat block. With
+# the buffer at the pin the port net is a few microns long, and the long
+# net is the buffer's, inside the block, where repair_design buffers it.
 
 set reset_ports {core_rst_n smp_rst_n host_rst_n}
 

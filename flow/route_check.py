@@ -3,16 +3,16 @@
 # ----------------------------------------------------------------------------
 # Run as: openroad -python -no_splash -exit flow/route_check.py DB OUT [NETS]
 #
-# The ECO's router reads the route stage's wires back. Run 16 showed that
-# a few clock trunk nets, whose wires were drawn under the double-width
-# rule, come out of that read-back with a pin that their wire no longer
-# reaches and with small pieces of metal left on Metal4 and Metal5, while
-# the router itself reports no fault. This script finds such nets on the
-# written database, so that the ECO can remove their wires and route them
-# again. For each signal net with a wire (or each net named in the file
-# NETS) it joins the wire's segments, patches and via enclosures that
-# touch on one layer, and the pin shapes of its instance and block
-# terminals, and writes the net to OUT with its fault if
+# The ECO's router reads the route stage's wires back. A few clock trunk
+# nets, drawn under the double-width rule, can come out of that read-back
+# with a pin that their wire no longer reaches and with small pieces of
+# metal left on Metal4 and Metal5, while the router reports no fault.
+# This script finds such nets on the written database, so that the ECO can
+# remove their wires and route them again. For each signal net with a
+# wire (or each net named in the file NETS) it joins the wire's segments,
+# patches and via enclosures that touch on one layer, and the pin shapes
+# of its instance and block terminals, and writes the net to OUT with its
+# fault if
 #   - its pins are not all on one connected piece ("open"), or
 #   - a piece of wire reaches no pin ("floating").
 # Minimum area is not judged: the router's patches (RECT entries of a

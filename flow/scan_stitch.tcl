@@ -167,10 +167,10 @@ proc port_buffer {name master_name port input output} {
 # Chain ends: scan_out is referred to core_clk in functional mode, so the
 # last flop of a chain of another domain starts a crossing into it, which
 # the sign-off's crossing list must name (signoff/mra.toml, the entry of
-# scheme "other"). A serpentine cut ends wherever placement puts it (run 14
-# ended the host_clk chain on u_host.held_addr_q[11], which no entry
-# named), so each such chain ends on a register of its domain's listed
-# kind: the one nearest its scan_out port is moved to the end.
+# scheme "other"). A serpentine cut ends wherever placement puts it, on a
+# register that the list may not name, so each such chain ends on a
+# register of its domain's listed kind. The one nearest its scan_out port
+# is moved to the end.
 set chain_ends [dict create \
   smp_clk  {^u_fifo\.g_entry\\?\[[0-9]+\\?\]\.word_q} \
   host_clk {^u_host\.held_wdata_q}]

@@ -3,7 +3,7 @@
 
 The capacitance unit of each copy is scaled by the corner's factor, as in
 sign-off's own corner files (*C_UNIT 1.12 PF at the slow corner and 0.88 at
-the fast one, run 6); resistances are kept. Nets named in --drop are left
+the fast one), and resistances are kept. Nets named in --drop are left
 out, so that a net changed since the extraction keeps the estimate that the
 timing session gives it.
 

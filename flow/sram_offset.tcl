@@ -7,14 +7,12 @@
 # offset and a bias. Taps and branch lengths are tried in the order of
 # their estimate and the best measured one is kept.
 #
-# The root mux net is no tap. The mux (mux2_2) drives the whole tree:
-# SRAM branches on its net made every register 0.46 ns later (run 19,
-# trial B), and even two buffer inputs beside it 0.11 ns later (run 20's
-# first trial).
+# The root mux net is no tap. The mux (mux2_2) drives the whole tree, and
+# any load added to its net delays every register.
 #
-# The bias: in run 18 the offsets lost up to 0.13 ns (0.06 ns on
-# average) from these placement estimates to the routed layout, and ended
-# 0.160 ns short at u_cir3 against a tolerance of 0.15 ns.
+# The bias covers what the offsets lose between these placement estimates
+# and the routed layout, which would otherwise take them outside their
+# 0.15 ns tolerance.
 
 source constraints/mra_schedule.tcl
 source [file join [file dirname [info script]] clock_nets.tcl]
@@ -127,10 +125,9 @@ puts [format "sram_offset: %d taps, register mean %.3f ns, SRAM target %.3f ns" 
 # the SRAM's clock pins, one for every segment_um of distance, or fewer, down
 # to one for every longest_um, where the branch must be shorter to reach
 # the target; the clock check holds every tree pin of the longer segments
-# to the slew cap. The last cell stands at the pins: one
-# a segment short of them was legalized into the channel on the far side
-# of the next SRAM, and its net went round that SRAM (0.66 ns of slew at
-# u_cir2 on the global route of a trial).
+# to the slew cap. The last cell stands at the pins, because one placed a
+# segment short of them can be legalized into the channel beyond the next
+# SRAM, and its net then goes round that SRAM.
 
 set ::buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
 set segment_um 300.0

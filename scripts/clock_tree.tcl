@@ -90,8 +90,8 @@ proc walk_net {net} {
       continue
     }
     set master_name [[$inst getMaster] getName]
-    # An antenna diode on a clock net is a load, not a sink: counted as one,
-    # a diode near the scan_clk root read as a sink at 0.710 ns in run 7.
+    # An antenna diode on a clock net is a load, not a sink. Counted as a
+    # sink, it would distort the skew and insertion figures.
     if {[string match sg13g2_antennanp* $master_name]} {
       continue
     }

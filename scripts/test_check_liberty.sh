@@ -183,7 +183,7 @@ fi
 # Broken early arcs
 # ----------------------------------------------------------------------------
 # early_late: early arcs 30 ps later than the flat block's earliest paths.
-# early_missing: no early arcs, the models' defect before they had them.
+# early_missing: no early arcs at all.
 # early_merged: early groups without their sdf_cond, merged by OpenSTA.
 for mode in func shift; do
   if ! python3 tests/cases/liberty/early_arcs.py "${models[$mode]}" "$out/$mode" >"$out/${mode}_cases.log" 2>&1; then

@@ -4,8 +4,8 @@
 # ----------------------------------------------------------------------------
 # Usage: scripts/test_offset_table.sh
 # Each folder of tests/cases/offsets holds the clock tree reports of one case.
-# The good case is run 10's; each bad case breaks it in one way and must fail
-# with the message given below.
+# The good case holds the reports of a routed layout. Each bad case breaks it
+# in one way and must fail with the message given below.
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
