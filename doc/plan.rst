@@ -181,58 +181,49 @@ The trees are built by the flow's tree builder with buf_16 cells, clusters
 of at most 8 sinks (the kit's fanout limit), a trunk buffer every 300 um,
 level balancing so that branches behind clock gates are as deep as free
 ones, and no dummy loads. The builder's dummy loads are inv_16 cells of
-44 fF each, which held leaf nets over the slew cap once routed. The
+44 fF each, which hold leaf nets over the slew cap once routed. The
 builder moves each root mux to the centre of its sinks, so a buf_16 beside
-each clock port drives the wire to the mux; scan_clk, which feeds all three
-muxes, gets its buffer once the tree is built, because with it in place
-earlier the builder leaves the muxes at the ports, each driving a whole
-trunk.
+each clock port drives the wire to the mux. The scan_clk buffer, which
+feeds all three muxes, is inserted once the tree is built, because with
+the buffer already in place the builder leaves the muxes at the ports,
+each driving a whole trunk.
 
 Clock nets are routed on Metal4 and Metal5, which have a quarter of
 Metal2's resistance, and the trunk nets (those that drive only tree cells)
-at double width and spacing. The rule on every clock net overflowed the
-global route round the clustered leaf buffers. The wire estimates of the
-tree stage use the resistance and capacitance of those two layers.
+at double width and spacing. Leaf nets keep the default rule, because the
+wider rule on every clock net overflows the global route round the
+clustered leaf buffers. The wire estimates of the tree stage use the
+resistance and capacitance of those two layers.
 
 After the tree, a leaf net whose far loads break the slew cap has those
 loads moved to a buffer of their own, and a tree buffer with more than 8
 loads (the builder leaves 16 where a small tree has no middle levels) is
 cloned on its input net, each copy taking the loads on one side. A clock
 gate (sg13g2_slgcp_1, the kit's only gate with a test enable) whose loads
-break the slew cap gets a buf_16 beside it that takes all its loads: the
-gate is too weak for a tree net, and moving its far loads to a buffer of
-their own left a chain of one-load buffers behind u_swap.act_clk in run 9.
-The builder balances each gated branch to the free ones by delay cells
-ahead of the gate, and counts the gate as a fast stage, so after these
-fixes, while a gate's registers' mean arrival stays later than the
-clock's mean by more than 0.06 ns, the gate leaves the delay cell ahead
-of it and joins that cell's input net; a cell left with no load is
-removed (flow/gate_latency.tcl). The step is 0.03 ns since run 25 (0.06
-ns before: in run 23 u_corr's bank gate, 0.060 ns late, kept its cell and
-core_clk's skew was 0.666 ns). In run 18 u_corr's bank gate shared its
-delay cell with the flush gate, and its registers ended 0.4 ns later
-than the mean once routed. The SDC caps the slew on core_clk's tree
-at 0.30 ns, the lower end of the range for which the SRAMs' input hold is
-specified.
+break the slew cap gets a buf_16 beside it that takes all its loads,
+because the gate is too weak to drive a tree net.
 
-The tree is judged on the parasitics of its global route, once its nets
-are routed, not on placement estimates: ``make grt`` runs the clock check
-on them (section 11). The ECO after detailed routing changes no clock
-cell, and holds the trunk nets out of its router, so that their
-double-width wires come through (section 10; run 26b: 116.0 of 118.7 mm
-of trunk at 0.4 um). Clock loads across an SRAM from their tree buffer get a driver on
-their side (flow/clock_channels.tcl): the buffer moves to them if all its
-loads are across, otherwise a copy on its input net takes them. The input
-net then reaches across the column; where its loads lie beyond 450 um
-(1.5 times the tree's buffer distance) of its driver, they move to a
-repeater beside the nearest of them, one on each side of the column
-where two or more loads lie beyond 300 um on that side (run 23). In run
-21 one such net left two tree pins at 0.372 and 0.359 ns, over the slew
-cap, and in run 22 u_corr's bank clock root, whose far loads lie 335 to
-428 um from its driver above and below it in the column, two more (0.322
-and 0.316 ns); behind the repeaters of each side, run 26b's worst tree
-pin is 0.267 ns at the slow corner. The trials that chose this tree, each judged so, are in
-run 13.
+The builder balances each gated branch to the free ones by delay cells
+ahead of the gate and counts the gate as a fast stage, so gated registers
+arrive late. While a gate's registers' mean arrival is later than the
+clock's mean by more than 0.03 ns, the gate leaves the delay cell ahead of
+it and joins that cell's input net, and a cell left with no load is
+removed (flow/gate_latency.tcl). The step is small because the arrivals
+are read on placement estimates, which miss the detours of the routed
+tree. The SDC caps the slew on core_clk's tree at 0.30 ns, the lower end
+of the range for which the SRAMs' input hold is specified.
+
+Clock loads that lie across an SRAM from their tree buffer get a driver
+on their side (flow/clock_channels.tcl). The buffer moves to them if all
+its loads are across, and otherwise a copy on its input net takes them.
+The input net then reaches across the column. Where its loads lie beyond
+450 um (1.5 times the tree's buffer distance) of its driver, they move to
+a repeater beside the nearest of them, one on each side of the column
+where two or more loads lie beyond 300 um on that side.
+
+The tree is judged on the parasitics of its global route, not on
+placement estimates, so ``make grt`` runs the clock check (section 11)
+once the clock nets are routed.
 
 7.2 Crossings
 -------------
@@ -289,12 +280,23 @@ clock after the pin falls, the ports work on until then, and the clocks
 must run for it to take effect at all.
 
 The SRAM enables and write enables of the keystream, context and CIR banks
-have no reset. Their inputs come from cleared state, so a write issued up
-to and including the edge at which a core reset takes effect is performed
-at the next edge, and none is issued after it. A flop that loads a 1 at the edge at which its reset takes
-effect is cleared just after it, and its loads see the cleared value at the
-next edge. The read data crosses to host_clk behind the acknowledge level
-and holds while a core reset clears that level, so a read that the core
+take their inputs from cleared state, so a write issued up to and
+including the edge at which a core reset takes effect is performed at the
+next edge, and none is issued after it. A flop that loads a 1 at the
+edge at which its reset takes effect is cleared just after it, and its
+loads see the cleared value at the next edge.
+
+The core's read data register (u_regs ``response_rdata_q``) is loaded one
+cycle after an access completes, from a word register
+(``response_word_q``) when the registered done flag (``response_done_q``)
+is set. Both of those flops are cleared by the core reset, so in the cycle
+after a core reset takes effect no cleared flop reaches the read data
+register through logic, and only the two flops' own clear-to-output arcs
+do. The acknowledge level rises at the core_clk edge at which the read
+data register loads. host_clk samples the data at least two host_clk
+edges after the synchronized level rises, so the data, bounded at 7.512 ns
+as a crossing, has long settled (host_clk period 16.03 ns). The data holds
+while a core reset clears the acknowledge level, so a read that the core
 performed before the reset is either acknowledged with its word before the
 host side sees the reset, or performed again after it.
 
@@ -314,21 +316,21 @@ after the pointer settled. A core reset clears both pointers, the read side
 at its reset and the write side by a synchronous clear, with the same
 timing.
 
-The clears of a reset reach the flops through a buffer tree. The setup
-repair after the clock tree works to a bound of 2.5 ns from the
-synchronizer's clock pin to every clear pin (flow/reset_trees.tcl), since
-the fanout repair alone built the core reset as a chain of small buffers,
-4.9 ns deep at the slow corner (run 34). In run 37 it sized that net to
-buf_16 cells and ended 0.2 ns over the bound. The bound stays in the SDC
-that later stages write, and the ECO judges its rounds without it
-(flow/reset_trees_off.tcl). The paths from the cleared flops
-onward, through their clear-to-output arcs, are timed by
-scripts/reset_timing.sh, which sign-off does not do. It judges the data
-pins of flops outside the asserting reset, the SRAM and clock gate inputs
-and the output ports. A flop held by its own clear is not judged, res_data
-and host_rdata are judged through their qualifiers res_valid and
-host_ack, and registers whose value after a core reset is rewritten
-before any use are listed, each with its reason, in
+The clears of each reset reach their flops through a buffer tree. The
+setup repair after the clock tree bounds each tree at 2.5 ns from its
+synchronizer's clock pin to every clear pin (flow/reset_trees.tcl),
+because the fanout repair alone builds a reset net as a chain of small
+buffers, which leaves too little of the cycle to the paths beyond the
+cleared flops. The bound is not a sign-off constraint, so it is taken off
+for the ECO (flow/reset_trees_off.tcl).
+
+The paths from the cleared flops onward, through their clear-to-output
+arcs, are timed by scripts/reset_timing.sh, since sign-off does not time
+them. It judges the data pins of flops outside the asserting reset, the
+SRAM and clock gate inputs and the output ports. A flop held by its own
+clear is not judged, res_data and host_rdata are judged through their
+qualifiers res_valid and host_ack, and registers whose value after a core
+reset is rewritten before any use are listed, each with its reason, in
 tests/resets/dead_after_reset.txt. The mid-cycle reset bench sets each
 listed register to an unknown value at the edge at which a core reset
 takes effect and at the next, and fails if that value reaches an enabled
@@ -349,11 +351,11 @@ The modes are ``func`` (test_mode = 0, scan_en = 0) and ``shift``
 constant and times scan_en as an input at 20% of the scan period, so it
 covers the capture cycles (scan_en = 0, every domain on scan_clk) and the
 enable's net as well as the shift. The flow times both modes at once, with
-test_mode and scan_en free, so it repairs hold on both. Every flop except the synchronizers' first
-stages is a scan flop. There are 8 chains, none longer than 1,000 flops and
-none crossing a clock domain. Clock gates enable on FIFO entries, the
-sample line, each group of 8 taps, the record FIFO and register banks,
-with the test enable driven by ``scan_en``.
+test_mode and scan_en free, so it repairs hold on both. Every flop except
+the synchronizers' first stages is a scan flop. There are 8 chains, none
+longer than 1,000 flops and none crossing a clock domain. Clock gates
+enable on FIFO entries, the sample line, each group of 8 taps, the record
+FIFO and register banks, with the test enable driven by ``scan_en``.
 
 8 Scheduled SRAM clock offset
 =============================
@@ -366,25 +368,20 @@ delay and shrinks to about 0.3 ns at the fast corner.
 Without the offset about 1,000 SRAM inputs need up to 1.15 ns of hold
 delay at the slow corner. With it the SRAM inputs keep at least 5 ns of
 setup slack, the registered reads gain 0.6 ns, and the read capture keeps
-about 1.1 ns of hold at the fast corner. Fast-corner SRAM input hold is
-budgeted with the 0.3 ns value (0.33 to 0.43 ns required). The tree builder
-ignores pin latencies, so the offset is built after clock tree synthesis
-by a script.
+about 1.1 ns of hold at the fast corner. The tree builder ignores pin
+latencies, so the offset is built after clock tree synthesis by a script.
 
 The SRAM clock pins are disconnected before the tree is built. Afterwards
 each SRAM gets a branch of buf_16 cells, one for every 300 to 500 um from
 the tap to its clock pins. The tap is an ungated core_clk net below the
 root mux, never one behind a clock gate, with fewer than 8 loads counting
 the branches already on it. The root mux (a mux2_2) drives the whole
-tree, and any load on its net slows every register: SRAM branches there
-made every register 0.46 ns later (run 19), two buffer inputs beside it
-0.11 ns (run 20). Candidate taps and branch lengths are ranked by an
-estimate of their arrival, the six best are built and timed at the slow
-corner on placement estimates, and the one nearest the target is kept;
-the register mean is taken again after each branch. The target is the
-slow corner's offset plus 0.08 ns, since routed branches arrived up to
-0.13 ns later than their placement estimate in run 18. The ECO after
-detailed routing changes no clock net.
+tree, so a load on its own net would slow every register. Candidate taps
+and branch lengths are ranked by an estimate of their arrival, the six
+best are built and timed at the slow corner on placement estimates, and
+the one nearest the target is kept. The register mean is taken again
+after each branch. The target is the slow corner's offset plus 0.08 ns,
+because routed branches arrive later than their placement estimates.
 
 The offset is made of tree buffer delay, so its target at the typical and
 fast corners is the slow target scaled by the delay of the branch's
@@ -405,41 +402,20 @@ no offset beyond 0.8 ns.
    =======  ================  =========
 
 An achieved offset is the register mean less the pin's latency, and each
-scales with its own mix of cell and wire delay. Wire capacitance scales by
-0.89 and 0.79 from the slow corner to the typical and fast ones, while cell
-delay scales by about 0.70 and 0.50. The register mean scales by 0.651 and
-0.451 (run 30b). The branches scale as follows in run 30b.
-
-.. table:: Offsets by branch, run 30b
-
-   ============  ===================  ===================  ===================  ===================
-   Branch        Slow offset (ns)     Typical (ns), ratio  Fast (ns), ratio     Latency ratio,
-                                                                                typical and fast
-   ============  ===================  ===================  ===================  ===================
-   u_ks0, u_ks1  0.643 to 0.648       0.407 to 0.411,      0.275 to 0.278,      0.66, 0.46
-                                      0.63                 0.43
-   u_ctx         0.643                0.423, 0.66          0.296, 0.46          0.65, 0.45
-   u_cir0 to     0.550 to 0.570       0.327 to 0.353,      0.207 to 0.233,      0.66 to 0.67,
-   u_cir3                             0.59 to 0.62         0.38 to 0.41         0.47 to 0.48
-   ============  ===================  ===================  ===================  ===================
-
-The keystream and context branches are short, and their latency scales
-with the register mean, so their offsets scale by about 0.65 and 0.45.
-They start 0.043 to 0.048 ns above the slow target and land within
-0.025 ns of the scaled ones. The CIR branches run beside the channel
+scales with its own mix of cell and wire delay. From the slow corner to
+the typical and fast ones, wire capacitance scales by 0.89 and 0.79 and
+cell delay by about 0.70 and 0.50. The keystream and context branches are
+short, and their latency scales with the register mean, so their offsets
+follow the scaled targets. The CIR branches run beside the channel
 repeaters along the CIR column, so a larger part of their latency is wire
-delay, which shrinks less at the faster corners. Their offsets start
-0.030 to 0.050 ns below the slow target and fall 0.067 to 0.093 ns short
-at the typical and fast corners, within the tolerance.
+delay, which shrinks less at the faster corners. Their offsets fall below
+the scaled targets at the typical and fast corners.
 
-The fast-corner SRAM input hold was budgeted with the 0.30 ns offset. The
-SRAMs require 0.33 to 0.43 ns of input hold at the fast corner, so with
-0.30 ns the launching register and its wire must add 0.03 to 0.13 ns. With
-the CIR branches' achieved 0.207 ns (u_cir1) they must add 0.12 to
-0.22 ns, which the clock-to-output of the CIR write registers covers. In
-run 30b the worst fast-corner hold at a CIR input is +0.118 ns
-(u_cir0.u_mem/A_DIN[25]) and at any SRAM input +0.068 ns
-(u_ks1.u_mem/A_DIN[55]).
+The fast-corner SRAM input hold is budgeted with the 0.30 ns offset. The
+SRAMs require 0.33 to 0.43 ns of input hold at the fast corner, so the
+launching register and its wire must add 0.03 to 0.13 ns. At the lowest
+CIR offset (0.207 ns at u_cir1, run 30b) they must add 0.12 to 0.22 ns,
+which the clock-to-output of the CIR write registers covers.
 
 9 Floorplan
 ===========
@@ -453,10 +429,7 @@ keep-out. The estimate before synthesis is 550,000 um2 of standard cells
 and 621,917 um2 of macros, 1,171,917 um2 together, which needs 2,211,000
 um2 outside the keep-out. A core of about 1,500 x 1,500 um with 30 um from
 core to die for the ring gives this. The floorplan script computes the
-size from the synthesized netlist, so the figures in the run records
-replace these. In run 10 it took 34,586 cells of 636,025 um2 (5,806 scan
-flops) from that netlist, which gave a core of 1,560.96 x 1,561.14 um and
-a die of 1,621.44 x 1,621.62 um (2.629 mm2).
+size from the synthesized netlist.
 
 9.2 Keep-out
 ------------
@@ -465,16 +438,16 @@ The keep-out holds the baseband PLL's loop filter at the die's north-west
 corner, 15% of the die width by 20% of its height. It is blocked for
 placement and on every routing and supply layer. Rows end one site east
 of it and one row below it, because a cell's wells, implants and Metal1
-rails reach up to 0.39 um beyond its outline (run 10's fill cells did).
-The stock power ring is a closed rectangle and would cross it, so the ring
-is drawn by script with a notch around it.
+rails reach up to 0.39 um beyond its outline. The stock power ring is a
+closed rectangle and would cross it, so the ring is drawn by script with a
+notch around it.
 
 9.3 Macros
 ----------
 
 Macros face their pins (all on the bottom edge, Metal2) to logic or to a
-shared channel. The first placement, in core coordinates from the
-south-west corner, is the following.
+shared channel. They are placed as follows, in core coordinates from the
+south-west corner.
 
 .. table:: Macro placement
 
@@ -490,20 +463,26 @@ south-west corner, is the following.
                    timestamp region
    ==============  ===============================================  ===========
 
-Channels A and B are soft placement blockages, so global placement keeps
-logic out of them while the legalizer and the repairs may still use them.
-Logic inside a channel adds its own nets to the channel's west mouth,
-which the two banks' pin nets already fill. With about 880 cells placed
-in channel B, global routing overflowed 100 to 500 horizontal edges at its
-mouth and did not converge (run 34). Global routing keeps a reserve of
-0.65 on Metal2, 0.20 on Metal3 and none on Metal5, and placement's own
-estimate keeps 0.65, 0.50 and 0.15, so that placement spreads cells from
-a congestion that routing can still absorb (flow/fastroute.tcl,
-flow/grt_layers.tcl).
-
 Macros placed back to back keep at least 1 um between them (2 um here).
 Abutted, the macros' Metal2 stops 0.03 um inside their edges and breaks
 Metal2 spacing, which the LEF abstract does not show.
+
+The write-data registers of each CIR bank (u_corr ``bank_data_q``, the
+drivers of the bank's A_DIN pins) are placed in the bank's channel beside
+their pins before global placement and held there through it
+(flow/bank_registers.tcl). Channels A and B are soft placement blockages,
+so global placement keeps other logic out of them while the legalizer and
+the repairs may still use them. Logic inside a channel would add its own
+nets to the channel's west mouth, which the two banks' pin nets already
+fill. Each shared tie cell is placed at the centre of the pins that it
+drives, outside the SRAM halos (flow/ties.tcl). With the bank registers in
+their channels and each tie among its loads, no bank clock leaf or tie net
+runs across the block.
+
+Global routing keeps a reserve of 0.65 on Metal2, 0.20 on Metal3 and none
+on Metal5, and placement's own estimate keeps 0.65, 0.50 and 0.15, so that
+placement spreads cells from a congestion that routing can still absorb
+(flow/fastroute.tcl, flow/grt_layers.tcl).
 
 9.4 Logic and pins
 ------------------
@@ -558,30 +537,22 @@ The cell estimate before synthesis is the following.
    total                                     5,700  17,000
    ========================================  =====  ===========
 
-``TAPS`` is set after the first synthesis within 48 to 64 to come nearest
-32,000 placed instances. Logic is not added to reach a size.
-
-The first synthesis, at 64 taps, gave 47,847 cells, of which 10,481 were
-buffers that ABC inserts and the floorplan removes, and 6,421 flops. Every
-flop of the kit has a reset pin, so the 6,194 flops without a reset each
-got a tie cell. After placement and repair the design had 50,036
-instances, well above the target. A mapped synthesis of the same RTL at
-48 taps gives 83% of the cells of the 64-tap build (25,270 against 30,306
-with the same script), which brings the placed count nearest 32,000. The
-block is therefore built with 48 taps. The sample line is then 7 beats and
-the swap 18 cycles. The run records give the placed figures.
+``TAPS`` may be set within 48 to 64 and is 48, the value that comes
+nearest 32,000 placed instances. At 64 taps the placed design holds
+50,036 instances (run 1). A mapped synthesis at 48 taps holds 83% of the
+cells of one at 64 taps (25,270 against 30,306, run 1). At 48 taps the
+sample line is 7 beats and the swap 18 cycles. Logic is not added to
+reach a size.
 
 The statement of work, section Scope, estimates about 32,000 placed
-standard cells. At 48 taps the routed block holds about 44,000. Run 10
-placed 43,812 standard cells of 788,696 um2 beside the seven SRAMs (run
-26b, the closing run: 43,374 of 784,790 um2), and the synthesized netlist of the frozen RTL (commit 36a6a73) holds 42,434 cells. The difference comes
-from the kit. Every flop of the kit has a reset pin, so flops without a
-reset need tie cells (1,435 in run 10, each shared by up to eight pins),
-and the kit's fanout limit of 8 buffers the wide control nets of the taps
-(4,205 fanout buffers in run 10). The planned size is therefore about
-44,000 placed standard cells at 48 taps, with seven SRAMs. The design is
-neither padded nor cut to move this figure, and the cell ceiling of the
-limits (64,000) stays.
+standard cells. At 48 taps the block holds about 44,000 (43,822 standard
+cells of 793,156 um2 beside the seven SRAMs in run 37). The difference
+comes from the kit. Every flop of the kit has a reset pin, so flops
+without a reset need tie cells, each shared by up to eight pins, and the
+kit's fanout limit of 8 buffers the wide control nets of the taps. The
+planned size is therefore about 44,000 placed standard cells at 48 taps,
+with seven SRAMs. The design is neither padded nor cut to move this
+figure, and the cell ceiling of the limits (64,000) stays.
 
 10.2 Timing
 -----------
@@ -589,129 +560,115 @@ limits (64,000) stays.
 Budgets at the slow corner (7.512 ns, 5% derate, 0.225 ns uncertainty) are
 the following. The accumulate path (sample line, 8:1 select, 16-bit add or
 subtract, accumulator) is about 4 ns. The flush path (16:1 select over the
-array) is registered twice before the SRAM. SRAM reads keep about 1.6 ns
-after access, derate, uncertainty and setup, plus the 0.6 ns offset.
-Sample inputs are timed against the pin edge with smp_clk's insertion
-delay of about 1 to 1.4 ns at the slow corner, so each needs 0.4 to 1.3 ns
-of hold delay there (two or three delay cells, about 1% of cell area), and
-setup keeps about 4 ns. Hold buffers stay under 8% of standard-cell area.
+array) is registered twice before the SRAM. SRAM reads keep the margin
+derived in section 6. Sample inputs are timed against the pin edge with
+smp_clk's insertion delay of about 1 to 1.4 ns at the slow corner, so each
+needs 0.4 to 1.3 ns of hold delay there (two or three delay cells, about
+1% of cell area), and setup keeps about 4 ns. Hold buffers stay under 8%
+of standard-cell area.
 
 10.3 Repair on the global route and after routing
 --------------------------------------------------
 
 Placement estimates run each net straight over the SRAMs, but routed wires
-go round them: in run 6, gates of size 1 drove up to 0.24 pF, and setup
-missed by 4 ns. Slew, capacitance and setup are therefore repaired on the
+go round them. Slew, capacitance and setup are therefore repaired on the
 global route's parasitics, with a setup margin of 0.2 ns for what detailed
 routing adds. The flow's hold repair there legalizes after every buffer
-(15 minutes for 30 of 202 endpoints on run 10's database), so hold is
-repaired after the tree and in the ECO only. The incremental route after
-that repair lengthens some of the nets that it repaired (run 18: -0.024
-ns at the repair, -0.567 ns in the stage's database), so the design and
-setup repair run once more on the routes as they then stand, before the
-database is written (flow/grt_parasitics.tcl; run 21: +0.277 ns). The
-kit's transition limit of 2.5 ns let a size-1 gate drive a long net
-through both repairs, and detailed routing then lost 1.58 ns of setup on
-such a net (run 21: -1.304 ns before the ECO). Both repairs on the global
-route therefore hold data nets to 40% of the transition limit (1.0 ns)
-and 70% of the capacitance limit (0.21 pF) (flow/grt_repair.tcl). In run
-22 that repair buffered 251 nets and resized 137 cells, took 25 minutes,
-and the loss fell to 0.755 ns (+0.209 ns on the global route, -0.546 ns
-before the ECO, target 0.3 ns), again on one long net behind a size-1
-gate (an o21ai_1 driving 0.093 pF at 1.4 ns of slew once routed). Those
-repairs had timed the wires at the platform's capacitance, while
-sign-off's slow corner scales the extraction's by 1.12: run 22's
-netlist, +0.209 ns on the flow's estimate, read -0.219 ns with the
-estimate so scaled. Since run 26 the repairs on the global route see
-each corner's capacitance (1.12 slow, 0.88 fast; the estimate that make
-grt judges the trees on is written with the platform's values and
-scaled by make grt itself), and detailed routing lost 0.071 ns (+0.190
-ns on the global route, +0.119 ns before the ECO). The ECO repairs what
-is left.
+and is too slow for this design, so hold is repaired after the tree and in
+the ECO only. The incremental route after that repair lengthens some of
+the nets that it repaired, so the design and setup repair run once more on
+the routes as they then stand, before the database is written
+(flow/grt_parasitics.tcl).
+
+Both repairs on the global route hold data nets to 40% of the transition
+limit (1.0 ns) and 70% of the capacitance limit (0.21 pF)
+(flow/grt_repair.tcl). The kit's transition limit of 2.5 ns would let a
+size-1 gate drive a long net through both repairs, and such a net loses
+much of its setup slack once detailed-routed. The repairs see each
+corner's capacitance, scaled from the platform's by 1.12 at the slow
+corner and 0.88 at the fast one as sign-off scales the extraction. The
+estimate that ``make grt`` judges the trees on is written with the
+platform's values and scaled by ``make grt`` itself.
 
 The last repair is an ECO on the routed database (``make eco``,
-flow/eco.tcl):
+flow/eco.tcl). It holds the following steps.
 
-#. extraction with the platform's OpenRCX rules, in a session of its own;
-   the slow and fast corners take that extraction with the capacitance
+#. Extraction with the platform's OpenRCX rules, in a session of its own.
+   The slow and fast corners take that extraction with the capacitance
    unit scaled by 1.12 and 0.88, as sign-off's corner files do, so the
-   ECO's timing before repair equals sign-off's (run 6: -4.028 ns setup,
-   -0.158 ns hold in both);
-#. repair_design with margins of 35% on slew and 25% on capacitance
-   (sign-off holds each pin to 80% of its Liberty limit, and the new route
-   with its antenna diodes raised nine SRAM address pins by up to 0.05 ns
-   over a repair with 20% in run 9), then a buf_8 beside the driver of
-   every net still over a slew or capacitance limit or whose driver's slew
-   is over 1 ns (a flop above u_cir3 into a data pin on its lower edge, for
-   instance), setup repair with a margin of 0.35 ns and hold repair with
-   0.12 ns, both corners loaded, and setup repair again; no clock cell is
-   added, moved or resized;
-#. legalization with every cell that repair left alone locked;
-#. the wires of the changed nets only are removed, and a global route and
-   a detailed route of the session route those nets. A clock net is among
-   them only where setup repair resized one of its registers. Until run
-   11 every signal wire was removed and the whole design routed again,
-   because the router stopped with DRT-1010 on wires at off-grid SRAM and
-   port pins; that router had read a database which the session had just
-   extracted, and extraction drops the router's patches from the database
-   in memory. With the extraction in its own session the router reads its
-   wires back without a fault (run 12). The clock trunk nets under the
-   double-width rule keep the route stage's wires, held out of the router
-   while it runs (flow/eco_protect.tcl): each stands as special shapes of
-   its wire's segments and vias, with its wire detached, its pins
-   disconnected and its guides cleared, and gets its wire back after the
-   route. Read back under the rule, their wires lost pin connections and
-   area patches (run 14: 200 open nets); routed again under the rule they
-   came out up to 28% longer (run 15); read back without the rule they
-   were written at the default width (runs 18 to 22). A held trunk that a
-   routing fault names, with every held trunk within 2 um of the fault,
-   is written to a file, and the stage runs again with those trunks
-   released from their rule and routed with the changed nets (run 26:
-   four trunks);
-#. the database is written, and flow/route_check.py names each net whose
-   written wires do not join all its pins or leave a floating piece (run
-   18: three trunk nets after the first route). Those nets lose their
-   wires and are routed again at the default width, and the check runs
-   again, up to five times; routed again under the rule, such nets broke
-   metal spacing in 278 places at sign-off (run 17);
-#. antenna repair; the database is extracted in a session of its own
-   (flow/eco_extract.tcl);
-#. while setup, hold or an electrical limit still fails, a second round on
-   that extraction, and a third after a kept second: repair as above with
-   margins of 0.15 ns on setup and 0.06 ns on hold, legalization, the
-   changed nets routed again and the route check. A round's database
-   replaces the one before only if it routes without faults or open nets
-   and no figure (setup, hold, electrical count) is worse (run 26: the
-   second and third kept, +0.272 ns setup, +0.074 ns hold);
-#. the fix stage (flow/eco_fix.tcl): the held shapes lack the trunks'
-   minimum-area patches, RECT entries of a wire that OpenDB's path
-   iterator does not return, so the stage reads them from a DEF of the
-   design (flow/def_patches.py), and every net with a shape within its
+   ECO's timing before repair equals sign-off's. Extraction drops the
+   router's patches from the database in memory, and a router that reads
+   that database stops with DRT-1010 at off-grid SRAM and port pins, so
+   no route runs in an extracting session.
+#. Repair. repair_design runs with margins of 35% on slew and 25% on
+   capacitance, because sign-off holds each pin to 80% of its Liberty
+   limit and the new route with its antenna diodes adds to both. A buf_8
+   is then placed beside the driver of every net still over a slew or
+   capacitance limit or whose driver's slew is over 1 ns (a flop above
+   u_cir3 into a data pin on its lower edge, for instance). Setup repair
+   with a margin of 0.35 ns and hold repair with 0.12 ns follow, both
+   corners loaded, and setup repair again. No clock cell is added, moved
+   or resized.
+#. Legalization with every cell that repair left alone locked.
+#. Route of the changed nets. Their wires only are removed, and a global
+   route and a detailed route of the session route those nets. A clock
+   net is among them only where setup repair resized one of its
+   registers. The clock trunk nets under the double-width rule keep the
+   route stage's wires and are held out of the router while it runs
+   (flow/eco_protect.tcl). Each stands as special shapes of its wire's
+   segments and vias, with its wire detached, its pins disconnected and
+   its guides cleared, and gets its wire back after the route. The router
+   cannot keep such a wire otherwise. Read back under the rule, the wire
+   loses pin connections and area patches, routed again under the rule it
+   comes out longer, and read back without the rule it is written at the
+   default width. A held trunk that a routing fault names, with every
+   held trunk within 2 um of the fault, is written to a file, and the
+   stage runs again with those trunks released from their rule and routed
+   with the changed nets.
+#. Route check. The database is written, and flow/route_check.py names
+   each net whose written wires do not join all its pins or leave a
+   floating piece. Those nets lose their wires and are routed again at
+   the default width, because routed again under the rule they break
+   metal spacing. The check runs again, up to five times.
+#. Antenna repair, and extraction of the database in a session of its
+   own (flow/eco_extract.tcl).
+#. Further rounds. While setup, hold or an electrical limit still fails,
+   a second round runs on that extraction, and a third after a kept
+   second. A round repeats the repair above with margins of 0.15 ns on
+   setup and 0.06 ns on hold, the legalization, the route of the changed
+   nets and the route check. A round's database replaces the one before
+   only if it routes without faults or open nets and no figure (setup,
+   hold, electrical count) is worse.
+#. The fix stage (flow/eco_fix.tcl). The held shapes lack the trunks'
+   minimum-area patches, which are RECT entries of a wire that OpenDB's
+   path iterator does not return, so the stage reads them from a DEF of
+   the design (flow/def_patches.py). Every net with a shape within its
    layer's minimum spacing of one is routed again with the trunks and
-   their patches held (run 26: three nets, one of them across a patch on
-   Metal3).
+   their patches held.
 
 11 Sign-off
 ===========
 
 The level is ``mra`` in both modes at the slow, typical and fast corners.
 The locked limits hold the clocks, port budgets, cell ceiling, IR drop
-(3%), routing layers and the goals on ``bench_swap_cycles`` (at most 22)
+(3%), routing layers and the goals on ``bench_swap_cycles`` (section 4)
 and ``bench_stall_cycles`` (0). The project's own scripts measure
-utilization, keep-out, pin sides, macro orientation, insertion delay (at
-most 2.7 ns), skew (0.6 ns, scheduled offsets within 0.15 ns), clock-tree
-slew against the SDC cap, hold-buffer area, TopMetal2 spacing, scan chains
-by shift simulation, and unknown control outputs after reset.
+utilization, keep-out, pin sides, macro orientation, insertion delay and
+skew (section 7.1), the scheduled offsets (section 8), clock-tree slew
+against the SDC cap, hold-buffer area, TopMetal2 spacing, scan chains by
+shift simulation, unknown control outputs after reset, and the reset
+assertion paths (section 7.3).
 
 11.1 Surviving mutants
 ----------------------
 
 Sign-off's mutants check draws 30 mutants over all modules and 20 more in
-control logic. Seven of them survive every run of the bench, and none can
-be caught by a test that keeps to the datasheet, since each changes no
-output under any input sequence that the datasheet allows. The reasons below were argued from the
-RTL and are not proved, since the check's own proof gave no verdict on
-these mutants in its time. The numbers are the check's own.
+control logic. Seven of them survive the bench, and none can be caught by
+a test that keeps to the datasheet, since each changes no output under
+any input sequence that the datasheet allows. The reasons below are
+argued from the RTL and are not proved, since the check's own proof gives
+no verdict on these mutants within its time. The numbers are the check's
+own.
 
 .. table:: Surviving mutants
 
