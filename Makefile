@@ -51,11 +51,13 @@ PLACE_INPUTS     = cat $(FLOW_STAMPS)/floorplan; \
                    $(call config_until,Clock tree)
 
 CTS_INPUTS       = cat $(FLOW_STAMPS)/place; \
-                   sha256sum flow/cts_prepare.tcl flow/clock_nets.tcl flow/scan_balance.tcl flow/clock_slew.tcl flow/clock_channels.tcl flow/gate_latency.tcl flow/sram_offset.tcl flow/post_cts.tcl flow/reset_trees.tcl \
+                   sha256sum flow/cts_prepare.tcl flow/clock_nets.tcl flow/scan_balance.tcl flow/clock_slew.tcl flow/clock_channels.tcl flow/gate_latency.tcl flow/sram_offset.tcl flow/post_cts.tcl flow/reset_trees.tcl flow/reset_arcs.tcl \
+                     tests/resets/dead_after_reset.txt \
                      constraints/mra_schedule.tcl; \
                    $(call config_until,Global routing)
 GRT_INPUTS       = cat $(FLOW_STAMPS)/cts; \
-                   sha256sum flow/fastroute.tcl flow/grt_layers.tcl flow/grt_repair.tcl flow/grt_parasitics.tcl; \
+                   sha256sum flow/fastroute.tcl flow/grt_layers.tcl flow/grt_repair.tcl flow/grt_parasitics.tcl \
+                     flow/reset_arcs.tcl tests/resets/dead_after_reset.txt; \
                    $(call config_until,Detailed routing)
 GRT_CLOCK_INPUTS = cat $(FLOW_STAMPS)/grt; \
                    sha256sum scripts/clock_tree.sh scripts/clock_tree.tcl flow/spef_corners.py \
@@ -65,7 +67,7 @@ ROUTE_INPUTS     = cat $(FLOW_STAMPS)/grt; \
                    sha256sum flow/grt_layers.tcl; \
                    $(call config_until,Finishing)
 ECO_INPUTS       = cat $(FLOW_STAMPS)/route; \
-                   sha256sum flow/eco.tcl flow/eco_protect.tcl flow/eco_extract.tcl flow/reset_trees_off.tcl flow/route_check.py flow/clock_nets.tcl flow/spef_corners.py \
+                   sha256sum flow/eco.tcl flow/eco_protect.tcl flow/eco_extract.tcl flow/reset_trees_off.tcl flow/reset_arcs.tcl tests/resets/dead_after_reset.txt flow/route_check.py flow/clock_nets.tcl flow/spef_corners.py \
                      flow/fastroute.tcl flow/grt_layers.tcl \
                      constraints/mra_schedule.tcl constraints/mra_clocks.tcl constraints/mra_flow.sdc; \
                    $(call config_until,Finishing)

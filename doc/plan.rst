@@ -699,9 +699,9 @@ own.
                                              ten cycles after the context prefetch, which starts 64
                                              pulses before the slot ends. The unit bench of mra_regs
                                              catches it in that unit alone.
-   102   bit 10 of ``u_regs.stall_count_q``  As for mutant 97.
+   101   bit 10 of ``u_regs.stall_count_q``  As for mutant 97.
          stuck at 0
-   105   ``u_timestamp.mag_valid_q`` stuck   crossing_tap_q also takes a hit index while no magnitude is
+   104   ``u_timestamp.mag_valid_q`` stuck   crossing_tap_q also takes a hit index while no magnitude is
          at 1 for ``crossing_tap_q``         valid, but only while found is 0. The record shows the tap
                                              and the time only when found is 1, and found is set in the
                                              same cycle as the correct tap.

@@ -9,8 +9,10 @@
 #
 # A tree buffer whose loads all lie across an SRAM from it moves to their
 # centre. Where only some do, those loads move to a copy of the buffer on
-# its input net, at their centre, so every sink keeps its depth; the input
-# net must have room under the fanout limit of 8.
+# its input net, at their centre, so every sink keeps its depth. Where the
+# input net has no room under the fanout limit of 8, the buffer moves to
+# the centre of all its loads if none of them lies across an SRAM from
+# there.
 #
 # Either way the crossing moves up a level, to the input net, which then
 # reaches across the column, and the global route underestimates its
@@ -99,7 +101,30 @@ foreach port_name {core_clk smp_clk} {
       }
     }
     if {$input_loads >= 8} {
-      utl::warn FLW 947 "[llength $across] loads of [$net getName] lie across an SRAM, and its input net is full"
+      # Input net full: the buffer moves to the centre of all its loads
+      # instead, where none of them lies across an SRAM from it
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set centre_x [expr {$sum_x / [llength $loads]}]
+      set centre_y [expr {$sum_y / [llength $loads]}]
+      set still_across 0
+      foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        incr still_across [across_sram $centre_x $centre_y $x $y]
+      }
+      if {$still_across > 0} {
+        utl::warn FLW 947 "[llength $across] loads of [$net getName] lie across an SRAM, and its input net is full"
+        continue
+      }
+      $inst setLocation $centre_x $centre_y
+      lappend ::channel_inputs $input_net
+      puts "clock_channels: [$inst getName] moved to the centre of its [llength $loads] loads, [llength $across] of them across an SRAM"
+      incr moved
       continue
     }
     set name "[$inst getName]_far"

@@ -28,6 +28,7 @@ set eco_script [info script]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_dr.odb 5_1_grt.sdc
 source [file join [file dirname [info script]] reset_trees_off.tcl]
+source [file join [file dirname [info script]] reset_arcs.tcl]
 set_propagated_clock [all_clocks]
 
 set pass_file $::env(MRA_ECO_PASS)

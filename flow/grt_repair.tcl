@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] grt_layers.tcl]
+source [file join [file dirname [info script]] reset_arcs.tcl]
 
 # ----------------------------------------------------------------------------
 # Wire capacitance of each corner

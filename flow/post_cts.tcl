@@ -79,6 +79,7 @@ set ::clock_tree_built 1
 read_sdc $::env(MRA_SDC)
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] reset_trees.tcl]
+source [file join [file dirname [info script]] reset_arcs.tcl]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
