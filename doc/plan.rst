@@ -216,10 +216,12 @@ of the range for which the SRAMs' input hold is specified.
 Clock loads that lie across an SRAM from their tree buffer get a driver
 on their side (flow/clock_channels.tcl). The buffer moves to them if all
 its loads are across, and otherwise a copy on its input net takes them.
-The input net then reaches across the column. Where its loads lie beyond
-450 um (1.5 times the tree's buffer distance) of its driver, they move to
-a repeater beside the nearest of them, one on each side of the column
-where two or more loads lie beyond 300 um on that side.
+Where the input net already carries 8 loads, the buffer moves to the
+centre of all its loads instead, provided none of them lies across an
+SRAM from there. The input net then reaches across the column. Where two
+or more of its loads lie more than 300 um (the tree's buffer distance)
+from its driver on one side of the column, they move to a repeater beside
+the nearest of them.
 
 The tree is judged on the parasitics of its global route, not on
 placement estimates, so ``make grt`` runs the clock check (section 11)
@@ -322,7 +324,12 @@ synchronizer's clock pin to every clear pin (flow/reset_trees.tcl),
 because the fanout repair alone builds a reset net as a chain of small
 buffers, which leaves too little of the cycle to the paths beyond the
 cleared flops. The bound is not a sign-off constraint, so it is taken off
-for the ECO (flow/reset_trees_off.tcl).
+for the ECO (flow/reset_trees_off.tcl). The repairs after the clock tree,
+on the global route and in the ECO also time the paths beyond the cleared
+flops, through their clear-to-output arcs (flow/reset_arcs.tcl), with the
+same exceptions as the check below. Without this, the logic that decodes
+cleared state into the load enables of flops without a reset is sized for
+its normal paths only, which start about 2.5 ns earlier in the cycle.
 
 The paths from the cleared flops onward, through their clear-to-output
 arcs, are timed by scripts/reset_timing.sh, since sign-off does not time
