@@ -169,13 +169,16 @@ eco: route
 	    test -f $(FLOW_WORK)/eco.pass && break; \
 	    { test -f $(ECO_RELEASE) && test "$$(wc -l < $(ECO_RELEASE))" -gt "$$lines"; } || exit 1; \
 	  done; \
-	  test -f $(FLOW_WORK)/eco.pass; \
-	  $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
+	  test -f $(FLOW_WORK)/eco.pass)
 
-# Nets that the ECO laid across or beside a kept trunk's minimum-area
-# patch, which its router did not see, are routed again (flow/eco_fix.tcl)
+# Fill cells on the ECO's database, then the nets that the ECO laid across
+# or beside a kept trunk's minimum-area patch, which its router did not see,
+# routed again, and the antenna rules checked and repaired on the whole
+# design (flow/eco_fix.tcl). The stage starts from the ECO's 5_2_route.odb,
+# so that it can run again on its own.
 fix: eco
 	$(call stage,fix,$(FIX_INPUTS), \
+	  $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc; \
 	  rm -f $(FLOW_WORK)/fix.pass; \
 	  MRA_FIX_PASS=$(FLOW_WORK)/fix.pass $(ORFS) run RUN_SCRIPT=flow/eco_fix.tcl RUN_LOG_NAME_STEM=5_4_fix; \
 	  test -f $(FLOW_WORK)/fix.pass)

@@ -651,7 +651,13 @@ flow/eco.tcl). It holds the following steps.
    path iterator does not return, so the stage reads them from a DEF of
    the design (flow/def_patches.py). Every net with a shape within its
    layer's minimum spacing of one is routed again with the trunks and
-   their patches held.
+   their patches held. That route can rip up other nets and lay them in
+   new shapes, so the stage then checks the antenna rules on the whole
+   design; where a net breaks one, the fill cells are taken out, diodes
+   are inserted and the nets routed again with the trunks held (at most
+   three rounds), the fill cells are placed again, and the stage fails
+   if any net still breaks a rule. The stage starts with the fill step
+   on the ECO's database, so that it can run again on its own.
 
 11 Sign-off
 ===========

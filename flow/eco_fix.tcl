@@ -2,8 +2,8 @@
 # eco_fix.tcl: nets beside the kept trunks' patches routed again
 # ----------------------------------------------------------------------------
 # Run through the flow's Makefile (make run RUN_SCRIPT=flow/eco_fix.tcl)
-# after the ECO and its fill step, on 5_route.odb, which it writes again;
-# writes the file MRA_FIX_PASS when it ends.
+# after the fill step on the ECO's database, on 5_route.odb, which it
+# writes again; writes the file MRA_FIX_PASS when it ends.
 #
 # While the ECO's router runs, the kept trunks stand as special shapes of
 # their wires' segments and vias (flow/eco_protect.tcl), but not of their
@@ -15,6 +15,13 @@
 # the design (flow/def_patches.py), removes their wires and routes them
 # again with the trunks held, their patches included, and checks that no
 # such net is left.
+#
+# This route can lay nets that it rips up and routes again in new shapes,
+# so the stage then checks the antenna rules on the whole design. Where a
+# net breaks one, the fill cells are taken out, diodes are inserted
+# (repair_antennas, at most three rounds), the nets are routed again with
+# the trunks held and the fill cells are placed again. The stage fails if a
+# net still breaks a rule (report in fix_antennas.log).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -138,10 +145,13 @@ dict for {name trunk} $beside {
   puts "fix:   $name beside $trunk"
 }
 
-if {[dict size $beside] > 0} {
-  dict for {name trunk} $beside {
-    odb::dbWire_destroy [[$block findNet $name] getWire]
-  }
+# The trunks and their patches held as special shapes, a route of the nets
+# without wires (a global route first if grt is 1; after repair_antennas the
+# router takes the guides that it left), and the trunks given back their
+# wires; fails on a routing fault or an unrouted net.
+proc fix_route {patches drc_report grt} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
   set held {}
   foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
@@ -166,10 +176,11 @@ if {[dict size $beside] > 0} {
     }
   }
   puts "fix: $count patches held with the trunks"
-  source $::env(FASTROUTE_TCL)
-  source [file join $here grt_layers.tcl]
-  global_route -congestion_iterations 30 -verbose
-  set drc_report $::env(REPORTS_DIR)/5_fix_drc.rpt
+  if {$grt} {
+    source $::env(FASTROUTE_TCL)
+    source [file join $::here grt_layers.tcl]
+    global_route -congestion_iterations 30 -verbose
+  }
   file delete -force $drc_report
   detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze_fix.log \
     -or_seed 1 -droute_end_iter 64 -verbose 1
@@ -187,6 +198,38 @@ if {[dict size $beside] > 0} {
   if {$faults > 0} {
     utl::error FLW 994 "the fix left $faults routing faults ($drc_report)"
   }
+}
+
+set changed 0
+if {[dict size $beside] > 0} {
+  dict for {name trunk} $beside {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+  }
+  fix_route $patches $::env(REPORTS_DIR)/5_fix_drc.rpt 1
+  set changed 1
+}
+
+# Antenna rules on the whole design, with diodes where a net breaks one
+set violations [check_antennas]
+puts "fix: $violations nets break an antenna rule"
+if {$violations > 0} {
+  remove_fillers
+  for {set round 1} {$round <= 3 && $violations > 0} {incr round} {
+    repair_antennas
+    fix_route $patches $::env(REPORTS_DIR)/5_fix_antenna_drc.rpt 0
+    set violations [check_antennas]
+    puts "fix: antenna round $round: $violations nets break an antenna rule"
+  }
+  filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
+  set changed 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/fix_antennas.log
+if {$violations > 0} {
+  utl::error FLW 999 "$violations nets still break an antenna rule ($::env(REPORTS_DIR)/fix_antennas.log)"
+}
+
+if {$changed} {
   # The router keeps the layer's rules against the held patches; a net
   # within minimum spacing of one on both axes may stand legally at a
   # corner, so only a net across a patch fails here.

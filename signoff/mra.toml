@@ -104,7 +104,7 @@ reason = "the host request is held in host_clk before its request level rises, a
 scheme = "qualified"
 from   = ["u_regs.response_rdata"]
 to     = ["u_host.host_rdata"]
-reason = "read data is held in core_clk before the acknowledge level rises, and taken in host_clk on the synchronised level"
+reason = "read data is loaded in core_clk at the edge at which the acknowledge level rises and holds until the next access, and is taken in host_clk on the synchronised level, two or more host_clk edges later"
 
 [[crossing]]
 scheme = "other"

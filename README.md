@@ -154,8 +154,8 @@ and GNU make. `.ci/run` installs the Debian packages that it uses.
 | `make grt` | global routing, slew, capacitance and setup repair on its parasitics with each corner's wire capacitance, once more after its incremental route |
 | `make grt-clocks` | the clock check on the global route's parasitics (`reports/.../clock_tree_grt`), a stage of its own since it reads sign-off's mode SDCs; `make route` runs it |
 | `make route` | detailed routing with antenna repair |
-| `make eco` | extraction, repair and a route of the changed nets only on the routed database (flow/eco.tcl), no clock cell changed; the clock trunks are held out of its router (`flow/eco_protect.tcl`) and keep the route stage's double-width wires, a trunk in a routing fault is released from its rule in a new attempt, and nets that `flow/route_check.py` finds open are routed again; a second and a third round on the new extraction while anything still fails, then fill cells |
-| `make fix` | every net within minimum spacing of a kept trunk's minimum-area patch routed again with the trunks and their patches held (`flow/eco_fix.tcl`, `flow/def_patches.py`) |
+| `make eco` | extraction, repair and a route of the changed nets only on the routed database (flow/eco.tcl), no clock cell changed; the clock trunks are held out of its router (`flow/eco_protect.tcl`) and keep the route stage's double-width wires, a trunk in a routing fault is released from its rule in a new attempt, and nets that `flow/route_check.py` finds open are routed again; a second and a third round on the new extraction while anything still fails |
+| `make fix` | fill cells on the ECO's database, every net within minimum spacing of a kept trunk's minimum-area patch routed again with the trunks and their patches held (`flow/eco_fix.tcl`, `flow/def_patches.py`), then the antenna rules checked on the whole design, with diodes and a new route where a net breaks one |
 | `make final` | extraction, final database, netlist, SPEF and GDS |
 | `make views` | hand-off views in `build/views`: GDS, LEF (obstructions cut to the footprint, antenna areas at the signal pins), Liberty per corner in both modes with late and early arcs, netlist, SPEF (and one per corner), SDC per mode |
 | `make release-views` | copies the text views (LEF, Liberty of both modes, SDC) into `views/`, which sign-off holds equal to the built ones |
