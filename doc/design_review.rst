@@ -102,7 +102,7 @@ comes from runs 28 to 30, CL-18 to CL-20, CL-22 and CL-23 from a reading
 of the hand-off views and constraints, and CL-21 from sign-off's mutants
 check. CL-24 and CL-25 come from RTL simulation at the ports and a
 reading of the reset paths, CL-26 and CL-27 from run 37's sign-off and
-own checks. Runs 30b, 31 and 32 (release 1.2) built one
+own checks, and CL-28 from run 38's sign-off. Runs 30b, 31 and 32 (release 1.2) built one
 layout bit for bit, and run 32, ``make signoff SIGNOFF_FLAGS=--release``
 from a fresh clone of 7163f16, passed every check that covers CL-17 to
 CL-23. Runs 14, 15, 18, 21, 22 and 26 are ``make signoff`` from a fresh clone, at
@@ -294,20 +294,26 @@ R2-4 passes.
           Gray bits settle apart and beats are lost,
           repeated or kept from before the reset,
           mostly without a flag
-   CL-26  a core reset reaches the load enable of     the read data register loads one cycle after    scripts/reset_timing.sh at every corner on    STATUS26
-          the core's read data register, decoded      the access from a word register and the done    the placement, the clock tree and sign-off's
-          from the cleared access state, after the    flag, both cleared by the reset; the flow's     parasitics (fails on run 37's layout,
-          next edge (run 37: -0.776 ns, slow), and    repairs time the clear-to-output arcs, with     -0.776 ns)
+   CL-26  a core reset reaches the load enable of     the read data register loads one cycle after    scripts/reset_timing.sh at every corner on    run 38 passes
+          the core's read data register, decoded      the access from a word register and the done    sign-off's parasitics (fails on run 37's
+          from the cleared access state, after the    flag, both cleared by the reset; the flow's     layout, -0.776 ns)
+          next edge (run 37: -0.776 ns, slow), and    repairs time the clear-to-output arcs, with
           the same structure nearly fails at          the check's own exceptions
           u_host's request registers, u_swap's next
           context and u_window's line gate, since no
           repair times those paths
-   CL-27  the soft blockages over the CIR channels    the write-data registers are held beside their  sign-off clocks and electrical, clock script  STATUS27
-          keep the bank write-data registers and the  pins through global placement, each shared tie  at every corner, the driver distance of
-          SRAMs' tie cells out of them, so one bank   stands at its pins' centre outside the SRAM     every SRAM data and tied pin after placement
+   CL-27  the soft blockages over the CIR channels    the write-data registers are held beside their  sign-off clocks and electrical, clock script  run 38 passes
+          keep the bank write-data registers and the  pins through global placement, each shared tie  at every corner, runs/r38_pin_drivers.tcl on
+          SRAMs' tie cells out of them, so one bank   stands at its pins' centre outside the SRAM     the final database (ties within 51 um)
           clock leaf spans 480 um and one tie net     halos, and a clock buffer whose input net is
           500 um (run 37: 410 ps clock pin slew,      full moves to its loads' centre when no load
           core_clk skew 0.708 ns, 0.630 ns at         lies across an SRAM from there
           u_cir2's BIST address pins)
+   CL-28  the fix stage's route rips up and lays      the fix stage checks the antenna rules on the   sign-off antenna check on run 38 after        run 38 passes
+          again nets other than those it routes, and  whole design after its route, and where a net   the fix stage ran again (one diode inserted)
+          no stage after it checks antennas (run 38:  breaks one inserts diodes, routes again with
+          cir_write_addr[4] at a ratio of 227.14      the trunks held and fails if any net still
+          against 200 on Metal3)                      breaks a rule
    =====  ==========================================  ==============================================  ============================================  =============
+
 

@@ -552,8 +552,8 @@ sample line is 7 beats and the swap 18 cycles. Logic is not added to
 reach a size.
 
 The statement of work, section Scope, estimates about 32,000 placed
-standard cells. At 48 taps the block holds about 44,000 (43,822 standard
-cells of 793,156 um2 beside the seven SRAMs in run 37). The difference
+standard cells. At 48 taps the block holds about 44,000 (43,994 standard
+cells of 797,469 um2 beside the seven SRAMs in run 38). The difference
 comes from the kit. Every flop of the kit has a reset pin, so flops
 without a reset need tie cells, each shared by up to eight pins, and the
 kit's fanout limit of 8 buffers the wide control nets of the taps. The

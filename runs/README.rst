@@ -14,7 +14,7 @@ area in um2. Runs 1 to 5 give the flow's own figures with estimated
 parasitics, and runs 6 to 10 give sign-off's on the extracted layout
 (hold at the fast corner, DRC from the kit's deck; run 7's 38,940 are
 minimum-area faults of the router's lost patches, all but five).
-``signoff.csv`` holds the main figures of run 37, written by ``signoff
+``signoff.csv`` holds the main figures of run 38, written by ``signoff
 run --record`` (run 30b's, released at 7163f16, are at that commit);
 later runs are compared with it. Run 10 is the first
 ``make signoff`` from a fresh clone at one commit, every stage included.
@@ -65,7 +65,11 @@ kept), and run 37 takes run 36S's placement through sign-off
 (``make signoff SIGNOFF_FLAGS=--record`` at af618b9 in that checkout,
 with the views of make release-views). Clock tree figures of runs 34 to
 36 are the flow's, on the placement estimate; the overflow column gives
-the overflowing edges of the global route's last rounds.
+the overflowing edges of the global route's last rounds. Runs 38 and 39
+close the reset mend (r38): run 38 is ``make final`` from a fresh clone of
+61734bb, with the fix stage and the final stage run again at e78c426 in
+the same checkout, and ``make signoff SIGNOFF_FLAGS=--record`` at 1fc1909
+there. RUN39_TEXT
 
 .. table:: Runs
 
@@ -123,6 +127,7 @@ the overflowing edges of the global route's last rounds.
    36S   06df6e8  global      +0.023  ..      +0.050  3-9       ..     ..         r34
                   route
    37    af618b9  sign-off    +0.160  0.00    +0.078  0         0      793,156    r34
+   38    1fc1909  sign-off    +0.362  0.00    +0.022  0         0      797,469    r38
    ====  =======  ==========  ======  ======  ======  ========  =====  =========  ===============
 
 Closure history

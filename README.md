@@ -16,78 +16,64 @@ notes are [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Not signed off.** The RTL at this commit mends the resets: each
-domain's reset asserts and releases on an edge of its own clock, the SRAM
-write controls and the core's read data register have no reset, and the
-abort of an smp reset outranks the pulse of its cycle (plan, section 7.3;
-datasheet, section 10). Run 37 laid it out again, and `make signoff
-SIGNOFF_FLAGS=--record` in its checkout at af618b9 ended in **SIGNOFF FAIL
-mra: 27 passed; failed: clocks, electrical, faults; not applicable: lock,
-frozen, levels, record** (its checkout had no lock folder beside it, and
-the record was being written), with the own checks
-`clock_tree` and `reset_timing` failing. Setup, hold, routing, DRC, LVS,
-IR drop, crossings, equivalence and the benches pass. The misses stand in
-[signoff/pending](signoff/pending) with their figures and causes: the
-soft blockages that cleared the CIR channels for the global route moved
-the bank write-data registers and the SRAMs' BIST tie cells out of the
-channels, so one bank clock leaf and one tie net run about 500 um, and
-the core reset's assertion reaches the load enable of the host read data
-0.776 ns late. The views in `views/` are run 37's. Release 1.2 is commit
-7163f16 (tag `mra-1.2`), signed off by run 32 with the earlier RTL, whose
-README gives its figures. The run history is in
+**Signed off.** Run 38 laid out the RTL and flow of this commit, and `make signoff SIGNOFF_FLAGS=--record` in its checkout at 1fc1909 ended in **SIGNOFF PASS mra: 31 passed; not applicable: frozen, levels, record** (the record was being written, and the block has no frozen database and no lower level). Run 38's flow stages ran from a fresh clone of 61734bb, and its fix and final stages again at e78c426 in the same checkout. A `make signoff` from a fresh clone of one commit has not yet been run on this RTL. The RTL mends the resets: each domain's
+reset asserts and releases on an edge of its own clock, the SRAM write
+controls and the core's read data register have no reset, and the abort
+of an smp reset outranks the pulse of its cycle (plan, section 7.3;
+datasheet, section 10). Nothing stands in [signoff/pending](signoff/pending),
+and every check of the project's own passes. The run history is in
 [runs/](runs/README.rst), and this layout's runs in
-[runs/r34](runs/r34_reset_mend.rst). The flow's ECO and fix stages are
-part of every layout, run 37's included. The trial scripts and patches
-in `runs/` stay outside the build and CI, and each runs at the commit that
-its record names.
+[runs/r38](runs/r38_reset_mend_closure.rst). Release 1.2 is commit
+7163f16, signed off by run 32 with the earlier RTL, whose README gives
+its figures. The flow's ECO and fix stages are part of every layout. The
+trial and measurement scripts and patches in `runs/` stay outside the
+build and CI, and each runs at the commit that its record names.
 
 ## Results
 
-The figures come from run 37, `make signoff SIGNOFF_FLAGS=--record` at
-af618b9 on run 37's final database. Clock figures are read without derate
-from sign-off's extracted parasitics. The statement of work planned about
-32,000 placed cells. The routed block holds about 44,000, because every
-flop of the kit has a reset pin and its fanout limit of 8 buffers the wide
-control nets (plan, section 10.1).
+The figures come from run 38, `make signoff SIGNOFF_FLAGS=--record` at 1fc1909 on run 38's final database. Clock figures are read without derate from sign-off's
+extracted parasitics. The statement of work planned about 32,000 placed
+cells. The routed block holds about 44,000, because every flop of the kit
+has a reset pin and its fanout limit of 8 buffers the wide control nets
+(plan, section 10.1).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at 133.12 MHz, slow corner, 5% OCV | WNS >= 0 | +0.160 ns (u_cir0 B_DOUT[15] to u_regs.cir_capture_q[15]) | sign-off |
-| Hold at slow, typical and fast corners, both modes | >= 0 | +0.078 ns worst (fast, func) | sign-off |
-| Shift mode with scan_en and capture paths timed | >= 0 | setup +24.48 ns, hold +0.091 ns worst (fast) | sign-off |
+| Setup at 133.12 MHz, slow corner, 5% OCV | WNS >= 0 | +0.362 ns (u_cir1 B_DOUT[23] to u_regs.cir_capture_q[55]) | sign-off |
+| Hold at slow, typical and fast corners, both modes | >= 0 | +0.022 ns worst (fast, func, u_keystream.mem_wdata[58] to u_ks0 A_DIN[58]) | sign-off |
+| Shift mode with scan_en and capture paths timed | >= 0 | setup +25.10 ns, hold +0.090 ns worst (fast) | sign-off |
 | Swap time (`bench_swap_cycles`) | <= 22 cycles | 18 | sign-off bench |
 | Stall cycles (`bench_stall_cycles`) | 0 | 0 | sign-off bench |
-| Die area | <= 2,630,000 um2 | 2,624,689 um2 (1,618.56 x 1,621.62 um) | sign-off goals |
-| Placed cells | about 32,000 planned, about 44,000 at 48 taps (ceiling 64,000) | 43,822 standard cells + 7 SRAMs, 793,156 um2 | sign-off, hold-area script |
+| Die area | <= 2,630,000 um2 | 2,627,803 um2 (1,620.48 x 1,621.62 um) | sign-off goals |
+| Placed cells | about 32,000 planned, about 44,000 at 48 taps (ceiling 64,000) | 43,994 standard cells + 7 SRAMs, 797,469 um2 | sign-off, hold-area script |
 | Keep-out, pin sides, macros, routing layers, chains | plan | pass | floorplan check |
-| Insertion delay and skew, each clock | <= 2.7 ns, <= 0.6 ns | **fail**: core_clk skew 0.708 ns; scan_clk skew 0.708 ns and insertion 2.767 ns in shift (slow); all at the bank clock leaf of u_corr.cir_wdata[71] and [73]; smp_clk and host_clk pass | clock script |
-| Scheduled SRAM offset | 0.60 / 0.42 / 0.30 ns +- 0.15 (slow / typ / fast) | 33 of 33 within; worst error -0.137 ns, typical ([views/mra_offsets.rst](views/mra_offsets.rst)) | offset table |
-| Clock-tree slew | <= 0.30 ns (SDC) | **fail**: 4 tree pins over (slow), the same leaf | clock script |
-| Clock pins and clocks (sign-off) | insertion, skew, 150 ps pin slew (typical) | **fail**: 409.97 ps at u_corr.cir_wdata[73] (typical), 7 pins over | sign-off |
-| Slew at every pin (sign-off) | Liberty and SDC limits | **fail**: 0.630 ns at u_cir2's BIST address pins against 0.595 ns (slow) | sign-off |
-| Reset assertion paths (clear to output arcs) | >= 0 | **fail**: -0.776 ns at u_regs.response_rdata (slow); smp and host pass | own script |
-| Hold buffers | < 8% of cell area | 2.44% (1,184 cells, 19,334 um2) | own script |
-| Static IR drop | <= 3% per rail | 0.142% worst | sign-off |
+| Insertion delay and skew, each clock | <= 2.7 ns, <= 0.6 ns | core_clk 1.827 to 2.363 ns, skew 0.536 ns; smp_clk skew 0.184 ns; host_clk skew 0.018 ns; scan_clk in shift 2.066 to 2.602 ns, skew 0.536 ns (slow) | clock script |
+| Scheduled SRAM offset | 0.60 / 0.42 / 0.30 ns +- 0.15 (slow / typ / fast) | 33 of 33 within; worst error +0.111 ns, slow ([views/mra_offsets.rst](views/mra_offsets.rst)) | offset table |
+| Clock-tree slew | <= 0.30 ns (SDC) | 0.202 ns worst (slow) | clock script |
+| Clock pins and clocks (sign-off) | insertion, skew, 150 ps pin slew (typical) | 113.04 ps worst, at u_regs.cir_capture_q[46] (typical) | sign-off |
+| Slew at every pin (sign-off) | Liberty and SDC limits | 0.223 ns at u_ctx A_DIN[23] against 0.595 ns (slow) | sign-off |
+| Reset assertion paths (clear to output arcs) | >= 0 | core +0.655 ns (u_regs.ctx_wmask[62], slow), smp +4.089 ns, host +5.075 ns | own script |
+| Hold buffers | < 8% of cell area | 2.62% (1,279 cells, 20,886 um2) | own script |
+| Static IR drop | <= 3% per rail | 0.192% worst (VDD) | sign-off |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | no line wider than 5 um; pass | own script |
 | Scan shift through every chain | all bits | pass | own script |
 | Control outputs after reset | never unknown | pass | own script |
-| Mid-cycle resets | no SRAM input, crossing source or flop outside the asserting reset changes between edges; dead registers' unknowns reach nothing | pass (61 resets, 10,061 changes; 28 core resets with unknowns set) | own script |
+| Mid-cycle resets | no SRAM input, crossing source or flop outside the asserting reset changes between edges; dead registers' unknowns reach nothing | pass (61 resets, 10,057 changes) | own script |
 | Routing, LVS | clean | clean (0 violations, 0 opens, 0 shorts) | sign-off |
 | DRC (kit deck), antennas | clean | clean | sign-off |
 | Crossings | each listed | pass | sign-off |
-| Faults planted in the design | each caught | 6 of 7 caught; sram_offset_lost not judged, since the clock script fails on the clean layout (`signoff run --only faults` at 8e59626) | sign-off |
+| Faults planted in the design | each caught | 7 of 7 caught | sign-off |
 | Abstract against pin plan, GDS and keep-out | pass | pass | own script |
 | Liberty models against the flat block, both modes | -20 / +40 ps, late and early arcs | pass at every corner, 51 groups (func) and 44 (shift) each, no waiver | own script |
 | Mutants | 85% of 30, 70% of 20 | 86.7% (26 of 30), 85% (17 of 20); the seven survivors listed in the plan, section 11.1 | sign-off |
-| Coverage, lines and branches | 90% | 99.7% (the top bench; an extra bench does not count at a release) | sign-off |
+| Coverage, lines and branches | 90% | 100% (the top bench) | sign-off |
 
 ## Views
 
 The views are written by `make views` into `build/views/` from the final
 database, and the text views are committed in `views/` by `make
 release-views`, where sign-off's `rebuilt` check holds them equal to the
-built ones. The committed views are run 37's, which is not signed off.
-Release 1.2's views are at tag `mra-1.2`.
+built ones. The committed views are run 38's.
 
 | View | Committed | Built by `make views` | Check |
 |---|---|---|---|
@@ -98,35 +84,35 @@ Release 1.2's views are at tag `mra-1.2`.
 | Scheduled SRAM offsets | `views/mra_offsets.rst` | written by the own checks | `scripts/offset_table.py` |
 | GDS, netlist, SPEF (and one per corner) | not committed | `build/views/mra.gds`, `mra.v`, `mra.spef`, `parasitics/` | sign-off |
 
-For the chip, run 37's views differ from release 1.2's in these points.
-The die is 1,618.56 x 1,621.62 um (2.88 um narrower), so the east-edge
-pins move with the edge and the north and south pins by up to 1 um (245 of
-368 pins, the supply pins among them), and the keep-out at the north-west
-corner is 242.88 um wide (243.36 before), still 15% of the width and 20%
-of the height. The pin sides and order, the supply pins' layers and the
-ports are unchanged. Each reset
-takes effect two or three cycles of its clock after its pin falls
-(datasheet, section 10). The build products of run 37 are the following
-(size in bytes, first 16 hex digits of the SHA-256). The GDS and the SPEF
-files hold the time at which they were written, so their checksums differ
-from build to build.
+For the chip, these views differ from release 1.2's in these points.
+The die is 1,620.48 x 1,621.62 um (0.96 um narrower), so the east-edge
+pins move with the edge and the north and south pins by up to 0.96 um
+(199 of 368 pins). The keep-out at the north-west corner is 243.36 um
+wide, as in release 1.2, 15% of the width and 20% of the height. The pin sides and order, the supply pins' layers and the
+ports are unchanged. Each reset takes effect two or three cycles of its
+clock after its pin falls (datasheet, section 10). The core's read data
+and its acknowledge level change at the same core_clk edge, and the host
+takes the data two or more host_clk edges later. The build products of run 38 are
+the following (size in bytes, first 16 hex digits of the SHA-256). The
+GDS and the SPEF files hold the time at which they were written, so their
+checksums differ from build to build.
 
 | Product | Bytes | SHA-256 |
 |---|---|---|
-| `build/views/mra.gds` | 54,439,016 | d8149484f23f146b |
-| `build/views/mra.v` | 5,519,061 | 37f275a43a6bccd6 |
-| `build/views/mra.spef` (typical) | 46,627,664 | 1a9fa4d4ae3b3f41 |
-| `build/views/parasitics/slow_1p08V_125C.spef` | 46,627,667 | ccd4d98077de1a10 |
-| `build/views/parasitics/fast_1p32V_m40C.spef` | 46,627,667 | 4b22efc33bb96122 |
-| `build/views/mra.lef` | 79,914 | f6eded3659c55436 |
-| `build/views/mra_slow.lib` | 349,715 | 75017d6b9dac6474 |
-| `build/views/mra_typ.lib` | 349,697 | edea04ab973dab56 |
-| `build/views/mra_fast.lib` | 349,661 | b893414618bafcc4 |
-| `build/views/mra_shift_slow.lib` | 349,146 | 084829c2d8f6dbdb |
-| `build/views/mra_shift_typ.lib` | 349,163 | f7d3fe96eb4b29cc |
-| `build/views/mra_shift_fast.lib` | 349,196 | 1639be8779ef39d1 |
-| `build/views/mra_func.sdc` | 142,292 | 8760426b155c4590 |
-| `build/views/mra_shift.sdc` | 156,141 | d9b6b228e7a9f24b |
+| `build/views/mra.gds` | 53,896,570 | f2a6ebb5e8567e70 |
+| `build/views/mra.v` | 5,557,851 | f5132a6427135881 |
+| `build/views/mra.spef` (typical) | 45,950,933 | 76d9188058aafbb7 |
+| `build/views/parasitics/slow_1p08V_125C.spef` | 45,950,936 | bfb07490cedeb353 |
+| `build/views/parasitics/fast_1p32V_m40C.spef` | 45,950,936 | c00fbf66b84ccb11 |
+| `build/views/mra.lef` | 79,908 | deefa0ddca84716b |
+| `build/views/mra_slow.lib` | 349,716 | d084359afdfa4418 |
+| `build/views/mra_typ.lib` | 349,700 | 4cb51201781c1ada |
+| `build/views/mra_fast.lib` | 349,677 | aa4f1e073fc771cb |
+| `build/views/mra_shift_slow.lib` | 349,148 | 86ef2113c13ccb2b |
+| `build/views/mra_shift_typ.lib` | 349,164 | 945880bed09b07eb |
+| `build/views/mra_shift_fast.lib` | 349,191 | 443c2482483f8da6 |
+| `build/views/mra_func.sdc` | 142,770 | 19b53fae605aaecc |
+| `build/views/mra_shift.sdc` | 160,473 | 977c0423fa5dba0e |
 
 The chip-level notes are in the integration notes: the models' arcs and
 derate (section 2), the keep-out, which the chip holds with its own
