@@ -69,7 +69,10 @@ the overflowing edges of the global route's last rounds. Runs 38 and 39
 close the reset mend (r38): run 38 is ``make final`` from a fresh clone of
 61734bb, with the fix stage and the final stage run again at e78c426 in
 the same checkout, and ``make signoff SIGNOFF_FLAGS=--record`` at 1fc1909
-there. RUN39_TEXT
+there. Run 39 is ``make final`` from a fresh clone of 7ce01eb, whose
+flow equals 61734bb's, and ``make signoff SIGNOFF_FLAGS=--release`` at
+406e016 in the same checkout, which ran the fix and final stages again;
+it rebuilt run 38's layout and views bit for bit and signed them off.
 
 .. table:: Runs
 
@@ -128,6 +131,7 @@ there. RUN39_TEXT
                   route
    37    af618b9  sign-off    +0.160  0.00    +0.078  0         0      793,156    r34
    38    1fc1909  sign-off    +0.362  0.00    +0.022  0         0      797,469    r38
+   39    406e016  release     +0.362  0.00    +0.022  0         0      797,469    r38
    ====  =======  ==========  ======  ======  ======  ========  =====  =========  ===============
 
 Closure history

@@ -3,7 +3,7 @@
 .. ----------------------------------------------------------------------------
 
 ==============================================
-Run 38: closure of the reset mend
+Runs 38 and 39: closure of the reset mend
 ==============================================
 
 Run 37 laid out the reset mend and missed the clock skew, insertion and
@@ -32,7 +32,7 @@ there, and one change mends both:
   clear-to-output arcs with the check's own exceptions
   (flow/reset_arcs.tcl), so that they repair these paths too.
 
-The run used 8 threads on one machine.
+Every run used 8 threads on one machine.
 
 Run 38
 ======
@@ -123,10 +123,48 @@ The worst setup path runs from u_cir1's B_DOUT[23] to
 u_regs.cir_capture_q[55] (+0.362 ns), and the worst hold path from
 u_keystream.mem_wdata[58] to u_ks0's A_DIN[58] (+0.022 ns, fast).
 
+Run 39
+======
+
+``make final`` from a fresh clone of 7ce01eb, whose flow files equal
+61734bb's, then ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12``
+at 406e016 in the same checkout, which ran the fix and final stages again
+with the files of e78c426 and built the views. The flow's logs give the
+same SHA-1 (first 20 hex digits) as run 38 for every stage's database but
+one::
+
+   stage           run 38                  run 39
+   3_5_place_dp    0b03bef771100a0b2744    0b03bef771100a0b2744
+   4_1_cts         ba11d527afdb2fee451f    ba11d527afdb2fee451f
+   5_1_grt         0589d134d59fd96993ca    c80d568edc74f6ece0d8
+   5_2_route       8687cd1ead670b16975e    8687cd1ead670b16975e  (detailed route)
+   5_2_route       68e073e58ccc0faf7173    68e073e58ccc0faf7173  (ECO)
+   5_3_fillcell    d928cd80121554415d3a    d928cd80121554415d3a
+
+The two global-route databases hold the same instances, places, masters,
+nets, connections and routing guides (compared by a dump of each), and
+the detailed route and the ECO wrote the same databases from them, so the difference lies
+in data that the later stages do not read; it was not found.
+
+The sign-off found the views equal to those committed from run 38 and
+the figures within the record's bounds::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      9 of 9 items passed, 1 s
+   PASS  antenna      1 of 1 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  faults       7 of 7 items passed, 237 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS mra: 32 passed; not applicable: frozen, levels
+
+Every own check passed. Every figure of its report equals run 38's but
+coverage, which a release run takes from the top bench alone (99.7% of
+lines and branches, against 100% with the extra bench).
+
 Comparison
 ==========
 
-The figures of run 38 are those of its sign-off at 1fc1909.
+The figures of run 38 are those of its sign-off at 1fc1909. Run 39 gave the same figures.
 
 Pictures of the run: ``pictures/r38_final.png`` (layout, 1,600 pixels),
 ``pictures/r38_clock.png`` (core_clk's tree nets over the floorplan) and

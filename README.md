@@ -16,14 +16,19 @@ notes are [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Signed off.** Run 38 laid out the RTL and flow of this commit, and `make signoff SIGNOFF_FLAGS=--record` in its checkout at 1fc1909 ended in **SIGNOFF PASS mra: 31 passed; not applicable: frozen, levels, record** (the record was being written, and the block has no frozen database and no lower level). Run 38's flow stages ran from a fresh clone of 61734bb, and its fix and final stages again at e78c426 in the same checkout. A `make signoff` from a fresh clone of one commit has not yet been run on this RTL. The RTL mends the resets: each domain's
+**Signed off.** Run 39, a fresh clone of 7ce01eb laid out through
+`make final`, ran `make signoff SIGNOFF_FLAGS=--release` at 406e016 in the
+same checkout, which ran the fix and final stages again with the flow of
+this commit, and ended in **SIGNOFF PASS**, with every own check passing.
+Its layout equals run 38's bit for bit from the detailed route on, and its
+views equal the committed ones (sign-off's `rebuilt` check). The RTL mends the resets: each domain's
 reset asserts and releases on an edge of its own clock, the SRAM write
 controls and the core's read data register have no reset, and the abort
 of an smp reset outranks the pulse of its cycle (plan, section 7.3;
 datasheet, section 10). Nothing stands in [signoff/pending](signoff/pending),
 and every check of the project's own passes. The run history is in
 [runs/](runs/README.rst), and this layout's runs in
-[runs/r38](runs/r38_reset_mend_closure.rst). Release 1.2 is commit
+[runs/r38](runs/r38_reset_mend_closure.rst) (runs 38 and 39). Release 1.2 is commit
 7163f16, signed off by run 32 with the earlier RTL, whose README gives
 its figures. The flow's ECO and fix stages are part of every layout. The
 trial and measurement scripts and patches in `runs/` stay outside the
@@ -31,7 +36,7 @@ build and CI, and each runs at the commit that its record names.
 
 ## Results
 
-The figures come from run 38, `make signoff SIGNOFF_FLAGS=--record` at 1fc1909 on run 38's final database. Clock figures are read without derate from sign-off's
+The figures come from run 38, `make signoff SIGNOFF_FLAGS=--record` at 1fc1909 on run 38's final database, which run 39 rebuilt bit for bit and signed off at 406e016 with the same figures. Clock figures are read without derate from sign-off's
 extracted parasitics. The statement of work planned about 32,000 placed
 cells. The routed block holds about 44,000, because every flop of the kit
 has a reset pin and its fanout limit of 8 buffers the wide control nets
@@ -66,14 +71,14 @@ has a reset pin and its fanout limit of 8 buffers the wide control nets
 | Abstract against pin plan, GDS and keep-out | pass | pass | own script |
 | Liberty models against the flat block, both modes | -20 / +40 ps, late and early arcs | pass at every corner, 51 groups (func) and 44 (shift) each, no waiver | own script |
 | Mutants | 85% of 30, 70% of 20 | 86.7% (26 of 30), 85% (17 of 20); the seven survivors listed in the plan, section 11.1 | sign-off |
-| Coverage, lines and branches | 90% | 100% (the top bench) | sign-off |
+| Coverage, lines and branches | 90% | 99.7% lines and branches in run 39 (the top bench; an extra bench does not count at a release), 100% in run 38 | sign-off |
 
 ## Views
 
 The views are written by `make views` into `build/views/` from the final
 database, and the text views are committed in `views/` by `make
 release-views`, where sign-off's `rebuilt` check holds them equal to the
-built ones. The committed views are run 38's.
+built ones. The committed views are run 38's, which run 39 rebuilt.
 
 | View | Committed | Built by `make views` | Check |
 |---|---|---|---|
