@@ -112,7 +112,7 @@ Sign-off of run 37
 
 ``make release-views`` and ``make -o views -o final signoff
 SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` in run 37's checkout at af618b9
-(the checkout has no ``../shared``, so ``lock`` was not applicable):
+(no lock folder stood beside the checkout, so ``lock`` was not applicable):
 
 ::
 
